@@ -1,0 +1,321 @@
+Colusa-C2C interface
+====================
+
+Colusa-C2C is one macro of the array-mode cell-to-cell compare engine. It takes one 256-pixel stripe of a TDI swath from the sensor receiver at its north edge, keeps the last 128 rows, and for each center row sends four signed differences a cycle to the defect detector at its south edge. Configuration and status are reached over AHB-Lite on the fabric clock. Eight copies abut east to west and pass a row-sync bundle and a running count of nonzero outputs along the chain.
+
+This document gives everything that is seen at the ports and registers. The function and its arithmetic are defined in the Colusa-C2C design plan, sections Function and Correction.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 117.5 MHz (8.51 ns) in functional operation, 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``
+   * - ``hclk``
+     - in
+     - fabric clock, 62.5 MHz (16.0 ns), asynchronous to ``clk``
+   * - ``ahb_hresetn``
+     - in
+     - fabric reset, active low, deasserted synchronously to ``hclk`` as AHB-Lite requires, used without a synchronizer
+
+Every port except the AHB-Lite slave belongs to ``clk``. A core reset alone does the following.
+
+* The line buffer state, the row sequencer, the lanes, the cascade and every configuration register return to their reset values. The line buffer contents are not cleared, but no row written before the reset is read after it.
+* ``pix_ready``, ``diff_valid``, ``east_count_valid`` and ``east_row_sync`` are low from the assertion of ``rst_n`` until software enables the block again.
+* Every access to a core register (every register except ID) ends with an ERROR response. This holds for an access whose address phase starts while ``rst_n`` is low or within two ``hclk`` cycles after it rises. An access that starts four or more ``hclk`` cycles after the rise completes normally. In between, either outcome can occur. An access already waiting for the core when ``rst_n`` falls ends with ERROR, and a write in it is either done whole or not at all.
+
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
+
+No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` stays low during a core reset and afterwards until CTRL.enable is set. AHB-Lite accesses during a fabric reset are not possible, and those to core registers during a core reset get ERROR as above.
+
+Pixel input
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``pix_valid``
+     - in
+     - a word is offered
+   * - ``pix_ready``
+     - out
+     - the block takes the word offered in this cycle; registered
+   * - ``pix_data[63:0]``
+     - in
+     - eight 8-bit unsigned pixels, pixel 0 in bits 7 to 0
+   * - ``pix_sof``
+     - in
+     - first word of a swath
+   * - ``pix_eol``
+     - in
+     - last word of a row
+
+A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles and ``pix_ready`` stays high once the first 130 rows of a swath are in.
+
+Rows are counted by the block itself. While CTRL.enable is 0, ``pix_ready`` is low. When CTRL.enable is set, the block waits for a swath. A word transferred without ``pix_sof`` in that state is dropped and sets STATUS.framing. A word with ``pix_sof`` starts a swath and is word 0 of its row 0. Within a swath the block counts 32 words a row. ``pix_eol`` is expected exactly on word 31, and a mismatch sets STATUS.framing without changing the count. A word with ``pix_sof`` at word 0 of a row ends the old swath and starts a new one, whose row 0 is that row. ``pix_sof`` on any other word sets STATUS.framing and is otherwise ignored.
+
+``pix_ready`` falls when the write buffer is full or when the next row to be written would overwrite a row that the current center row still reads (see the design plan, section Line buffer). A word offered while ``pix_ready`` is low is not taken and sets STATUS.overrun.
+
+Differences
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``diff_valid``
+     - out
+     - a beat of four differences
+   * - ``diff_data[35:0]``
+     - out
+     - lane l in bits 9l+8 to 9l, two's complement, -255 to 255
+   * - ``diff_sof``
+     - out
+     - first beat of the first output row of a swath
+   * - ``diff_eol``
+     - out
+     - last beat of each output row
+
+There is no ready. An output row is 64 beats on 64 consecutive cycles, and beat k carries columns 4k to 4k+3 in lanes 0 to 3. Output rows are at least 12 cycles apart. The output row for center row c starts within 40 cycles after the last word of row c+63 is transferred, or after the previous output row has ended plus 12 cycles, whichever is later. The first center row of a swath is its row 64, and center row c exists only when rows c-64 to c+63 belong to its swath, so a swath of N rows gives N-127 output rows. ``diff_sof`` and ``diff_eol`` are high only with ``diff_valid``. Every difference output comes straight from a flip-flop.
+
+Cascade
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``west_row_sync[3:0]``
+     - in
+     - row-sync bundle from the west neighbour
+   * - ``west_count_valid``
+     - in
+     - a count from the west neighbour
+   * - ``west_count_tag[1:0]``
+     - in
+     - row tag of that count
+   * - ``west_count[11:0]``
+     - in
+     - nonzero outputs west of this stripe in that row
+   * - ``east_row_sync[3:0]``
+     - out
+     - row-sync bundle to the east neighbour
+   * - ``east_count_valid``
+     - out
+     - a count to the east neighbour
+   * - ``east_count_tag[1:0]``
+     - out
+     - row tag of that count
+   * - ``east_count[11:0]``
+     - out
+     - nonzero outputs up to and including this stripe in that row
+
+The row-sync bundle is bit 0 row start, bit 1 swath start and bits 3 to 2 the row tag. Every west input goes straight into a flip-flop and every east output comes straight from one, and each west pin has its east partner at the same offset and layer.
+
+The row tag of an output row is its index within the swath modulo 4, so the first output row of a swath has tag 0. The local count of an output row is the number of its 256 differences that are nonzero (0 to 256). It is final one cycle after the row's last beat.
+
+The instance with CTRL.chain_head set ignores its west inputs. On the first beat of each output row it drives ``east_row_sync`` for one cycle with row start 1, swath start 1 on the first row of a swath, and the row's tag, and it is 0 otherwise. Once a row's local count is final it sends that count, zero-extended, with the row's tag as a one-cycle pulse of ``east_count_valid``.
+
+The head's ``east_row_sync`` pulse is in the same cycle as the row's first beat at the difference ports, and its ``east_count_valid`` pulse comes two cycles after the row's last beat.
+
+An instance with CTRL.chain_head clear passes the row-sync bundle from its west port register to its east port register, two cycles later. It keeps the final local counts of its last two output rows with their tags. Its answer to a west count leaves the east port two cycles after the count is at the west port. When a west count arrives and the oldest kept count has the same tag, it sends the sum of the west count and that local count, modulo 4096, with that tag, and drops the kept count. When a west count arrives with no kept count, or with a different tag, it sets STATUS.chain and sends the west count and tag unchanged. When a third local count becomes final while two are kept, the oldest is dropped and STATUS.chain is set. A west count and a local count that become final in the same cycle are taken in that order: the west count is judged against the counts kept before that cycle. In lockstep with its neighbours an instance never sets STATUS.chain, because the head sends its count only at its own row end.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - AHB-Lite slave outputs
+
+The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so bursts are taken as single words.
+
+Only 32-bit accesses (``ahb_hsize`` = 2) to a mapped word address are legal. Any other size, an address that is not a multiple of four, or an unmapped address gets an ERROR response without touching any register. An ERROR response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A read that ends in ERROR returns zero data.
+
+ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. An access then takes about eight ``hclk`` cycles.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - read
+     - 0xC2C00104
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 revision 1, bits 7 to 0 the lane count
+   * - 0x004
+     - CTRL
+     - read, write
+     - 0
+     - bit 0 enable, bit 1 tracking enable, bit 2 chain head
+   * - 0x008
+     - PITCH
+     - read, write
+     - 640
+     - bits 10 to 0, cell pitch in 1/32 row, 128 to 1920 (4.0 to 60.0 rows)
+   * - 0x00C
+     - GAIN
+     - read, write
+     - 4
+     - bits 3 to 0, correlator shift, 0 to 15
+   * - 0x010
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - bit 0 framing, bit 1 chain, bit 2 overrun, all sticky
+   * - 0x014
+     - CORRECTION
+     - read
+     - 0
+     - current correction C in 1/32 row, -32 to 32, sign-extended
+   * - 0x018
+     - ROWSUM
+     - read
+     - 0
+     - row sum S of the last row that the correlator finished, 18 bits sign-extended
+   * - 0x01C
+     - ROWCOUNT
+     - read
+     - 0
+     - bits 15 to 0, output rows finished in the current swath, saturating
+   * - 0x020
+     - NONZERO
+     - read
+     - 0
+     - bits 8 to 0, local count of the last finished output row
+   * - 0x100 + 4k
+     - COEF[k], k = 0 to 31
+     - read, write
+     - cubic kernel, below
+     - phase k, tap t in bits 8t+7 to 8t, signed, six fraction bits
+
+Unused bits read as zero and ignore writes. Writes to ID, CORRECTION, ROWSUM, ROWCOUNT and NONZERO are ignored with an OKAY response.
+
+These writes get ERROR and leave the register unchanged:
+
+* PITCH with bits 10 to 0 outside 128 to 1920, or any of bits 31 to 11 set;
+* GAIN with a value over 15;
+* any COEF word while CTRL.enable is 1.
+
+The coefficient table resets to the cubic convolution kernel with a = -0.5. For phase k and s = k/32, the taps before quantization are (-s³+2s²-s)/2, (3s³-5s²+2)/2, (-3s³+4s²+s)/2 and (s³-s²)/2. Each is multiplied by 64 and rounded to the nearest integer, halves away from zero, and then tap 1 (for k below 16) or tap 2 (for k of 16 and more) is corrected so that the four taps add up to 64.
+
+=====  =====  =====  =====  =====  ==========
+phase  tap 0  tap 1  tap 2  tap 3  COEF word
+=====  =====  =====  =====  =====  ==========
+    0      0     64      0      0  0x00004000
+    1     -1     64      1      0  0x000140FF
+    2     -2     64      2      0  0x000240FE
+    3     -2     62      4      0  0x00043EFE
+    4     -3     61      6      0  0x00063DFD
+    5     -4     61      8     -1  0xFF083DFC
+    6     -4     59     10     -1  0xFF0A3BFC
+    7     -4     57     12     -1  0xFF0C39FC
+    8     -5     56     15     -2  0xFE0F38FB
+    9     -5     54     17     -2  0xFE1136FB
+   10     -5     51     20     -2  0xFE1433FB
+   11     -5     49     22     -2  0xFE1631FB
+   12     -5     47     25     -3  0xFD192FFB
+   13     -5     44     28     -3  0xFD1C2CFB
+   14     -4     41     30     -3  0xFD1E29FC
+   15     -4     39     33     -4  0xFC2127FC
+   16     -4     36     36     -4  0xFC2424FC
+   17     -4     33     39     -4  0xFC2721FC
+   18     -3     30     41     -4  0xFC291EFD
+   19     -3     28     44     -5  0xFB2C1CFD
+   20     -3     25     47     -5  0xFB2F19FD
+   21     -2     22     49     -5  0xFB3116FE
+   22     -2     20     51     -5  0xFB3314FE
+   23     -2     17     54     -5  0xFB3611FE
+   24     -2     15     56     -5  0xFB380FFE
+   25     -1     12     57     -4  0xFC390CFF
+   26     -1     10     59     -4  0xFC3B0AFF
+   27     -1      8     61     -4  0xFC3D08FF
+   28      0      6     61     -3  0xFD3D0600
+   29      0      4     62     -2  0xFE3E0400
+   30      0      2     64     -2  0xFE400200
+   31      0      1     64     -1  0xFF400100
+=====  =====  =====  =====  =====  ==========
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - PITCH or GAIN written during a swath
+     - The value takes effect at the next swath. PITCH and GAIN are sampled when the first center row of a swath is set up, which happens once its row 127 is stored. A write that completes on the bus before the swath's first word is transferred is always used for that swath. The order of a write and the set-up step within a few cycles of each other is free.
+   * - COEF written while a row starts
+     - Not possible: COEF writes get ERROR while CTRL.enable is 1. After CTRL.enable is cleared, the output row in progress keeps the coefficients that it looked up at its start, so a COEF write changes only later swaths.
+   * - CTRL.enable cleared during a row
+     - The output row in progress finishes, ``pix_ready`` falls in the next cycle, the partly received row is dropped, and the block idles until a word with ``pix_sof`` arrives after CTRL.enable is set again.
+   * - STATUS read while a flag is set
+     - The read returns the flags as they were in the core cycle that sampled the read. A flag that is set in the same cycle as a write that clears it stays set.
+   * - pixel word in the cycle a core reset ends
+     - Not taken, because ``pix_ready`` is low until CTRL.enable is set.
+   * - write buffer full at a write slot
+     - Not possible. ``pix_ready`` is low while the buffer has no room, and every four cycles a write slot empties one entry.
+   * - west count against a late local count
+     - STATUS.chain is set and the west count passes unchanged (section Cascade).
+   * - AHB access in the first cycle after a fabric reset
+     - Accepted, and completed after the request line has been low for six ``hclk`` cycles.
+   * - AHB access in the first cycle after a core reset
+     - ERROR, as given under Clocks and resets.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``test_mode``
+     - in
+     - 1 in scan test: bypasses the ``rst_n`` synchronizer
+   * - ``scan_en``
+     - in
+     - 1 while shifting: opens every clock gate and holds the SRAMs disabled
+   * - ``scan_in[8:0]``
+     - in
+     - chain inputs, eight chains on ``clk`` (0 to 7) and one on ``hclk`` (8)
+   * - ``scan_out[8:0]``
+     - out
+     - chain outputs, tied low in the RTL and driven once the chains are stitched
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. In scan shift both are 1 and both clocks run at 25 MHz.

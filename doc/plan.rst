@@ -1,0 +1,171 @@
+Colusa-C2C design plan
+======================
+
+Colusa-C2C compares each pixel of a wafer image with the same pixel one cell pitch forward and one cell pitch back along the scan. A macro handles one 256-pixel stripe of a 2,048-pixel TDI swath. Rows arrive from the sensor receiver at the north edge and are kept in a 128-row line buffer. For each center row, four pixel lanes interpolate the image one programmed pitch forward and one pitch back, and the arbiter sends the smaller of the two differences to the defect detector at the south edge. A correlator trims the pitch from row to row. Eight copies abut east to west.
+
+The block is hardened flat as the single level ``colusa_c2c`` in IHP SG13G2, with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. Its ports and registers are given in the Colusa-C2C interface document.
+
+Function
+--------
+
+Rows are numbered from the start of the swath, and p[r] is row r's pixel in one column. Every column is processed alike and on its own.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The effective pitch p' is PITCH + C in 1/32 row, where C is the correction (section Correction). It lies between 96 and 1952 (3.0 to 61.0 rows). The forward copy of center row c lies at x = c + p'/32 and the back copy at x = c - p'/32. For a position x = n + φ/32 with integer n and φ in 0 to 31, the interpolated pixel is
+
+   y(x) = sat((h[φ][0]·p[n-1] + h[φ][1]·p[n] + h[φ][2]·p[n+1] + h[φ][3]·p[n+2] + 32) >> 6)
+
+where h is the coefficient table (signed, six fraction bits), the shift is arithmetic and sat limits to 0 to 255. This rounds half up. Writing p' = 32·I + F with 0 ≤ F < 32, the forward copy has n_f = c + I and φ_f = F. The back copy has n_b = c - I and φ_b = 0 when F = 0, and n_b = c - I - 1 and φ_b = 32 - F otherwise. The taps therefore span rows c - 62 to c + 63.
+
+Arbiter
+~~~~~~~
+
+The differences are d_f = y_f - p[c] and d_b = y_b - p[c], 9 bits signed. The output is 0 when one difference is positive and the other negative. Otherwise it is the one of smaller magnitude, and d_f when the magnitudes are equal. A zero difference gives a zero output.
+
+Correlator
+~~~~~~~~~~
+
+For each column the correlator forms g·(y_f - y_b), where g is the sign (-1, 0 or +1) of p[n_f + 1] - p[n_f], taken from the forward copy's own taps 1 and 2. This equals g·(d_f - d_b), so a defect on the center pixel cancels while a pitch error moves both copies the same way and adds. The row sum S is the sum over the row's 256 columns, 18 bits signed (at most ±65,280).
+
+Correction
+~~~~~~~~~~
+
+At the end of each center row, when CTRL.tracking is 1, the correction becomes C ← clamp(C - q, -32, +32), where q = sign(S)·(|S| >> GAIN) is S divided by 2^GAIN and rounded toward zero. When CTRL.tracking is 0, C keeps its value. The next center row of the same swath uses the new C.
+
+The sign makes C converge. If p' exceeds the true pitch by e, a periodic image gives y_f ≈ p[c] + e·I'(c) and y_b ≈ p[c] - e·I'(c), so g·(y_f - y_b) ≈ 2e·|I'| > 0, S is positive and C falls. Rounding toward zero matters: a floored shift would raise C on every small negative sum while small positive sums leave it alone, so C would settle above the true pitch.
+
+The set-up of a swath's first center row loads PITCH and GAIN from their registers and clears C. The row sum of the previous swath's last center row is not applied, although ROWSUM still shows it. GAIN applies as loaded for the whole swath.
+
+Swath
+~~~~~
+
+The first center row of a swath is its row 64. Center row c is processed once row c + 63 is stored, and only if rows c - 64 to c + 63 all belong to its swath. A swath of N rows therefore gives center rows 64 to N - 64. When a new swath starts, the old swath's remaining center rows are processed first, and the line buffer keeps the rows that they read. Clearing CTRL.enable lets the output row in progress finish, and the block then idles until a new swath starts with ``pix_sof``.
+
+Line buffer
+-----------
+
+Bank b (0 to 3) is the pair of macros N_b and S_b. A bank word is 128 bits (16 pixels), with pixels 0 to 7 in N_b and 8 to 15 in S_b. Row r is kept in bank r mod 4 at bank row (r mod 128) div 4, and its 16-pixel group g at address 16 × bank row + g. The row count runs on across swaths, so a new swath never overwrites rows that the old one still reads.
+
+The banks run on a fixed four-cycle frame, and every access has its own slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - access
+     - banks
+   * - 0
+     - forward-tap read of group g
+     - all four
+   * - 1
+     - back-tap read of group g
+     - all four
+   * - 2
+     - center read of group g
+     - the center row's bank
+   * - 3
+     - write of the next stored group
+     - the bank of the row being written
+
+The four taps of a copy are four consecutive rows and so lie in four different banks. The center row's bank is also the bank of the row being written (c + 64 ≡ c mod 4), so that bank uses all four slots and no access can move. A center row takes 16 frames of reads and then three frames with writes only, in which the correction is applied. A row therefore lasts 76 cycles at the full input rate.
+
+Two input words are joined into one bank word, and both macros of the bank are written in the same slot. A write buffer of two bank words absorbs the phase between the input and slot 3. While center row c is processed, rows c - 62 to c + 63 are read. Row c + 64 is being written, and one more row (c + 65) lets the input run a row ahead. ``pix_ready`` falls before the writer would start row c + 66.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - work
+   * - A
+     - bank address and enables, at the banks
+     - slot schedule, addresses
+   * - R
+     - forward, back and center capture registers, 128 bits each, at the macro pins of every bank, clock-gated to their slot
+     - SRAM read
+   * - X
+     - tap registers, 2 × 4 taps × 4 lanes pixels and 4 center pixels
+     - group select, transport, crossbar
+   * - M
+     - product registers, 8 per lane
+     - 8-bit unsigned pixel times signed 8-bit coefficient
+   * - S
+     - interpolated pixels, 2 per lane
+     - sum of four products, add 32, shift right by 6, saturate
+   * - D
+     - differences
+     - forward and back differences from the center pixel
+   * - O
+     - output registers, at the south pins
+     - arbiter
+
+The SRAM read data is registered at the macro pins, because its clock-to-output is 6.4 to 6.6 ns at the slow corner. Next to each bank a group select picks the four pixels of the current cycle, so 32 bits per capture register, not 128, travel to the lanes. At the lanes the crossbar rotates the four bank streams into taps 0 to 3 of each copy and selects the center bank's stream. The forward word is captured two cycles before the center word and the back word one cycle before, so the forward and back results are delayed by two and one cycles before stage D. The correlator takes y_f and y_b from stage S, with y_f delayed one cycle to meet y_b, and does not wait for the center pixel.
+
+The design is built with four lanes (``LANES`` = 4). The requirements allow two to four. Three lanes would not divide the 16-pixel bank word, and two lanes would halve the throughput, so four were kept once trial synthesis came near the planned size.
+
+Correction timing
+-----------------
+
+The next row's addresses depend on the row just read, so this loop cannot be pipelined away. Counted from the row's last read, the schedule is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - last read of the row (center read of group 15)
+   * - 4
+     - last back-tap group selected into the tap registers
+   * - 5, 6
+     - products, interpolated pixels
+   * - 7
+     - last correlator term added, row sum S final
+   * - 8
+     - new correction C
+   * - 9
+     - p', tap base rows, bank addresses, crossbar select, coefficient lookup
+   * - 10
+     - addresses registered at the banks
+   * - 14
+     - first read of the next row
+
+Twelve cycles are allowed from the last read to the registered addresses. The crossbar select and coefficients are needed only when the next row's data reaches stages X and M, two and three cycles after its first read. An assertion in the row sequencer checks the twelve-cycle bound on every row in every bench run.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``colusa_c2c``
+     - top level
+   * - ``c2c_pixel_input``
+     - port registers, framing, two-word assembly, write buffer, ``pix_ready``
+   * - ``c2c_row_sequencer``
+     - frame and row timing, swath tracking, correction, tap rows, bank addresses, crossbar select, coefficient phase
+   * - ``c2c_line_buffer``, ``c2c_bank``
+     - four banks, slot rotation, capture registers, group select
+   * - ``c2c_crossbar``
+     - bank streams into taps and the center stream
+   * - ``c2c_coef_table``
+     - 32 × 4 coefficients, two lookups a row
+   * - ``c2c_lane``, ``c2c_interpolator``
+     - two interpolators, differences and arbiter for one lane
+   * - ``c2c_correlator``
+     - row sum and correction
+   * - ``c2c_diff_output``
+     - output registers, row framing, local nonzero count
+   * - ``c2c_cascade``
+     - row-sync retiming, count chain, chain flag
+   * - ``c2c_control``, ``c2c_ahb_slave``, ``c2c_regfile``
+     - AHB-Lite slave on ``hclk``, registers on ``clk``, and the handshake between them
+   * - ``c2c_sram``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_reset_sync``
+     - wrappers for the SRAM macro, the clock gate cell and the synchronizers
