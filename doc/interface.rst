@@ -62,7 +62,7 @@ Pixel input
      - in
      - last word of a row
 
-A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles and ``pix_ready`` stays high once the first 130 rows of a swath are in.
+A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles and ``pix_ready`` stays high.
 
 Rows are counted by the block itself. While CTRL.enable is 0, ``pix_ready`` is low. When CTRL.enable is set, the block waits for a swath. A word transferred without ``pix_sof`` in that state is dropped and sets STATUS.framing. A word with ``pix_sof`` starts a swath and is word 0 of its row 0. Within a swath the block counts 32 words a row. ``pix_eol`` is expected exactly on word 31, and a mismatch sets STATUS.framing without changing the count. A word with ``pix_sof`` at word 0 of a row ends the old swath and starts a new one, whose row 0 is that row. ``pix_sof`` on any other word sets STATUS.framing and is otherwise ignored.
 
