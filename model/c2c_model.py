@@ -1,0 +1,161 @@
+from dataclasses import dataclass
+from fractions import Fraction
+
+import numpy as np
+
+WIDTH = 256
+PHASES = 32
+TAPS = 4
+FIRST_CENTER = 64
+LAST_CENTER_MARGIN = 64
+CORRECTION_LIMIT = 32
+PITCH_MIN = 128
+PITCH_MAX = 1920
+GAIN_MAX = 15
+
+
+def round_half_away(value):
+    magnitude = int(abs(value) + Fraction(1, 2))
+    return magnitude if value >= 0 else -magnitude
+
+
+def kernel_table():
+    table = np.zeros((PHASES, TAPS), dtype=np.int64)
+    for phase in range(PHASES):
+        s = Fraction(phase, PHASES)
+        exact = [
+            (-s**3 + 2 * s**2 - s) / 2,
+            (3 * s**3 - 5 * s**2 + 2) / 2,
+            (-3 * s**3 + 4 * s**2 + s) / 2,
+            (s**3 - s**2) / 2,
+        ]
+        taps = [round_half_away(64 * weight) for weight in exact]
+        balanced = 1 if phase < PHASES // 2 else 2
+        taps[balanced] += 64 - sum(taps)
+        table[phase] = taps
+    return table
+
+
+def coefficient_word(taps):
+    return sum((int(tap) & 0xFF) << (8 * t) for t, tap in enumerate(taps))
+
+
+@dataclass(frozen=True)
+class Config:
+    pitch: int = 640
+    gain: int = 4
+    tracking: bool = True
+    coefficients: np.ndarray | None = None
+
+    def table(self):
+        if self.coefficients is None:
+            return kernel_table()
+        return np.asarray(self.coefficients, dtype=np.int64)
+
+    def check(self):
+        if not PITCH_MIN <= self.pitch <= PITCH_MAX:
+            raise ValueError(f"PITCH {self.pitch} outside {PITCH_MIN} to {PITCH_MAX}")
+        if not 0 <= self.gain <= GAIN_MAX:
+            raise ValueError(f"GAIN {self.gain} outside 0 to {GAIN_MAX}")
+        table = self.table()
+        if table.shape != (PHASES, TAPS) or table.min() < -128 or table.max() > 127:
+            raise ValueError("coefficient table must be 32 x 4 signed 8-bit values")
+
+
+@dataclass
+class OutputRow:
+    swath: int
+    center: int
+    differences: np.ndarray
+    correction: int
+    row_sum: int
+    next_correction: int
+    nonzero: int
+
+
+def tap_positions(center, pitch):
+    whole, fraction = divmod(pitch, PHASES)
+    forward = (center + whole, fraction)
+    if fraction == 0:
+        back = (center - whole, 0)
+    else:
+        back = (center - whole - 1, PHASES - fraction)
+    return forward, back
+
+
+def interpolate(pixels, position, table):
+    row, phase = position
+    taps = pixels[row - 1:row + 3]
+    total = table[phase] @ taps
+    return np.clip((total + 32) >> 6, 0, 255)
+
+
+def arbitrate(forward, back):
+    opposite = ((forward > 0) & (back < 0)) | ((forward < 0) & (back > 0))
+    smaller = np.where(np.abs(back) < np.abs(forward), back, forward)
+    return np.where(opposite, 0, smaller)
+
+
+def gradient_sign(pixels, position):
+    row, _ = position
+    return np.sign(pixels[row + 1] - pixels[row])
+
+
+def next_correction(correction, row_sum, gain):
+    step = abs(row_sum) >> gain
+    if row_sum < 0:
+        step = -step
+    return max(-CORRECTION_LIMIT, min(CORRECTION_LIMIT, correction - step))
+
+
+def check_swath(swath):
+    pixels = np.asarray(swath)
+    if pixels.ndim != 2 or pixels.shape[1] != WIDTH:
+        raise ValueError(f"a swath is rows x {WIDTH} pixels, got shape {pixels.shape}")
+    if not np.issubdtype(pixels.dtype, np.integer):
+        raise ValueError("pixels must be integers")
+    if pixels.size and (pixels.min() < 0 or pixels.max() > 255):
+        raise ValueError("pixels must be 0 to 255")
+    return pixels.astype(np.int64)
+
+
+def process_swath(swath, config, index=0, correction_rule=None):
+    config.check()
+    pixels = check_swath(swath)
+    table = config.table()
+    rule = correction_rule or next_correction
+    correction = 0
+
+    for center in range(FIRST_CENTER, len(pixels) - LAST_CENTER_MARGIN + 1):
+        pitch = config.pitch + correction
+        assert PITCH_MIN - CORRECTION_LIMIT <= pitch <= PITCH_MAX + CORRECTION_LIMIT
+        forward, back = tap_positions(center, pitch)
+
+        y_forward = interpolate(pixels, forward, table)
+        y_back = interpolate(pixels, back, table)
+        differences = arbitrate(y_forward - pixels[center], y_back - pixels[center])
+
+        row_sum = int(np.sum(gradient_sign(pixels, forward) * (y_forward - y_back)))
+        updated = rule(correction, row_sum, config.gain) if config.tracking else correction
+
+        yield OutputRow(
+            swath=index,
+            center=center,
+            differences=differences,
+            correction=correction,
+            row_sum=row_sum,
+            next_correction=updated,
+            nonzero=int(np.count_nonzero(differences)),
+        )
+        correction = updated
+
+
+def run(swaths, config, correction_rule=None):
+    configs = [config] * len(swaths) if isinstance(config, Config) else list(config)
+    if len(configs) != len(swaths):
+        raise ValueError("give one configuration, or one for each swath")
+
+    rows = []
+    for index, (swath, swath_config) in enumerate(zip(swaths, configs)):
+        rows.extend(process_swath(swath, swath_config, index, correction_rule))
+    return rows

@@ -1,0 +1,346 @@
+import filecmp
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import c2c_model as model
+import converge
+import make_cases
+
+
+def blank_swath(rows=128):
+    return np.zeros((rows, model.WIDTH), dtype=np.int64)
+
+
+def ramp_swath(rows=129):
+    return np.repeat(np.arange(rows)[:, None], model.WIDTH, axis=1)
+
+
+def only_row(swath, config):
+    rows = list(model.process_swath(swath, config))
+    assert len(rows) == 1
+    return rows[0]
+
+
+def interface_kernel_table():
+    text = (ROOT / "doc" / "interface.rst").read_text()
+    lines = text.splitlines()
+    start = next(i for i, line in enumerate(lines) if re.match(r"\s*phase\s+tap 0\s+tap 1\s+tap 2\s+tap 3\s+COEF word", line))
+    entries = []
+    for line in lines[start + 2:]:
+        if line.startswith("="):
+            break
+        fields = line.split()
+        entries.append((int(fields[0]), [int(value) for value in fields[1:5]], int(fields[5], 16)))
+    return entries
+
+
+# kernel
+def check_kernel_table_matches_interface():
+    entries = interface_kernel_table()
+    table = model.kernel_table()
+    assert [phase for phase, _, _ in entries] == list(range(model.PHASES))
+    for phase, taps, word in entries:
+        assert list(table[phase]) == taps, f"phase {phase}"
+        assert model.coefficient_word(taps) == word, f"phase {phase}"
+        assert sum(taps) == 64
+
+
+# interpolation
+def check_phase_zero_returns_pixel():
+    rng = np.random.default_rng(5)
+    pixels = rng.integers(0, 256, (8, model.WIDTH))
+    table = model.kernel_table()
+    for row in range(1, 6):
+        assert np.array_equal(model.interpolate(pixels, (row, 0), table), pixels[row])
+
+
+def check_interpolation_rounds_and_saturates():
+    table = model.kernel_table()
+    cases = [
+        (16, [0, 100, 200, 0], 169),
+        (16, [0, 255, 255, 0], 255),
+        (16, [255, 0, 0, 255], 0),
+        (1, [0, 0, 32, 0], 1),
+        (1, [0, 0, 96, 0], 2),
+        (1, [0, 0, 160, 0], 3),
+        (1, [32, 0, 0, 0], 0),
+    ]
+    for phase, taps, expected in cases:
+        pixels = np.repeat(np.array([0] + taps + [0])[:, None], model.WIDTH, axis=1)
+        assert np.all(model.interpolate(pixels, (2, phase), table) == expected), (phase, taps)
+
+
+def check_tap_positions():
+    assert model.tap_positions(64, 640) == ((84, 0), (44, 0))
+    assert model.tap_positions(64, 659) == ((84, 19), (43, 13))
+    assert model.tap_positions(64, 96) == ((67, 0), (61, 0))
+    assert model.tap_positions(64, 1952) == ((125, 0), (3, 0))
+    assert model.tap_positions(64, 1951) == ((124, 31), (3, 1))
+
+
+def check_fractional_pitch_on_ramp():
+    row = only_row(ramp_swath(128), model.Config(pitch=648, gain=15))
+    # forward 84.25 rounds to 84, back 43.75 rounds to 44
+    assert row.row_sum == 256 * (84 - 44)
+    assert not row.differences.any()
+
+
+# arbiter
+def check_arbiter_rules():
+    columns = [
+        (100, 105, 97, 0),
+        (100, 105, 103, 3),
+        (100, 96, 93, -4),
+        (100, 96, 96, -4),
+        (100, 100, 150, 0),
+        (100, 150, 100, 0),
+        (100, 103, 97, 0),
+        (0, 255, 255, 255),
+        (255, 0, 0, -255),
+        (100, 90, 110, 0),
+        (100, 130, 120, 20),
+    ]
+    swath = blank_swath()
+    for column, (center, forward, back, _) in enumerate(columns):
+        swath[64, column] = center
+        swath[84, column] = forward
+        swath[44, column] = back
+    row = only_row(swath, model.Config(pitch=640, tracking=False))
+    expected = np.zeros(model.WIDTH, dtype=np.int64)
+    expected[:len(columns)] = [output for _, _, _, output in columns]
+    assert np.array_equal(row.differences, expected)
+    assert row.nonzero == np.count_nonzero(expected)
+
+    assert list(model.arbitrate(np.array([5, 5, -3, 0, 7]), np.array([-3, 3, -3, -9, 0]))) == [0, 3, -3, 0, 0]
+
+
+# correlator and correction
+def check_row_sum_sign():
+    swath = blank_swath()
+    swath[84, :17] = 10
+    swath[85, :17] = 11
+    swath[44, :17] = 11
+    swath[84, 17:20] = 200
+    swath[85, 17:20] = 100
+    swath[44, 17:20] = 0
+    row = only_row(swath, model.Config(pitch=640, gain=0))
+    assert row.row_sum == -17 + 3 * -200
+
+
+def check_rounding_toward_zero():
+    cases = [
+        (0, -1, 4, 0),
+        (0, -15, 4, 0),
+        (0, -16, 4, 1),
+        (0, -17, 4, 1),
+        (0, -33, 4, 2),
+        (0, 15, 4, 0),
+        (0, 17, 4, -1),
+        (0, -1, 0, 1),
+        (5, -65280, 15, 6),
+        (5, 65280, 15, 4),
+        (0, -32767, 15, 0),
+    ]
+    for correction, row_sum, gain, expected in cases:
+        assert model.next_correction(correction, row_sum, gain) == expected, (correction, row_sum, gain)
+
+    for count, gain, expected in ((17, 4, 1), (15, 4, 0), (1, 0, 1), (1, 1, 0)):
+        swath = blank_swath()
+        swath[84, :count] = 10
+        swath[85, :count] = 11
+        swath[44, :count] = 11
+        row = only_row(swath, model.Config(pitch=640, gain=gain))
+        assert row.row_sum == -count
+        assert row.next_correction == expected, (count, gain)
+
+
+def check_clamp():
+    for correction, row_sum, gain, expected in ((30, -128, 0, 32), (-31, 100, 0, -32), (32, -1, 0, 32), (-32, 1, 0, -32), (31, -4, 2, 32)):
+        assert model.next_correction(correction, row_sum, gain) == expected
+
+    rows = list(model.process_swath(ramp_swath(130), model.Config(pitch=640, gain=0)))
+    assert [row.correction for row in rows] == [0, -32, -32]
+    assert [row.row_sum for row in rows] == [256 * 40, 256 * 38, 256 * 38]
+    assert [row.next_correction for row in rows] == [-32, -32, -32]
+
+
+def check_tracking_off_holds_correction():
+    rows = list(model.process_swath(ramp_swath(130), model.Config(pitch=640, gain=0, tracking=False)))
+    assert [row.correction for row in rows] == [0, 0, 0]
+    assert [row.next_correction for row in rows] == [0, 0, 0]
+    assert [row.row_sum for row in rows] == [256 * 40] * 3
+
+
+# swaths
+def check_swath_start_loads_pitch_and_gain():
+    first = model.Config(pitch=640, gain=0)
+    second = model.Config(pitch=704, gain=12)
+    rows = model.run([ramp_swath(130), ramp_swath(129)], [first, second])
+    assert [(row.swath, row.center) for row in rows] == [(0, 64), (0, 65), (0, 66), (1, 64), (1, 65)]
+    assert rows[2].next_correction == -32
+    assert rows[3].correction == 0
+    assert rows[3].row_sum == 256 * 44
+    assert rows[3].next_correction == -(256 * 44 >> 12)
+    assert rows[4].correction == -2
+
+
+def check_output_row_count():
+    config = model.Config(tracking=False)
+    assert model.run([blank_swath(127)], config) == []
+    assert [row.center for row in model.run([blank_swath(200)], config)] == list(range(64, 137))
+
+
+SPEC_CHECKS = [
+    check_kernel_table_matches_interface,
+    check_phase_zero_returns_pixel,
+    check_interpolation_rounds_and_saturates,
+    check_tap_positions,
+    check_fractional_pitch_on_ramp,
+    check_arbiter_rules,
+    check_row_sum_sign,
+    check_rounding_toward_zero,
+    check_clamp,
+    check_tracking_off_holds_correction,
+    check_swath_start_loads_pitch_and_gain,
+    check_output_row_count,
+]
+
+
+@pytest.mark.parametrize("check", SPEC_CHECKS, ids=lambda check: check.__name__[len("check_"):])
+def test_model(check):
+    check()
+
+
+def test_configuration_limits():
+    with pytest.raises(ValueError):
+        list(model.process_swath(blank_swath(), model.Config(pitch=127)))
+    with pytest.raises(ValueError):
+        list(model.process_swath(blank_swath(), model.Config(pitch=1921)))
+    with pytest.raises(ValueError):
+        list(model.process_swath(blank_swath(), model.Config(gain=16)))
+    with pytest.raises(ValueError):
+        list(model.process_swath(blank_swath() + 256, model.Config()))
+
+
+# wrong model variants
+def unclamped_correction(correction, row_sum, gain):
+    step = abs(row_sum) >> gain
+    return correction - (step if row_sum >= 0 else -step)
+
+
+def unmirrored_back_phase(center, pitch):
+    whole, fraction = divmod(pitch, 32)
+    return (center + whole, fraction), (center - whole - 1 if fraction else center - whole, fraction)
+
+
+def truncating_interpolation(pixels, position, table):
+    row, phase = position
+    return np.clip((table[phase] @ pixels[row - 1:row + 3]) >> 6, 0, 255)
+
+
+def unsaturated_interpolation(pixels, position, table):
+    row, phase = position
+    return (table[phase] @ pixels[row - 1:row + 3] + 32) >> 6
+
+
+def sign_blind_arbiter(forward, back):
+    return np.where(np.abs(back) < np.abs(forward), back, forward)
+
+
+def trailing_gradient(pixels, position):
+    row, _ = position
+    return np.sign(pixels[row] - pixels[row - 1])
+
+
+def misrounded_kernel():
+    table = model.PHASES * [None]
+    for phase in range(model.PHASES):
+        s = phase / 32
+        exact = [(-s**3 + 2 * s**2 - s) / 2, (3 * s**3 - 5 * s**2 + 2) / 2, (-3 * s**3 + 4 * s**2 + s) / 2, (s**3 - s**2) / 2]
+        table[phase] = [int(np.floor(64 * weight + 0.5)) for weight in exact]
+    return np.array(table, dtype=np.int64)
+
+
+WRONG_VARIANTS = {
+    "floored shift": ("next_correction", converge.floored_correction),
+    "no clamp": ("next_correction", unclamped_correction),
+    "back phase not mirrored": ("tap_positions", unmirrored_back_phase),
+    "no rounding constant": ("interpolate", truncating_interpolation),
+    "no saturation": ("interpolate", unsaturated_interpolation),
+    "arbiter ignores signs": ("arbitrate", sign_blind_arbiter),
+    "gradient from taps 0 and 1": ("gradient_sign", trailing_gradient),
+    "kernel without tap correction": ("kernel_table", misrounded_kernel),
+}
+
+
+@pytest.mark.parametrize("variant", WRONG_VARIANTS)
+def test_checks_reject_wrong_variant(variant, monkeypatch):
+    name, replacement = WRONG_VARIANTS[variant]
+    monkeypatch.setattr(model, name, replacement)
+    failed = []
+    for check in SPEC_CHECKS:
+        try:
+            check()
+        except AssertionError:
+            failed.append(check.__name__)
+    assert failed, f"every check passes with the {variant} variant"
+
+
+# convergence
+def test_correction_converges_from_pitch_error():
+    image = converge.periodic_image(400, 0.0, 0)
+    for pitch in (663, 636):
+        offset = converge.TRUE_PITCH * model.PHASES - pitch
+        history = converge.corrections(image, pitch, 8)
+        assert converge.rows_to_converge(history, offset) <= 10, pitch
+
+
+def test_correction_holds_at_lock_with_noise():
+    image = converge.periodic_image(1127, 2.0, 7)
+    offset = converge.TRUE_PITCH * model.PHASES - 650
+    history = converge.corrections(image, 650, 8)
+    assert np.all(np.abs(history - offset) <= 1)
+
+    rounded = converge.corrections(image, 650, 10)
+    floored = converge.corrections(image, 650, 10, converge.floored_correction)
+    assert np.all(np.abs(rounded - offset) <= 1)
+    assert floored[100:].mean() > offset + 1
+
+
+# case files
+def test_case_files_match_generator(tmp_path):
+    for name, build in make_cases.CASES.items():
+        pixels, config = build()
+        make_cases.write_case(tmp_path, name, pixels, config)
+    committed = ROOT / "tests" / "cases"
+    generated = sorted(path.name for path in tmp_path.iterdir())
+    assert generated == sorted(path.name for path in committed.glob("*.hex"))
+    match, mismatch, errors = filecmp.cmpfiles(tmp_path, committed, generated, shallow=False)
+    assert not mismatch and not errors
+    assert sum(path.stat().st_size for path in committed.iterdir()) < 1 << 20
+
+
+def test_case_file_layout():
+    committed = ROOT / "tests" / "cases"
+    assert "periodic" in make_cases.CASES
+    for name in make_cases.CASES:
+        words = {}
+        for kind, digits in (("config", 8), ("pixels", 16), ("diffs", 9), ("rows", 8)):
+            lines = (committed / f"{name}.{kind}.hex").read_text().splitlines()
+            assert lines[0].startswith("//")
+            assert all(re.fullmatch(f"[0-9a-f]{{{digits}}}", line) for line in lines[1:]), (name, kind)
+            words[kind] = [int(line, 16) for line in lines[1:]]
+        rows, pitch, gain, control, outputs = words["config"]
+        assert outputs == rows - 127
+        assert len(words["pixels"]) == 32 * rows
+        assert len(words["diffs"]) == 64 * outputs
+        assert len(words["rows"]) == 3 * outputs
+        assert control & 0b101 == 0b101
+        assert model.PITCH_MIN <= pitch <= model.PITCH_MAX and gain <= model.GAIN_MAX
