@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# usage: tools/equivalence.sh NETLIST WORK_FOLDER
+# Proves NETLIST equal to the rtl of design.json in functional mode, with scan_en held at 0
+# and the scan outputs left out of both sides. Only exit 0 is a proof.
+set -euo pipefail
+
+netlist=$(realpath "$1")
+work=$(realpath -m "$2")
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+stages=$(realpath "$(dirname "$netlist")")/1_synth_stages
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# the checker refuses links and inputs beside its job, so the inputs go one folder down
+rm -rf "$work"
+mkdir -p "$work/in"
+cp -r "$stages" "$work/in/stages"
+
+gatesyn ref --top colusa_c2c --lib "$cells" --lib "$sram" --remove-port scan_out \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
+
+# scan_out becomes an inner wire of the netlist's copy
+python3 - "$netlist" "$work/in/net.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r"\bscan_out\s*,\s*", "", head)
+body = re.sub(r"\boutput\s+(\[8:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+EOF
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'colusa_c2c'
+verilog_design2_top: 'colusa_c2c'
+liberty_files: ['$cells', '$sram']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'hclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: ${THREADS:-8}
+budget_wall_s: ${EQUIVALENCE_BUDGET:-1800}
+EOF
+
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,8 @@
+# synthesis
+SYNTHESIZE = gatesyn --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl
+
+# layout; a stage script runs to its end or stops the tool with an error
+LAYOUT = laypnr -exit
+
+# equivalence of a netlist with the rtl
+EQUIVALENCE = tools/equivalence.sh
