@@ -15,7 +15,7 @@ read_lef $kit/sg13g2_sram/lef/$macro.lef
 # The kit has no scan flip-flop that synthesis maps to, so registers become the plain
 # flip-flops with Q only and the layout swaps each for its scan twin.
 set_dont_use {
-    sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 }
 # The kit marks its clock gate as unused, but the clock gate wrapper instantiates it.
