@@ -1,0 +1,78 @@
+DESIGN := colusa_c2c
+BUILD := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+THREADS ?= 8
+
+include tools/tools.mk
+
+.PHONY: ci ci-flow synth floorplan place checks equivalence picture FORCE
+.DELETE_ON_ERROR:
+
+ci: ci-flow
+
+# A stage runs again only when the content of one of its inputs has changed. Its stamp
+# lists their sums and is rewritten only when that list differs.
+STAMP = mkdir -p $(@D) $(REPORTS) $(LOGS) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+    { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+FLOW_ENV = BUILD_DIR=$(BUILD) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS)
+FLOW_COMMON = flow/settings.tcl constraints/func.sdc
+
+# synthesis
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(BUILD)/1_synth.sha256: design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	@$(STAMP)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD) SYNTH_REPORTS=$(REPORTS) SYNTH_SDC=constraints/func.sdc \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="" THREADS=$(THREADS) \
+	$(SYNTHESIZE) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+synth: $(BUILD)/1_synth.v
+
+# floorplan: outline, scan flip-flops, macros, pins and power grid
+$(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+$(BUILD)/2_2_macros.sha256: $(BUILD)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+$(BUILD)/2_3_pins.sha256: $(BUILD)/2_2_macros.odb flow/pins.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+$(BUILD)/2_4_pdn.sha256: $(BUILD)/2_3_pins.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/2_%.odb: $(BUILD)/2_%.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/$(word 2,$(subst _, ,$*)).tcl > $(LOGS)/2_$*.log 2>&1 || { tail -20 $(LOGS)/2_$*.log; exit 1; }
+
+floorplan: $(BUILD)/2_4_pdn.odb
+
+# placement
+$(BUILD)/3_place.sha256: $(BUILD)/2_4_pdn.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
+
+place: $(BUILD)/3_place.odb
+
+# checks of the placed design
+checks: $(BUILD)/3_place.odb
+	$(FLOW_ENV) $(LAYOUT) flow/checks.tcl > $(LOGS)/3_checks.log 2>&1 || { grep FAIL $(LOGS)/3_checks.log | head -40; exit 1; }
+	$(FLOW_ENV) $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/3_check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' $(LOGS)/3_check_floorplan.log | head -40; exit 1; }
+
+equivalence: $(BUILD)/1_synth.v $(BUILD)/3_place.v
+	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/1_synth.v $(BUILD)/equivalence/synth > $(LOGS)/equivalence_synth.log 2>&1 || { tail -5 $(LOGS)/equivalence_synth.log; exit 1; }
+	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/3_place.v $(BUILD)/equivalence/place > $(LOGS)/equivalence_place.log 2>&1 || { tail -5 $(LOGS)/equivalence_place.log; exit 1; }
+
+ci-flow: checks equivalence
+
+# pictures
+doc/figures/placement.png: $(BUILD)/3_place.def scripts/placement_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init scripts/placement_picture.tcl > $(LOGS)/placement_picture.log 2>&1
+
+picture: doc/figures/placement.png

@@ -1,0 +1,24 @@
+source [file dirname [info script]]/settings.tcl
+open_design $build/2_4_pdn.odb
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# timing at the slow corner, with derates and uncertainty, on placed wires
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 \
+    > $reports/place_setup.txt
+report_checks -path_delay max -format end -group_path_count 200 > $reports/place_setup_ends.txt
+set summary [open $reports/place_timing.txt w]
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+close $summary
+report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

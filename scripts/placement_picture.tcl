@@ -1,0 +1,16 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+# cells and macros only; the power grid and the upper metal would hide them
+save_image -width 1200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Layers/Metal4 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/TopMetal1 false} \
+    $::env(PICTURE_PNG)
