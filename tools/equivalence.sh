@@ -6,9 +6,9 @@ set -euo pipefail
 
 netlist=$(realpath "$1")
 work=$(realpath -m "$2")
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
+cells=$kit/sg13g2_stdcell_slow_1p08V_125C.lib
+sram=$kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 stages=$(realpath "$(dirname "$netlist")")/1_synth_stages
 mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 

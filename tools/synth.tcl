@@ -1,15 +1,16 @@
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit $env(FLOW_HOME)/platforms/ihp-sg13g2
 set top $env(DESIGN_TOP)
 set out $env(SYNTH_DIR)
 set reports $env(SYNTH_REPORTS)
 set macro RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# libraries, slow corner; the macro's view comes last so the cells set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$macro.lef
+# the kit's views as sign-off reads them, slow corner; the macro's Liberty comes last so that
+# the cells set the units
+read_liberty $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/lib/${macro}_slow_1p08V_125C.lib
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/$macro.lef
 
 # cells
 # The kit has no scan flip-flop that synthesis maps to, so registers become the plain
