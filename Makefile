@@ -3,6 +3,8 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 

@@ -81,7 +81,7 @@ set_false_path -hold -from [get_ports rst_n]
 # handshake has passed. Each crossing is bounded by one core period and has no hold check.
 set core_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
-set synchronizers [get_cells -hierarchical *first_stage*]
+set synchronizers [get_pins -hierarchical *first_stage*/D]
 set fabric_held [get_cells -hierarchical {*request_index* *request_write* *request_data*}]
 set core_held [get_cells -hierarchical {*response_data* *response_error*}]
 set_max_delay 8.51 -ignore_clock_latency -from $fabric_registers -to $synchronizers

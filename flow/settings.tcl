@@ -4,16 +4,15 @@ set reports $build/reports
 set sdc_file $::env(FLOW_SDC)
 set threads $::env(THREADS)
 
-# kit
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# kit views, as sign-off reads them
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/${sram_master}_slow_1p08V_125C.lib]
 set site CoreSite
 set dont_use {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*

@@ -1,7 +1,7 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $views/sg13g2_tech.lef
+read_lef $views/sg13g2_stdcell.lef
+read_lef $views/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
 # cells and macros only; the power grid and the upper metal would hide them
