@@ -24,10 +24,12 @@ gatesyn ref --top colusa_c2c --lib "$cells" --lib "$sram" --remove-port scan_out
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
-head, body = text.split(";", 1)
-head = re.sub(r"\bscan_out\s*,\s*", "", head)
-body = re.sub(r"\boutput\s+(\[8:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
-open(sys.argv[2], "w").write(head + ";" + body)
+header = re.search(r"\bmodule\s+colusa_c2c\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",")]
+kept = ", ".join(port for port in ports if port != "scan_out")
+text = text[:header.start(1)] + kept + text[header.end(1):]
+text = re.sub(r"\boutput\s+(\[8:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
+open(sys.argv[2], "w").write(text)
 EOF
 
 cat > "$work/job.yaml" <<EOF
