@@ -8,7 +8,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 
-.PHONY: ci ci-flow synth floorplan place checks equivalence picture FORCE
+.PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
 ci: ci-flow
@@ -69,7 +69,11 @@ equivalence: $(BUILD)/1_synth.v $(BUILD)/3_place.v
 	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/1_synth.v $(BUILD)/equivalence/synth > $(LOGS)/equivalence_synth.log 2>&1 || { tail -5 $(LOGS)/equivalence_synth.log; exit 1; }
 	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/3_place.v $(BUILD)/equivalence/place > $(LOGS)/equivalence_place.log 2>&1 || { tail -5 $(LOGS)/equivalence_place.log; exit 1; }
 
-ci-flow: checks equivalence
+# constraints and taps of the placed design, as sign-off judges them before routing
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def > $(LOGS)/early.log 2>&1 || { grep -E '^(FAIL|ERROR)|fail ' $(LOGS)/early.log; exit 1; }
+
+ci-flow: checks equivalence early
 
 # pictures
 doc/figures/placement.png: $(BUILD)/3_place.def scripts/placement_picture.tcl
