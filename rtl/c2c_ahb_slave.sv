@@ -1,0 +1,174 @@
+module c2c_ahb_slave #(
+    parameter int LANES = 4
+) (
+    input  logic        hclk,
+    input  logic        ahb_hresetn,
+    input  logic        core_active,
+    input  logic        ahb_hsel,
+    input  logic [11:0] ahb_haddr,
+    input  logic [1:0]  ahb_htrans,
+    input  logic        ahb_hwrite,
+    input  logic [2:0]  ahb_hsize,
+    input  logic [31:0] ahb_hwdata,
+    input  logic        ahb_hready,
+    output logic        ahb_hreadyout,
+    output logic        ahb_hresp,
+    output logic [31:0] ahb_hrdata,
+    output logic        request,
+    output logic [5:0]  request_index,
+    output logic        request_write,
+    output logic [31:0] request_data,
+    input  logic        acknowledge,
+    input  logic [31:0] response_data,
+    input  logic        response_error
+);
+
+  localparam logic [7:0] LANE_COUNT = 8'(LANES);
+  localparam logic [31:0] IDENTITY = {16'hC2C0, 8'h01, LANE_COUNT};
+
+  // bit 2 drives hreadyout and bit 1 drives hresp
+  typedef enum logic [2:0] {
+    WAIT         = 3'b000,
+    CAPTURE      = 3'b001,
+    ERROR_FIRST  = 3'b010,
+    IDLE         = 3'b100,
+    ERROR_SECOND = 3'b110
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic core_active_seen;
+  logic [2:0] holdoff;
+  logic [5:0] phase_index;
+  logic phase_write;
+
+  logic select;
+  logic aligned_word;
+  logic mapped;
+  logic identity_access;
+  logic identity_read;
+  logic finished;
+  logic finished_read;
+
+  // address decode
+  assign select = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign aligned_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
+  assign mapped = ahb_haddr[11:2] <= 10'd8 || ahb_haddr[11:7] == 5'b00010;
+  assign identity_access = ahb_haddr[11:2] == 10'd0;
+  assign identity_read = ahb_hreadyout && select && aligned_word && identity_access && !ahb_hwrite;
+
+  assign finished = request & acknowledge;
+  assign finished_read = finished && core_active && !response_error && !request_write;
+
+  // New accesses see the core reset one cycle late, so that every address phase that starts
+  // within two cycles after rst_n rises still gets ERROR. It has no fabric reset because it
+  // must follow rst_n while ahb_hresetn is low too.
+  always_ff @(posedge hclk) begin
+    core_active_seen <= core_active;
+  end
+
+  // transfer state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE, ERROR_SECOND: begin
+        if (!select)
+          state_next = IDLE;
+        else if (!(aligned_word && mapped))
+          state_next = ERROR_FIRST;
+        else if (identity_access)
+          state_next = IDLE;
+        else if (!core_active_seen)
+          state_next = ERROR_FIRST;
+        else
+          state_next = CAPTURE;
+      end
+      CAPTURE: begin
+        if (!core_active)
+          state_next = ERROR_FIRST;
+        else
+          state_next = WAIT;
+      end
+      WAIT: begin
+        if (!core_active)
+          state_next = ERROR_FIRST;
+        else if (finished && response_error)
+          state_next = ERROR_FIRST;
+        else if (finished)
+          state_next = IDLE;
+      end
+      ERROR_FIRST:
+        state_next = ERROR_SECOND;
+      default:
+        state_next = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn)
+      state <= IDLE;
+    else
+      state <= state_next;
+  end
+
+  assign ahb_hreadyout = state[2];
+  assign ahb_hresp = state[1];
+
+  // read data
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn)
+      ahb_hrdata <= '0;
+    else if (identity_read)
+      ahb_hrdata <= IDENTITY;
+    else if (finished_read)
+      ahb_hrdata <= response_data;
+    else
+      ahb_hrdata <= '0;
+  end
+
+  // address phase
+  always_ff @(posedge hclk) begin
+    if (state_next == CAPTURE) begin
+      phase_index <= {ahb_haddr[8], ahb_haddr[6:2]};
+      phase_write <= ahb_hwrite;
+    end
+  end
+
+  // The request is loaded in the first data-phase cycle rather than with the address,
+  // because after a short fabric reset the core may still be reading the previous one.
+  always_ff @(posedge hclk) begin
+    if (state == CAPTURE) begin
+      request_index <= phase_index;
+      request_write <= phase_write;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == CAPTURE && phase_write)
+      request_data <= ahb_hwdata;
+  end
+
+  // After a reset or an abort the core may still answer an old request, so the request
+  // line stays low for six cycles before it can rise again.
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn)
+      holdoff <= 3'd5;
+    else if (!core_active_seen)
+      holdoff <= 3'd5;
+    else if (holdoff != 3'd0)
+      holdoff <= holdoff - 3'd1;
+  end
+
+  // four-phase request
+  always_ff @(posedge hclk or negedge ahb_hresetn) begin
+    if (!ahb_hresetn)
+      request <= 1'b0;
+    else if (!core_active)
+      request <= 1'b0;
+    else if (finished)
+      request <= 1'b0;
+    else if ((state == CAPTURE || state == WAIT) && holdoff == 3'd0 && !acknowledge)
+      request <= 1'b1;
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+module c2c_cascade (
+    input  logic        clk,
+    input  logic        core_rst_n,
+    input  logic        cfg_chain_head,
+    input  logic [3:0]  west_row_sync,
+    input  logic        west_count_valid,
+    input  logic [1:0]  west_count_tag,
+    input  logic [11:0] west_count,
+    output logic [3:0]  east_row_sync,
+    output logic        east_count_valid,
+    output logic [1:0]  east_count_tag,
+    output logic [11:0] east_count,
+    input  logic        row_first_beat,
+    input  logic        row_swath_first,
+    input  logic [1:0]  row_tag,
+    input  logic        count_final,
+    input  logic [8:0]  local_count,
+    input  logic [1:0]  count_tag,
+    output logic        set_chain
+);
+
+  logic [3:0] west_row_sync_port;
+  logic west_count_valid_port;
+  logic [1:0] west_count_tag_port;
+  logic [11:0] west_count_port;
+
+  logic [1:0] kept;
+  logic [8:0] oldest_count;
+  logic [1:0] oldest_tag;
+  logic [8:0] newest_count;
+  logic [1:0] newest_tag;
+
+  logic arrival;
+  logic matched;
+  logic store;
+  logic [1:0] remaining;
+  logic overflow;
+  logic [11:0] sum;
+
+  // west port registers
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      west_row_sync_port <= 4'd0;
+      west_count_valid_port <= 1'b0;
+      west_count_tag_port <= 2'd0;
+      west_count_port <= 12'd0;
+    end else begin
+      west_row_sync_port <= west_row_sync;
+      west_count_valid_port <= west_count_valid;
+      west_count_tag_port <= west_count_tag;
+      west_count_port <= west_count;
+    end
+  end
+
+  // row-sync bundle
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      east_row_sync <= 4'd0;
+    else if (!cfg_chain_head)
+      east_row_sync <= west_row_sync_port;
+    else if (row_first_beat)
+      east_row_sync <= {row_tag, row_swath_first, 1'b1};
+    else
+      east_row_sync <= 4'd0;
+  end
+
+  // A west count is judged against the local counts kept before this cycle, and a local
+  // count that becomes final in the same cycle is stored after it.
+  assign arrival = !cfg_chain_head && west_count_valid_port;
+  assign matched = arrival && kept != 2'd0 && oldest_tag == west_count_tag_port;
+  assign store = !cfg_chain_head && count_final;
+  assign remaining = kept - {1'b0, matched};
+  assign overflow = store && remaining == 2'd2;
+  assign set_chain = (arrival && !matched) || overflow;
+  assign sum = west_count_port + {3'd0, oldest_count};
+
+  // two kept local counts, oldest first
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      kept <= 2'd0;
+    else if (cfg_chain_head)
+      kept <= 2'd0;
+    else if (store && !overflow)
+      kept <= remaining + 2'd1;
+    else
+      kept <= remaining;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      oldest_count <= 9'd0;
+      oldest_tag <= 2'd0;
+    end else if (store && remaining == 2'd0) begin
+      oldest_count <= local_count;
+      oldest_tag <= count_tag;
+    end else if (matched || overflow) begin
+      oldest_count <= newest_count;
+      oldest_tag <= newest_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      newest_count <= 9'd0;
+      newest_tag <= 2'd0;
+    end else if (store && remaining != 2'd0) begin
+      newest_count <= local_count;
+      newest_tag <= count_tag;
+    end
+  end
+
+  // east count
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      east_count_valid <= 1'b0;
+    else if (cfg_chain_head)
+      east_count_valid <= count_final;
+    else
+      east_count_valid <= west_count_valid_port;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      east_count_tag <= 2'd0;
+      east_count <= 12'd0;
+    end else if (cfg_chain_head && count_final) begin
+      east_count_tag <= count_tag;
+      east_count <= {3'd0, local_count};
+    end else if (arrival) begin
+      east_count_tag <= west_count_tag_port;
+      east_count <= matched ? sum : west_count_port;
+    end
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+module c2c_regfile (
+    input  logic        clk,
+    input  logic        core_rst_n,
+    input  logic        request,
+    input  logic [5:0]  request_index,
+    input  logic        request_write,
+    input  logic [31:0] request_data,
+    output logic        acknowledge,
+    output logic [31:0] response_data,
+    output logic        response_error,
+    output logic        cfg_enable,
+    output logic        cfg_track,
+    output logic        cfg_chain_head,
+    output logic [10:0] cfg_pitch,
+    output logic [3:0]  cfg_gain,
+    output logic        coef_write,
+    output logic [4:0]  coef_index,
+    output logic [31:0] coef_write_data,
+    input  logic [31:0] coef_read_data,
+    input  logic        set_framing,
+    input  logic        set_chain,
+    input  logic        set_overrun,
+    input  logic [6:0]  correction,
+    input  logic [17:0] rowsum,
+    input  logic [15:0] rowcount,
+    input  logic [8:0]  nonzero
+);
+
+  // word index of each register, with bit 5 selecting the coefficient table
+  localparam logic [5:0] CTRL = 6'd1;
+  localparam logic [5:0] PITCH = 6'd2;
+  localparam logic [5:0] GAIN = 6'd3;
+  localparam logic [5:0] STATUS = 6'd4;
+  localparam logic [5:0] CORRECTION = 6'd5;
+  localparam logic [5:0] ROWSUM = 6'd6;
+  localparam logic [5:0] ROWCOUNT = 6'd7;
+  localparam logic [5:0] NONZERO = 6'd8;
+
+  logic [2:0] status;
+  logic access;
+  logic write;
+  logic coef_select;
+  logic pitch_valid;
+  logic gain_valid;
+  logic rejected;
+  logic [2:0] status_clear;
+  logic [31:0] register_value;
+
+  assign access = request & ~acknowledge;
+  assign write = access & request_write;
+  assign coef_select = request_index[5];
+
+  // write checks
+  assign pitch_valid = request_data[31:11] == '0 && request_data[10:0] >= 11'd128 && request_data[10:0] <= 11'd1920;
+  assign gain_valid = request_data[31:4] == '0;
+
+  always_comb begin
+    rejected = 1'b0;
+    if (coef_select)
+      rejected = cfg_enable;
+    else if (request_index == PITCH)
+      rejected = !pitch_valid;
+    else if (request_index == GAIN)
+      rejected = !gain_valid;
+  end
+
+  // configuration
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_enable <= 1'b0;
+      cfg_track <= 1'b0;
+      cfg_chain_head <= 1'b0;
+    end else if (write && request_index == CTRL) begin
+      cfg_enable <= request_data[0];
+      cfg_track <= request_data[1];
+      cfg_chain_head <= request_data[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cfg_pitch <= 11'd640;
+    else if (write && request_index == PITCH && pitch_valid)
+      cfg_pitch <= request_data[10:0];
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cfg_gain <= 4'd4;
+    else if (write && request_index == GAIN && gain_valid)
+      cfg_gain <= request_data[3:0];
+  end
+
+  // sticky flags, a set in the cycle of a clearing write wins
+  assign status_clear = write && request_index == STATUS ? request_data[2:0] : 3'd0;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      status <= 3'd0;
+    else
+      status <= (status & ~status_clear) | {set_overrun, set_chain, set_framing};
+  end
+
+  // coefficient port
+  assign coef_write = write & coef_select & ~cfg_enable;
+  assign coef_index = request_index[4:0];
+  assign coef_write_data = request_data;
+
+  // read
+  always_comb begin
+    case (request_index)
+      CTRL:
+        register_value = {29'd0, cfg_chain_head, cfg_track, cfg_enable};
+      PITCH:
+        register_value = {21'd0, cfg_pitch};
+      GAIN:
+        register_value = {28'd0, cfg_gain};
+      STATUS:
+        register_value = {29'd0, status};
+      CORRECTION:
+        register_value = {{25{correction[6]}}, correction};
+      ROWSUM:
+        register_value = {{14{rowsum[17]}}, rowsum};
+      ROWCOUNT:
+        register_value = {16'd0, rowcount};
+      NONZERO:
+        register_value = {23'd0, nonzero};
+      default:
+        register_value = coef_select ? coef_read_data : 32'd0;
+    endcase
+  end
+
+  // four-phase acknowledge, with the response held while it is high
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      acknowledge <= 1'b0;
+    else if (access)
+      acknowledge <= 1'b1;
+    else if (!request)
+      acknowledge <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      response_data <= register_value;
+      response_error <= request_write & rejected;
+    end
+  end
+
+endmodule
