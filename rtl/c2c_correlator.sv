@@ -1,0 +1,85 @@
+module c2c_correlator #(
+    parameter int LANES = 4
+) (
+    input  logic                     clk,
+    input  logic                     core_rst_n,
+    input  logic                     beat_valid,
+    input  logic                     beat_first,
+    input  logic                     beat_last,
+    input  logic [LANES-1:0][7:0]    forward,
+    input  logic [LANES-1:0][7:0]    back,
+    input  logic [LANES-1:0]         gradient_positive,
+    input  logic [LANES-1:0]         gradient_negative,
+    input  logic [3:0]               gain,
+    output logic signed [17:0]       rowsum,
+    output logic                     step_valid,
+    output logic                     step_negative,
+    output logic [6:0]               step_magnitude
+);
+
+    logic signed [10:0] beat_total;
+    logic signed [10:0] total;
+    logic signed [17:0] sum;
+    logic signed [17:0] sum_next;
+    logic               sum_final;
+    logic [17:0]        magnitude;
+    logic [17:0]        shifted;
+
+    // terms of one beat
+    always_comb begin
+        beat_total = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (gradient_positive[l]) begin
+                beat_total = beat_total + 11'(forward[l]) - 11'(back[l]);
+            end else if (gradient_negative[l]) begin
+                beat_total = beat_total + 11'(back[l]) - 11'(forward[l]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        total <= beat_total;
+    end
+
+    // row sum
+    assign sum_next = (beat_first ? 18'sd0 : sum) + 18'(total);
+
+    always_ff @(posedge clk) begin
+        if (beat_valid) begin
+            sum <= sum_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rowsum <= '0;
+            sum_final <= 1'b0;
+        end else begin
+            sum_final <= beat_last;
+            if (beat_last) begin
+                rowsum <= sum_next;
+            end
+        end
+    end
+
+    // correction step
+    // q takes the sign off S before the shift and puts it back, so it rounds toward zero,
+    // and any q above 127 moves the correction to its limit anyway
+    assign magnitude = rowsum[17] ? 18'd0 - 18'(rowsum) : 18'(rowsum);
+    assign shifted = magnitude >> gain;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            step_valid <= 1'b0;
+            step_negative <= 1'b0;
+            step_magnitude <= '0;
+        end else begin
+            step_valid <= sum_final;
+            if (sum_final) begin
+                step_negative <= rowsum[17];
+                step_magnitude <= shifted[17:7] != '0 ? 7'd127 : shifted[6:0];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,42 @@
+module c2c_crossbar (
+    input  logic            clk,
+    input  logic            core_rst_n,
+    input  logic            select_load,
+    input  logic [1:0]      forward_rotation,
+    input  logic [1:0]      back_rotation,
+    input  logic [1:0]      center_bank,
+    input  logic [3:0][7:0] forward_pixels,
+    input  logic [3:0][7:0] back_pixels,
+    input  logic [3:0][7:0] center_pixels,
+    output logic [3:0][7:0] forward_taps,
+    output logic [3:0][7:0] back_taps,
+    output logic [7:0]      center
+);
+
+    logic [1:0] forward_select;
+    logic [1:0] back_select;
+    logic [1:0] center_select;
+
+    // select of the next row, kept beside its muxes
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            forward_select <= '0;
+            back_select <= '0;
+            center_select <= '0;
+        end else if (select_load) begin
+            forward_select <= forward_rotation;
+            back_select <= back_rotation;
+            center_select <= center_bank;
+        end
+    end
+
+    // tap t of a copy comes from the bank of its base row plus t
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < 4; t++) begin
+            forward_taps[t] <= forward_pixels[2'(forward_select + 2'(t))];
+            back_taps[t] <= back_pixels[2'(back_select + 2'(t))];
+        end
+        center <= center_pixels[center_select];
+    end
+
+endmodule

@@ -1,0 +1,99 @@
+module c2c_lane (
+    input  logic            clk,
+    input  logic            core_rst_n,
+    input  logic            select_load,
+    input  logic [1:0]      forward_rotation,
+    input  logic [1:0]      back_rotation,
+    input  logic [1:0]      center_bank,
+    input  logic            coefficient_load_forward,
+    input  logic            coefficient_load_back,
+    input  logic [31:0]     coefficients,
+    input  logic [3:0][7:0] forward_pixels,
+    input  logic [3:0][7:0] back_pixels,
+    input  logic [3:0][7:0] center_pixels,
+    output logic [7:0]      forward_delayed,
+    output logic [7:0]      back,
+    output logic            gradient_positive,
+    output logic            gradient_negative,
+    output logic [8:0]      difference
+);
+
+    logic [3:0][7:0]   forward_taps;
+    logic [3:0][7:0]   back_taps;
+    logic [7:0]        center;
+    logic [7:0]        center_delayed;
+    logic [7:0]        forward;
+    logic [2:0]        positive_pipe;
+    logic [2:0]        negative_pipe;
+    logic signed [8:0] forward_difference;
+    logic signed [8:0] back_difference;
+    logic              pick_forward;
+    logic              opposite;
+
+    c2c_crossbar u_crossbar (
+        .clk              (clk),
+        .core_rst_n       (core_rst_n),
+        .select_load      (select_load),
+        .forward_rotation (forward_rotation),
+        .back_rotation    (back_rotation),
+        .center_bank      (center_bank),
+        .forward_pixels   (forward_pixels),
+        .back_pixels      (back_pixels),
+        .center_pixels    (center_pixels),
+        .forward_taps     (forward_taps),
+        .back_taps        (back_taps),
+        .center           (center)
+    );
+
+    c2c_interpolator u_forward (
+        .clk              (clk),
+        .coefficient_load (coefficient_load_forward),
+        .coefficients     (coefficients),
+        .taps             (forward_taps),
+        .pixel            (forward)
+    );
+
+    c2c_interpolator u_back (
+        .clk              (clk),
+        .coefficient_load (coefficient_load_back),
+        .coefficients     (coefficients),
+        .taps             (back_taps),
+        .pixel            (back)
+    );
+
+    // gradient sign from forward taps 1 and 2, carried to the back result
+    always_ff @(posedge clk) begin
+        positive_pipe <= {positive_pipe[1:0], forward_taps[2] > forward_taps[1]};
+        negative_pipe <= {negative_pipe[1:0], forward_taps[2] < forward_taps[1]};
+    end
+
+    assign gradient_positive = positive_pipe[2];
+    assign gradient_negative = negative_pipe[2];
+
+    // stage D
+    always_ff @(posedge clk) begin
+        forward_delayed <= forward;
+        center_delayed <= center;
+        forward_difference <= $signed({1'b0, forward_delayed}) - $signed({1'b0, center_delayed});
+        back_difference <= $signed({1'b0, back}) - $signed({1'b0, center_delayed});
+    end
+
+    // arbiter
+    // a zero difference counts as either sign
+    always_comb begin
+        opposite = (forward_difference > 0 && back_difference < 0) || (forward_difference < 0 && back_difference > 0);
+        if (forward_difference < 0 || back_difference < 0) begin
+            pick_forward = forward_difference >= back_difference;
+        end else begin
+            pick_forward = forward_difference <= back_difference;
+        end
+        if (opposite) begin
+            difference = '0;
+        end else if (pick_forward) begin
+            difference = forward_difference;
+        end else begin
+            difference = back_difference;
+        end
+    end
+
+endmodule

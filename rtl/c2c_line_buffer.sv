@@ -1,0 +1,111 @@
+module c2c_line_buffer (
+    input  logic            clk,
+    input  logic            core_rst_n,
+    input  logic            scan_en,
+    input  logic [1:0]      slot,
+    input  logic            read_forward,
+    input  logic            read_back,
+    input  logic            read_center,
+    input  logic [3:0]      group,
+    input  logic            write_request,
+    input  logic [1:0]      write_bank,
+    input  logic [8:0]      write_address,
+    input  logic [127:0]    write_data,
+    input  logic            rows_load,
+    input  logic [6:0]      forward_base,
+    input  logic [6:0]      back_base,
+    input  logic [6:0]      center_row,
+    output logic [3:0][31:0] forward_pixels,
+    output logic [3:0][31:0] back_pixels,
+    output logic [3:0][31:0] center_pixels
+);
+
+    c2c_bank #(.BANK(2'd0)) u_bank0 (
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
+        .slot           (slot),
+        .read_forward   (read_forward),
+        .read_back      (read_back),
+        .read_center    (read_center),
+        .group          (group),
+        .write_request  (write_request),
+        .write_bank     (write_bank),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .rows_load      (rows_load),
+        .forward_base   (forward_base),
+        .back_base      (back_base),
+        .center_row     (center_row),
+        .forward_pixels (forward_pixels[0]),
+        .back_pixels    (back_pixels[0]),
+        .center_pixels  (center_pixels[0])
+    );
+
+    c2c_bank #(.BANK(2'd1)) u_bank1 (
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
+        .slot           (slot),
+        .read_forward   (read_forward),
+        .read_back      (read_back),
+        .read_center    (read_center),
+        .group          (group),
+        .write_request  (write_request),
+        .write_bank     (write_bank),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .rows_load      (rows_load),
+        .forward_base   (forward_base),
+        .back_base      (back_base),
+        .center_row     (center_row),
+        .forward_pixels (forward_pixels[1]),
+        .back_pixels    (back_pixels[1]),
+        .center_pixels  (center_pixels[1])
+    );
+
+    c2c_bank #(.BANK(2'd2)) u_bank2 (
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
+        .slot           (slot),
+        .read_forward   (read_forward),
+        .read_back      (read_back),
+        .read_center    (read_center),
+        .group          (group),
+        .write_request  (write_request),
+        .write_bank     (write_bank),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .rows_load      (rows_load),
+        .forward_base   (forward_base),
+        .back_base      (back_base),
+        .center_row     (center_row),
+        .forward_pixels (forward_pixels[2]),
+        .back_pixels    (back_pixels[2]),
+        .center_pixels  (center_pixels[2])
+    );
+
+    c2c_bank #(.BANK(2'd3)) u_bank3 (
+        .clk            (clk),
+        .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
+        .slot           (slot),
+        .read_forward   (read_forward),
+        .read_back      (read_back),
+        .read_center    (read_center),
+        .group          (group),
+        .write_request  (write_request),
+        .write_bank     (write_bank),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .rows_load      (rows_load),
+        .forward_base   (forward_base),
+        .back_base      (back_base),
+        .center_row     (center_row),
+        .forward_pixels (forward_pixels[3]),
+        .back_pixels    (back_pixels[3]),
+        .center_pixels  (center_pixels[3])
+    );
+
+endmodule

@@ -1,0 +1,178 @@
+module c2c_pixel_input (
+    input  logic         clk,
+    input  logic         core_rst_n,
+    input  logic         cfg_enable,
+    input  logic         pix_valid,
+    output logic         pix_ready,
+    input  logic [63:0]  pix_data,
+    input  logic         pix_sof,
+    input  logic         pix_eol,
+    input  logic [1:0]   slot,
+    input  logic         limit_active,
+    input  logic [7:0]   limit_row,
+    output logic         write_request,
+    output logic [1:0]   write_bank,
+    output logic [8:0]   write_address,
+    output logic [127:0] write_data,
+    output logic         swath_start,
+    output logic [7:0]   swath_start_row,
+    output logic [7:0]   stored_end,
+    output logic         set_framing,
+    output logic         set_overrun
+);
+
+    logic        port_valid;
+    logic        port_sof;
+    logic        port_eol;
+    logic [63:0] port_data;
+
+    logic        waiting;
+    logic [4:0]  word;
+    logic [7:0]  input_row;
+    logic [4:0]  position;
+    logic        take;
+
+    logic [2:0]  count;
+    logic [63:0] head_north;
+    logic [63:0] head_south;
+    logic [63:0] tail_north;
+    logic [63:0] tail_south;
+    logic        pop;
+    logic [2:0]  push_position;
+    logic        write_issued;
+    logic [3:0]  write_group;
+    logic [7:0]  write_row;
+
+    logic        accepting;
+    logic [3:0]  committed;
+    logic [3:0]  room;
+    logic [5:0]  next_position;
+    logic [7:0]  next_row;
+    logic [7:0]  row_lead;
+    logic        row_allowed;
+
+    // port registers
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            port_valid <= 1'b0;
+            port_sof <= 1'b0;
+            port_eol <= 1'b0;
+            set_overrun <= 1'b0;
+        end else begin
+            port_valid <= pix_valid && pix_ready;
+            port_sof <= pix_sof;
+            port_eol <= pix_eol;
+            set_overrun <= pix_valid && !pix_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        port_data <= pix_data;
+    end
+
+    // framing
+    always_comb begin
+        position = waiting ? 5'd0 : word;
+        take = port_valid && cfg_enable && (port_sof || !waiting);
+        swath_start = take && port_sof && position == 5'd0;
+        swath_start_row = input_row;
+        set_framing = port_valid && cfg_enable
+            && (!take || (port_sof && position != 5'd0) || (port_eol != (position == 5'd31)));
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            waiting <= 1'b1;
+            word <= '0;
+            input_row <= '0;
+        end else if (!cfg_enable) begin
+            waiting <= 1'b1;
+            word <= '0;
+            input_row <= write_row;
+        end else if (take) begin
+            waiting <= 1'b0;
+            word <= position + 5'd1;
+            if (position == 5'd31) begin
+                input_row <= input_row + 8'd1;
+            end
+        end
+    end
+
+    // write buffer, filled as head north, head south, tail north, tail south
+    assign pop = write_issued && cfg_enable && count >= 3'd2;
+    assign push_position = count - (pop ? 3'd2 : 3'd0);
+
+    always_ff @(posedge clk) begin
+        if (write_issued) begin
+            head_north <= tail_north;
+            head_south <= tail_south;
+        end
+        if (take) begin
+            case (push_position[1:0])
+                2'd0: head_north <= port_data;
+                2'd1: head_south <= port_data;
+                2'd2: tail_north <= port_data;
+                default: tail_south <= port_data;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            count <= '0;
+        end else if (!cfg_enable) begin
+            count <= '0;
+        end else begin
+            count <= push_position + 3'(take);
+        end
+    end
+
+    // bank writes in slot 3
+    // the head drives the macro inputs and must hold until they are sampled, two cycles
+    // after the request
+    assign write_request = cfg_enable && slot == 2'd3 && count >= 3'd2;
+    assign write_bank = write_row[1:0];
+    assign write_address = {write_row[6:2], write_group};
+    assign write_data = {head_south, head_north};
+    assign stored_end = write_row;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_issued <= 1'b0;
+            write_group <= '0;
+            write_row <= '0;
+        end else begin
+            write_issued <= write_request;
+            if (!cfg_enable) begin
+                write_group <= '0;
+            end else if (pop) begin
+                write_group <= write_group + 4'd1;
+                if (write_group == 4'd15) begin
+                    write_row <= write_row + 8'd1;
+                end
+            end
+        end
+    end
+
+    // ready
+    // a word taken next cycle enters the buffer three edges from now, so room is counted
+    // after the words in flight and only the writes already requested
+    always_comb begin
+        accepting = pix_valid && pix_ready;
+        committed = 4'(count) + 4'(port_valid) + 4'(accepting) + 4'd1;
+        room = 4'd4 + (write_issued ? 4'd2 : 4'd0) + (write_request ? 4'd2 : 4'd0);
+        next_position = 6'(position) + 6'(port_valid) + 6'(accepting);
+        next_row = input_row + 8'(next_position[5]);
+        row_lead = next_row - limit_row;
+        row_allowed = !limit_active || row_lead[7] || row_lead <= 8'd65;
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            pix_ready <= 1'b0;
+        end else begin
+            pix_ready <= cfg_enable && committed <= room && row_allowed;
+        end
+    end
+
+endmodule

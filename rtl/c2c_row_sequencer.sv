@@ -1,0 +1,274 @@
+module c2c_row_sequencer (
+    input  logic              clk,
+    input  logic              core_rst_n,
+    input  logic              cfg_enable,
+    input  logic              cfg_track,
+    input  logic [10:0]       cfg_pitch,
+    input  logic [3:0]        cfg_gain,
+    input  logic              swath_start,
+    input  logic [7:0]        swath_start_row,
+    input  logic [7:0]        stored_end,
+    input  logic              step_valid,
+    input  logic              step_negative,
+    input  logic [6:0]        step_magnitude,
+    output logic [1:0]        slot,
+    output logic              read_forward,
+    output logic              read_back,
+    output logic              read_center,
+    output logic [3:0]        group,
+    output logic              rows_load,
+    output logic [6:0]        forward_base,
+    output logic [6:0]        back_base,
+    output logic [6:0]        center_row,
+    output logic [4:0]        lookup_index,
+    output logic              coefficient_load_forward,
+    output logic              coefficient_load_back,
+    output logic [3:0]        gain,
+    output logic              limit_active,
+    output logic [7:0]        limit_row,
+    output logic              beat_valid,
+    output logic              beat_first,
+    output logic              beat_last,
+    output logic              row_swath_first,
+    output logic [1:0]        row_tag,
+    output logic signed [6:0] correction
+);
+
+    localparam logic [4:0] READ_FRAMES = 5'd16;
+    localparam logic [4:0] LAST_TAIL = 5'd18;
+    localparam logic [4:0] IDLE = 5'd19;
+
+    logic [4:0]        frame;
+    logic              reading;
+    logic              ready;
+    logic              start_row;
+
+    logic [7:0]        center;
+    logic [7:0]        next;
+    logic              next_first;
+    logic              in_swath;
+    logic              params_valid;
+    logic              old_pending;
+    logic [7:0]        old_end;
+    logic [7:0]        pending_first;
+    logic [7:0]        next_advanced;
+    logic              first_advanced;
+    logic              valid_advanced;
+    logic              old_rows_left;
+
+    logic              first_trigger;
+    logic              setup_first;
+    logic [10:0]       pitch_loaded;
+    logic [10:0]       pitch_effective;
+    logic signed [8:0] stepped;
+    logic [10:0]       pitch_stepped;
+    logic signed [6:0] correction_updated;
+    logic [10:0]       pitch_updated;
+    logic [5:0]        integer_rows;
+    logic [4:0]        fraction;
+    logic [4:0]        forward_phase;
+    logic [4:0]        back_phase;
+
+    logic [8:0]        beat_pipe;
+
+    // true when distance is 64 to 127 rows
+    function automatic logic spans_window(input logic [7:0] distance);
+        return distance[7:6] == 2'b01;
+    endfunction
+
+    // frame and slot
+    assign reading = frame < READ_FRAMES;
+    assign group = frame[3:0];
+    assign read_forward = reading && slot == 2'd0;
+    assign read_back = reading && slot == 2'd1;
+    assign read_center = reading && slot == 2'd2;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            slot <= '0;
+            frame <= IDLE;
+        end else begin
+            slot <= slot + 2'd1;
+            if (slot == 2'd3) begin
+                if (start_row) begin
+                    frame <= '0;
+                end else if (frame != IDLE) begin
+                    frame <= frame + 5'd1;
+                end
+            end
+        end
+    end
+
+    // readiness and row start
+    assign ready = spans_window(stored_end - next) && (!old_pending || spans_window(old_end - next));
+    assign start_row = slot == 2'd3 && frame >= LAST_TAIL && cfg_enable && in_swath && params_valid && ready;
+
+    // swath tracking
+    // a new swath that leaves center rows of the old one to do is held in old_end and
+    // pending_first until they are done
+    always_comb begin
+        next_advanced = start_row ? next + 8'd1 : next;
+        first_advanced = start_row ? 1'b0 : next_first;
+        old_rows_left = spans_window(swath_start_row - next_advanced);
+        if (start_row) begin
+            valid_advanced = 1'b0;
+        end else if (rows_load) begin
+            valid_advanced = setup_first == next_first;
+        end else begin
+            valid_advanced = params_valid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            next <= '0;
+            next_first <= 1'b0;
+            in_swath <= 1'b0;
+            params_valid <= 1'b0;
+            old_pending <= 1'b0;
+            old_end <= '0;
+            pending_first <= '0;
+        end else if (!cfg_enable) begin
+            in_swath <= 1'b0;
+            params_valid <= 1'b0;
+            old_pending <= 1'b0;
+        end else if (swath_start && (!in_swath || !old_rows_left)) begin
+            next <= swath_start_row + 8'd64;
+            next_first <= 1'b1;
+            in_swath <= 1'b1;
+            params_valid <= 1'b0;
+            old_pending <= 1'b0;
+        end else if (swath_start) begin
+            next <= next_advanced;
+            next_first <= first_advanced;
+            params_valid <= valid_advanced;
+            old_pending <= 1'b1;
+            if (!old_pending) begin
+                old_end <= swath_start_row;
+            end
+            pending_first <= swath_start_row + 8'd64;
+        end else if (old_pending && !spans_window(old_end - next)) begin
+            next <= pending_first;
+            next_first <= 1'b1;
+            params_valid <= 1'b0;
+            old_pending <= 1'b0;
+        end else begin
+            next <= next_advanced;
+            next_first <= first_advanced;
+            params_valid <= valid_advanced;
+        end
+    end
+
+    // current row
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            center <= '0;
+            row_swath_first <= 1'b0;
+            row_tag <= '0;
+        end else if (start_row) begin
+            center <= next;
+            row_swath_first <= next_first;
+            row_tag <= next_first ? 2'd0 : row_tag + 2'd1;
+        end
+    end
+
+    // rows the writer must not reach
+    assign limit_active = reading || in_swath;
+    assign limit_row = reading ? center : next;
+
+    // correction
+    // every finished row steps the correction, and the set-up of a swath's first center row
+    // clears it again, so the last row sum of the old swath is never used
+    assign first_trigger = cfg_enable && in_swath && next_first && !params_valid && ready
+        && frame == IDLE && !rows_load && !coefficient_load_forward && !swath_start;
+
+    // the pitch is stepped beside the correction, which relies on pitch_effective
+    // holding PITCH + C at every step
+    always_comb begin
+        stepped = step_negative ? 9'(correction) + 9'(step_magnitude) : 9'(correction) - 9'(step_magnitude);
+        pitch_stepped = step_negative ? pitch_effective + 11'(step_magnitude) : pitch_effective - 11'(step_magnitude);
+        if (!cfg_track) begin
+            correction_updated = correction;
+            pitch_updated = pitch_effective;
+        end else if (stepped > 9'sd32) begin
+            correction_updated = 7'sd32;
+            pitch_updated = pitch_loaded + 11'd32;
+        end else if (stepped < -9'sd32) begin
+            correction_updated = -7'sd32;
+            pitch_updated = pitch_loaded - 11'd32;
+        end else begin
+            correction_updated = stepped[6:0];
+            pitch_updated = pitch_stepped;
+        end
+    end
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            pitch_loaded <= 11'd640;
+            gain <= 4'd4;
+            correction <= '0;
+            pitch_effective <= 11'd640;
+        end else if (first_trigger) begin
+            pitch_loaded <= cfg_pitch;
+            gain <= cfg_gain;
+            correction <= '0;
+            pitch_effective <= cfg_pitch;
+        end else if (step_valid) begin
+            correction <= correction_updated;
+            pitch_effective <= pitch_updated;
+        end
+    end
+
+    // tap rows, crossbar select and phases
+    assign integer_rows = pitch_effective[10:5];
+    assign fraction = pitch_effective[4:0];
+    assign forward_base = next[6:0] + 7'(integer_rows) - 7'd1;
+    assign back_base = next[6:0] - 7'(integer_rows) - 7'd1 - 7'(fraction != 5'd0);
+    assign center_row = next[6:0];
+    assign lookup_index = coefficient_load_forward ? forward_phase : back_phase;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rows_load <= 1'b0;
+            setup_first <= 1'b0;
+            coefficient_load_forward <= 1'b0;
+            coefficient_load_back <= 1'b0;
+            forward_phase <= '0;
+            back_phase <= '0;
+        end else begin
+            rows_load <= first_trigger || step_valid;
+            setup_first <= first_trigger;
+            coefficient_load_forward <= rows_load;
+            coefficient_load_back <= coefficient_load_forward;
+            if (rows_load) begin
+                forward_phase <= fraction;
+                back_phase <= 5'd0 - fraction;
+            end
+        end
+    end
+
+    // twelve-cycle bound
+    // the tail frames end twelve cycles after the last read, so bank rows of a continuing
+    // row that are loaded once the frame count rests at IDLE came too late
+    always @(posedge clk) begin
+        if (rows_load && !setup_first) begin
+            assert (frame != IDLE);
+        end
+    end
+
+    // beat framing
+    // rows are at least twelve cycles apart, so the first and last beats are the edges of
+    // the delayed read window, whose stage 7 lines up with the row sum and stage D
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            beat_pipe <= '0;
+        end else begin
+            beat_pipe <= {beat_pipe[7:0], reading};
+        end
+    end
+
+    assign beat_valid = beat_pipe[7];
+    assign beat_first = beat_pipe[7] && !beat_pipe[8];
+    assign beat_last = beat_pipe[7] && !beat_pipe[6];
+
+endmodule
