@@ -4,7 +4,6 @@ module c2c_correlator #(
     input  logic                     clk,
     input  logic                     core_rst_n,
     input  logic                     beat_valid,
-    input  logic                     beat_first,
     input  logic                     beat_last,
     input  logic [LANES-1:0][7:0]    forward,
     input  logic [LANES-1:0][7:0]    back,
@@ -41,21 +40,21 @@ module c2c_correlator #(
         total <= beat_total;
     end
 
-    // row sum
-    assign sum_next = (beat_first ? 18'sd0 : sum) + 18'(total);
-
-    always_ff @(posedge clk) begin
-        if (beat_valid) begin
-            sum <= sum_next;
-        end
-    end
+    // row sum, cleared after the last beat of each row
+    assign sum_next = sum + 18'(total);
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
+            sum <= '0;
             rowsum <= '0;
             sum_final <= 1'b0;
         end else begin
             sum_final <= beat_last;
+            if (sum_final) begin
+                sum <= '0;
+            end else if (beat_valid) begin
+                sum <= sum_next;
+            end
             if (beat_last) begin
                 rowsum <= sum_next;
             end

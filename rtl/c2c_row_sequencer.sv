@@ -41,7 +41,9 @@ module c2c_row_sequencer (
     logic [4:0]        frame;
     logic              reading;
     logic              ready;
+    logic              start_pending;
     logic              start_row;
+    logic [7:0]        lead;
 
     logic [7:0]        center;
     logic [7:0]        next;
@@ -100,8 +102,18 @@ module c2c_row_sequencer (
     end
 
     // readiness and row start
+    // the start is decided a cycle ahead and confirmed by params_valid, which falls whenever
+    // next moves to another swath
     assign ready = spans_window(stored_end - next) && (!old_pending || spans_window(old_end - next));
-    assign start_row = slot == 2'd3 && frame >= LAST_TAIL && cfg_enable && in_swath && params_valid && ready;
+    assign start_row = start_pending && params_valid && cfg_enable;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            start_pending <= 1'b0;
+        end else begin
+            start_pending <= slot == 2'd2 && frame >= LAST_TAIL && cfg_enable && in_swath && valid_advanced && ready;
+        end
+    end
 
     // swath tracking
     // a new swath that leaves center rows of the old one to do is held in old_end and
@@ -109,7 +121,8 @@ module c2c_row_sequencer (
     always_comb begin
         next_advanced = start_row ? next + 8'd1 : next;
         first_advanced = start_row ? 1'b0 : next_first;
-        old_rows_left = spans_window(swath_start_row - next_advanced);
+        lead = swath_start_row - next;
+        old_rows_left = spans_window(lead) && !(start_row && lead == 8'd64);
         if (start_row) begin
             valid_advanced = 1'b0;
         end else if (rows_load) begin

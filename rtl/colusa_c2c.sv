@@ -289,7 +289,6 @@ module colusa_c2c #(
         .clk               (clk),
         .core_rst_n        (core_rst_n),
         .beat_valid        (beat_valid),
-        .beat_first        (beat_first),
         .beat_last         (beat_last),
         .forward           (forward_result),
         .back              (back_result),
