@@ -42,6 +42,7 @@ module c2c_row_sequencer (
     logic              reading;
     logic              ready;
     logic              start_pending;
+    logic              params_loading;
     logic              start_row;
     logic [7:0]        lead;
 
@@ -102,16 +103,18 @@ module c2c_row_sequencer (
     end
 
     // readiness and row start
-    // the start is decided a cycle ahead and confirmed by params_valid, which falls whenever
-    // next moves to another swath
+    // the start is decided a cycle ahead and confirmed in slot 3 by parameters that are
+    // valid or being loaded, which fails whenever next has moved to another swath
     assign ready = spans_window(stored_end - next) && (!old_pending || spans_window(old_end - next));
-    assign start_row = start_pending && params_valid && cfg_enable;
+    assign params_loading = rows_load && setup_first == next_first;
+    assign start_row = start_pending && cfg_enable && (params_valid || params_loading);
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             start_pending <= 1'b0;
         end else begin
-            start_pending <= slot == 2'd2 && frame >= LAST_TAIL && cfg_enable && in_swath && valid_advanced && ready;
+            start_pending <= slot == 2'd2 && frame >= LAST_TAIL && cfg_enable && in_swath && ready
+                && (params_valid || params_loading || (step_valid && !next_first));
         end
     end
 
@@ -126,7 +129,7 @@ module c2c_row_sequencer (
         if (start_row) begin
             valid_advanced = 1'b0;
         end else if (rows_load) begin
-            valid_advanced = setup_first == next_first;
+            valid_advanced = params_loading;
         end else begin
             valid_advanced = params_valid;
         end
