@@ -70,10 +70,14 @@ module c2c_lane (
     assign gradient_positive = positive_pipe[2];
     assign gradient_negative = negative_pipe[2];
 
-    // stage D
+    // forward result and center pixel wait for the back result
     always_ff @(posedge clk) begin
         forward_delayed <= forward;
         center_delayed <= center;
+    end
+
+    // stage D
+    always_ff @(posedge clk) begin
         forward_difference <= $signed({1'b0, forward_delayed}) - $signed({1'b0, center_delayed});
         back_difference <= $signed({1'b0, back}) - $signed({1'b0, center_delayed});
     end
