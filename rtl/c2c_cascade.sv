@@ -1,6 +1,7 @@
 module c2c_cascade (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        cfg_enable,
     input  logic        cfg_chain_head,
     input  logic [3:0]  west_row_sync,
     input  logic        west_count_valid,
@@ -24,6 +25,7 @@ module c2c_cascade (
   logic [1:0] west_count_tag_port;
   logic [11:0] west_count_port;
 
+  logic armed;
   logic [1:0] kept;
   logic [8:0] oldest_count;
   logic [1:0] oldest_tag;
@@ -52,12 +54,23 @@ module c2c_cascade (
     end
   end
 
+  // After a core reset the east outputs stay low until the block is enabled, even where
+  // the west neighbour is already running.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      armed <= 1'b0;
+    else if (cfg_enable)
+      armed <= 1'b1;
+  end
+
   // row-sync bundle
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       east_row_sync <= 4'd0;
-    else if (!cfg_chain_head)
+    else if (!cfg_chain_head && armed)
       east_row_sync <= west_row_sync_port;
+    else if (!cfg_chain_head)
+      east_row_sync <= 4'd0;
     else if (row_first_beat)
       east_row_sync <= {row_tag, row_swath_first, 1'b1};
     else
@@ -66,7 +79,7 @@ module c2c_cascade (
 
   // A west count is judged against the local counts kept before this cycle, and a local
   // count that becomes final in the same cycle is stored after it.
-  assign arrival = !cfg_chain_head && west_count_valid_port;
+  assign arrival = armed && !cfg_chain_head && west_count_valid_port;
   assign matched = arrival && kept != 2'd0 && oldest_tag == west_count_tag_port;
   assign store = !cfg_chain_head && count_final;
   assign remaining = kept - {1'b0, matched};
@@ -116,7 +129,7 @@ module c2c_cascade (
     else if (cfg_chain_head)
       east_count_valid <= count_final;
     else
-      east_count_valid <= west_count_valid_port;
+      east_count_valid <= arrival;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin

@@ -325,6 +325,7 @@ module colusa_c2c #(
     c2c_cascade u_cascade (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .cfg_enable       (cfg_enable),
         .cfg_chain_head   (cfg_chain_head),
         .west_row_sync    (west_row_sync),
         .west_count_valid (west_count_valid),
