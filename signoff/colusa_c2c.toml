@@ -25,8 +25,8 @@ reason = "the scan chains are stitched by location after the first global placem
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "AHB-Lite sideband inputs that a register slave without bursts, protection or locking has no use for"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that a register slave without bursts, protection or locking has no use for; NONSEQ and SEQ are taken alike, so HTRANS[0] is not read"
 
 [decks]
 extra_rules = false
