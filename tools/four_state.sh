@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# usage: tools/four_state.sh WORK_FOLDER TOP FILE...
+# Runs TOP with poppy in four states, from X, with the kit's cell and SRAM models and their
+# specify blocks off. Exit 0 only when the run reaches its end without an error.
+set -euo pipefail
+
+work=$1
+top=$2
+shift 2
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+threads=${THREADS:-4}
+
+# the primitives must come before the cells that instantiate them unnamed
+mkdir -p "$work"
+poppy sim --top "$top" --threads "$threads" --build-threads "$threads" --cache "$work/cache" \
+    -nospecify +define+FUNCTIONAL \
+    -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$@"
