@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/place_setup.txt
 report_checks -path_delay max -format end -group_path_count 50 > $reports/place_setup_ends.txt
-report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 20 -digits 3 \
+report_checks -path_delay max -from [all_registers] -to [all_registers] -path_group clk -group_path_count 20 -digits 3 \
     > $reports/place_setup_registers.txt
 set summary [open $reports/place_timing.txt w]
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
