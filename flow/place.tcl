@@ -2,6 +2,9 @@ source [file dirname [info script]]/settings.tcl
 open_design $build/2_4_pdn.odb
 set_routing_layers -signal $signal_layers
 
+# a buffer at every port, which later repairs keep
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

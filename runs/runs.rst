@@ -29,3 +29,13 @@ detailed routing on, so their columns stay empty until a run reaches those stage
      -
      - 3689.28 × 922.32
      - 514,451 after scan insertion
+   * - `port buffers <02_port_buffers.rst>`_
+     - eb6671f
+     - detailed placement
+     - 0.673
+     - 0.000
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 514,451 after scan insertion
