@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # usage: tools/equivalence.sh NETLIST WORK_FOLDER
-# Proves NETLIST equal to the rtl of design.json in functional mode, with scan_en held at 0
-# and the scan outputs left out of both sides. Only exit 0 is a proof.
 set -euo pipefail
 
 netlist=$(realpath "$1")
