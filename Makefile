@@ -82,3 +82,81 @@ doc/figures/placement.png: $(BUILD)/3_place.def scripts/placement_picture.tcl
 	openroad -exit -no_init scripts/placement_picture.tcl > $(LOGS)/placement_picture.log 2>&1
 
 picture: doc/figures/placement.png
+
+# scan chains and clock tree
+.PHONY: cts route final gds views layout-picture
+
+$(BUILD)/4_1_scan.sha256: $(BUILD)/3_place.odb flow/scan_chains.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/4_1_scan.odb: $(BUILD)/4_1_scan.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/scan_chains.tcl > $(LOGS)/4_1_scan.log 2>&1 || { tail -20 $(LOGS)/4_1_scan.log; exit 1; }
+
+$(BUILD)/4_cts.sha256: $(BUILD)/4_1_scan.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
+cts: $(BUILD)/4_cts.odb
+
+# routing
+$(BUILD)/5_route.sha256: $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
+route: $(BUILD)/5_route.odb
+
+# fill, final database, DEF, netlist and parasitics
+$(BUILD)/6_final.sha256: $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+final: $(BUILD)/6_final.odb
+
+# gds of the final layout with the cells' own layouts
+KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+$(BUILD)/6_gds.sha256: $(BUILD)/6_final.def scripts/gds_merge.py FORCE
+	@$(STAMP)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.sha256
+	python3 scripts/gds_merge.py --def $(BUILD)/6_final.def --top $(DESIGN) --out $@ \
+	    --map $(KIT_VIEWS)/sg13g2.map \
+	    --lef $(KIT_VIEWS)/lef/sg13g2_tech.lef --lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef \
+	    --lef $(KIT_VIEWS)/lef/$(SRAM_MASTER).lef \
+	    --gds $(KIT_VIEWS)/gds/sg13g2_stdcell.gds --gds $(KIT_VIEWS)/gds/$(SRAM_MASTER).gds \
+	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds
+
+# hand-off views: abstract, Liberty at each corner in a session of its own, netlist, SPEF, SDC
+VIEW_FILES = $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib
+
+$(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views/$(DESIGN)_slow.lib
+
+$(BUILD)/views.sha256: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views.sha256
+	VIEW_CORNER=$* $(FLOW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+views: $(VIEW_FILES)
+
+# picture of the routed layout
+$(BUILD)/layout_picture.sha256: $(BUILD)/6_final.def scripts/layout_picture.tcl FORCE
+	@$(STAMP)
+
+doc/figures/layout.png: $(BUILD)/layout_picture.sha256
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+layout-picture: doc/figures/layout.png

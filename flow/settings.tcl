@@ -13,6 +13,12 @@ set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/${sram_master}_typ_1p20V_25C.lib]
 set site CoreSite
 set dont_use {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
@@ -60,6 +66,31 @@ set top_supply_layer TopMetal1
 # placement
 set place_density 0.62
 
+# scan chains
+set core_chains 8
+set scan_column_width 40.0
+set scan_out_buffer sg13g2_buf_4
+
+# clock tree
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8
+set tree_max_skew 0.25
+set insertion_window {2.0 2.7}
+# The chain at the root is tuned on placement estimates, which read the routed tree about
+# 0.1 ns late, so the target lies that much above the middle of the window.
+set insertion_target 2.45
+set insertion_skew 0.6
+set root_driver sg13g2_buf_8
+set hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc open_design {database} {
     global slow_libs sdc_file platform threads dont_use
     set_thread_count $threads
@@ -68,4 +99,41 @@ proc open_design {database} {
     read_sdc $sdc_file
     source $platform/setRC.tcl
     set_dont_use $dont_use
+}
+
+# slow and fast corners in one session, for setup at the first and hold at both
+proc open_corners {database} {
+    global slow_libs fast_libs sdc_file platform threads dont_use
+    set_thread_count $threads
+    read_db $database
+    define_corners slow fast
+    foreach lib $slow_libs { read_liberty -corner slow $lib }
+    foreach lib $fast_libs { read_liberty -corner fast $lib }
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+# clock arrival at each sink of a clock, register and macro pins alike, early and late
+proc clock_arrivals {clock corner} {
+    set head "($clock ^) r "
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "clock_arrivals: no arrival of $clock at [get_full_name $pin]"
+        }
+        dict set arrivals [get_full_name $pin] [list $early $late]
+    }
+    return $arrivals
+}
+
+# the router's count of violations on the routed design
+proc route_violations {file} {
+    utl::teeStringBegin
+    detailed_route -check_only -output_drc $file
+    set text [utl::teeStringEnd]
+    if {![regexp {Number of violations = (\d+)} $text -> count]} { error "route_violations: no count in the router's check" }
+    return $count
 }

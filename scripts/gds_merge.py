@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+
+import klayout.db as db
+
+
+def read_layouts(paths):
+    layouts = []
+    for path in paths:
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    return layouts
+
+
+def top_shapes(layout, top, layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    return 0 if index is None else top.shapes(index).size()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--map", dest="map_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--gds", action="append", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # every macro of the DEF takes its cell from the libraries' GDS, never from the LEF
+    config = db.LEFDEFReaderConfiguration()
+    config.map_file = args.map_file
+    config.lef_files = args.lef
+    config.read_lef_with_def = False
+    libraries = read_layouts(args.gds)
+    config.macro_layouts = libraries
+    config.macro_resolution_mode = 2
+    config.produce_blockages = False
+    options = db.LoadLayoutOptions()
+    options.lefdef_config = config
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != args.top:
+        sys.exit("gds_merge: top cells %s, expected %s alone" % ([cell.name for cell in tops], args.top))
+    top = tops[0]
+
+    # a cell that the libraries lack is left empty by the reader, and so is a via whose
+    # LEF was not found
+    library_cells = {cell.name for library in libraries for cell in library.each_cell()}
+    empty = set()
+    vias = 0
+    for instance in top.each_inst():
+        cell = instance.cell
+        if cell.name not in library_cells:
+            vias += 1
+        if cell.is_empty():
+            empty.add(cell.name)
+    if empty:
+        sys.exit("gds_merge: no layout for %s" % ", ".join(sorted(empty)))
+    print("gds_merge: %d via instances" % vias)
+    if vias == 0:
+        sys.exit("gds_merge: no vias in the layout")
+
+    # pin shapes and their labels on the block's own pin layers
+    for name, layer in [("Metal3", 30), ("Metal4", 50), ("TopMetal1", 126)]:
+        pins = top_shapes(layout, top, layer, 2)
+        labels = top_shapes(layout, top, layer, 25)
+        print("gds_merge: %s %d pin shapes, %d labels" % (name, pins, labels))
+        if pins == 0 or labels == 0:
+            sys.exit("gds_merge: no pins or labels on %s" % name)
+
+    layout.write(args.out)
+    print("gds_merge: wrote %s" % args.out)
+
+
+if __name__ == "__main__":
+    main()
