@@ -14,15 +14,15 @@ The design plan was reviewed before design work by reviewers who took no part in
    * - The last center row of swath A is still being processed when swath B's first word arrives with ``pix_sof``. Switching PITCH and GAIN and clearing C at the input lets A's last row sum be applied with B's gain, so B's first center row can start up to a row off its pitch.
      - serious
      - The line buffer records which stored row carries ``pix_sof``. PITCH and GAIN are loaded and C is cleared in the set-up of the new swath's first center row, and the old swath's last row sum is not applied.
-     - bench run ``two_swaths``: back-to-back swaths at full rate, a large row sum on the old swath's last row and a new PITCH and GAIN
+     - bench run ``swath_switch``: back-to-back swaths at full rate, a large row sum on the old swath's last row and a new PITCH and GAIN
    * - The correction used S >>> GAIN, which rounds toward minus infinity. Every small negative sum raises C by one while small positive sums leave it, so C settles above the true pitch. At a gain of 16 or 17, C can only rise and ends at +32.
      - serious
      - q is S divided by 2^GAIN and rounded toward zero (the magnitude is shifted and the sign restored). GAIN is 0 to 15 and a larger write gets ERROR.
-     - bench run ``converge`` (start at ±0.4 row, and noise at lock), the reference model's convergence study, bench run ``ahb_errors`` for GAIN over 15
+     - bench run ``convergence`` (start at ±0.4 row, and noise at lock), the reference model's convergence study, bench run ``ahb`` for GAIN over 15
    * - A two-flop synchronizer on the fabric reset keeps the slave in reset for two ``hclk`` cycles after HRESETn rises. A master's first transfer, which AHB-Lite allows in that cycle, completes with OKAY while HREADYOUT is high in reset, and is lost.
      - serious
      - ``ahb_hresetn`` is used directly, since AHB-Lite deasserts it synchronously, and its release is timed by recovery and removal checks. ``rst_n`` keeps its synchronizer.
-     - bench runs ``reset_core`` and ``reset_fabric``: an access in the first cycle after each reset ends, and each reset alone in mid-traffic
+     - bench run ``resets``: an access in the first cycle after each reset ends, and each reset alone in mid-traffic
    * - Two lanes with an eight-cycle frame miss the twelve-cycle correction (addresses at cycle 14) and take 144 or 152 cycles a row, not the 140 stated.
      - serious
      - Two lanes keep the four-cycle rotation and read each bank word in two consecutive frames, 140 cycles a row with the same correction timing.
@@ -34,7 +34,7 @@ The design plan was reviewed before design work by reviewers who took no part in
    * - The chain flag was set when a row tag arrived before the local count of that row was final. The row start reaches the west port about 60 cycles before any count is final, so the flag fired on every row, and the count carried no tag.
      - serious
      - The count carries its own tag on ``west_count_tag`` and ``east_count_tag``. The flag is set only when a west count arrives before the local count of its row is final, or with a tag that does not match.
-     - bench run ``cascade``: a modelled west neighbour in lockstep (no flag) and one row out of step (flag)
+     - bench run ``chain``: a modelled west neighbour in lockstep (no flag) and one row out of step (flag)
    * - SRAM clock pins up to 0.5 ns early cannot fit with every sink in 2.0 to 2.7 ns and 0.6 ns of register skew. With a register mean of 2.4 ns the SRAMs would sit at 1.9 ns.
      - serious
      - The SRAM clock pins are balanced with the registers. The read path keeps about 1.0 ns at the slow corner because the capture registers sit at the pins. SRAM hold (about 1.0 ns on A_DIN at the slow corner) needs delay cells.
