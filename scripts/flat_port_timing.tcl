@@ -7,7 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set libraries [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
-    typ [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
+    typical [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
     fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
 
 # design at one corner
@@ -21,15 +21,12 @@ read_sdc $sdc_file
 read_spef $spef_file
 set_propagated_clock [all_clocks]
 
-# The views hold nominal delays, and the chip applies its own derates to them, so the flat
-# reference is taken without the derates of the constraints.
-unset_timing_derate
-
 proc ns {seconds} { expr {$seconds * 1e9} }
 
 # A port arc is the worst over the setup or hold checks that the port reaches, recovery and
-# removal included as the views count them. Paths that a set_max_delay bounds are counted
-# apart, and other path ends, such as output checks, are left to their own arcs.
+# removal included as the views count them. Paths that a set_max_delay bounds, or that a
+# false path leaves unchecked, are counted apart as bound. Other path ends, such as output
+# checks, are left to their own arcs.
 proc input_arc {port clock role edge} {
     set side [expr {$role eq "setup" ? "max" : "min"}]
     set roles [expr {$role eq "setup" ? {setup recovery} : {hold removal}}]
@@ -38,6 +35,14 @@ proc input_arc {port clock role edge} {
     set bound 0
     set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # with no hold path, the port may reach the clock only through paths that a set_max_delay
+    # bounds, whose hold a false path removes
+    if {![llength $ends] && $role eq "hold"} {
+        set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach end $ends { incr bound [$end is_path_delay] }
+        return [list "" [llength $ends] 0 $bound]
+    }
     foreach end $ends {
         if {[$end is_path_delay]} {
             incr bound
@@ -76,31 +81,74 @@ proc output_arc {port clock edge} {
     return [list $worst [llength $ends] $checked $bound]
 }
 
+proc port_slew {port side edge} {
+    set slew [get_property [sta::get_port_pin_error port $port] slew_${side}_$edge]
+    expr {$slew eq "" ? 0.0 : $slew}
+}
+
+proc value {worst} { expr {$worst eq "" ? "none" : [format %.5f $worst]} }
+
+# The clock tree arcs give the clock's latency at the registers and SRAMs, early and late.
+proc tree_arc {clock side edge} {
+    set edge_time [ns [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {$arrival ne ""} { lappend times [expr {$arrival - $edge_time}] }
+    }
+    if {![llength $times]} { return "" }
+    return [tcl::mathfunc::$side {*}$times]
+}
+
 # arcs
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set table [open $table_file w]
-puts $table "port\tclock\tarc\tedge\tflat_ns\tpaths\tchecked\tbound\tload_pf"
-foreach port [get_ports *] {
+puts $table [join {port clock arc edge flat_ns paths checked bound load_pf clock_slew_ns data_slew_ns} \t]
+
+# setup and hold
+foreach port [get_ports -filter "direction == input" *] {
     set port_name [get_full_name $port]
-    set direction [get_property $port direction]
     if {$port_name in $clock_ports} continue
     foreach clock [all_clocks] {
-        set clock_name [get_name $clock]
+        set clock_port [get_property $clock sources]
         foreach edge {rise fall} {
-            if {$direction eq "input"} {
-                foreach role {setup hold} {
-                    lassign [input_arc $port $clock $role $edge] worst paths checked bound
-                    if {$paths == 0} continue
-                    puts $table [format "%s\t%s\t%s\t%s\t%s\t%d\t%d\t%d\t0" $port_name $clock_name $role $edge \
-                        [expr {$worst eq "" ? "none" : [format %.5f $worst]}] $paths $checked $bound]
-                }
-            } elseif {$direction eq "output"} {
-                lassign [output_arc $port $clock $edge] worst paths checked bound
+            foreach role {setup hold} side {max min} {
+                lassign [input_arc $port $clock $role $edge] worst paths checked bound
                 if {$paths == 0} continue
-                set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e12}]
-                puts $table [format "%s\t%s\tclock_to_output\t%s\t%s\t%d\t%d\t%d\t%.5f" $port_name $clock_name $edge \
-                    [expr {$worst eq "" ? "none" : [format %.5f $worst]}] $paths $checked $bound $load]
+                puts $table [join [list $port_name [get_name $clock] $role $edge [value $worst] $paths $checked $bound 0 \
+                    [port_slew $clock_port $side rise] [port_slew $port $side $edge]] \t]
             }
+        }
+    }
+}
+
+# The views' setup and hold values include the derates of the constraints, while their
+# delays are nominal, because whoever reads them derates delays again. The clock tree and
+# output arcs are therefore measured without the derates.
+unset_timing_derate
+
+# clock trees
+foreach clock [all_clocks] {
+    set clock_port [get_property $clock sources]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            puts $table [join [list [get_full_name $clock_port] [get_name $clock] ${side}_clock_tree_path $edge \
+                [value [tree_arc $clock $side $edge]] 0 0 0 0 [port_slew $clock_port $side $edge] 0] \t]
+        }
+    }
+}
+
+# clock to output
+foreach port [get_ports -filter "direction == output" *] {
+    set port_name [get_full_name $port]
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e12}]
+    foreach clock [all_clocks] {
+        set clock_port [get_property $clock sources]
+        foreach edge {rise fall} {
+            lassign [output_arc $port $clock $edge] worst paths checked bound
+            if {$paths == 0} continue
+            puts $table [join [list $port_name [get_name $clock] clock_to_output $edge [value $worst] $paths $checked $bound \
+                [format %.5f $load] [port_slew $clock_port max rise] 0] \t]
         }
     }
 }
