@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/four_state.sh WORK_FOLDER TOP FILE...
+# usage: tools/netlist_sim.sh WORK_FOLDER TOP FILE... [+PLUSARG...]
 # Runs TOP with poppy in four states, from X, with the kit's cell and SRAM models and their
 # specify blocks off. Exit 0 only when the run reaches its end without an error.
 set -euo pipefail
@@ -7,7 +7,7 @@ set -euo pipefail
 work=$1
 top=$2
 shift 2
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 threads=${THREADS:-4}
 
 # the primitives must come before the cells that instantiate them unnamed
