@@ -50,7 +50,7 @@ estimate_parasitics -placement
 
 # timing repair, hold at both corners
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

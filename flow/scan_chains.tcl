@@ -131,7 +131,7 @@ proc rewire {iterm net} {
     $iterm connect $net
 }
 
-set buffer_master [$db findMaster $scan_out_buffer]
+set buffer_master [$db findMaster $scan_port_buffer]
 set index 0
 foreach entry $chains {
     lassign $entry clock flops
@@ -169,6 +169,15 @@ foreach entry $chains {
     dict set summary $index [list $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     dict set order $index $flops
     incr index
+}
+
+# a buffer at each scan input, as at every other port
+set core_top [[$block getCoreArea] yMax]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    insert_buffer -net "scan_in\[$index\]" -buffer_cell $scan_port_buffer \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double($core_top) / $dbu}]] \
+        -buffer_name scan_in_buffer_$index -net_name scan_in_buffered_$index
 }
 global_connect
 

@@ -69,22 +69,24 @@ set place_density 0.62
 # scan chains
 set core_chains 8
 set scan_column_width 40.0
-set scan_out_buffer sg13g2_buf_4
+set scan_port_buffer sg13g2_buf_4
 
 # clock tree
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set insertion_window {2.0 2.7}
-# The chain at the root is tuned on placement estimates, which read the routed tree about
-# 0.1 ns late, so the target lies that much above the middle of the window.
-set insertion_target 2.45
+set insertion_target 2.35
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal
+# estimates, so setup repair keeps this much in hand.
+set setup_margin 0.1
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_floor -0.2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
