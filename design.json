@@ -23,27 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "hclk", "period_ns": 16.0, "target_ns": 16.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "colusa_c2c_tb",
-    "files": ["tb/colusa_c2c_tb.sv"],
+    "files": [
+      "tb/colusa_c2c_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=pitch_limits",
+      "+test=swath_switch",
+      "+test=convergence",
+      "+test=ahb",
+      "+test=chain",
+      "+test=framing",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/c2c_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": 76},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": 76
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["H. Lee, T. Mudge, C. Chakrabarti, Reducing Idle Mode Power in Software Defined Radio Terminals, ISLPED 2006, sections 3.1 and 3.2"]
+    "documents": [
+      "H. Lee, T. Mudge, C. Chakrabarti, Reducing Idle Mode Power in Software Defined Radio Terminals, ISLPED 2006, sections 3.1 and 3.2"
+    ]
   }
 }
