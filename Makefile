@@ -11,7 +11,18 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: ci-flow
+ci: model-tests function ci-flow
+
+# reference model and the bench's sign-off checks
+PYTHON ?= /usr/bin/python3
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model-tests function
+model-tests:
+	$(PYTHON) -m pytest -q tests
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # A stage runs again only when the content of one of its inputs has changed. Its stamp
 # lists their sums and is rewritten only when that list differs.
@@ -160,3 +171,5 @@ doc/figures/layout.png: $(BUILD)/layout_picture.sha256
 	openroad -exit -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 layout-picture: doc/figures/layout.png
+
+include scripts/checks.mk

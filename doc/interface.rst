@@ -90,7 +90,7 @@ Differences
      - out
      - last beat of each output row
 
-There is no ready. An output row is 64 beats on 64 consecutive cycles, and beat k carries columns 4k to 4k+3 in lanes 0 to 3. Output rows are at least 12 cycles apart. The output row for center row c starts within 40 cycles after the last word of row c+63 is transferred, or after the previous output row has ended plus 12 cycles, whichever is later. The first center row of a swath is its row 64, and center row c exists only when rows c-64 to c+63 belong to its swath, so a swath of N rows gives N-127 output rows. ``diff_sof`` and ``diff_eol`` are high only with ``diff_valid``. Every difference output comes straight from a flip-flop.
+There is no ready. An output row is 64 beats on 64 consecutive cycles, and beat k carries columns 4k to 4k+3 in lanes 0 to 3. Output rows are at least 12 cycles apart. The output row for center row c starts within 40 cycles after the last word of row c+63 is transferred, or after the previous output row has ended plus 12 cycles, whichever is later. The first center row of a swath is its row 64, and center row c exists only when rows c-64 to c+63 belong to its swath, so a swath of N rows gives N-127 output rows. ``diff_sof`` and ``diff_eol`` are high only with ``diff_valid``. Between beats ``diff_data`` holds the last beat's value, and it is zero after a core reset. Every difference output comes straight from a flip-flop.
 
 Cascade
 -------
@@ -126,7 +126,7 @@ Cascade
      - out
      - nonzero outputs up to and including this stripe in that row
 
-The row-sync bundle is bit 0 row start, bit 1 swath start and bits 3 to 2 the row tag. Every west input goes straight into a flip-flop and every east output comes straight from one, and each west pin has its east partner at the same offset and layer.
+The row-sync bundle is bit 0 row start, bit 1 swath start and bits 3 to 2 the row tag. Between pulses of ``east_count_valid``, ``east_count`` and ``east_count_tag`` hold the last values sent, and they are zero after a core reset. Every west input goes straight into a flip-flop and every east output comes straight from one, and each west pin has its east partner at the same offset and layer.
 
 The row tag of an output row is its index within the swath modulo 4, so the first output row of a swath has tag 0. The local count of an output row is the number of its 256 differences that are nonzero (0 to 256). It is final one cycle after the row's last beat.
 
