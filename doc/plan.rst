@@ -169,3 +169,100 @@ Units
      - AHB-Lite slave on ``hclk``, registers on ``clk``, and the handshake between them
    * - ``c2c_sram``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_reset_sync``
      - wrappers for the SRAM macro, the clock gate cell and the synchronizers
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode ``func``
+     - scan shift mode ``shift``
+     - domain
+   * - ``clk``
+     - 117.5 MHz (8.51 ns), setup uncertainty 250 ps
+     - 25 MHz (40 ns)
+     - pixels, line buffer, lanes, registers, cascade
+   * - ``hclk``
+     - 62.5 MHz (16.0 ns), setup uncertainty 480 ps
+     - 25 MHz (40 ns)
+     - AHB-Lite slave only, asynchronous to ``clk``
+
+Hold uncertainty is 50 ps on both clocks. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% on-chip variation on cells and nets. In ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every port is timed to 10 ns of the 40 ns period.
+
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget. The fabric side sees the core reset through a reset synchronizer of its own on ``hclk``.
+
+Every crossing between the two clocks is the four-phase handshake of the configuration path. The request and the acknowledge each pass a two-flop synchronizer, and the address, the write data, the read data and the error bit are held in registers while the other side samples them. These paths and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core.
+
+.. code-block:: text
+
+    north pins in the central gap: pixels, AHB-Lite, clocks, resets, test inputs
+   +---------------------------------------------------------------------------+
+   |[  N0  R0  ][  N1  R0  ]   input, write buffer,   [  N2  R0  ][  N3  R0  ] |
+   |   capture, group select   AHB, registers            capture, group select |
+   |W  west port registers     crossbar, lanes,         east port registers   E|
+   |   capture, group select   correlator               capture, group select  |
+   |[  S0  MX  ][  S1  MX  ]   output registers       [  S2  MX  ][  S3  MX  ] |
+   +---------------------------------------------------------------------------+
+    south pins in the central gap: differences, scan outputs
+
+The SRAMs (784.48 by 191.34 µm) lie in two rows along the north and south core edges, N_b upright (R0) and S_b mirrored (MX), so that every pin edge faces the central band. Bank b is the column pair N_b and S_b. Banks 0 and 1 lie west of the central gap and banks 2 and 3 east of it, with a 12 µm channel between the two macros of each half row, which placement blockages keep free of logic. The central gap between the macro rows is 507 µm wide. The capture registers and address drivers are placed along each macro's pin edge, and the group select of each bank in the band under its column. The crossbar and lanes gather in the middle of the band, between the pixel pins above and the difference pins below.
+
+The macro orientation leaves each SRAM's Metal4 supply pins upright, so the horizontal Metal5 straps cross them. Macros, pins and keep-outs are placed by scripts that find them by name, not at fixed coordinates.
+
+Pins are on Metal4 along the north and south edges and on Metal3 along the east and west edges. Each ``west_*`` pin lies at the same offset, on the same layer and with the same width as its ``east_*`` partner, so abutted copies connect without routing.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm pitch) cover the whole core, SRAM rows included, and lie midway between rails so that they do not block the other supply's vias. Vertical TopMetal1 straps (3.6 µm wide, 75.6 µm pitch for the pair) are the block's supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip. Static IR drop is at most 3% of the supply on each rail, with the block fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, at the pitch given in the integration notes.
+
+Clock tree
+----------
+
+Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.35 ns. The SRAM clock pins are balanced with the registers. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. There are nine chains, eight on ``clk`` and one on ``hclk``, so no chain changes clock and no lockup latch is needed. The chains are stitched by location after the first global placement, balanced in length, and none ends on a synchronizer's first stage. Clock gates are the kit's sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on their test enable. ``scan_en`` also holds the SRAMs disabled so that shifting leaves their contents alone. The SRAMs, clock gates and synchronizers are instantiated only through wrappers, and the SRAM wrapper ties the BIST inputs low, A_DLY high and the bit mask high.
+
+Budgets and margins
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``pix_*``
+     - 3.0 ns
+     - 3.0 ns (``pix_ready``)
+   * - ``diff_*``
+     -
+     - 3.4 ns
+   * - ``west_*``, ``east_*``
+     - 3.0 ns
+     - 5.51 ns, so that the output arrives within 3.0 ns of the clock
+   * - ``ahb_*``
+     - 7.2 ns
+     - 7.2 ns
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - 4.25 ns
+     - 4.25 ns
+   * - every port in ``shift``
+     - 10 ns
+     - 10 ns
+
+Delays count from the mean clock arrival at the registers, and every minimum is 0. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
+
+The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, so with the 5% derate (6.88 ns), the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, about 1.2 ns of the 8.51 ns period is left for the wire from the macro pin to a capture register placed beside it. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
+
+At full input rate a word arrives every two cycles and a row every 76 cycles (64 cycles of words and the receiver's twelve-cycle line gap). The processing side reads a center row in 16 four-cycle frames and applies the correction in three more, also 76 cycles, so the block keeps pace with four lanes.
