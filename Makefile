@@ -173,3 +173,9 @@ doc/figures/layout.png: $(BUILD)/layout_picture.sha256
 layout-picture: doc/figures/layout.png
 
 include scripts/checks.mk
+
+# supply feed points for the drop analysis, from the final grid
+power-sources: $(BUILD)/6_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(BUILD)/6_final.def signoff/power_sources.toml
+
+.PHONY: power-sources

@@ -1,4 +1,4 @@
-include = "signoff/colusa_c2c.limits.toml"
+include = ["signoff/colusa_c2c.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
