@@ -179,3 +179,12 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/6_final.def signoff/power_sources.toml
 
 .PHONY: power-sources
+
+# pin map for abutment, and the whole hand-off set
+$(BUILD)/views/$(DESIGN)_pins.csv: $(BUILD)/6_final.def scripts/pin_map.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_map.py $(BUILD)/6_final.def $@
+
+handoff: $(BUILD)/6_final.gds views $(BUILD)/views/$(DESIGN)_pins.csv
+
+.PHONY: handoff
