@@ -14,6 +14,27 @@ def read_layouts(paths):
     return layouts
 
 
+def routed_vias(def_file):
+    # in DEF wiring a via's name follows the point that places it
+    keywords = {"(", "NEW", "+", ";", "RECT", "VIRTUAL", "MASK", "DO", "SHAPE", "STYLE", "POLYGON"}
+    names = set()
+    wiring = False
+    with open(def_file) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("NETS", "SPECIALNETS"):
+                wiring = True
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("NETS", "SPECIALNETS"):
+                wiring = False
+            elif wiring:
+                for before, word in zip(words, words[1:]):
+                    if before == ")" and word not in keywords and not word.lstrip("-").isdigit():
+                        names.add(word)
+    return names
+
+
 def top_shapes(layout, top, layer, datatype):
     index = layout.find_layer(layer, datatype)
     return 0 if index is None else top.shapes(index).size()
@@ -38,6 +59,7 @@ def main():
     config.macro_layouts = libraries
     config.macro_resolution_mode = 2
     config.produce_blockages = False
+    config.via_cellname_prefix = "VIA_"
     options = db.LoadLayoutOptions()
     options.lefdef_config = config
 
@@ -49,22 +71,17 @@ def main():
         sys.exit("gds_merge: top cells %s, expected %s alone" % ([cell.name for cell in tops], args.top))
     top = tops[0]
 
-    # a cell that the libraries lack is left empty by the reader, and so is a via whose
-    # LEF was not found
-    library_cells = {cell.name for library in libraries for cell in library.each_cell()}
-    empty = set()
-    vias = 0
-    for instance in top.each_inst():
-        cell = instance.cell
-        if cell.name not in library_cells:
-            vias += 1
-        if cell.is_empty():
-            empty.add(cell.name)
+    # a cell that the libraries lack is left empty by the reader, and a via of a LEF that
+    # was not read is dropped with a warning only
+    empty = {instance.cell.name for instance in top.each_inst() if instance.cell.is_empty()}
     if empty:
         sys.exit("gds_merge: no layout for %s" % ", ".join(sorted(empty)))
-    print("gds_merge: %d via instances" % vias)
-    if vias == 0:
-        sys.exit("gds_merge: no vias in the layout")
+    vias = routed_vias(args.def_file)
+    missing = [name for name in sorted(vias)
+               if not layout.has_cell("VIA_" + name) or layout.cell("VIA_" + name).is_empty()]
+    print("gds_merge: %d kinds of via in the wiring" % len(vias))
+    if missing:
+        sys.exit("gds_merge: vias without layout: %s" % ", ".join(missing))
 
     # pin shapes and their labels on the block's own pin layers
     for name, layer in [("Metal3", 30), ("Metal4", 50), ("TopMetal1", 126)]:
