@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Setup figures are at the slow
+corner (1.08 V, 125 C) with 5% derates and the setup uncertainty, on ideal clocks before the
+clock tree. Hold is timed from the clock tree on, at the worse of the slow and fast corners,
+overflow from global routing on and DRC from detailed routing on, so their columns stay
+empty until a run reaches those stages. Runs that reached sign-off give its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - die (um)
+     - cells (um²)
+   * - `first placement <01_first_placement.rst>`_
+     - eb6671f
+     - detailed placement
+     - 0.690
+     - 0.000
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 514,451 after scan insertion
+   * - `port buffers <02_port_buffers.rst>`_
+     - eb6671f
+     - detailed placement
+     - 0.673
+     - 0.000
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 514,451 after scan insertion
+   * - `first sign-off <03_first_signoff.rst>`_
+     - eb6671f
+     - sign-off, whole run
+     - -0.015
+     - -0.082
+     - +0.015
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 576,460 routed
+   * - `scan inputs and margins <04_scan_inputs_and_margins.rst>`_
+     - eb6671f
+     - sign-off, whole run
+     - +0.040
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 575,938 routed
