@@ -56,43 +56,12 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# insertion delay and skew at the slow corner, as the midpoint of early and late arrival
-set record [open $reports/clock_tree.txt w]
-puts $record "clock corner sinks insertion_min_ns insertion_max_ns insertion_mean_ns skew_ns macro_min_ns macro_max_ns"
-set misses {}
-foreach clock {clk hclk} {
-    foreach corner {slow fast} {
-        set all {}
-        set macros {}
-        dict for {pin times} [clock_arrivals $clock $corner] {
-            set time [expr {[tcl::mathop::+ {*}$times] / 2.0}]
-            lappend all $time
-            if {[string match *A_CLK $pin]} { lappend macros $time }
-        }
-        set low [tcl::mathfunc::min {*}$all]
-        set high [tcl::mathfunc::max {*}$all]
-        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-        set macro_range [expr {[llength $macros] ? [format "%.3f %.3f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]] : "- -"}]
-        puts $record [format "%s %s %d %.3f %.3f %.3f %.3f %s" $clock $corner [llength $all] $low $high $mean [expr {$high - $low}] $macro_range]
-        if {$corner ne "slow"} continue
-        lassign $insertion_window earliest latest
-        if {$low < $earliest || $high > $latest} { lappend misses "$clock insertion [format %.3f-%.3f $low $high] ns" }
-        if {$high - $low > $insertion_skew} { lappend misses "$clock skew [format %.3f [expr {$high - $low}]] ns" }
-    }
-}
-foreach miss $misses { puts $record "miss $miss" }
-close $record
+# insertion delay and skew on placement estimates; the final stage measures them again
+foreach miss [record_insertion $reports/clock_tree.txt] { puts "cts: miss $miss" }
 report_cts -out_file $reports/cts.txt
 
 # timing after the tree
-set summary [open $reports/cts_timing.txt w]
-foreach corner {slow fast} {
-    puts $summary "setup_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -max]]"
-    puts $summary "hold_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -min]]"
-}
-puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
-close $summary
+record_timing $reports/cts_timing.txt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \

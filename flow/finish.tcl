@@ -23,14 +23,7 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
-set summary [open $reports/final_timing.txt w]
-foreach corner {slow fast} {
-    puts $summary "setup_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -max]]"
-    puts $summary "hold_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -min]]"
-}
-puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
-close $summary
+record_timing $reports/final_timing.txt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
@@ -40,15 +33,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/final_area.txt
 
 # insertion delay and skew on extracted wires
-set record [open $reports/final_clock_tree.txt w]
-puts $record "clock corner sinks insertion_min_ns insertion_max_ns insertion_mean_ns skew_ns"
-foreach clock {clk hclk} {
-    foreach corner {slow fast} {
-        set times [lmap {pin edges} [clock_arrivals $clock $corner] { expr {[tcl::mathop::+ {*}$edges] / 2.0} }]
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        puts $record [format "%s %s %d %.3f %.3f %.3f %.3f" $clock $corner [llength $times] $low $high \
-            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
-    }
-}
-close $record
+foreach miss [record_insertion $reports/final_clock_tree.txt] { puts "finish: miss $miss" }

@@ -4,17 +4,6 @@ open_corners $build/4_cts.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 
-proc record_timing {file} {
-    set summary [open $file w]
-    foreach corner {slow fast} {
-        puts $summary "setup_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -max]]"
-        puts $summary "hold_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -min]]"
-    }
-    puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
-    puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
-    close $summary
-}
-
 # global route
 # Metal2 and Metal3 give up most of their room, so that the detailed router does not
 # crowd the pin layers.

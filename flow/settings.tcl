@@ -139,3 +139,51 @@ proc route_violations {file} {
     if {![regexp {Number of violations = (\d+)} $text -> count]} { error "route_violations: no count in the router's check" }
     return $count
 }
+
+# worst and total slack at both corners
+proc record_timing {file} {
+    set summary [open $file w]
+    foreach corner {slow fast} {
+        puts $summary "setup_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -max]]"
+        puts $summary "hold_wns_ns_$corner [format %.3f [sta::worst_slack -scene $corner -min]]"
+    }
+    puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+    puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
+    close $summary
+}
+
+# insertion delay and skew of both clocks, as the midpoint of early and late arrival, with
+# the SRAM clock pins apart; returns the misses of the window and skew at the slow corner
+proc record_insertion {file} {
+    global insertion_window insertion_skew
+    lassign $insertion_window earliest latest
+    set record [open $file w]
+    puts $record "clock corner sinks insertion_min_ns insertion_max_ns insertion_mean_ns skew_ns macro_min_ns macro_max_ns"
+    set misses {}
+    foreach clock {clk hclk} {
+        foreach corner {slow fast} {
+            set all {}
+            set macros {}
+            dict for {pin times} [clock_arrivals $clock $corner] {
+                set time [expr {[tcl::mathop::+ {*}$times] / 2.0}]
+                lappend all $time
+                if {[string match */A_CLK $pin]} { lappend macros $time }
+            }
+            set low [tcl::mathfunc::min {*}$all]
+            set high [tcl::mathfunc::max {*}$all]
+            set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+            set macro_range "- -"
+            if {[llength $macros]} {
+                set macro_range [format "%.3f %.3f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+            }
+            puts $record [format "%s %s %d %.3f %.3f %.3f %.3f %s" $clock $corner [llength $all] $low $high $mean \
+                [expr {$high - $low}] $macro_range]
+            if {$corner ne "slow"} continue
+            if {$low < $earliest || $high > $latest} { lappend misses [format "%s insertion %.3f to %.3f ns" $clock $low $high] }
+            if {$high - $low > $insertion_skew} { lappend misses [format "%s skew %.3f ns" $clock [expr {$high - $low}]] }
+        }
+    }
+    foreach miss $misses { puts $record "miss $miss" }
+    close $record
+    return $misses
+}
