@@ -91,7 +91,10 @@ def main():
         if pins == 0 or labels == 0:
             sys.exit("gds_merge: no pins or labels on %s" % name)
 
-    layout.write(args.out)
+    # no time stamps, so that the same DEF gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print("gds_merge: wrote %s" % args.out)
 
 
