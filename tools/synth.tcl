@@ -32,6 +32,7 @@ set_keep_hierarchy -all -across
 set_thread_count $env(THREADS)
 
 read_rtl -top $top {*}[lmap dir $env(RTL_INCLUDES) {list -include $dir}] {*}$env(RTL_FILES)
+set ::flow_test_inputs_free 1
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 synthesize -stages $out/1_synth_stages
 
