@@ -93,7 +93,16 @@ set_false_path -hold -from $fabric_held -to $core_registers
 set_max_delay 8.51 -ignore_clock_latency -from $core_held -to $fabric_registers
 set_false_path -hold -from $core_held -to $fabric_registers
 
-# test_mode and scan_en are timed to the core clock and also reach the fabric registers.
-# They hold still while either clock runs, so those paths get the crossing bound.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to $fabric_registers
-set_false_path -hold -from [get_ports {test_mode scan_en}] -to $fabric_registers
+# test inputs in functional operation
+if {[info exists ::flow_test_inputs_free]} {
+    # The layout flow leaves test_mode and scan_en free, so that its repairs also see the
+    # shift paths. They are timed to the core clock and also reach the fabric registers,
+    # and they hold still while either clock runs, so those paths get the crossing bound.
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to $fabric_registers
+    set_false_path -hold -from [get_ports {test_mode scan_en}] -to $fabric_registers
+} else {
+    # Functional operation holds both test inputs at 0, which also removes the reset
+    # synchronizer bypass from the core reset's paths.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}

@@ -2,6 +2,8 @@ set design colusa_c2c
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set sdc_file $::env(FLOW_SDC)
+# the flow times test_mode and scan_en free, where sign-off's functional mode holds them at 0
+set ::flow_test_inputs_free 1
 set threads $::env(THREADS)
 
 # kit views, as sign-off reads them

@@ -17,6 +17,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
 read_def $def_file
 foreach library [dict get $libraries $corner] { read_liberty $platform/lib/$library.lib }
+# the constraints as the views were written, with the test inputs free
+set ::flow_test_inputs_free 1
 read_sdc $sdc_file
 read_spef $spef_file
 set_propagated_clock [all_clocks]

@@ -30,3 +30,30 @@ reason = "AHB-Lite inputs that a register slave without bursts, protection or lo
 
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.request", "u_control.u_regfile.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.request_index", "u_control.u_ahb_slave.request_write", "u_control.u_ahb_slave.request_data"]
+reason = "held in the fabric domain while the request is high; the core uses them only once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in the core domain while the acknowledge is high; the slave uses them only once its synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode bypasses both reset synchronizers, so the tester drives the reset directly"
