@@ -60,3 +60,13 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 575,938 routed
+   * - `sign-off with the crossings listed <05_signoff_with_crossings.rst>`_
+     - eb6671f
+     - sign-off, whole run
+     - +0.749
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 575,938 routed
