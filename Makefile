@@ -15,7 +15,7 @@ ci: model-tests function ci-flow
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-tests function
 model-tests:
@@ -188,3 +188,13 @@ $(BUILD)/views/$(DESIGN)_pins.csv: $(BUILD)/6_final.def scripts/pin_map.py
 handoff: $(BUILD)/6_final.gds views $(BUILD)/views/$(DESIGN)_pins.csv
 
 .PHONY: handoff
+
+# the whole sign-off: every level rebuilt to GDS, the sign-off command, then the own scripts
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff: handoff power-sources
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/signoff.log; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+.PHONY: signoff
