@@ -43,7 +43,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc walk_columns {points inner outward columns_outward} {
+proc walk_columns {points inner outward} {
     global scan_column_width dbu
     set width [expr {$scan_column_width * $dbu}]
     set columns {}
@@ -52,7 +52,7 @@ proc walk_columns {points inner outward columns_outward} {
         dict lappend columns [expr {int(abs($x - $inner) / $width)}] [list $inst $y]
     }
     set order [lsort -integer [dict keys $columns]]
-    if {!$columns_outward} { set order [lreverse $order] }
+    if {!$outward} { set order [lreverse $order] }
     set down 1
     set walk {}
     foreach column $order {
@@ -83,7 +83,7 @@ proc order_chain {flops} {
     set half [expr {[llength $by_height] / 2}]
     set south [lrange $by_height 0 [expr {$half - 1}]]
     set north [lrange $by_height $half end]
-    return [concat [walk_columns $north $inner 1 1] [walk_columns $south $inner 0 0]]
+    return [concat [walk_columns $north $inner 1] [walk_columns $south $inner 0]]
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would then reach a
