@@ -226,7 +226,7 @@ Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm 
 Clock tree
 ----------
 
-Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.35 ns. The SRAM clock pins are balanced with the registers. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
+Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.35 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
 
 Test
 ----
