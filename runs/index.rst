@@ -70,3 +70,13 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 575,938 routed
+   * - `SRAM output limit <06_sram_output_limit.rst>`_ (trial, not adopted)
+     - eb6671f
+     - sign-off, timing checks only
+     - +0.675
+     - 0.000
+     - +0.040
+     - 0
+     -
+     - 3689.28 × 922.32
+     -
