@@ -191,9 +191,10 @@ handoff: $(BUILD)/6_final.gds views $(BUILD)/views/$(DESIGN)_pins.csv
 
 # the whole sign-off: every level rebuilt to GDS, the sign-off command, then the own scripts
 SIGNOFF_OUT = build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff: handoff power-sources
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

@@ -14,7 +14,7 @@ The design plan was reviewed before design work by reviewers who took no part in
    * - The last center row of swath A is still being processed when swath B's first word arrives with ``pix_sof``. Switching PITCH and GAIN and clearing C at the input lets A's last row sum be applied with B's gain, so B's first center row can start up to a row off its pitch.
      - serious
      - The line buffer records which stored row carries ``pix_sof``. PITCH and GAIN are loaded and C is cleared in the set-up of the new swath's first center row, and the old swath's last row sum is not applied.
-     - bench run ``swath_switch``: back-to-back swaths at full rate, a large row sum on the old swath's last row and a new PITCH and GAIN
+     - bench run ``swath_switch``: back-to-back swaths at full rate, a large row sum on the old swath's last row and a new PITCH and GAIN, then short swaths of 1 to 131 rows whose starts sweep across the set-up of a first center row
    * - The correction used S >>> GAIN, which rounds toward minus infinity. Every small negative sum raises C by one while small positive sums leave it, so C settles above the true pitch. At a gain of 16 or 17, C can only rise and ends at +32.
      - serious
      - q is S divided by 2^GAIN and rounded toward zero (the magnitude is shifted and the sign restored). GAIN is 0 to 15 and a larger write gets ERROR.
