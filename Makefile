@@ -97,7 +97,7 @@ doc/figures/placement.png: $(BUILD)/3_place.def scripts/placement_picture.tcl
 picture: doc/figures/placement.png
 
 # scan chains and clock tree
-.PHONY: cts route final gds views layout-picture
+.PHONY: cts route final gds extraction views layout-picture
 
 $(BUILD)/4_1_scan.sha256: $(BUILD)/3_place.odb flow/scan_chains.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
@@ -150,16 +150,32 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.sha256
 
 gds: $(BUILD)/6_final.gds
 
+# parasitics of the final layout at each corner, extracted by the sign-off command's own rules
+# The timing models are written from these, so that they agree with the flat sign-off timing.
+EXTRACTION = $(BUILD)/extraction/parasitics
+CORNER_NAME_slow = slow_1p08V_125C
+CORNER_NAME_typical = typ_1p20V_25C
+CORNER_NAME_fast = fast_1p32V_m40C
+CORNER_SPEFS = $(foreach corner,slow typical fast,$(EXTRACTION)/$(CORNER_NAME_$(corner)).spef)
+
+$(BUILD)/extraction.sha256: $(BUILD)/6_final.def signoff/$(DESIGN).toml FORCE
+	@$(STAMP)
+
+$(CORNER_SPEFS) &: $(BUILD)/extraction.sha256
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(BUILD)/extraction > $(LOGS)/extraction.log 2>&1 || { tail -5 $(LOGS)/extraction.log; exit 1; }
+
+extraction: $(CORNER_SPEFS)
+
 # hand-off views: abstract, Liberty at each corner in a session of its own, netlist, SPEF, SDC
 VIEW_FILES = $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib
 
 $(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views/$(DESIGN)_slow.lib
 
-$(BUILD)/views.sha256: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/views.sha256: $(BUILD)/6_final.odb $(CORNER_SPEFS) flow/views.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
 
 $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views.sha256
-	VIEW_CORNER=$* $(FLOW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef $(FLOW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
 views: $(VIEW_FILES)
 

@@ -19,12 +19,14 @@ Hand-off views
      - ``views/colusa_c2c.lef``
    * - timing models at the slow, typical and fast corners
      - ``views/colusa_c2c_slow.lib``, ``views/colusa_c2c_typical.lib``, ``views/colusa_c2c_fast.lib``
-   * - netlist, parasitics, constraints
-     - ``views/colusa_c2c.v``, ``views/colusa_c2c.spef``, ``views/colusa_c2c.sdc``
+   * - netlist and constraints
+     - ``views/colusa_c2c.v``, ``views/colusa_c2c.sdc``
+   * - parasitics at the slow, typical and fast corners
+     - ``views/colusa_c2c_slow.spef``, ``views/colusa_c2c_typical.spef``, ``views/colusa_c2c_fast.spef``
    * - pin map
      - ``views/colusa_c2c_pins.csv`` (pin, direction, edge, layer, offset along the edge, centre, size)
 
-The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The SRAM models are the kit's at the same corners. Every port arc of the timing models is checked against flat timing of the routed block at its corner (``make liberty-check``), within 5% or 50 ps.
+The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The SRAM models are the kit's at the same corners. The parasitics are extracted from the final layout by the sign-off command's own rules (maximum RC at the slow corner, minimum at the fast), and the timing models are written from them. Every port arc of the timing models is checked against flat timing of the routed block at its corner (``make liberty-check``), within 5% or 50 ps.
 
 Abutment
 --------

@@ -25,13 +25,13 @@ foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $f
 # the chip drives the block's pins with its own cells and would count them twice.
 read_sdc $build/timing_model.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+file copy -force $::env(VIEW_SPEF) $views/${design}_$corner.spef
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells $fill_cells $views/$design.v
-    file copy -force $build/6_final.spef $views/$design.spef
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     write_sdc -map_hpins $views/$design.sdc

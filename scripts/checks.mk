@@ -21,7 +21,7 @@ clock-insertion: $(BUILD)/6_final.def $(BUILD)/6_final.spef
 
 # The flat side is timed in OpenROAD, not in the tool that wrote the views, so that the
 # views are not judged by their own timer.
-liberty-check: $(VIEW_FILES) $(BUILD)/6_final.def $(BUILD)/6_final.spef
+liberty-check: $(VIEW_FILES) $(BUILD)/6_final.def $(CORNER_SPEFS)
 	$(call RUN_CHECK,check_liberty,BUILD_DIR=$(BUILD) scripts/check_liberty)
 
 # targets of the requirements that the sign-off run reports a figure for but does not judge
