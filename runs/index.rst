@@ -80,3 +80,13 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      - 3689.28 × 922.32
      -
+   * - `whole sign-off from a clean checkout <07_release_signoff.rst>`_
+     - eb6671f
+     - sign-off, whole run, SIGNOFF PASS
+     - +0.749
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 575,938 routed
