@@ -36,6 +36,8 @@ At the end of each center row, when CTRL.tracking is 1, the correction becomes C
 
 The sign makes C converge. If p' exceeds the true pitch by e, a periodic image gives y_f ≈ p[c] + e·I'(c) and y_b ≈ p[c] - e·I'(c), so g·(y_f - y_b) ≈ 2e·|I'| > 0, S is positive and C falls. Rounding toward zero matters: a floored shift would raise C on every small negative sum while small positive sums leave it alone, so C would settle above the true pitch.
 
+The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and two at GAIN 7, and stays there. At lock with Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in 99.1% of 2,000 rows, while a floored shift drifts to a mean of +1.06 steps. Rounding toward zero leaves C still while |S| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 176 on that image.
+
 The set-up of a swath's first center row loads PITCH and GAIN from their registers and clears C. The row sum of the previous swath's last center row is not applied, although ROWSUM still shows it. GAIN applies as loaded for the whole swath.
 
 Swath
