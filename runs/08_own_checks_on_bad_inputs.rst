@@ -1,0 +1,49 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on a deliberately bad input, in a scratch
+copy, to see it fail. None of the bad inputs is committed. The same checks pass on the
+design, in the run of `whole sign-off from a clean checkout <07_release_signoff.rst>`_ and in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it gave
+   * - ``scripts/check_floorplan.tcl``
+     - every west pin moved 0.84 µm off its east partner
+     - 19 FAIL lines, exit 1 (it had earlier caught ``ahb_hrdata[31]`` outside the central gap, since mended)
+   * - ``flow/checks.tcl``
+     - constraints naming ports, cells, pins and nets that do not exist; then the ``diff_*`` output delays left out
+     - exit 1 on each: names that match nothing, then unconstrained outputs
+   * - equivalence job (``tools/equivalence.sh``)
+     - one NAND2 changed to an AND2 in the placed netlist
+     - not equivalent, exit 1
+   * - ``scripts/four_state_sim``
+     - the ``pix_ready`` flip-flop's reset tied off and its D fed from its own output
+     - ``pix_ready`` unknown in 400 of 400 samples, FAIL
+   * - ``scripts/scan_shift``
+     - chain 3 cut at position 300 (``--cut 3:300``)
+     - FAIL, 36 bad bits in chain 3
+   * - ``scripts/clock_insertion.tcl``
+     - the placed design before the clock tree
+     - FAIL, ``clk`` 13.6 to 27.0 ns with 13.46 ns of skew
+   * - ``scripts/check_liberty``
+     - the slow view's ``pix_ready`` clock-to-output table raised by 10%
+     - FAIL, 0.339 ns off; it also failed in earnest when the views were written from the flow's nominal extraction and compared with sign-off's (0.18 ns off)
+   * - ``scripts/check_budgets.py``
+     - a report with 0.71 ns of skew and a 3.7:1 outline
+     - FAIL, two targets missed
+   * - ``scripts/gds_merge.py``
+     - no technology LEF; then no SRAM layout
+     - stops on vias without layout; then on the SRAM without layout
+   * - ``scripts/pin_map.py``, ``scripts/power_sources.py``
+     - a DEF without its die area; a DEF whose supply straps are not on TopMetal1
+     - exit 1 with the reason
+   * - reference model tests (``tests/test_model.py``)
+     - one coefficient of the specification's table changed, one digit of a case file changed
+     - 2 failed
+   * - testbench
+     - one lane of a case file flipped, a case file missing, and the mutants of the sign-off draw
+     - BENCH FAIL on each; 27 of 30 and 18 of 20 mutants caught
