@@ -122,8 +122,19 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
 
 route: $(BUILD)/5_route.odb
 
+# timing repair on the routed database; with nothing to repair it passes the database on as it is
+$(BUILD)/5_2_eco.sha256: $(BUILD)/5_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -20 $(LOGS)/5_2_eco.log; exit 1; }
+
+eco: $(BUILD)/5_2_eco.odb
+
+.PHONY: eco
+
 # fill, final database, DEF, netlist and parasitics
-$(BUILD)/6_final.sha256: $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha256

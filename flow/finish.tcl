@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 set ::clock_tree_built 1
-open_corners $build/5_route.odb
+open_corners $build/5_2_eco.odb
 set_propagated_clock [all_clocks]
 
 # fill cells, no decap
