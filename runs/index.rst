@@ -90,6 +90,19 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 575,938 routed
+   * - `timing ECO stage <09_eco_stage.rst>`_
+     - eb6671f
+     - final DEF through the ECO stage, nothing to repair
+     - +0.123
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 575,938 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
+
+The ECO stage's row gives the flow's own timing of a layout that is byte-identical to the
+signed-off one.
