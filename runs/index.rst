@@ -100,6 +100,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 575,938 routed
+   * - `whole sign-off of the final flow <10_final_signoff.rst>`_
+     - eb6671f
+     - sign-off, whole run, SIGNOFF PASS, record compared
+     - +0.749
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 575,938 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
