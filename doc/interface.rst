@@ -33,7 +33,7 @@ Every port except the AHB-Lite slave belongs to ``clk``. A core reset alone does
 * ``pix_ready``, ``diff_valid``, ``east_count_valid`` and ``east_row_sync`` are low from the assertion of ``rst_n`` until software enables the block again.
 * Every access to a core register (every register except ID) ends with an ERROR response. This holds for an access whose address phase starts while ``rst_n`` is low or within two ``hclk`` cycles after it rises. An access that starts four or more ``hclk`` cycles after the rise completes normally. In between, either outcome can occur. An access already waiting for the core when ``rst_n`` falls ends with ERROR, and a write in it is either done whole or not at all.
 
-A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` stays low during a core reset and afterwards until CTRL.enable is set. AHB-Lite accesses during a fabric reset are not possible, and those to core registers during a core reset get ERROR as above.
 
@@ -64,7 +64,7 @@ Pixel input
 
 A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles and ``pix_ready`` stays high.
 
-Rows are counted by the block itself. While CTRL.enable is 0, ``pix_ready`` is low. When CTRL.enable is set, the block waits for a swath. A word transferred without ``pix_sof`` in that state is dropped and sets STATUS.framing. A word with ``pix_sof`` starts a swath and is word 0 of its row 0. Within a swath the block counts 32 words a row. ``pix_eol`` is expected exactly on word 31, and a mismatch sets STATUS.framing without changing the count. A word with ``pix_sof`` at word 0 of a row ends the old swath and starts a new one, whose row 0 is that row. ``pix_sof`` on any other word sets STATUS.framing and is otherwise ignored.
+Rows are counted by the block itself. While CTRL.enable is 0, ``pix_ready`` is low, and a word offered then sets STATUS.overrun like any word offered while ``pix_ready`` is low. When CTRL.enable is set, ``pix_ready`` rises and the block waits for a swath. A word transferred without ``pix_sof`` in that state is dropped and sets STATUS.framing. A receiver that still offers the words of an interrupted swath therefore stalls only while the block is disabled, and its words are then taken and dropped until the next word with ``pix_sof``. A word with ``pix_sof`` starts a swath and is word 0 of its row 0. Within a swath the block counts 32 words a row. ``pix_eol`` is expected exactly on word 31, and a mismatch sets STATUS.framing without changing the count. A word with ``pix_sof`` at word 0 of a row ends the old swath and starts a new one, whose row 0 is that row. ``pix_sof`` on any other word sets STATUS.framing and is otherwise ignored.
 
 ``pix_ready`` falls when the write buffer is full or when the next row to be written would overwrite a row that the current center row still reads (see the design plan, section Line buffer). A word offered while ``pix_ready`` is low is not taken and sets STATUS.overrun.
 
@@ -134,7 +134,11 @@ The instance with CTRL.chain_head set ignores its west inputs. On the first beat
 
 The head's ``east_row_sync`` pulse is in the same cycle as the row's first beat at the difference ports, and its ``east_count_valid`` pulse comes two cycles after the row's last beat.
 
-An instance with CTRL.chain_head clear passes the row-sync bundle from its west port register to its east port register, two cycles later. It keeps the final local counts of its last two output rows with their tags. Its answer to a west count leaves the east port two cycles after the count is at the west port. When a west count arrives and the oldest kept count has the same tag, it sends the sum of the west count and that local count, modulo 4096, with that tag, and drops the kept count. When a west count arrives with no kept count, or with a different tag, it sets STATUS.chain and sends the west count and tag unchanged. When a third local count becomes final while two are kept, the oldest is dropped and STATUS.chain is set. A west count and a local count that become final in the same cycle are taken in that order: the west count is judged against the counts kept before that cycle. In lockstep with its neighbours an instance never sets STATUS.chain, because the head sends its count only at its own row end.
+An instance with CTRL.chain_head clear passes the row-sync bundle from its west port register to its east port register, two cycles later. It keeps the final local counts of its last two output rows with their tags, and it can hold one west count that arrived while no local count was kept. A local count is kept from the cycle after it becomes final.
+
+A west count is judged in the cycle it reaches the west port register if a local count is kept then, and otherwise it is held and judged in the first later cycle in which a local count is kept. A held count is also judged when the next west count arrives, which is then held in its place, or when it has been held for 16 cycles. When a west count is judged and the oldest kept count has the same tag, the instance sends the sum of the west count and that local count, modulo 4096, with that tag, and drops the kept count. When it is judged with no kept count, or with a different tag, the instance sets STATUS.chain and sends the west count and tag unchanged. When a third local count becomes final while two are kept, the oldest is dropped and STATUS.chain is set. The answer leaves the east port one cycle after the judgement, so two cycles after the count is at the west port when it is judged at once, and at most 18 cycles after when it is held.
+
+Copies whose core resets are released in different cycles run their four-cycle bank frames out of step, so with the same input a neighbour's rows can end up to three cycles later than the head's. The head's count reaches the west port register of its neighbour two cycles after the head's own count became final. It is held there for up to two cycles until the neighbour's count of the same row is final, so in lockstep, whatever the frame phases, no instance sets STATUS.chain.
 
 AHB-Lite slave
 --------------
@@ -278,7 +282,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - case
      - outcome
    * - PITCH or GAIN written during a swath
-     - The value takes effect at the next swath. PITCH and GAIN are sampled when the first center row of a swath is set up, which happens once its row 127 is stored. A write that completes on the bus before the swath's first word is transferred is always used for that swath. The order of a write and the set-up step within a few cycles of each other is free.
+     - The value takes effect at the next swath. PITCH and GAIN are captured in the core cycle after the swath's first word (with ``pix_sof``) is transferred. A write that completes on the bus before that transfer is used for the swath, and a write whose address phase starts after it is used from the next swath. For a write in between, either can occur.
    * - COEF written while a row starts
      - Not possible: COEF writes get ERROR while CTRL.enable is 1. After CTRL.enable is cleared, the output row in progress keeps the coefficients that it looked up at its start, so a COEF write changes only later swaths.
    * - CTRL.enable cleared during a row
@@ -290,7 +294,9 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - write buffer full at a write slot
      - Not possible. ``pix_ready`` is low while the buffer has no room, and every four cycles a write slot empties one entry.
    * - west count against a late local count
-     - STATUS.chain is set and the west count passes unchanged (section Cascade).
+     - The west count is held until the local count is kept, for at most 16 cycles, and then judged (section Cascade).
+   * - west count and local count final in the same cycle
+     - The west count is held and judged in the next cycle, against the local count that is then kept.
    * - AHB access in the first cycle after a fabric reset
      - Accepted, and completed after the request line has been low for six ``hclk`` cycles.
    * - AHB access in the first cycle after a core reset

@@ -27,7 +27,9 @@ The differences are d_f = y_f - p[c] and d_b = y_b - p[c], 9 bits signed. The ou
 Correlator
 ~~~~~~~~~~
 
-For each column the correlator forms g·(y_f - y_b), where g is the sign (-1, 0 or +1) of p[n_f + 1] - p[n_f], taken from the forward copy's own taps 1 and 2. This equals g·(d_f - d_b), so a defect on the center pixel cancels while a pitch error moves both copies the same way and adds. The row sum S is the sum over the row's 256 columns, 18 bits signed (at most ±65,280).
+For each column the correlator forms g·(y_f - y_b), where g is the sign (-1, 0 or +1) of p[n_f + 2] - p[n_f - 1], taken from the forward copy's own outer taps 0 and 3. This equals g·(d_f - d_b), so a defect on the center pixel cancels while a pitch error moves both copies the same way and adds. The row sum S is the sum over the row's 256 columns, 18 bits signed (at most ±65,280).
+
+The gradient is taken from the outer taps because they carry little of y_f's weight (none at phase 0, at most 5/64 elsewhere). A gradient from the inner taps shares its noise with y_f. On a flat area whose pixels are randomly 100 or 101, at phase 0, y_f = p[n_f], so every term of sign(p[n_f + 1] - p[n_f])·(y_f - y_b) is 0 or -1, S is about -64 a row, and at GAIN 4 C walks to about half a row off the true pitch.
 
 Correction
 ~~~~~~~~~~
@@ -38,12 +40,12 @@ The sign makes C converge. If p' exceeds the true pitch by e, a periodic image g
 
 The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and two at GAIN 7, and stays there. At lock with Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in 99.1% of 2,000 rows, while a floored shift drifts to a mean of +1.06 steps. Rounding toward zero leaves C still while |S| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 176 on that image.
 
-The set-up of a swath's first center row loads PITCH and GAIN from their registers and clears C. The row sum of the previous swath's last center row is not applied, although ROWSUM still shows it. GAIN applies as loaded for the whole swath.
+PITCH and GAIN are captured when the swath's first word (the one with ``pix_sof``) is taken, and the set-up of the swath's first center row loads the captured values and clears C. A write to PITCH or GAIN during a swath therefore takes effect with the next swath, even while the first center row has not yet been set up. The row sum of the previous swath's last center row is not applied, although ROWSUM still shows it. GAIN applies as loaded for the whole swath.
 
 Swath
 ~~~~~
 
-The first center row of a swath is its row 64. Center row c is processed once row c + 63 is stored, and only if rows c - 64 to c + 63 all belong to its swath. A swath of N rows therefore gives center rows 64 to N - 64. When a new swath starts, the old swath's remaining center rows are processed first, and the line buffer keeps the rows that they read. Clearing CTRL.enable lets the output row in progress finish, and the block then idles until a new swath starts with ``pix_sof``.
+The first center row of a swath is its row 64. Center row c is processed once row c + 63 is stored, and only if rows c - 64 to c + 63 all belong to its swath. The first center row is therefore set up once row 127 is stored, 128 rows after the swath's first word. A swath of N rows gives center rows 64 to N - 64. When a new swath starts, the old swath's remaining center rows are processed first, and the line buffer keeps the rows that they read. Clearing CTRL.enable lets the output row in progress finish, and the block then idles until a new swath starts with ``pix_sof``.
 
 Line buffer
 -----------
@@ -251,7 +253,7 @@ Budgets and margins
      -
      - 3.4 ns
    * - ``west_*``, ``east_*``
-     - 3.0 ns
+     - 3.0 ns, and a minimum of -0.5 ns
      - 5.51 ns, so that the output arrives within 3.0 ns of the clock
    * - ``ahb_*``
      - 7.2 ns
@@ -263,7 +265,9 @@ Budgets and margins
      - 10 ns
      - 10 ns
 
-Delays count from the mean clock arrival at the registers, and every minimum is 0. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
+Delays count from the mean clock arrival at the registers, and every minimum is 0 except on the west inputs. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap.
+
+Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. The west inputs have about 4.8 ns of setup slack at the slow corner, which covers the opposite case. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
 
 The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, so with the 5% derate (6.88 ns), the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, about 1.2 ns of the 8.51 ns period is left for the wire from the macro pin to a capture register placed beside it. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
 
