@@ -61,10 +61,12 @@ module c2c_lane (
         .pixel            (back)
     );
 
-    // gradient sign from forward taps 1 and 2, carried to the back result
+    // gradient sign from forward taps 0 and 3, carried to the back result
+    // The inner taps carry most of the forward pixel's weight, so a sign taken from them
+    // correlates with its noise and biases the row sum on flat areas.
     always_ff @(posedge clk) begin
-        positive_pipe <= {positive_pipe[1:0], forward_taps[2] > forward_taps[1]};
-        negative_pipe <= {negative_pipe[1:0], forward_taps[2] < forward_taps[1]};
+        positive_pipe <= {positive_pipe[1:0], forward_taps[3] > forward_taps[0]};
+        negative_pipe <= {negative_pipe[1:0], forward_taps[3] < forward_taps[0]};
     end
 
     assign gradient_positive = positive_pipe[2];
