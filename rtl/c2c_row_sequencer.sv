@@ -58,6 +58,10 @@ module c2c_row_sequencer (
     logic              first_advanced;
     logic              valid_advanced;
     logic              old_rows_left;
+    logic [10:0]       swath_pitch;
+    logic [3:0]        swath_gain;
+    logic [10:0]       queued_pitch;
+    logic [3:0]        queued_gain;
 
     logic              first_trigger;
     logic              setup_first;
@@ -120,7 +124,7 @@ module c2c_row_sequencer (
 
     // swath tracking
     // a new swath that leaves center rows of the old one to do is held in old_end and
-    // pending_first until they are done
+    // pending_first until they are done, and its PITCH and GAIN wait in the queued pair
     always_comb begin
         next_advanced = start_row ? next + 8'd1 : next;
         first_advanced = start_row ? 1'b0 : next_first;
@@ -144,6 +148,10 @@ module c2c_row_sequencer (
             old_pending <= 1'b0;
             old_end <= '0;
             pending_first <= '0;
+            swath_pitch <= 11'd640;
+            swath_gain <= 4'd4;
+            queued_pitch <= 11'd640;
+            queued_gain <= 4'd4;
         end else if (!cfg_enable) begin
             in_swath <= 1'b0;
             params_valid <= 1'b0;
@@ -154,6 +162,8 @@ module c2c_row_sequencer (
             in_swath <= 1'b1;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
+            swath_pitch <= cfg_pitch;
+            swath_gain <= cfg_gain;
         end else if (swath_start) begin
             next <= next_advanced;
             next_first <= first_advanced;
@@ -163,11 +173,15 @@ module c2c_row_sequencer (
                 old_end <= swath_start_row;
             end
             pending_first <= swath_start_row + 8'd64;
+            queued_pitch <= cfg_pitch;
+            queued_gain <= cfg_gain;
         end else if (old_pending && !spans_window(old_end - next)) begin
             next <= pending_first;
             next_first <= 1'b1;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
+            swath_pitch <= queued_pitch;
+            swath_gain <= queued_gain;
         end else begin
             next <= next_advanced;
             next_first <= first_advanced;
@@ -225,10 +239,10 @@ module c2c_row_sequencer (
             correction <= '0;
             pitch_effective <= 11'd640;
         end else if (first_trigger) begin
-            pitch_loaded <= cfg_pitch;
-            gain <= cfg_gain;
+            pitch_loaded <= swath_pitch;
+            gain <= swath_gain;
             correction <= '0;
-            pitch_effective <= cfg_pitch;
+            pitch_effective <= swath_pitch;
         end else if (step_valid) begin
             correction <= correction_updated;
             pitch_effective <= pitch_updated;
