@@ -31,8 +31,16 @@ module c2c_cascade (
   logic [1:0] oldest_tag;
   logic [8:0] newest_count;
   logic [1:0] newest_tag;
+  logic held_valid;
+  logic [1:0] held_tag;
+  logic [11:0] held_count;
+  logic [3:0] held_age;
 
   logic arrival;
+  logic [1:0] candidate_tag;
+  logic [11:0] candidate_count;
+  logic judge;
+  logic hold;
   logic matched;
   logic store;
   logic [1:0] remaining;
@@ -77,15 +85,48 @@ module c2c_cascade (
       east_row_sync <= 4'd0;
   end
 
-  // A west count is judged against the local counts kept before this cycle, and a local
-  // count that becomes final in the same cycle is stored after it.
+  // A west count is judged against the local counts kept before this cycle. With none kept
+  // it is held, because a neighbour whose frames run a few cycles behind finishes the same
+  // row after the count arrives. The held count is judged once a local count is kept, when
+  // the next west count arrives, or after 16 cycles.
   assign arrival = armed && !cfg_chain_head && west_count_valid_port;
-  assign matched = arrival && kept != 2'd0 && oldest_tag == west_count_tag_port;
+  assign candidate_tag = held_valid ? held_tag : west_count_tag_port;
+  assign candidate_count = held_valid ? held_count : west_count_port;
+  assign judge = !cfg_chain_head && (held_valid || arrival)
+      && (kept != 2'd0 || (held_valid && (arrival || held_age == 4'd15)));
+  assign hold = arrival && (held_valid || kept == 2'd0);
+  assign matched = judge && kept != 2'd0 && oldest_tag == candidate_tag;
   assign store = !cfg_chain_head && count_final;
   assign remaining = kept - {1'b0, matched};
   assign overflow = store && remaining == 2'd2;
-  assign set_chain = (arrival && !matched) || overflow;
-  assign sum = west_count_port + {3'd0, oldest_count};
+  assign set_chain = (judge && !matched) || overflow;
+  assign sum = candidate_count + {3'd0, oldest_count};
+
+  // held west count
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      held_valid <= 1'b0;
+    else if (cfg_chain_head)
+      held_valid <= 1'b0;
+    else if (hold)
+      held_valid <= 1'b1;
+    else if (judge)
+      held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_tag <= 2'd0;
+      held_count <= 12'd0;
+      held_age <= 4'd0;
+    end else if (hold) begin
+      held_tag <= west_count_tag_port;
+      held_count <= west_count_port;
+      held_age <= 4'd0;
+    end else if (held_valid) begin
+      held_age <= held_age + 4'd1;
+    end
+  end
 
   // two kept local counts, oldest first
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -129,7 +170,7 @@ module c2c_cascade (
     else if (cfg_chain_head)
       east_count_valid <= count_final;
     else
-      east_count_valid <= arrival;
+      east_count_valid <= judge;
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -139,9 +180,9 @@ module c2c_cascade (
     end else if (cfg_chain_head && count_final) begin
       east_count_tag <= count_tag;
       east_count <= {3'd0, local_count};
-    end else if (arrival) begin
-      east_count_tag <= west_count_tag_port;
-      east_count <= matched ? sum : west_count_port;
+    end else if (judge) begin
+      east_count_tag <= candidate_tag;
+      east_count <= matched ? sum : candidate_count;
     end
   end
 
