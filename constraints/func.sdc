@@ -42,7 +42,10 @@ set_output_delay {*}$core -min 0.0 $diff_outputs
 set west_inputs [get_ports {west_row_sync[*] west_count_valid west_count_tag[*] west_count[*]}]
 set east_outputs [get_ports {east_row_sync[*] east_count_valid east_count_tag[*] east_count[*]}]
 set_input_delay {*}$core -max 3.0 $west_inputs
-set_input_delay {*}$core -min 0.0 $west_inputs
+# The west neighbour's east registers are clocked by another branch of the chip's tree and
+# drive these inputs through abutted pins, where the chip can add no delay. A minimum of
+# -0.5 ns lets the neighbour's clock arrive up to 0.5 ns earlier than this copy's.
+set_input_delay {*}$core -min -0.5 $west_inputs
 set_output_delay {*}$core -max 5.51 $east_outputs
 set_output_delay {*}$core -min 0.0 $east_outputs
 
