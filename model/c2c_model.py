@@ -97,8 +97,10 @@ def arbitrate(forward, back):
 
 
 def gradient_sign(pixels, position):
+    # use the outer taps, which carry no weight in y_forward at phase 0, so that
+    # pixel noise on a featureless area does not correlate the sign with y_forward
     row, _ = position
-    return np.sign(pixels[row + 1] - pixels[row])
+    return np.sign(pixels[row + 2] - pixels[row - 1])
 
 
 def next_correction(correction, row_sum, gain):
@@ -119,11 +121,12 @@ def check_swath(swath):
     return pixels.astype(np.int64)
 
 
-def process_swath(swath, config, index=0, correction_rule=None):
+def process_swath(swath, config, index=0, correction_rule=None, gradient_rule=None):
     config.check()
     pixels = check_swath(swath)
     table = config.table()
     rule = correction_rule or next_correction
+    gradient = gradient_rule or gradient_sign
     correction = 0
 
     for center in range(FIRST_CENTER, len(pixels) - LAST_CENTER_MARGIN + 1):
@@ -135,7 +138,7 @@ def process_swath(swath, config, index=0, correction_rule=None):
         y_back = interpolate(pixels, back, table)
         differences = arbitrate(y_forward - pixels[center], y_back - pixels[center])
 
-        row_sum = int(np.sum(gradient_sign(pixels, forward) * (y_forward - y_back)))
+        row_sum = int(np.sum(gradient(pixels, forward) * (y_forward - y_back)))
         updated = rule(correction, row_sum, config.gain) if config.tracking else correction
 
         yield OutputRow(

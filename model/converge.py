@@ -26,14 +26,44 @@ def periodic_image(rows, noise, seed):
     return np.clip(np.rint(image), 0, 255).astype(np.int64)
 
 
+def two_level_image(rows, seed):
+    return np.random.default_rng(seed).integers(100, 102, (rows, model.WIDTH))
+
+
+def flat_image(rows, noise, seed):
+    image = 128.0 + np.random.default_rng(seed).normal(0.0, noise, (rows, model.WIDTH))
+    return np.clip(np.rint(image), 0, 255).astype(np.int64)
+
+
 def floored_correction(correction, row_sum, gain):
     step = row_sum >> gain
     return max(-model.CORRECTION_LIMIT, min(model.CORRECTION_LIMIT, correction - step))
 
 
-def corrections(image, pitch, gain, rule=None):
+def inner_gradient(pixels, position):
+    row, _ = position
+    return np.sign(pixels[row + 1] - pixels[row])
+
+
+GRADIENTS = {"taps 0-3": None, "taps 1-2": inner_gradient}
+
+
+def corrections(image, pitch, gain, rule=None, gradient=None):
     config = model.Config(pitch=pitch, gain=gain, tracking=True)
-    return np.array([row.correction for row in model.process_swath(image, config, correction_rule=rule)])
+    rows = model.process_swath(image, config, correction_rule=rule, gradient_rule=gradient)
+    return np.array([row.correction for row in rows])
+
+
+def row_sums(image, pitch, gradient=None):
+    config = model.Config(pitch=pitch, gain=0, tracking=False)
+    return np.array([row.row_sum for row in model.process_swath(image, config, gradient_rule=gradient)])
+
+
+def derived_bias(phase, taps, mean_step):
+    # a sign from taps a and b adds (h[b] - h[a]) / 64 times half the mean of |p[b] - p[a]| to each column
+    table = model.kernel_table()
+    first, last = taps
+    return model.WIDTH * (table[phase][last] - table[phase][first]) / 64 * mean_step / 2
 
 
 def rows_to_converge(history, offset):
@@ -92,6 +122,57 @@ def main():
                 within = np.mean(np.abs(history - lock_offset) <= 1)
                 print(f"{noise:5.1f}  {gain:4d}  {name:7s}  {history.mean():+6.2f}  {history[:half].mean():+10.2f}  "
                       f"{history[half:].mean():+11.2f}  {history.min():+5d}  {history.max():+5d}  {100 * within:19.1f}%")
+    print()
+
+    # noisy periodic image from lock and from 0.4 row either way
+    print(f"noisy periodic image, {LOCK_ROWS - 127} output rows, C within one step of the true offset")
+    print("noise  GAIN  gradient  PITCH  start error  rows to converge  mean C  min C  max C  rows within one step")
+    for noise in (2.0, 4.0):
+        noisy = periodic_image(LOCK_ROWS, noise, 7)
+        for gain in GAINS:
+            for name, gradient in GRADIENTS.items():
+                for pitch in (lock_pitch, round(true_steps + 0.4 * model.PHASES + 0.5), round(true_steps - 0.4 * model.PHASES - 0.5)):
+                    offset = true_steps - pitch
+                    history = corrections(noisy, pitch, gain, gradient=gradient)
+                    within = np.mean(np.abs(history - offset) <= 1)
+                    print(f"{noise:5.1f}  {gain:4d}  {name:8s}  {pitch:5d}  {-offset * STEP:+8.3f} row  "
+                          f"{rows_to_converge(history, offset):16d}  {history.mean() - offset:+6.2f}  "
+                          f"{history.min() - offset:+5.1f}  {history.max() - offset:+5.1f}  {100 * within:19.1f}%")
+    print("mean, min and max C are given relative to the true offset")
+    print()
+
+    # featureless areas
+    flats = (("100 or 101", two_level_image(LOCK_ROWS, 3)), ("128, noise 4", flat_image(LOCK_ROWS, 4.0, 4)))
+    print(f"featureless area, {LOCK_ROWS - 127} output rows, C starts at 0")
+    print("image         PITCH  GAIN  gradient  mean C  min C  max C  final C  rows within one step of 0")
+    for label, image in flats:
+        for pitch in (640, 649):
+            for gain in (4, 7, 8):
+                for name, gradient in GRADIENTS.items():
+                    history = corrections(image, pitch, gain, gradient=gradient)
+                    within = np.mean(np.abs(history) <= 1)
+                    print(f"{label:12s}  {pitch:5d}  {gain:4d}  {name:8s}  {history.mean():+6.2f}  {history.min():+5d}  "
+                          f"{history.max():+5d}  {history[-1]:+7d}  {100 * within:25.1f}%")
+    print()
+
+    # residual bias of each gradient on a featureless area
+    print(f"mean row sum on a featureless area with C held at 0, PITCH 640 + phase, {LOCK_ROWS - 127} output rows")
+    print("derived: 256 (h[phase][b] - h[phase][a]) / 64 times half the mean of |p[b] - p[a]| for a sign from taps a and b")
+    print("phase      100 or 101                    128, noise 4")
+    print("       taps 1-2  taps 0-3    taps 1-2 derived  measured    taps 0-3 derived  measured   row sum std")
+    noise_step = 2 * 4.0 / np.sqrt(np.pi)
+    two_level, noisy = flats[0][1], flats[1][1]
+    for phase in (0, 4, 8, 12, 16, 20, 24, 28):
+        pitch = 640 + phase
+        two_level_inner = row_sums(two_level, pitch, inner_gradient).mean()
+        two_level_outer = row_sums(two_level, pitch).mean()
+        noisy_inner = row_sums(noisy, pitch, inner_gradient)
+        noisy_outer = row_sums(noisy, pitch)
+        print(f"{phase:5d}  {two_level_inner:+8.2f}  {two_level_outer:+8.2f}    "
+              f"{derived_bias(phase, (1, 2), noise_step):+16.1f}  {noisy_inner.mean():+8.1f}    "
+              f"{derived_bias(phase, (0, 3), noise_step):+16.1f}  {noisy_outer.mean():+8.1f}  {noisy_outer.std():12.1f}")
+    print(f"measured means carry a standard error of about {noisy_outer.std() / np.sqrt(len(noisy_outer)):.1f} (noise 4) "
+          f"and {row_sums(two_level, 640).std() / np.sqrt(len(noisy_outer)):.1f} (100 or 101)")
 
 
 if __name__ == "__main__":

@@ -125,10 +125,10 @@ def check_arbiter_rules():
 def check_row_sum_sign():
     swath = blank_swath()
     swath[84, :17] = 10
-    swath[85, :17] = 11
+    swath[86, :17] = 11
     swath[44, :17] = 11
+    swath[83, 17:20] = 100
     swath[84, 17:20] = 200
-    swath[85, 17:20] = 100
     swath[44, 17:20] = 0
     row = only_row(swath, model.Config(pitch=640, gain=0))
     assert row.row_sum == -17 + 3 * -200
@@ -154,7 +154,7 @@ def check_rounding_toward_zero():
     for count, gain, expected in ((17, 4, 1), (15, 4, 0), (1, 0, 1), (1, 1, 0)):
         swath = blank_swath()
         swath[84, :count] = 10
-        swath[85, :count] = 11
+        swath[86, :count] = 11
         swath[44, :count] = 11
         row = only_row(swath, model.Config(pitch=640, gain=gain))
         assert row.row_sum == -count
@@ -276,6 +276,7 @@ WRONG_VARIANTS = {
     "no saturation": ("interpolate", unsaturated_interpolation),
     "arbiter ignores signs": ("arbitrate", sign_blind_arbiter),
     "gradient from taps 0 and 1": ("gradient_sign", trailing_gradient),
+    "gradient from taps 1 and 2": ("gradient_sign", converge.inner_gradient),
     "kernel without tap correction": ("kernel_table", misrounded_kernel),
 }
 
@@ -312,6 +313,37 @@ def test_correction_holds_at_lock_with_noise():
     floored = converge.corrections(image, 650, 10, converge.floored_correction)
     assert np.all(np.abs(rounded - offset) <= 1)
     assert floored[100:].mean() > offset + 1
+
+
+def test_flat_noise_gives_no_row_sum_bias():
+    two_level = converge.two_level_image(427, 5)
+    for phase in (0, 8, 24):
+        assert abs(converge.row_sums(two_level, 640 + phase).mean()) <= 4, phase
+
+    # the outer taps still carry a bias of about 27 at phases 8 and 24 with noise 4
+    noisy = converge.flat_image(427, 4.0, 6)
+    assert abs(converge.row_sums(noisy, 640).mean()) <= 30
+    for phase in (8, 24):
+        assert abs(converge.row_sums(noisy, 640 + phase).mean()) <= 60, phase
+
+
+def test_flat_noise_leaves_correction_near_zero():
+    # S spreads by about 8 against a dead band of 16 at GAIN 4, so C wanders by several
+    # steps even without a bias, and the bound only keeps it well short of the half row
+    histories = [converge.corrections(converge.two_level_image(427, seed), 640, 4) for seed in range(4)]
+    assert max(np.abs(history).max() for history in histories) <= 14
+    assert abs(np.mean(histories)) <= 5
+
+    history = converge.corrections(converge.flat_image(1127, 4.0, 4), 640, 8)
+    assert np.abs(history).max() <= 3
+
+
+def test_correction_converges_with_noise():
+    image = converge.periodic_image(1127, 4.0, 7)
+    for pitch in (663, 636):
+        offset = converge.TRUE_PITCH * model.PHASES - pitch
+        history = converge.corrections(image, pitch, 8)
+        assert converge.rows_to_converge(history, offset) <= 10, pitch
 
 
 # case files
