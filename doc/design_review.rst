@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The last column names the bench run, assertion or flow run that covers the case. Bench runs are named by their ``+test`` plusarg.
+The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The last six cases come from a second reading of the plan after the first full sign-off. Each was first run as a directed test or timing check on the design as it then stood, and the fourth column gives that outcome. The last column names the bench run, assertion or flow run that covers the case. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,27 @@ The design plan was reviewed before design work by reviewers who took no part in
      - minor
      - ``scan_out`` is on the south edge.
      - floorplan check of pin sides in CI
+   * - On a flat area whose pixels are randomly 100 or 101, at an exact whole-row pitch and phase 0, the forward pixel is p[n]. A gradient sign taken from p[n+1] - p[n] is then +1 only where p[n] is 100, so every term is 0 or -1, S is about -64 a row, and at GAIN 4 C walks to about half a row off.
+     - serious
+     - The gradient sign is taken from the forward copy's outer taps, p[n+2] - p[n-1], which carry at most 5/64 of the forward pixel's weight and none at phase 0.
+     - failed on the earlier design. Reference model convergence study and model tests (noisy flat and noisy periodic images), bench run ``convergence`` (noisy flat image)
+   * - A PITCH write meant for the next swath, made while row 100 of the current swath arrives, changed the current swath, because PITCH and GAIN were loaded at the set-up of its first center row, 128 rows after ``pix_sof``.
+     - serious
+     - PITCH and GAIN are captured when the ``pix_sof`` word is taken, with a second pair for a swath that waits behind the old swath's last rows, and loaded from there at the first center row.
+     - failed on the earlier design. Bench run ``swath_switch`` (writes at several rows of a swath)
+   * - Each copy releases its core reset through its own synchronizer, so abutted copies can run their four-cycle bank frames out of step. With the same input, a neighbour's row then ends up to three cycles after the head's, its west count arrives before its local count is final, and every row set the chain flag with no sum.
+     - serious
+     - A west count that finds no local count kept is held until one is, for at most 16 cycles, and the flag is set only for a wrong tag, a second held count or the time limit.
+     - failed on the earlier design. Bench run ``chain`` (west counts 0 to 3 cycles early, a count held to the limit, two counts with no local count between them)
+   * - An east output register drives the neighbour's west register through abutted pins, and both port minimums were 0. Hold across the abutment then depended on the two copies' clocks agreeing within the 50 ps uncertainty, and the chip can add no delay cells there.
+     - serious
+     - The west inputs have a minimum input delay of -0.5 ns, met by delay cells ahead of the west port registers, and the integration notes allow the neighbour's clock to arrive up to 0.5 ns earlier.
+     - timing check: about 0.27 ns of cross-copy skew was covered before (fast corner, run 10). Sign-off hold at the fast corner on the west inputs
+   * - A fabric reset during a crossing access that cleared the held address and write data could let the core sample a mix of cleared and held bits, since the crossing paths may differ by up to 8.51 ns.
+     - none in this design
+     - The held index, direction and write data have no reset and are loaded only in the first data-phase cycle of an access, at least 32 ns after a fabric reset ends, while the core samples an old request at most 25.53 ns after the request line falls.
+     - passed on the earlier design. Bench run ``resets`` (fabric reset at each cycle of a PITCH write crossing, PITCH then old or new). RTL simulation cannot show a partial sample, so the margin rests on the timing argument in the interface document and the 8.51 ns crossing bound
+   * - The plan left open what happens to words that arrive while the block is disabled or before the first ``pix_sof``. If ``pix_ready`` stayed low until a ``pix_sof`` word, a receiver holding a word of an interrupted swath would hang.
+     - settled in the specification
+     - ``pix_ready`` is low while disabled and high once enabled, and words without ``pix_sof`` are then taken, dropped and flagged in STATUS.framing until the next ``pix_sof``.
+     - passed on the earlier design. Bench run ``framing`` (enable cleared at row 200 with the receiver still offering, and a core reset at row 200)

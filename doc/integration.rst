@@ -31,7 +31,7 @@ The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.2
 Abutment
 --------
 
-Every ``west_*`` pin lies at the same offset from the south edge, on the same layer (Metal3) and with the same size as its ``east_*`` partner, so that two copies placed edge to edge connect without routing. The cascade inputs go straight into flip-flops and the outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock and the west inputs to be captured with 3.0 ns of input delay, so an abutted pair meets within one core period as long as the two copies' clocks are balanced at their pins. The westernmost copy is the chain head (CTRL.chain_head set) and its west inputs can be tied low. The easternmost copy's east outputs carry the swath's total nonzero count of each row.
+Every ``west_*`` pin lies at the same offset from the south edge, on the same layer (Metal3) and with the same size as its ``east_*`` partner, so that two copies placed edge to edge connect without routing. The cascade inputs go straight into flip-flops and the outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock and the west inputs to be captured with 3.0 ns of input delay, so an abutted pair meets setup within one core period when the two copies' clocks are balanced at their pins. For hold, the west inputs are timed with a minimum input delay of -0.5 ns, so the clock at a copy's ``clk`` pin may arrive up to 0.5 ns after that of its west neighbour at any corner. The chip's clock tree must keep abutted copies within that bound, because no delay can be added between abutted pins. The westernmost copy is the chain head (CTRL.chain_head set) and its west inputs can be tied low. The easternmost copy's east outputs carry the swath's total nonzero count of each row.
 
 Clocks
 ------
@@ -46,7 +46,7 @@ The block's supply pins are vertical TopMetal1 straps, 3.6 µm wide, VDD and VSS
 Configuration
 -------------
 
-Software programs each copy over its AHB-Lite slave, as given in the Colusa-C2C interface document: the coefficient table while CTRL.enable is 0, then PITCH, GAIN and CTRL. PITCH and GAIN written during a swath take effect at the next swath.
+Software programs each copy over its AHB-Lite slave, as given in the Colusa-C2C interface document: the coefficient table while CTRL.enable is 0, then PITCH, GAIN and CTRL. PITCH and GAIN are captured when a swath's first word, the one with ``pix_sof``, is taken, so a write during a swath takes effect at the next swath.
 
 Scan
 ----
