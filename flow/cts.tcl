@@ -20,7 +20,7 @@ proc middle_arrival {clock} {
 # delay that the chip balances eight copies to. A chain below each clock pin makes up the
 # difference: a buffer that drives the tree, then delay cells and buffers ahead of it,
 # each added while it still fits the gap between the target and the middle of the sinks'
-# spread.
+# spread, and a last buffer while that gap is more than half of its delay.
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 foreach clock {clk hclk} {
     set bterm [$block findBTerm $clock]
@@ -35,7 +35,7 @@ foreach clock {clk hclk} {
         estimate_parasitics -placement
         set gap [expr {$insertion_target - [middle_arrival $clock]}]
         puts [format "cts: %s root stage %d %s, %.3f ns short of the target" $clock $stage $cell $gap]
-        set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : $gap > 0.07 ? "sg13g2_buf_2" : ""}]
+        set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : $gap > 0.045 ? "sg13g2_buf_2" : ""}]
         incr stage
     }
 }

@@ -78,7 +78,9 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set insertion_window {2.0 2.7}
-set insertion_target 2.35
+# The root chain is sized on placement estimates, and the routed arrivals came out 0.1 to
+# 0.2 ns earlier (most at the SRAM clock pins), so the chain aims above the window's middle.
+set insertion_target 2.45
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1
