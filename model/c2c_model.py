@@ -162,3 +162,105 @@ def run(swaths, config, correction_rule=None):
     for index, (swath, swath_config) in enumerate(zip(swaths, configs)):
         rows.extend(process_swath(swath, swath_config, index, correction_rule))
     return rows
+
+
+WORDS_PER_ROW = WIDTH // 8
+
+
+@dataclass(frozen=True)
+class Word:
+    data: int | tuple
+    sof: bool = False
+    eol: bool = False
+
+
+@dataclass(frozen=True)
+class Enable:
+    on: bool
+
+
+@dataclass
+class Reception:
+    swaths: list
+    framing: list
+
+    @property
+    def framing_count(self):
+        return len(self.framing)
+
+
+def word_pixels(data):
+    if isinstance(data, (int, np.integer)):
+        if not 0 <= data < 1 << 64:
+            raise ValueError(f"word {data:#x} is not 64 bits")
+        return [(int(data) >> (8 * i)) & 0xFF for i in range(8)]
+    pixels = [int(pixel) for pixel in data]
+    if len(pixels) != 8 or min(pixels) < 0 or max(pixels) > 255:
+        raise ValueError(f"a word is eight pixels of 0 to 255, got {pixels}")
+    return pixels
+
+
+def swath_words(swath):
+    pixels = check_swath(swath)
+    for row in range(len(pixels)):
+        for word in range(WORDS_PER_ROW):
+            yield Word(
+                data=tuple(int(pixel) for pixel in pixels[row, 8 * word:8 * word + 8]),
+                sof=row == 0 and word == 0,
+                eol=word == WORDS_PER_ROW - 1,
+            )
+
+
+def finished_swath(rows):
+    return np.array(rows, dtype=np.int64).reshape(len(rows), WIDTH)
+
+
+def receive(items):
+    swaths = []
+    framing = []
+    enabled = False
+    rows = None
+    row = []
+
+    for index, item in enumerate(items):
+        # enable changes
+        if isinstance(item, Enable):
+            if enabled and not item.on:
+                if rows is not None:
+                    swaths.append(finished_swath(rows))
+                rows = None
+                row = []
+            enabled = bool(item.on)
+            continue
+
+        if not isinstance(item, Word):
+            raise TypeError(f"item {index} is neither a Word nor an Enable")
+        if not enabled:
+            raise ValueError(f"item {index} is a transfer while CTRL.enable is 0")
+        pixels = word_pixels(item.data)
+
+        # waiting for a swath
+        if rows is None:
+            if not item.sof:
+                framing.append(index)
+                continue
+            rows = []
+        elif item.sof and not row:
+            swaths.append(finished_swath(rows))
+            rows = []
+
+        # word within a row
+        position = len(row) // 8
+        misplaced_sof = item.sof and position != 0
+        eol_mismatch = item.eol != (position == WORDS_PER_ROW - 1)
+        if misplaced_sof or eol_mismatch:
+            framing.append(index)
+
+        row.extend(pixels)
+        if len(row) == WIDTH:
+            rows.append(row)
+            row = []
+
+    if rows is not None:
+        swaths.append(finished_swath(rows))
+    return Reception(swaths, framing)

@@ -376,3 +376,95 @@ def test_case_file_layout():
         assert len(words["rows"]) == 3 * outputs
         assert control & 0b101 == 0b101
         assert model.PITCH_MIN <= pitch <= model.PITCH_MAX and gain <= model.GAIN_MAX
+
+
+# word input
+def random_swath(rows, seed):
+    return np.random.default_rng(seed).integers(0, 256, (rows, model.WIDTH))
+
+
+def packed(word):
+    return model.Word(sum(pixel << (8 * i) for i, pixel in enumerate(word.data)), word.sof, word.eol)
+
+
+def test_receive_two_swaths_back_to_back():
+    first = random_swath(130, 21)
+    second = random_swath(129, 22)
+    items = [model.Enable(True)] + list(model.swath_words(first)) + [packed(word) for word in model.swath_words(second)]
+    reception = model.receive(items)
+    assert len(reception.swaths) == 2
+    assert np.array_equal(reception.swaths[0], first)
+    assert np.array_equal(reception.swaths[1], second)
+    assert reception.framing_count == 0
+
+
+def test_receive_word_layout():
+    word = model.Word(0x0807060504030201, sof=True)
+    row = [word] + [model.Word(0) for _ in range(30)] + [model.Word(0, eol=True)]
+    reception = model.receive([model.Enable(True)] + row)
+    assert list(reception.swaths[0][0, :8]) == [1, 2, 3, 4, 5, 6, 7, 8]
+    assert not reception.swaths[0][0, 8:].any()
+
+
+def test_receive_drops_words_before_first_sof():
+    pixels = random_swath(3, 23)
+    early = [model.Word(tuple(range(8))), model.Word(7), model.Word(0, eol=True), model.Word(5)]
+    items = [model.Enable(True)] + early + list(model.swath_words(pixels))
+    reception = model.receive(items)
+    assert reception.framing == [1, 2, 3, 4]
+    assert len(reception.swaths) == 1
+    assert np.array_equal(reception.swaths[0], pixels)
+
+
+def test_receive_enable_cleared_mid_swath():
+    interrupted = random_swath(240, 24)
+    following = random_swath(130, 25)
+    words = list(model.swath_words(interrupted))
+    cut = 200 * model.WORDS_PER_ROW + 10
+    items = [model.Enable(True)] + words[:cut] + [model.Enable(False), model.Enable(True)] + words[cut:]
+    first_dropped = len(items)
+    items += list(model.swath_words(following))
+    dropped = range(cut + 3, first_dropped)
+
+    reception = model.receive(items)
+    assert reception.framing == list(dropped)
+    assert len(dropped) == 40 * model.WORDS_PER_ROW - 10
+    assert len(reception.swaths) == 2
+    assert np.array_equal(reception.swaths[0], interrupted[:200])
+    assert np.array_equal(reception.swaths[1], following)
+
+
+def test_receive_eol_mismatch_keeps_count():
+    pixels = random_swath(8, 26)
+    items = [model.Enable(True)] + list(model.swath_words(pixels))
+    missing = 1 + 3 * model.WORDS_PER_ROW + 31
+    early = 1 + 5 * model.WORDS_PER_ROW + 7
+    items[missing] = model.Word(items[missing].data)
+    items[early] = model.Word(items[early].data, eol=True)
+    reception = model.receive(items)
+    assert reception.framing == [missing, early]
+    assert len(reception.swaths) == 1
+    assert np.array_equal(reception.swaths[0], pixels)
+
+
+def test_receive_sof_off_word_zero_ignored():
+    pixels = random_swath(6, 27)
+    items = [model.Enable(True)] + list(model.swath_words(pixels))
+    misplaced = [1 + 2 * model.WORDS_PER_ROW + 9, 1 + 4 * model.WORDS_PER_ROW + 31]
+    for index in misplaced:
+        items[index] = model.Word(items[index].data, sof=True, eol=items[index].eol)
+    reception = model.receive(items)
+    assert reception.framing == misplaced
+    assert len(reception.swaths) == 1
+    assert np.array_equal(reception.swaths[0], pixels)
+
+
+def test_receive_rejects_transfer_while_disabled():
+    words = list(model.swath_words(random_swath(2, 28)))
+    with pytest.raises(ValueError):
+        model.receive(words)
+    with pytest.raises(ValueError):
+        model.receive([model.Enable(True)] + words[:40] + [model.Enable(False)] + words[40:])
+    reception = model.receive([model.Enable(True)] + words[:40] + [model.Enable(False), model.Enable(True)] + words[40:])
+    assert reception.swaths[0].shape == (1, model.WIDTH)
+    assert reception.framing == list(range(43, 67))
