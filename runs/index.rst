@@ -110,6 +110,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 575,938 routed
+   * - `layout of the review fixes <11_review_cases.rst>`_
+     - 4638d2d
+     - routed, sign-off slack and electrical, clock insertion missed (1.994 ns)
+     - +0.671
+     - 0.000
+     - +0.021
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 584,135 routed (flow's count)
+   * - `whole sign-off after the review fixes <12_review_signoff.rst>`_
+     - 4638d2d
+     - sign-off, whole run, SIGNOFF PASS, figures recorded
+     - +0.868
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 585,921 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
