@@ -66,7 +66,7 @@ The design plan was reviewed before design work by reviewers who took no part in
    * - An east output register drives the neighbour's west register through abutted pins, and both port minimums were 0. Hold across the abutment then depended on the two copies' clocks agreeing within the 50 ps uncertainty, and the chip can add no delay cells there.
      - serious
      - The west inputs have a minimum input delay of -0.5 ns, met by delay cells ahead of the west port registers, and the integration notes allow the neighbour's clock to arrive up to 0.5 ns earlier.
-     - timing check: about 0.27 ns of cross-copy skew was covered before (fast corner, run 10). Sign-off hold at the fast corner on the west inputs
+     - timing check: about 0.27 ns of cross-copy skew was covered before (fast corner, run 10). Sign-off hold at the fast corner on the west inputs, +0.036 ns beyond the 0.5 ns (run 12)
    * - A fabric reset during a crossing access that cleared the held address and write data could let the core sample a mix of cleared and held bits, since the crossing paths may differ by up to 8.51 ns.
      - none in this design
      - The held index, direction and write data have no reset and are loaded only in the first data-phase cycle of an access, at least 32 ns after a fabric reset ends, while the core samples an old request at most 25.53 ns after the request line falls.

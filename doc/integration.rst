@@ -31,7 +31,7 @@ The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.2
 Abutment
 --------
 
-Every ``west_*`` pin lies at the same offset from the south edge, on the same layer (Metal3) and with the same size as its ``east_*`` partner, so that two copies placed edge to edge connect without routing. The cascade inputs go straight into flip-flops and the outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock and the west inputs to be captured with 3.0 ns of input delay, so an abutted pair meets setup within one core period when the two copies' clocks are balanced at their pins. For hold, the west inputs are timed with a minimum input delay of -0.5 ns, so the clock at a copy's ``clk`` pin may arrive up to 0.5 ns after that of its west neighbour at any corner. The chip's clock tree must keep abutted copies within that bound, because no delay can be added between abutted pins. The westernmost copy is the chain head (CTRL.chain_head set) and its west inputs can be tied low. The easternmost copy's east outputs carry the swath's total nonzero count of each row.
+Every ``west_*`` pin lies at the same offset from the south edge, on the same layer (Metal3) and with the same size as its ``east_*`` partner, so that two copies placed edge to edge connect without routing. The cascade inputs go straight into flip-flops and the outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock and the west inputs to be captured with 3.0 ns of input delay, so an abutted pair meets setup within one core period when the two copies' clocks are balanced at their pins. For hold, the west inputs are timed with a minimum input delay of -0.5 ns, so the clock at a copy's ``clk`` pin may arrive up to 0.5 ns after that of its west neighbour at any corner. The chip's clock tree must keep abutted copies within that bound, because no delay can be added between abutted pins. In the other direction the west inputs keep 2.74 ns of setup slack at the slow corner (sign-off run 12 in the run records), which covers a neighbour whose clock arrives late by up to that much. The westernmost copy is the chain head (CTRL.chain_head set) and its west inputs can be tied low. The easternmost copy's east outputs carry the swath's total nonzero count of each row.
 
 Clocks
 ------

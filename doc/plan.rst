@@ -204,7 +204,7 @@ Every crossing between the two clocks is the four-phase handshake of the configu
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core.
+The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core.
 
 .. code-block:: text
 
@@ -232,7 +232,7 @@ Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm 
 Clock tree
 ----------
 
-Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.35 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
+Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.45 ns on placement estimates. The routed extraction puts the sinks 0.1 to 0.2 ns earlier than those estimates, the SRAM clock pins most, so the routed spread is centred near 2.3 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
 
 Test
 ----
@@ -267,9 +267,9 @@ Budgets and margins
      - 10 ns
      - 10 ns
 
-Delays count from the mean clock arrival at the registers, and every minimum is 0 except on the west inputs. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap.
+Delays count from the mean clock arrival at the registers, and every minimum is 0 except on the west inputs. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
 
-Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. The west inputs have about 4.8 ns of setup slack at the slow corner, which covers the opposite case. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
+Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. In the sign-off run after the review fixes (run 12) the west inputs kept 2.74 ns of setup slack at the slow corner, which covers a neighbour whose clock is late, and 0.036 ns of hold slack at the fast corner beyond the 0.5 ns.
 
 The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, so with the 5% derate (6.88 ns), the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, about 1.2 ns of the 8.51 ns period is left for the wire from the macro pin to a capture register placed beside it. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
 
