@@ -130,6 +130,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 585,921 routed
+   * - `sign-off after the review fixes, record compared <13_review_signoff_compared.rst>`_
+     - 4638d2d
+     - sign-off, whole run, SIGNOFF PASS, record compared
+     - +0.868
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 585,921 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
