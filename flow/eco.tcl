@@ -35,20 +35,6 @@ set before [time_routed $build/5_2_eco_before.spef]
 set report {}
 dict for {name value} $before { lappend report "${name}_before $value" }
 
-# Without a negative slack the routed database is copied, not written again, because a
-# database written back after extraction differs from the one read. The copy is streamed,
-# since a file copy would keep the source's time and make would run this stage again.
-if {![negative $before]} {
-    set source [open $build/5_route.odb rb]
-    set target [open $build/5_2_eco.odb wb]
-    fcopy $source $target
-    close $source
-    close $target
-    write_report [linsert $report 0 "result unchanged, no endpoint has negative slack, 5_2_eco.odb is a copy of 5_route.odb"]
-    puts "eco: no endpoint has negative slack, the routed database is kept as it is"
-    exit 0
-}
-
 proc net_signatures {block} {
     set signatures {}
     foreach net [$block getNets] {
@@ -71,6 +57,40 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# clock insertion on the routed wires
+# The root chains were sized on placement estimates, which run 0.1 to 0.2 ns above the
+# routed arrivals. Each chain is trimmed at its port until the middle of its clock's
+# routed spread lies within trim_tolerance of the middle of the insertion window.
+proc spread_middle {clock} {
+    set times [lmap {pin edges} [clock_arrivals $clock slow] { expr {[tcl::mathop::+ {*}$edges] / 2.0} }]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+set trim_aim [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2.0}]
+set gaps {}
+set needs_trim 0
+foreach clock {clk hclk} {
+    set gap [expr {$trim_aim - [spread_middle $clock]}]
+    dict set gaps $clock $gap
+    lappend report [format "%s_root_gap_before_ns %.3f" $clock $gap]
+    if {abs($gap) > $trim_tolerance} { set needs_trim 1 }
+}
+
+# Without a negative slack or a root to trim, the routed database is copied, not written
+# again, because a database written back after extraction differs from the one read. The
+# copy is streamed, since a file copy would keep the source's time and make would run this
+# stage again.
+if {![negative $before] && !$needs_trim} {
+    set source [open $build/5_route.odb rb]
+    set target [open $build/5_2_eco.odb wb]
+    fcopy $source $target
+    close $source
+    close $target
+    write_report [linsert $report 0 "result unchanged, no endpoint has negative slack and no root needs trimming, 5_2_eco.odb is a copy of 5_route.odb"]
+    puts "eco: no endpoint has negative slack and no root needs trimming, the routed database is kept as it is"
+    exit 0
+}
+
 # repair, sizing first
 # The setup moves are listed so that no buffer is taken out and no pins are swapped, and
 # only the cells that the repair adds or resizes, with their nets, change.
@@ -78,6 +98,94 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 global_route -start_incremental
+
+# root trim
+# A stage is added at the port, or the stage at the port is removed or changed to a
+# shorter delay, and each change is kept only if it brings the middle closer to the aim.
+proc port_stage {clock} {
+    global block
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ${clock}_root_delay* [$inst getName]]} { return $inst }
+    }
+    return ""
+}
+
+proc root_changes {clock gap} {
+    global root_ladder
+    set stage [port_stage $clock]
+    if {$stage eq ""} { error "eco: the $clock port drives no root stage" }
+    set master [[$stage getMaster] getName]
+    if {$gap > 0} {
+        return [list [list add [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]]]
+    }
+    set changes {}
+    if {$master in $root_ladder} { lappend changes [list remove] }
+    set step [lsearch $root_ladder $master]
+    if {$step > 0} { lappend changes [list swap [lindex $root_ladder [expr {$step - 1}]]] }
+    return $changes
+}
+
+proc apply_root_change {clock change} {
+    global block
+    lassign $change kind cell
+    set stage [port_stage $clock]
+    switch $kind {
+        add {
+            set inst [insert_buffer -net [[[$block findBTerm $clock] getNet] getName] -buffer_cell $cell \
+                -location [lmap value [$stage getLocation] { expr {double($value) / [$block getDbUnitsPerMicron]} }] \
+                -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
+            set_dont_touch [$inst getName]
+            return [list remove]
+        }
+        remove {
+            # remove_buffers keeps a buffer that a port drives, so the stage is taken out by hand
+            set master [[$stage getMaster] getName]
+            set input [[$stage findITerm A] getNet]
+            set output [[$stage findITerm X] getNet]
+            $stage setDoNotTouch false
+            foreach iterm [$output getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $stage} continue
+                set kept [$load isDoNotTouch]
+                $load setDoNotTouch false
+                $iterm disconnect
+                $iterm connect $input
+                $load setDoNotTouch $kept
+            }
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $output
+            return [list add $master]
+        }
+        swap {
+            set master [[$stage getMaster] getName]
+            replace_cell [$stage getName] $cell
+            return [list swap $master]
+        }
+    }
+}
+
+set trims {}
+foreach clock {clk hclk} {
+    set gap [dict get $gaps $clock]
+    while {abs($gap) > $trim_tolerance} {
+        set best ""
+        foreach change [root_changes $clock $gap] {
+            set undo [apply_root_change $clock $change]
+            set trial [expr {$trim_aim - [spread_middle $clock]}]
+            if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+                set best [list $change $trial]
+            }
+            apply_root_change $clock $undo
+        }
+        if {$best eq ""} break
+        apply_root_change $clock [lindex $best 0]
+        set gap [lindex $best 1]
+        lappend trims "$clock [lindex $best 0]"
+        puts [format "eco: %s root %s, %.3f ns from the aim on estimates" $clock [lindex $best 0] $gap]
+    }
+}
+
 if {[dict get $before setup_wns_ns_slow] < 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer,clone,split
@@ -139,7 +247,11 @@ set result "result repaired"
 if {[negative $after]} { set result "result incomplete, slack is still negative after the repair" }
 lappend report "cells_added $added" "cells_resized $resized" "cells_removed $removed" "cells_moved $moved" \
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
+foreach trim $trims { lappend report "root_trim $trim" }
 dict for {name value} $after { lappend report "${name}_after $value" }
+foreach clock {clk hclk} {
+    lappend report [format "%s_root_gap_after_ns %.3f" $clock [expr {$trim_aim - [spread_middle $clock]}]]
+}
 write_report [linsert $report 0 $result]
 puts "eco: $added cells added, $resized resized, $removed removed, $rerouted nets rerouted"
 puts "eco: $violations routing violations, $antennas antenna violations, $result"

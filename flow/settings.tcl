@@ -78,9 +78,12 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set insertion_window {2.0 2.7}
-# The root chain is sized on placement estimates, and the routed arrivals came out 0.1 to
-# 0.2 ns earlier (most at the SRAM clock pins), so the chain aims above the window's middle.
+# The root chain is first sized on placement estimates, and the routed arrivals came out
+# 0.1 to 0.2 ns earlier (most at the SRAM clock pins), so the chain aims above the window's
+# middle. The ECO stage then trims it at the port on the routed wires.
 set insertion_target 2.45
+set trim_tolerance 0.03
+set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1

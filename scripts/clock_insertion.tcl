@@ -10,6 +10,9 @@ set sram_count 8
 set lowest 2.0
 set highest 2.7
 set skew_limit 0.6
+# Extraction at the chip can move the block's arrivals, so each end of the spread keeps this
+# much room inside the window.
+set end_margin 0.15
 
 proc fail {figure reason} {
     global name
@@ -125,8 +128,12 @@ if {[catch {
     dict for {clock result} $results {
         lassign $result count srams minimum maximum mean skew
         set worst_skew [expr {max($worst_skew, $skew)}]
-        if {$minimum < $lowest} { lappend misses [format "%s min %.3f ns under %.1f ns" $clock $minimum $lowest] }
-        if {$maximum > $highest} { lappend misses [format "%s max %.3f ns over %.1f ns" $clock $maximum $highest] }
+        if {$minimum < $lowest + $end_margin} {
+            lappend misses [format "%s min %.3f ns under %.2f ns" $clock $minimum [expr {$lowest + $end_margin}]]
+        }
+        if {$maximum > $highest - $end_margin} {
+            lappend misses [format "%s max %.3f ns over %.2f ns" $clock $maximum [expr {$highest - $end_margin}]]
+        }
         if {$skew > $skew_limit} { lappend misses [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit] }
     }
     if {[lindex [dict get $results clk] 1] != $sram_count} {
@@ -134,7 +141,8 @@ if {[catch {
     }
     puts "$name: per-sink table in $table_file"
     if {[llength $misses]} { fail [format "%.3f ns skew" $worst_skew] "([join $misses ", "])" }
-    puts [format "PASS %s %.3f ns skew, every sink within %.1f to %.1f ns" $name $worst_skew $lowest $highest]
+    puts [format "PASS %s %.3f ns skew, every sink within %.2f to %.2f ns" $name $worst_skew \
+        [expr {$lowest + $end_margin}] [expr {$highest - $end_margin}]]
 
 } message]} {
     fail none [lindex [split $message \n] 0]
