@@ -19,8 +19,9 @@ proc time_routed {spef} {
 }
 
 proc negative {figures} {
-    expr {[dict get $figures setup_wns_ns_slow] < 0 || [dict get $figures hold_wns_ns_slow] < 0 ||
-        [dict get $figures hold_wns_ns_fast] < 0}
+    global eco_hold_floor
+    expr {[dict get $figures setup_wns_ns_slow] < 0 || [dict get $figures hold_wns_ns_slow] < $eco_hold_floor ||
+        [dict get $figures hold_wns_ns_fast] < $eco_hold_floor}
 }
 
 proc write_report {lines} {
@@ -76,7 +77,7 @@ foreach clock {clk hclk} {
     if {abs($gap) > $trim_tolerance} { set needs_trim 1 }
 }
 
-# Without a negative slack or a root to trim, the routed database is copied, not written
+# Without a miss or a root to trim, the routed database is copied, not written
 # again, because a database written back after extraction differs from the one read. The
 # copy is streamed, since a file copy would keep the source's time and make would run this
 # stage again.
@@ -86,8 +87,8 @@ if {![negative $before] && !$needs_trim} {
     fcopy $source $target
     close $source
     close $target
-    write_report [linsert $report 0 "result unchanged, no endpoint has negative slack and no root needs trimming, 5_2_eco.odb is a copy of 5_route.odb"]
-    puts "eco: no endpoint has negative slack and no root needs trimming, the routed database is kept as it is"
+    write_report [linsert $report 0 "result unchanged, no endpoint misses and no root needs trimming, 5_2_eco.odb is a copy of 5_route.odb"]
+    puts "eco: no endpoint misses and no root needs trimming, the routed database is kept as it is"
     exit 0
 }
 
@@ -191,11 +192,12 @@ if {[dict get $before setup_wns_ns_slow] < 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer,clone,split
 }
 
-# Hold is repaired only when an end misses, and after the setup repair has sized its cells.
-# A hold repair run as a matter of course would pad every end that the route left between
-# zero and the margin, which took 174 buffers on this layout.
-if {[sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired only at ends under the floor, and after the setup repair has sized their
+# cells. A repair to the placement's margin of 0.1 ns would pad every end that the route
+# left under it, which took 174 buffers on this layout; under the floor lie only a few
+# cascade inputs, whose minimum input delay leaves them the least room.
+if {[sta::worst_slack -scene slow -min] < $eco_hold_floor || [sta::worst_slack -scene fast -min] < $eco_hold_floor} {
+    repair_timing -hold -hold_margin $eco_hold_floor
 }
 
 # legalize the new and resized cells only
@@ -244,7 +246,7 @@ write_db $build/5_2_eco.odb
 # timing after the repair
 set after [time_routed $build/5_2_eco_after.spef]
 set result "result repaired"
-if {[negative $after]} { set result "result incomplete, slack is still negative after the repair" }
+if {[negative $after]} { set result "result incomplete, an endpoint still misses after the repair" }
 lappend report "cells_added $added" "cells_resized $resized" "cells_removed $removed" "cells_moved $moved" \
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
 foreach trim $trims { lappend report "root_trim $trim" }

@@ -87,6 +87,7 @@ set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1
+set eco_hold_floor 0.06
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal
 # estimates, so setup repair keeps this much in hand.
 set setup_margin 0.1
