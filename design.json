@@ -2,6 +2,7 @@
   "top": "colusa_c2c",
   "files": [
     "rtl/c2c_sync.sv",
+    "rtl/c2c_level_sync.sv",
     "rtl/c2c_reset_sync.sv",
     "rtl/c2c_clock_gate.sv",
     "rtl/c2c_sram.sv",

@@ -3,7 +3,7 @@ module c2c_ahb_slave #(
 ) (
     input  logic        hclk,
     input  logic        ahb_hresetn,
-    input  logic        core_active,
+    input  logic        core_ready,
     input  logic        ahb_hsel,
     input  logic [11:0] ahb_haddr,
     input  logic [1:0]  ahb_htrans,
@@ -37,7 +37,6 @@ module c2c_ahb_slave #(
 
   state_t state;
   state_t state_next;
-  logic core_active_seen;
   logic [2:0] holdoff;
   logic [5:0] phase_index;
   logic phase_write;
@@ -58,14 +57,7 @@ module c2c_ahb_slave #(
   assign identity_read = ahb_hreadyout && select && aligned_word && identity_access && !ahb_hwrite;
 
   assign finished = request & acknowledge;
-  assign finished_read = finished && core_active && !response_error && !request_write;
-
-  // New accesses see the core reset one cycle late, so that every address phase that starts
-  // within two cycles after rst_n rises still gets ERROR. It has no fabric reset because it
-  // must follow rst_n while ahb_hresetn is low too.
-  always_ff @(posedge hclk) begin
-    core_active_seen <= core_active;
-  end
+  assign finished_read = finished && core_ready && !response_error && !request_write;
 
   // transfer state
   always_comb begin
@@ -78,19 +70,19 @@ module c2c_ahb_slave #(
           state_next = ERROR_FIRST;
         else if (identity_access)
           state_next = IDLE;
-        else if (!core_active_seen)
+        else if (!core_ready)
           state_next = ERROR_FIRST;
         else
           state_next = CAPTURE;
       end
       CAPTURE: begin
-        if (!core_active)
+        if (!core_ready)
           state_next = ERROR_FIRST;
         else
           state_next = WAIT;
       end
       WAIT: begin
-        if (!core_active)
+        if (!core_ready)
           state_next = ERROR_FIRST;
         else if (finished && response_error)
           state_next = ERROR_FIRST;
@@ -153,7 +145,7 @@ module c2c_ahb_slave #(
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn)
       holdoff <= 3'd5;
-    else if (!core_active_seen)
+    else if (!core_ready)
       holdoff <= 3'd5;
     else if (holdoff != 3'd0)
       holdoff <= holdoff - 3'd1;
@@ -163,7 +155,7 @@ module c2c_ahb_slave #(
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn)
       request <= 1'b0;
-    else if (!core_active)
+    else if (!core_ready)
       request <= 1'b0;
     else if (finished)
       request <= 1'b0;

@@ -39,6 +39,7 @@ module c2c_control #(
 );
 
   logic core_active;
+  logic core_ready;
   logic request;
   logic request_synchronized;
   logic [5:0] request_index;
@@ -57,12 +58,20 @@ module c2c_control #(
       .rst_n_out(core_active)
   );
 
+  // core_active falls with rst_n at any time, so the slave decides only from this copy. It
+  // has no fabric reset because it must follow rst_n while ahb_hresetn is low too.
+  c2c_level_sync u_core_ready_sync (
+      .clk(hclk),
+      .d  (core_active),
+      .q  (core_ready)
+  );
+
   c2c_ahb_slave #(
       .LANES(LANES)
   ) u_ahb_slave (
       .hclk          (hclk),
       .ahb_hresetn   (ahb_hresetn),
-      .core_active   (core_active),
+      .core_ready    (core_ready),
       .ahb_hsel      (ahb_hsel),
       .ahb_haddr     (ahb_haddr),
       .ahb_htrans    (ahb_htrans),
@@ -83,11 +92,12 @@ module c2c_control #(
   );
 
   // handshake crossings
-  c2c_sync u_request_sync (
-      .clk  (clk),
-      .rst_n(core_rst_n),
-      .d    (request),
-      .q    (request_synchronized)
+  // The request synchronizer has no reset, so the core finds the line as it is when its
+  // own reset ends and does not take an old request a second time.
+  c2c_level_sync u_request_sync (
+      .clk(clk),
+      .d  (request),
+      .q  (request_synchronized)
   );
 
   c2c_sync u_acknowledge_sync (

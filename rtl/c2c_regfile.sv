@@ -37,6 +37,7 @@ module c2c_regfile (
   localparam logic [5:0] NONZERO = 6'd8;
 
   logic [2:0] status;
+  logic request_seen;
   logic access;
   logic write;
   logic coef_select;
@@ -46,7 +47,11 @@ module c2c_regfile (
   logic [2:0] status_clear;
   logic [31:0] register_value;
 
-  assign access = request & ~acknowledge;
+  // A request is taken in the first cycle in which it is seen high. The previous sample is
+  // set by a core reset, so a request that is still high when the reset ends is not taken
+  // again. A reset can only clear access, so the response registers, which have no reset,
+  // keep an answer given just before a core reset until the slave has read it.
+  assign access = request & ~request_seen;
   assign write = access & request_write;
   assign coef_select = request_index[5];
 
@@ -131,6 +136,13 @@ module c2c_regfile (
   end
 
   // four-phase acknowledge, with the response held while it is high
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      request_seen <= 1'b1;
+    else
+      request_seen <= request;
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       acknowledge <= 1'b0;
