@@ -82,15 +82,18 @@ set_false_path -hold -from [get_ports rst_n]
 # An access crosses as a request and an acknowledge, each through a two-flop synchronizer,
 # and the other side reads the held index, write data and read data only once the
 # handshake has passed. Each crossing is bounded by one core period and has no hold check.
+# The exceptions name the two handshake synchronizers alone, because the fabric copy of
+# the core reset state is fed from a fabric register and keeps its normal checks.
 set core_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
-set synchronizers [get_pins -hierarchical *first_stage*/D]
+set core_synchronizer [get_pins -hierarchical *first_stage*/D -filter "full_name =~ *u_request_sync*"]
+set fabric_synchronizer [get_pins -hierarchical *first_stage*/D -filter "full_name =~ *u_acknowledge_sync*"]
 set fabric_held [get_cells -hierarchical {*request_index* *request_write* *request_data*}]
 set core_held [get_cells -hierarchical {*response_data* *response_error*}]
-set_max_delay 8.51 -ignore_clock_latency -from $fabric_registers -to $synchronizers
-set_false_path -hold -from $fabric_registers -to $synchronizers
-set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $synchronizers
-set_false_path -hold -from $core_registers -to $synchronizers
+set_max_delay 8.51 -ignore_clock_latency -from $fabric_registers -to $core_synchronizer
+set_false_path -hold -from $fabric_registers -to $core_synchronizer
+set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $fabric_synchronizer
+set_false_path -hold -from $core_registers -to $fabric_synchronizer
 set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to $core_registers
 set_false_path -hold -from $fabric_held -to $core_registers
 set_max_delay 8.51 -ignore_clock_latency -from $core_held -to $fabric_registers

@@ -59,16 +59,18 @@ set_false_path -hold -from [get_ports rst_n]
 # clock-domain crossings
 # The two chains of the fabric and core clocks never meet, and in functional capture an
 # access crosses as a synchronized request and acknowledge with held index and data.
-# Each crossing is bounded by one core period and has no hold check.
+# Each crossing is bounded by one core period and has no hold check. The fabric copy of the
+# core reset state is fed from a fabric register and keeps its normal checks.
 set core_registers [all_registers -clock clk]
 set fabric_registers [all_registers -clock hclk]
-set synchronizers [get_pins -hierarchical *first_stage*/D]
+set core_synchronizer [get_pins -hierarchical *first_stage*/D -filter "full_name =~ *u_request_sync*"]
+set fabric_synchronizer [get_pins -hierarchical *first_stage*/D -filter "full_name =~ *u_acknowledge_sync*"]
 set fabric_held [get_cells -hierarchical {*request_index* *request_write* *request_data*}]
 set core_held [get_cells -hierarchical {*response_data* *response_error*}]
-set_max_delay 8.51 -ignore_clock_latency -from $fabric_registers -to $synchronizers
-set_false_path -hold -from $fabric_registers -to $synchronizers
-set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $synchronizers
-set_false_path -hold -from $core_registers -to $synchronizers
+set_max_delay 8.51 -ignore_clock_latency -from $fabric_registers -to $core_synchronizer
+set_false_path -hold -from $fabric_registers -to $core_synchronizer
+set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $fabric_synchronizer
+set_false_path -hold -from $core_registers -to $fabric_synchronizer
 set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to $core_registers
 set_false_path -hold -from $fabric_held -to $core_registers
 set_max_delay 8.51 -ignore_clock_latency -from $core_held -to $fabric_registers
