@@ -3,6 +3,7 @@ module c2c_ahb_slave #(
 ) (
     input  logic        hclk,
     input  logic        ahb_hresetn,
+    input  logic        core_active,
     input  logic        core_ready,
     input  logic        ahb_hsel,
     input  logic [11:0] ahb_haddr,
@@ -14,7 +15,7 @@ module c2c_ahb_slave #(
     output logic        ahb_hreadyout,
     output logic        ahb_hresp,
     output logic [31:0] ahb_hrdata,
-    output logic        request,
+    output logic        request_line,
     output logic [5:0]  request_index,
     output logic        request_write,
     output logic [31:0] request_data,
@@ -38,6 +39,8 @@ module c2c_ahb_slave #(
   state_t state;
   state_t state_next;
   logic [2:0] holdoff;
+  logic request;
+  logic request_blocked;
   logic [5:0] phase_index;
   logic phase_write;
 
@@ -162,5 +165,18 @@ module c2c_ahb_slave #(
     else if ((state == CAPTURE || state == WAIT) && holdoff == 3'd0 && !acknowledge)
       request <= 1'b1;
   end
+
+  // A core reset blocks the line to the core at once, and the block lasts until the slave
+  // has seen the reset and dropped the request. A request raised in the cycles before the
+  // slave sees a short core reset therefore never reaches a core that has already left it.
+  // core_active serves only as the set here, and the line goes only to the synchronizer.
+  always_ff @(posedge hclk or negedge core_active) begin
+    if (!core_active)
+      request_blocked <= 1'b1;
+    else if (!core_ready)
+      request_blocked <= 1'b0;
+  end
+
+  assign request_line = request & ~request_blocked;
 
 endmodule

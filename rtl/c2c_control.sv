@@ -71,6 +71,7 @@ module c2c_control #(
   ) u_ahb_slave (
       .hclk          (hclk),
       .ahb_hresetn   (ahb_hresetn),
+      .core_active   (core_active),
       .core_ready    (core_ready),
       .ahb_hsel      (ahb_hsel),
       .ahb_haddr     (ahb_haddr),
@@ -82,7 +83,7 @@ module c2c_control #(
       .ahb_hreadyout (ahb_hreadyout),
       .ahb_hresp     (ahb_hresp),
       .ahb_hrdata    (ahb_hrdata),
-      .request       (request),
+      .request_line  (request),
       .request_index (request_index),
       .request_write (request_write),
       .request_data  (request_data),
