@@ -33,8 +33,9 @@ extra_rules = false
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb_slave.request", "u_control.u_regfile.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer"
+from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.request_blocked", "u_control.u_regfile.acknowledge"]
+gated_by = ["u_control.u_ahb_slave.request_blocked"]
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked, which falls only at a clock edge that also clears the request register and rises only asynchronously, so the gate can make no rising glitch"
 
 [[crossing]]
 scheme = "qualified"
