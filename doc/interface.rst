@@ -59,11 +59,11 @@ The slave sees the core reset only through a two-flop synchronizer on ``hclk``, 
 
 A read that completes at edge 1 or 2 after ``rst_n`` falls returns the core's answer, because the core's response registers have no reset and a core reset cannot load them. After its reset the core takes a request only once it has seen the request line low, so a request that is still high when the core reset ends is not done a second time.
 
-When ``rst_n`` stays low for at least four ``hclk`` cycles (64 ns), a write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value. After a shorter pulse the core can leave reset before the slave sees the reset at edge 3, and a request that the slave raises at edge 3 or earlier can then reach the core after its reset. The core does that write although its access ends with ERROR.
+A core reset also clears the request line to the core at once, and the line stays low until the slave has seen the reset and dropped its request. A request that the slave raises at edge 1, 2 or 3, before it sees the reset, therefore never reaches a core that has already left a short reset. A write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value, however short the reset.
 
 In scan test ``test_mode`` bypasses both reset synchronizers, so the slave sees ``rst_n`` rise two edges earlier. The functional windows above assume ``test_mode`` at 0.
 
-No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response, which is held while that acknowledge is high. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. On the core side the response registers load only in the cycle in which a request is taken, which is decided by the request synchronizer, without reset, and the previous sample of the request, which a core reset sets. A core reset can therefore only end that cycle, and while the acknowledge is high the cycle is already over. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so these two structures, and not a test, rule out the split sample.
+No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response, which is held while that acknowledge is high. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. The one direct use of the core reset synchronizer's output is the asynchronous set of the flip-flop that blocks the request line, whose output goes only to the request synchronizer in the core. On the core side the response registers load only in the cycle in which a request is taken, which is decided by the request synchronizer, without reset, and the previous sample of the request, which a core reset sets. A core reset can therefore only end that cycle, and while the acknowledge is high the cycle is already over. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so these two structures, and not a test, rule out the split sample.
 
 A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
