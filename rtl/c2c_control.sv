@@ -58,8 +58,9 @@ module c2c_control #(
       .rst_n_out(core_active)
   );
 
-  // core_active falls with rst_n at any time, so the slave decides only from this copy. It
-  // has no fabric reset because it must follow rst_n while ahb_hresetn is low too.
+  // core_active falls with rst_n at any time, so the slave's state and responses follow
+  // only this copy. It has no fabric reset because it must follow rst_n while ahb_hresetn
+  // is low too.
   c2c_level_sync u_core_ready_sync (
       .clk(hclk),
       .d  (core_active),

@@ -135,7 +135,7 @@ module c2c_regfile (
     endcase
   end
 
-  // four-phase acknowledge, with the response held while it is high
+  // previous request sample
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       request_seen <= 1'b1;
@@ -143,6 +143,7 @@ module c2c_regfile (
       request_seen <= request;
   end
 
+  // four-phase acknowledge, with the response held while it is high
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       acknowledge <= 1'b0;
