@@ -177,16 +177,43 @@ $(CORNER_SPEFS) &: $(BUILD)/extraction.sha256
 
 extraction: $(CORNER_SPEFS)
 
-# hand-off views: abstract, Liberty at each corner in a session of its own, netlist, SPEF, SDC
-VIEW_FILES = $(BUILD)/views/$(DESIGN)_slow.lib $(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib
+# hand-off views: Liberty of each mode at each corner in a session of its own, abstract,
+# netlist, SPEF and the constraints of both modes
+VIEWS = $(BUILD)/views
+FUNC_CORNERS = slow typical fast
+SHIFT_CORNERS = slow fast
+FUNC_MODELS = $(foreach corner,$(FUNC_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+SHIFT_MODELS = $(foreach corner,$(SHIFT_CORNERS),$(VIEWS)/$(DESIGN)_shift_$(corner).lib)
+VIEW_FILES = $(FUNC_MODELS) $(SHIFT_MODELS)
+VIEW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
-$(BUILD)/views/$(DESIGN)_typical.lib $(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views/$(DESIGN)_slow.lib
+# The models are written from each mode's constraints less the inputs' driving cells.
+$(BUILD)/timing_model_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(BUILD)/views.sha256: $(BUILD)/6_final.odb $(CORNER_SPEFS) flow/views.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/views_func.sha256: $(BUILD)/6_final.odb $(CORNER_SPEFS) flow/views.tcl $(FLOW_COMMON) \
+    $(BUILD)/timing_model_func.sdc FORCE
 	@$(STAMP)
 
-$(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/views.sha256
-	VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef $(FLOW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(BUILD)/views_shift.sha256: $(BUILD)/6_final.odb $(EXTRACTION)/$(CORNER_NAME_slow).spef \
+    $(EXTRACTION)/$(CORNER_NAME_fast).spef flow/views.tcl flow/settings.tcl constraints/shift.sdc \
+    $(BUILD)/timing_model_shift.sdc FORCE
+	@$(STAMP)
+
+$(FUNC_MODELS): $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views_func.sha256
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef \
+	FLOW_SDC=constraints/func.sdc VIEW_MODEL_SDC=$(BUILD)/timing_model_func.sdc \
+	$(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_func_$*.log 2>&1 || { tail -20 $(LOGS)/views_func_$*.log; exit 1; }
+
+$(SHIFT_MODELS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(BUILD)/views_shift.sha256
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef \
+	FLOW_SDC=constraints/shift.sdc VIEW_MODEL_SDC=$(BUILD)/timing_model_shift.sdc \
+	$(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_shift_$*.log 2>&1 || { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_shift_slow.lib
+$(foreach corner,$(FUNC_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib
 
 views: $(VIEW_FILES)
 
@@ -210,11 +237,18 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 .PHONY: power-sources
 
 # pin map for abutment, and the whole hand-off set
-$(BUILD)/views/$(DESIGN)_pins.csv: $(BUILD)/6_final.def scripts/pin_map.py
+$(BUILD)/pin_map.sha256: $(BUILD)/6_final.def scripts/pin_map.py FORCE
+	@$(STAMP)
+
+$(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/pin_map.sha256
 	mkdir -p $(@D)
 	$(PYTHON) scripts/pin_map.py $(BUILD)/6_final.def $@
 
-handoff: $(BUILD)/6_final.gds views $(BUILD)/views/$(DESIGN)_pins.csv
+HANDOFF_FILES = $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).lef $(VIEW_FILES) $(VIEWS)/$(DESIGN).v \
+    $(foreach corner,$(FUNC_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pins.csv
+
+handoff: $(HANDOFF_FILES)
 
 .PHONY: handoff
 
