@@ -17,8 +17,6 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/$sram_master.lef
 read_def $def_file
 foreach library [dict get $libraries $corner] { read_liberty $platform/lib/$library.lib }
-# the constraints as the views were written, with the test inputs free
-set ::flow_test_inputs_free 1
 read_sdc $sdc_file
 read_spef $spef_file
 set_propagated_clock [all_clocks]
@@ -29,10 +27,13 @@ proc ns {seconds} { expr {$seconds * 1e9} }
 # removal included as the views count them. Paths that a set_max_delay bounds, or that a
 # false path leaves unchecked, are counted apart as bound. Other path ends, such as output
 # checks, are left to their own arcs.
+# A set_max_delay from the port is also given as the setup time that would allow the same
+# latest arrival against the clock's next edge, so that a model's arc can be held to it.
 proc input_arc {port clock role edge} {
     set side [expr {$role eq "setup" ? "max" : "min"}]
     set roles [expr {$role eq "setup" ? {setup recovery} : {hold removal}}]
     set worst ""
+    set limit ""
     set checked 0
     set bound 0
     set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
@@ -43,11 +44,16 @@ proc input_arc {port clock role edge} {
         set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max \
             -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
         foreach end $ends { incr bound [$end is_path_delay] }
-        return [list "" [llength $ends] 0 $bound]
+        return [list "" [llength $ends] 0 $bound ""]
     }
     foreach end $ends {
         if {[$end is_path_delay]} {
             incr bound
+            if {$role eq "setup"} {
+                set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                set value [ns [expr {$data - [$end data_required_time] + [$clock period]}]]
+                if {$limit eq "" || $value > $limit} { set limit $value }
+            }
             continue
         }
         if {![$end is_check] || [$end check_role] ni $roles} continue
@@ -61,14 +67,14 @@ proc input_arc {port clock role edge} {
         }
         if {$worst eq "" || $value > $worst} { set worst $value }
     }
-    return [list $worst [llength $ends] $checked $bound]
+    return [list $worst [llength $ends] $checked $bound $limit]
 }
 
-proc output_arc {port clock edge} {
+proc output_arc {port clock side edge} {
     set worst ""
     set checked 0
     set bound 0
-    set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay max \
+    set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $side \
         -group_path_count 1 -endpoint_path_count 1]
     set edge_time [lindex [$clock waveform] 0]
     foreach end $ends {
@@ -78,9 +84,9 @@ proc output_arc {port clock edge} {
         }
         incr checked
         set value [ns [expr {[$end data_arrival_time] - $edge_time}]]
-        if {$worst eq "" || $value > $worst} { set worst $value }
+        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
     }
-    return [list $worst [llength $ends] $checked $bound]
+    return [list $worst [llength $ends] $checked $bound ""]
 }
 
 proc port_slew {port side edge} {
@@ -105,7 +111,7 @@ proc tree_arc {clock side edge} {
 # arcs
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set table [open $table_file w]
-puts $table [join {port clock arc edge flat_ns paths checked bound load_pf clock_slew_ns data_slew_ns} \t]
+puts $table [join {port clock arc edge flat_ns paths checked bound bound_ns load_pf clock_slew_ns data_slew_ns} \t]
 
 # setup and hold
 foreach port [get_ports -filter "direction == input" *] {
@@ -115,9 +121,10 @@ foreach port [get_ports -filter "direction == input" *] {
         set clock_port [get_property $clock sources]
         foreach edge {rise fall} {
             foreach role {setup hold} side {max min} {
-                lassign [input_arc $port $clock $role $edge] worst paths checked bound
+                lassign [input_arc $port $clock $role $edge] worst paths checked bound limit
                 if {$paths == 0} continue
-                puts $table [join [list $port_name [get_name $clock] $role $edge [value $worst] $paths $checked $bound 0 \
+                puts $table [join [list $port_name [get_name $clock] $role $edge [value $worst] $paths $checked $bound \
+                    [value $limit] 0 \
                     [port_slew $clock_port $side rise] [port_slew $port $side $edge]] \t]
             }
         }
@@ -135,7 +142,7 @@ foreach clock [all_clocks] {
     foreach side {max min} {
         foreach edge {rise fall} {
             puts $table [join [list [get_full_name $clock_port] [get_name $clock] ${side}_clock_tree_path $edge \
-                [value [tree_arc $clock $side $edge]] 0 0 0 0 [port_slew $clock_port $side $edge] 0] \t]
+                [value [tree_arc $clock $side $edge]] 0 0 0 none 0 [port_slew $clock_port $side $edge] 0] \t]
         }
     }
 }
@@ -147,10 +154,12 @@ foreach port [get_ports -filter "direction == output" *] {
     foreach clock [all_clocks] {
         set clock_port [get_property $clock sources]
         foreach edge {rise fall} {
-            lassign [output_arc $port $clock $edge] worst paths checked bound
-            if {$paths == 0} continue
-            puts $table [join [list $port_name [get_name $clock] clock_to_output $edge [value $worst] $paths $checked $bound \
-                [format %.5f $load] [port_slew $clock_port max rise] 0] \t]
+            foreach side {max min} arc {clock_to_output clock_to_output_early} {
+                lassign [output_arc $port $clock $side $edge] worst paths checked bound limit
+                if {$paths == 0} continue
+                puts $table [join [list $port_name [get_name $clock] $arc $edge [value $worst] $paths $checked $bound \
+                    [value $limit] [format %.5f $load] [port_slew $clock_port $side rise] 0] \t]
+            }
         }
     }
 }
