@@ -17,16 +17,124 @@ Hand-off views
      - ``6_final.gds``
    * - abstract
      - ``views/colusa_c2c.lef``
-   * - timing models at the slow, typical and fast corners
-     - ``views/colusa_c2c_slow.lib``, ``views/colusa_c2c_typical.lib``, ``views/colusa_c2c_fast.lib``
-   * - netlist and constraints
-     - ``views/colusa_c2c.v``, ``views/colusa_c2c.sdc``
+   * - timing models and constraints
+     - see `Timing views`_
+   * - netlist
+     - ``views/colusa_c2c.v``
    * - parasitics at the slow, typical and fast corners
      - ``views/colusa_c2c_slow.spef``, ``views/colusa_c2c_typical.spef``, ``views/colusa_c2c_fast.spef``
    * - pin map
      - ``views/colusa_c2c_pins.csv`` (pin, direction, edge, layer, offset along the edge, centre, size)
 
-The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The SRAM models are the kit's at the same corners. The parasitics are extracted from the final layout by the sign-off command's own rules (maximum RC at the slow corner, minimum at the fast), and the timing models are written from them. Every port arc of the timing models is checked against flat timing of the routed block at its corner (``make liberty-check``), within 5% or 50 ps.
+The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The SRAM models are the kit's at the same corners. The parasitics are extracted from the final layout by the sign-off command's own rules (maximum RC at the slow corner, minimum at the fast).
+
+Timing views
+------------
+
+The block is timed in two modes, functional operation and scan shift, as the sign-off runs time it. Each mode has its own Liberty models and constraints, all in ``build/colusa_c2c/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - corner
+   * - ``colusa_c2c_slow.lib``
+     - functional
+     - slow
+   * - ``colusa_c2c_typical.lib``
+     - functional
+     - typical
+   * - ``colusa_c2c_fast.lib``
+     - functional
+     - fast
+   * - ``colusa_c2c_shift_slow.lib``
+     - scan shift
+     - slow
+   * - ``colusa_c2c_shift_fast.lib``
+     - scan shift
+     - fast
+   * - ``colusa_c2c_func.sdc``
+     - functional
+     - every corner
+   * - ``colusa_c2c_shift.sdc``
+     - scan shift
+     - every corner
+   * - ``colusa_c2c_slow.spef``, ``colusa_c2c_typical.spef``, ``colusa_c2c_fast.spef``
+     - both
+     - one file per corner
+
+Every model describes one cell, ``colusa_c2c``, so a chip analysis loads the models of one mode at a time. The library names (``colusa_c2c_slow``, ``colusa_c2c_shift_slow`` and so on) follow the file names. The functional models hold ``test_mode`` and ``scan_en`` at 0 by case analysis, as the chip does in operation. The shift models hold both at 1. Each model is written from the routed block in a timing session that loads its corner alone, because with several corners loaded the fast model would get the slow corner's clock-to-output delays. The parasitics of each session are the SPEF file of the same corner. The models are written from the constraints of their mode without the driving cells of the inputs, since the chip times its own drivers. The clock tree arcs of ``clk`` and ``hclk`` carry the insertion delay.
+
+The two SDC files are the constraints of each mode as sign-off reads them, written out on the final netlist. The source files in ``constraints/`` refer the port budgets to the layout's mean clock arrival through a procedure of the sign-off environment and find the crossing registers by name patterns. The written files hold the result of both, as a reference clock pin and the instance names of the hand-off netlist, and they need nothing else. They are valid only with the netlist of the same hand-off. They also keep the sign-off's driving cells (``sg13g2_buf_4``) and output loads, so that the block can be timed alone as sign-off times it.
+
+Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
+
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` at commit 656dadd, on a layout rebuilt from the flow and RTL of sign-off run 13, is given below, with the arcs of ``rst_n`` apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - arcs
+     - worst arc
+     - model (ns)
+     - flat (ns)
+     - difference (ns)
+   * - functional, slow
+     - 1004
+     - ``ahb_hsize[0]`` setup to ``hclk``, rising
+     - -0.560
+     - -0.576
+     - +0.016
+   * - functional, typical
+     - 1004
+     - ``ahb_hsize[0]`` setup to ``hclk``, rising
+     - -0.372
+     - -0.384
+     - +0.012
+   * - functional, fast
+     - 1004
+     - ``ahb_hsize[0]`` setup to ``hclk``, rising
+     - -0.290
+     - -0.298
+     - +0.008
+   * - shift, slow
+     - 1005
+     - ``ahb_hsize[0]`` setup to ``hclk``, rising
+     - -0.560
+     - -0.576
+     - +0.016
+   * - shift, fast
+     - 1005
+     - ``ahb_hsize[0]`` setup to ``hclk``, rising
+     - -0.290
+     - -0.298
+     - +0.008
+
+The arcs of ``rst_n`` are apart from these and fail the check. The constraints bound the core reset by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, because it is asserted asynchronously and released through a synchronizer in each clock domain. No Liberty check can carry such a bound, and the models give ``rst_n`` plain setup (recovery) arcs against the propagated clocks instead. The check holds each of them to the setup time that allows the same latest arrival as the bound, taken against the next edge of the arc's clock, and they differ by far more than the tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - arc
+     - model (ns)
+     - from the bound (ns)
+   * - functional, slow
+     - ``rst_n`` setup to ``clk``, rising
+     - -2.016
+     - +0.303
+   * - functional, slow
+     - ``rst_n`` setup to ``hclk``, rising
+     - -2.083
+     - +7.799
+   * - shift, slow
+     - ``rst_n`` setup to ``clk``, rising
+     - -0.066
+     - +33.736
+
+The arcs against ``hclk`` have no exact counterpart, since the bound is taken from the ``clk`` edge and the two clocks are asynchronous. The chip must therefore time ``rst_n`` by its own bound, as sign-off does. At the slow corner the release must reach the block's pin within 8.21 ns of the ``clk`` edge at the clock source in functional operation, and within 6.26 ns in scan shift, where it drives every reset pin. There is no hold requirement.
 
 Abutment
 --------
