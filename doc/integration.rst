@@ -3,6 +3,8 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
+The ports and registers are specified in the Colusa-C2C interface document. Each figure below names its source. Sign-off figures are those of the run record *Whole sign-off after the review fixes*, which the run record *Sign-off after the review fixes, record compared* repeated with the same layout and figures. Flow figures come from ``make gds THREADS=2`` on commit 2ba632f, whose flow differs from the signed-off one only by a trim of the clock roots on the routed wires. They are the flow's figures, not sign-off's, and stand until the release sign-off gives its own.
+
 Hand-off views
 --------------
 
@@ -26,29 +28,289 @@ Hand-off views
    * - pin map
      - ``views/colusa_c2c_pins.csv`` (pin, direction, edge, layer, offset along the edge, centre, size)
 
-The corners are those of the kit's Liberty files: slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V -40 C. The SRAM models are the kit's at the same corners. The parasitics are extracted from the final layout by the sign-off command's own rules (maximum RC at the slow corner, minimum at the fast), and the timing models are written from them. Every port arc of the timing models is checked against flat timing of the routed block at its corner (``make liberty-check``), within 5% or 50 ps.
+The timing models, the constraints of each mode and the parasitics are described under Timing views, and what the chip's fill must do over the block under Metal fill.
 
-Abutment
---------
+Pins
+----
 
-Every ``west_*`` pin lies at the same offset from the south edge, on the same layer (Metal3) and with the same size as its ``east_*`` partner, so that two copies placed edge to edge connect without routing. The cascade inputs go straight into flip-flops and the outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock and the west inputs to be captured with 3.0 ns of input delay, so an abutted pair meets setup within one core period when the two copies' clocks are balanced at their pins. For hold, the west inputs are timed with a minimum input delay of -0.5 ns, so the clock at a copy's ``clk`` pin may arrive up to 0.5 ns after that of its west neighbour at any corner. The chip's clock tree must keep abutted copies within that bound, because no delay can be added between abutted pins. In the other direction the west inputs keep 2.74 ns of setup slack at the slow corner (sign-off run 12 in the run records), which covers a neighbour whose clock arrives late by up to that much. The westernmost copy is the chain head (CTRL.chain_head set) and its west inputs can be tied low. The easternmost copy's east outputs carry the swath's total nonzero count of each row.
+Each signal pin lies on the edge that its data flow faces, on Metal4 along the north and south edges and on Metal3 along the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - centres along the edge
+   * - north
+     - Metal4
+     - ``pix_*``, ``clk``, ``hclk``, ``rst_n``, ``ahb_hresetn``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``ahb_*``
+     - 177
+     - 1699.68 to 2037.60 µm from the west edge
+   * - south
+     - Metal4
+     - ``diff_*``, ``scan_out[8:0]``
+     - 48
+     - 1799.52 to 1889.76 µm from the west edge
+   * - west
+     - Metal3
+     - ``west_*``
+     - 19
+     - 385.56 to 536.76 µm from the south edge
+   * - east
+     - Metal3
+     - ``east_*``
+     - 19
+     - 385.56 to 536.76 µm from the south edge
+
+Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the flow's pin map (flow figures).
+
+The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``pin``
+     - port name, with the bit in brackets (``west_count[4]``)
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``north``, ``south``, ``east`` or ``west``
+   * - ``layer``
+     - ``Metal3`` or ``Metal4``
+   * - ``offset_um``
+     - centre of the pin along its edge, from the west edge on the north and south edges and from the south edge on the east and west edges
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape, from the block's south-west corner
+   * - ``width_um``, ``height_um``
+     - size of the pin shape
+
+Each ``west_*`` pin has the same offset, layer and size as its ``east_*`` partner, so the east pins of one copy meet the west pins of the copy placed against its east edge without routing.
 
 Clocks
 ------
 
-``clk`` and ``hclk`` enter at the north centre. At the slow corner the insertion delay from each clock pin to every sink, the SRAM clock pins included, lies between 2.0 and 2.7 ns, with at most 0.6 ns of skew. The chip balances the eight copies to the middle of that window. The timing models carry the insertion delay in their clock arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - pin centre on the north edge
+     - domain
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 25 MHz
+     - 1853.28 µm
+     - pixels, line buffer, lanes, registers, cascade
+   * - ``hclk``
+     - 62.5 MHz (16.0 ns), asynchronous to ``clk``
+     - 25 MHz
+     - 1855.20 µm
+     - AHB-Lite slave
+
+Each clock drives a delay chain below its pin and then a tree. At the slow corner (1.08 V, 125 C) the insertion delay from the pin to every sink, the SRAM clock pins included, lies between 2.0 and 2.7 ns, with at most 0.6 ns between the earliest and the latest sink. The root delay is trimmed on the routed wires so that the middle of each clock's routed spread lies at 2.35 ns, the middle of the window, and each end keeps at least 0.15 ns inside the window for extraction differences between the block and the chip. The chip balances each copy's ``clk`` and ``hclk`` pins as sinks with an insertion delay of 2.35 ns at the slow corner. The port budgets count from the mean arrival over the block's sinks, which lies above the middle of the spread on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - earliest
+     - latest
+     - middle of the spread
+     - mean
+     - skew
+   * - ``clk``
+     - 4,807, 8 of them SRAM clock pins
+     - 2.190 ns
+     - 2.536 ns
+     - 2.363 ns
+     - 2.477 ns
+     - 0.346 ns
+   * - ``hclk``
+     - 90
+     - 2.339 ns
+     - 2.343 ns
+     - 2.341 ns
+     - 2.341 ns
+     - 0.004 ns
+
+These are flow figures, from the flow's extraction at the slow corner without the on-chip variation derates (``make clock-insertion`` after ``make gds THREADS=2``). The release sign-off replaces them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domain
+     - asserted
+     - released
+   * - ``rst_n``
+     - ``clk``, and the slave's view of the core
+     - asynchronously, active low
+     - through a two-flop synchronizer on ``clk``, and another on ``hclk`` for the AHB-Lite slave
+   * - ``ahb_hresetn``
+     - ``hclk``, AHB-Lite slave only
+     - asynchronously, active low
+     - synchronously to ``hclk`` by the chip, with no synchronizer in the block
+
+``rst_n`` may change at any time against either clock, so the chip can drive the eight copies from one net with no timing to the clocks. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
+
+A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, so a copy whose core alone was reset also stops the cascade through it until it is programmed again. The chip should therefore reset the cores of all eight copies together.
+
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high and leaves the core running. An access that the core had already started is finished by the core, so a write in it is done whole or not at all. The first transfer after the reset is accepted in its first cycle, and an access to a core register then takes extra wait states until the core has seen the end of any earlier request.
+
+Around a core reset, ID is answered as usual. An access to any other register ends with ERROR if its address phase starts while ``rst_n`` is low or within a short window after it rises, completes normally once a few more ``hclk`` cycles have passed, and may end either way in between. An access already waiting for the core when ``rst_n`` falls ends with ERROR, and a write in it is done whole or not at all. The cycle counts of these windows are given in the Colusa-C2C interface document, section Clocks and resets.
+
+At power-up the chip should use this order:
+
+#. Hold ``rst_n`` and ``ahb_hresetn`` low, and ``test_mode`` and ``scan_en`` low, while the supply rises.
+#. Start ``clk`` and ``hclk``. Both synchronizers of ``rst_n`` need clock edges to release.
+#. Release ``rst_n``.
+#. Release ``ahb_hresetn`` on an ``hclk`` edge, late enough after the rise of ``rst_n`` that an access to a core register completes normally. If the fabric reset ends earlier, software keeps to ID until then.
+#. Program each copy over AHB-Lite, first the coefficient table while CTRL.enable is 0 if the cubic kernel it resets to does not suit, then PITCH and GAIN, and last CTRL, with the chain head set on the westernmost copy only.
+
+Each copy then takes pixels from the first word with ``pix_sof``.
+
+Abutment
+--------
+
+The west inputs go straight into flip-flops and the east outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock with 10 fF of load, and the west inputs to be captured with 3.0 ns of input delay, both counted from the mean clock arrival in the block. Two abutted copies whose clocks are balanced therefore meet setup within one core period with nothing between their pins.
+
+The clocks of two abutted copies come from different branches of the chip's tree, and no delay can be added between abutted pins. The chip must keep the ``clk`` pins of abutted copies within 0.5 ns of each other at all corners. Hold on the west inputs sets this limit. They are timed with a minimum input delay of -0.5 ns, so a copy's clock may arrive up to 0.5 ns after that of its west neighbour without the neighbour's next east output overrunning the copy's west port registers. The other direction, a west neighbour whose clock arrives late, costs setup on the west inputs, which keep far more slack than 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup slack of the west inputs, slow corner
+     - +2.74 ns
+     - sign-off, *Whole sign-off after the review fixes*
+   * - hold slack of the west inputs beyond the -0.5 ns minimum, fast corner
+     - +0.036 ns (``west_count[2]``)
+     - sign-off, *Whole sign-off after the review fixes*
+
+The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, 3.6 µm wide, VDD and VSS alternating with a pitch of 75.6 µm for each net, over the full height of the die. TopMetal2 is free for the chip. The chip's TopMetal2 straps run east to west at a pitch of 90 µm, alternating VDD and VSS, so each net has a strap every 180 µm, the first VDD strap 45 µm and the first VSS strap 135 µm above the block's south edge. The block's static IR drop is analysed with feed points only where these straps cross its TopMetal1 pins, and must stay within 3% of the supply on each rail. The chip's own grid drop comes on top of that figure, so the chip's share of the drop budget has to be allotted separately.
+The block has one supply pair. The SRAMs' array supply is joined to ``VDD`` inside the block. The supply pins are vertical TopMetal1 straps over the full height of the die, ``VDD`` and ``VSS`` alternating 37.8 µm apart, and TopMetal2 is free for the chip over the whole block.
 
-Configuration
--------------
+.. list-table::
+   :header-rows: 1
 
-Software programs each copy over its AHB-Lite slave, as given in the Colusa-C2C interface document: the coefficient table while CTRL.enable is 0, then PITCH, GAIN and CTRL. PITCH and GAIN are captured when a swath's first word, the one with ``pix_sof``, is taken, so a write during a swath takes effect at the next swath.
+   * - net
+     - layer
+     - straps
+     - width
+     - centre of the westernmost strap
+     - pitch
+   * - ``VDD``
+     - TopMetal1
+     - 48
+     - 3.6 µm
+     - 66.78 µm
+     - 75.6 µm
+   * - ``VSS``
+     - TopMetal1
+     - 49
+     - 3.6 µm
+     - 28.98 µm
+     - 75.6 µm
+
+The drop analysis assumed a chip grid of TopMetal2 straps running east to west every 90 µm, ``VDD`` and ``VSS`` alternating, so that each net has a strap every 180 µm, with the first ``VDD`` strap 45 µm and the first ``VSS`` strap 135 µm above the south edge. The block was fed only where these straps cross its supply pins, which gives 240 ``VDD`` feed points (at 45, 225, 405, 585 and 765 µm) and 245 ``VSS`` feed points (at 135, 315, 495, 675 and 855 µm), each held at the supply. A chip grid that crosses the straps less often than this needs the drop analysed again.
+
+The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.056% on the worse rail. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - static drop on the worse rail, typical corner (1.20 V)
+     - 0.67 mV (0.056%)
+     - sign-off, *Whole sign-off after the review fixes*
+   * - power on the workload that the drop was analysed at
+     - 41.9 mW
+     - sign-off, *Whole sign-off after the review fixes*
 
 Scan
 ----
 
-Each copy has nine scan chains, eight on ``clk`` and one on ``hclk``, with their inputs on the north edge and their outputs on the south edge. The chip connects them to its test controller or chains the copies. In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+All flip-flops are scan flip-flops, stitched into nine chains after placement. No chain changes clock, so the block has no lockup latches. The chain inputs are on the north edge and the outputs on the south edge, each behind a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - clock
+     - length
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 599
+   * - 1 to 7
+     - ``scan_in[1]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[7]``
+     - ``clk``
+     - 600 each
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``hclk``
+     - 90
+
+The lengths are flow figures, from the flow's scan-chain report of ``make gds THREADS=2``, and they add up to the 4,889 flops that the scan shift simulation of *Whole sign-off after the review fixes* shifted. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` and ``hclk``
+   * - functional
+     - 0
+     - 0
+     - 117.5 MHz and 62.5 MHz
+   * - scan shift
+     - 1
+     - 1
+     - 25 MHz each
+
+``test_mode`` bypasses both synchronizers of ``rst_n``, so in scan test the core reset comes straight from its port. ``rst_n`` and ``ahb_hresetn`` must be high while the chains shift. ``scan_en`` puts the flip-flops on their scan inputs, holds the SRAMs disabled and opens every clock gate. The block's clock gates are all the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the scan enable, so each flop behind a gate shifts whatever the gate's enable. The capture cycle between shifts (``test_mode`` 1, ``scan_en`` 0) clocks the functional paths and has no constraint mode of its own. Joining chains of different copies, or a ``clk`` chain to the ``hclk`` chain, is left to the chip, which must time those joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup and hold slack in scan shift, worst corners
+     - +1.878 ns, +0.089 ns
+     - sign-off, *Whole sign-off after the review fixes*
+   * - scan shift simulation of the routed netlist through each chain
+     - 0 bad bits in 9 chains of 4,889 flops
+     - project script in *Whole sign-off after the review fixes*
+
+No ATPG pattern set or fault coverage is delivered with the block.
+
+SRAM test
+---------
+
+The eight SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``. The SRAM wrapper ties all BIST inputs of the macro low, ``A_BIST_EN`` included, so the macros always run from their functional port and no memory BIST on the chip can reach them through the block's pins. ``scan_en`` holds the macros disabled while the chains shift, so scan neither writes nor reads them. Scan test reaches the logic around the macros up to their pins, because the addresses, write data and enables come from scan flip-flops and the read data is captured in scan flip-flops beside each macro. An ATPG tool without a model of the macro leaves the paths from the read data pins into those flip-flops untested.
+
+No memory test reaches the SRAM arrays. The only path into and out of them is functional operation, in which pixels are written to the line buffer and read back through the crossbar, the interpolators and the arbiter, and these do not return the stored words unchanged. A fault in an array therefore shows only as wrong differences in a functional test with known images, and the coverage of such a test has not been measured. This is a limitation of the block.
