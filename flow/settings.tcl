@@ -98,6 +98,10 @@ set global_route_floor -0.2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
+# hand-off views
+# inputs that the constraints bound by a set_max_delay alone
+set bounded_inputs {rst_n}
+
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
