@@ -20,7 +20,8 @@ module c2c_ahb_slave #(
     output logic [31:0] request_data,
     input  logic        acknowledge,
     input  logic [31:0] response_data,
-    input  logic        response_error
+    input  logic        response_error,
+    input  logic        scan_en
 );
 
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
@@ -49,6 +50,9 @@ module c2c_ahb_slave #(
   logic identity_read;
   logic finished;
   logic finished_read;
+  logic phase_clk;
+  logic request_clk;
+  logic data_clk;
 
   // address decode
   assign select = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -127,25 +131,41 @@ module c2c_ahb_slave #(
   end
 
   // address phase
-  always_ff @(posedge hclk) begin
-    if (state_next == CAPTURE) begin
-      phase_index <= {ahb_haddr[8], ahb_haddr[6:2]};
-      phase_write <= ahb_hwrite;
-    end
+  c2c_clock_gate u_phase_gate (
+      .clk      (hclk),
+      .enable   (state_next == CAPTURE),
+      .scan_en  (scan_en),
+      .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_index <= {ahb_haddr[8], ahb_haddr[6:2]};
+    phase_write <= ahb_hwrite;
   end
 
   // The request is loaded in the first data-phase cycle rather than with the address,
   // because after a short fabric reset the core may still be reading the previous one.
-  always_ff @(posedge hclk) begin
-    if (state == CAPTURE) begin
-      request_index <= phase_index;
-      request_write <= phase_write;
-    end
+  c2c_clock_gate u_request_gate (
+      .clk      (hclk),
+      .enable   (state == CAPTURE),
+      .scan_en  (scan_en),
+      .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_index <= phase_index;
+    request_write <= phase_write;
   end
 
-  always_ff @(posedge hclk) begin
-    if (state == CAPTURE && phase_write)
-      request_data <= ahb_hwdata;
+  c2c_clock_gate u_data_gate (
+      .clk      (hclk),
+      .enable   (state == CAPTURE && phase_write),
+      .scan_en  (scan_en),
+      .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    request_data <= ahb_hwdata;
   end
 
   // After a reset or an abort the core may still answer an old request, so the request

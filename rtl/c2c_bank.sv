@@ -26,6 +26,7 @@ module c2c_bank #(
     logic [4:0]  back_bank_row;
     logic [4:0]  center_bank_row;
     logic        center_here;
+    logic        rows_clk;
 
     logic        write_here;
     logic        access;
@@ -61,13 +62,15 @@ module c2c_bank #(
     // rows of this bank for the next center row
     // of the four tap rows from base on, the one in this bank lies in the bank row of
     // base + 3 - BANK
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    c2c_clock_gate u_rows_gate (.clk(clk), .enable(!core_rst_n || rows_load), .scan_en(scan_en), .gated_clk(rows_clk));
+
+    always_ff @(posedge rows_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             forward_bank_row <= '0;
             back_bank_row <= '0;
             center_bank_row <= '0;
             center_here <= 1'b0;
-        end else if (rows_load) begin
+        end else begin
             forward_bank_row <= 5'((forward_base + 7'(2'd3 - BANK)) >> 2);
             back_bank_row <= 5'((back_base + 7'(2'd3 - BANK)) >> 2);
             center_bank_row <= center_row[6:2];

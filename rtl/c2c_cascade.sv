@@ -1,6 +1,7 @@
 module c2c_cascade (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        cfg_enable,
     input  logic        cfg_chain_head,
     input  logic [3:0]  west_row_sync,
@@ -46,6 +47,13 @@ module c2c_cascade (
   logic [1:0] remaining;
   logic overflow;
   logic [11:0] sum;
+  logic head_count;
+  logic take_oldest;
+  logic held_clk;
+  logic age_clk;
+  logic oldest_clk;
+  logic newest_clk;
+  logic east_clk;
 
   // west port registers
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -114,18 +122,37 @@ module c2c_cascade (
       held_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  c2c_clock_gate u_held_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || hold),
+      .scan_en  (scan_en),
+      .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_tag <= 2'd0;
       held_count <= 12'd0;
-      held_age <= 4'd0;
-    end else if (hold) begin
+    end else begin
       held_tag <= west_count_tag_port;
       held_count <= west_count_port;
-      held_age <= 4'd0;
-    end else if (held_valid) begin
-      held_age <= held_age + 4'd1;
     end
+  end
+
+  c2c_clock_gate u_age_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || hold || held_valid),
+      .scan_en  (scan_en),
+      .gated_clk(age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      held_age <= 4'd0;
+    else if (hold)
+      held_age <= 4'd0;
+    else
+      held_age <= held_age + 4'd1;
   end
 
   // two kept local counts, oldest first
@@ -140,24 +167,40 @@ module c2c_cascade (
       kept <= remaining;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign take_oldest = store && remaining == 2'd0;
+
+  c2c_clock_gate u_oldest_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || take_oldest || matched || overflow),
+      .scan_en  (scan_en),
+      .gated_clk(oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       oldest_count <= 9'd0;
       oldest_tag <= 2'd0;
-    end else if (store && remaining == 2'd0) begin
+    end else if (take_oldest) begin
       oldest_count <= local_count;
       oldest_tag <= count_tag;
-    end else if (matched || overflow) begin
+    end else begin
       oldest_count <= newest_count;
       oldest_tag <= newest_tag;
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  c2c_clock_gate u_newest_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || (store && remaining != 2'd0)),
+      .scan_en  (scan_en),
+      .gated_clk(newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       newest_count <= 9'd0;
       newest_tag <= 2'd0;
-    end else if (store && remaining != 2'd0) begin
+    end else begin
       newest_count <= local_count;
       newest_tag <= count_tag;
     end
@@ -173,14 +216,23 @@ module c2c_cascade (
       east_count_valid <= judge;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign head_count = cfg_chain_head && count_final;
+
+  c2c_clock_gate u_east_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || head_count || judge),
+      .scan_en  (scan_en),
+      .gated_clk(east_clk)
+  );
+
+  always_ff @(posedge east_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       east_count_tag <= 2'd0;
       east_count <= 12'd0;
-    end else if (cfg_chain_head && count_final) begin
+    end else if (head_count) begin
       east_count_tag <= count_tag;
       east_count <= {3'd0, local_count};
-    end else if (judge) begin
+    end else begin
       east_count_tag <= candidate_tag;
       east_count <= matched ? sum : candidate_count;
     end

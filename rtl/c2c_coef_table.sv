@@ -1,6 +1,7 @@
 module c2c_coef_table (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        coef_write,
     input  logic [4:0]  coef_index,
     input  logic [31:0] coef_write_data,
@@ -49,14 +50,27 @@ module c2c_coef_table (
         endcase
     endfunction
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            for (int k = 0; k < 32; k++) begin
-                coefficient[k] <= cubic(5'(k));
+    // one clock gate a word
+    for (genvar k = 0; k < 32; k++) begin : word
+        logic        word_clk;
+        logic [31:0] value;
+
+        c2c_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (!core_rst_n || (coef_write && coef_index == 5'(k))),
+            .scan_en   (scan_en),
+            .gated_clk (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge core_rst_n) begin
+            if (!core_rst_n) begin
+                value <= cubic(5'(k));
+            end else begin
+                value <= coef_write_data;
             end
-        end else if (coef_write) begin
-            coefficient[coef_index] <= coef_write_data;
         end
+
+        assign coefficient[k] = value;
     end
 
     assign coef_read_data = coefficient[coef_index];

@@ -5,6 +5,7 @@ module c2c_control #(
     input  logic        core_rst_n,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        hclk,
     input  logic        ahb_hresetn,
     input  logic        ahb_hsel,
@@ -79,7 +80,8 @@ module c2c_control #(
       .request_data  (request_data),
       .acknowledge   (acknowledge_synchronized),
       .response_data (response_data),
-      .response_error(response_error)
+      .response_error(response_error),
+      .scan_en       (scan_en)
   );
 
   // handshake crossings
@@ -100,6 +102,7 @@ module c2c_control #(
   c2c_regfile u_regfile (
       .clk            (clk),
       .core_rst_n     (core_rst_n),
+      .scan_en        (scan_en),
       .request        (request_synchronized),
       .request_index  (request_index),
       .request_write  (request_write),

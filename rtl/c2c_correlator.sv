@@ -3,6 +3,7 @@ module c2c_correlator #(
 ) (
     input  logic                     clk,
     input  logic                     core_rst_n,
+    input  logic                     scan_en,
     input  logic                     beat_valid,
     input  logic                     beat_last,
     input  logic [LANES-1:0][7:0]    forward,
@@ -23,6 +24,8 @@ module c2c_correlator #(
     logic               sum_final;
     logic [17:0]        magnitude;
     logic [17:0]        shifted;
+    logic               rowsum_clk;
+    logic               step_clk;
 
     // terms of one beat
     always_comb begin
@@ -46,7 +49,6 @@ module c2c_correlator #(
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             sum <= '0;
-            rowsum <= '0;
             sum_final <= 1'b0;
         end else begin
             sum_final <= beat_last;
@@ -55,9 +57,21 @@ module c2c_correlator #(
             end else if (beat_valid) begin
                 sum <= sum_next;
             end
-            if (beat_last) begin
-                rowsum <= sum_next;
-            end
+        end
+    end
+
+    c2c_clock_gate u_rowsum_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || beat_last),
+        .scan_en   (scan_en),
+        .gated_clk (rowsum_clk)
+    );
+
+    always_ff @(posedge rowsum_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rowsum <= '0;
+        end else begin
+            rowsum <= sum_next;
         end
     end
 
@@ -70,14 +84,25 @@ module c2c_correlator #(
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             step_valid <= 1'b0;
+        end else begin
+            step_valid <= sum_final;
+        end
+    end
+
+    c2c_clock_gate u_step_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || sum_final),
+        .scan_en   (scan_en),
+        .gated_clk (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             step_negative <= 1'b0;
             step_magnitude <= '0;
         end else begin
-            step_valid <= sum_final;
-            if (sum_final) begin
-                step_negative <= rowsum[17];
-                step_magnitude <= shifted[17:7] != '0 ? 7'd127 : shifted[6:0];
-            end
+            step_negative <= rowsum[17];
+            step_magnitude <= shifted[17:7] != '0 ? 7'd127 : shifted[6:0];
         end
     end
 

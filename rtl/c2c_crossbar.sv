@@ -1,6 +1,7 @@
 module c2c_crossbar (
     input  logic            clk,
     input  logic            core_rst_n,
+    input  logic            scan_en,
     input  logic            select_load,
     input  logic [1:0]      forward_rotation,
     input  logic [1:0]      back_rotation,
@@ -16,14 +17,22 @@ module c2c_crossbar (
     logic [1:0] forward_select;
     logic [1:0] back_select;
     logic [1:0] center_select;
+    logic       select_clk;
 
     // select of the next row, kept beside its muxes
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    c2c_clock_gate u_select_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || select_load),
+        .scan_en   (scan_en),
+        .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             forward_select <= '0;
             back_select <= '0;
             center_select <= '0;
-        end else if (select_load) begin
+        end else begin
             forward_select <= forward_rotation;
             back_select <= back_rotation;
             center_select <= center_bank;

@@ -3,6 +3,7 @@ module c2c_diff_output #(
 ) (
     input  logic                     clk,
     input  logic                     core_rst_n,
+    input  logic                     scan_en,
     input  logic                     beat_valid,
     input  logic                     beat_first,
     input  logic                     beat_last,
@@ -23,6 +24,9 @@ module c2c_diff_output #(
 
     logic       output_first;
     logic [3:0] beat_count;
+    logic       rowcount_clear;
+    logic       nonzero_clk;
+    logic       rowcount_clk;
 
     // stage D framing
     assign row_first_beat = beat_first;
@@ -59,8 +63,6 @@ module c2c_diff_output #(
             local_count <= '0;
             count_final <= 1'b0;
             count_tag <= '0;
-            nonzero <= '0;
-            rowcount <= '0;
         end else begin
             count_final <= diff_valid && diff_eol;
             if (diff_valid) begin
@@ -69,14 +71,41 @@ module c2c_diff_output #(
             if (row_first_beat) begin
                 count_tag <= row_tag;
             end
-            if (count_final) begin
-                nonzero <= local_count;
-            end
-            if (row_first_beat && row_swath_first) begin
-                rowcount <= '0;
-            end else if (count_final && rowcount != '1) begin
-                rowcount <= rowcount + 16'd1;
-            end
+        end
+    end
+
+    c2c_clock_gate u_nonzero_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || count_final),
+        .scan_en   (scan_en),
+        .gated_clk (nonzero_clk)
+    );
+
+    always_ff @(posedge nonzero_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            nonzero <= '0;
+        end else begin
+            nonzero <= local_count;
+        end
+    end
+
+    // rows of the swath, held at the top
+    assign rowcount_clear = row_first_beat && row_swath_first;
+
+    c2c_clock_gate u_rowcount_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || rowcount_clear || (count_final && rowcount != '1)),
+        .scan_en   (scan_en),
+        .gated_clk (rowcount_clk)
+    );
+
+    always_ff @(posedge rowcount_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rowcount <= '0;
+        end else if (rowcount_clear) begin
+            rowcount <= '0;
+        end else begin
+            rowcount <= rowcount + 16'd1;
         end
     end
 

@@ -1,5 +1,6 @@
 module c2c_interpolator (
     input  logic           clk,
+    input  logic           scan_en,
     input  logic           coefficient_load,
     input  logic [31:0]    coefficients,
     input  logic [3:0][7:0] taps,
@@ -10,12 +11,18 @@ module c2c_interpolator (
     logic signed [15:0]      product [4];
     logic signed [17:0]      sum;
     logic signed [11:0]      scaled;
+    logic                    coefficient_clk;
 
     // coefficients of this row
-    always_ff @(posedge clk) begin
-        if (coefficient_load) begin
-            coefficient <= coefficients;
-        end
+    c2c_clock_gate u_coefficient_gate (
+        .clk       (clk),
+        .enable    (coefficient_load),
+        .scan_en   (scan_en),
+        .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+        coefficient <= coefficients;
     end
 
     // stage M

@@ -1,6 +1,7 @@
 module c2c_lane (
     input  logic            clk,
     input  logic            core_rst_n,
+    input  logic            scan_en,
     input  logic            select_load,
     input  logic [1:0]      forward_rotation,
     input  logic [1:0]      back_rotation,
@@ -33,6 +34,7 @@ module c2c_lane (
     c2c_crossbar u_crossbar (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .scan_en          (scan_en),
         .select_load      (select_load),
         .forward_rotation (forward_rotation),
         .back_rotation    (back_rotation),
@@ -47,6 +49,7 @@ module c2c_lane (
 
     c2c_interpolator u_forward (
         .clk              (clk),
+        .scan_en          (scan_en),
         .coefficient_load (coefficient_load_forward),
         .coefficients     (coefficients),
         .taps             (forward_taps),
@@ -55,6 +58,7 @@ module c2c_lane (
 
     c2c_interpolator u_back (
         .clk              (clk),
+        .scan_en          (scan_en),
         .coefficient_load (coefficient_load_back),
         .coefficients     (coefficients),
         .taps             (back_taps),

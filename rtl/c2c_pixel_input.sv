@@ -1,6 +1,7 @@
 module c2c_pixel_input (
     input  logic         clk,
     input  logic         core_rst_n,
+    input  logic         scan_en,
     input  logic         cfg_enable,
     input  logic         pix_valid,
     output logic         pix_ready,
@@ -51,6 +52,14 @@ module c2c_pixel_input (
     logic [7:0]  row_lead;
     logic        row_allowed;
 
+    logic        input_row_clk;
+    logic        head_north_clk;
+    logic        head_south_clk;
+    logic        tail_north_clk;
+    logic        tail_south_clk;
+    logic        group_clk;
+    logic        write_row_clk;
+
     // port registers
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -84,17 +93,29 @@ module c2c_pixel_input (
         if (!core_rst_n) begin
             waiting <= 1'b1;
             word <= '0;
-            input_row <= '0;
         end else if (!cfg_enable) begin
             waiting <= 1'b1;
             word <= '0;
-            input_row <= write_row;
         end else if (take) begin
             waiting <= 1'b0;
             word <= position + 5'd1;
-            if (position == 5'd31) begin
-                input_row <= input_row + 8'd1;
-            end
+        end
+    end
+
+    c2c_clock_gate u_input_row_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || !cfg_enable || (take && position == 5'd31)),
+        .scan_en   (scan_en),
+        .gated_clk (input_row_clk)
+    );
+
+    always_ff @(posedge input_row_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            input_row <= '0;
+        end else if (!cfg_enable) begin
+            input_row <= write_row;
+        end else begin
+            input_row <= input_row + 8'd1;
         end
     end
 
@@ -102,19 +123,49 @@ module c2c_pixel_input (
     assign pop = write_issued && cfg_enable && count >= 3'd2;
     assign push_position = count - (pop ? 3'd2 : 3'd0);
 
-    always_ff @(posedge clk) begin
-        if (write_issued) begin
-            head_north <= tail_north;
-            head_south <= tail_south;
-        end
-        if (take) begin
-            case (push_position[1:0])
-                2'd0: head_north <= port_data;
-                2'd1: head_south <= port_data;
-                2'd2: tail_north <= port_data;
-                default: tail_south <= port_data;
-            endcase
-        end
+    // A word pushed to the head in the cycle of a write goes in ahead of the tail's word.
+    c2c_clock_gate u_head_north_gate (
+        .clk       (clk),
+        .enable    (write_issued || (take && push_position[1:0] == 2'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (head_north_clk)
+    );
+
+    c2c_clock_gate u_head_south_gate (
+        .clk       (clk),
+        .enable    (write_issued || (take && push_position[1:0] == 2'd1)),
+        .scan_en   (scan_en),
+        .gated_clk (head_south_clk)
+    );
+
+    c2c_clock_gate u_tail_north_gate (
+        .clk       (clk),
+        .enable    (take && push_position[1:0] == 2'd2),
+        .scan_en   (scan_en),
+        .gated_clk (tail_north_clk)
+    );
+
+    c2c_clock_gate u_tail_south_gate (
+        .clk       (clk),
+        .enable    (take && push_position[1:0] == 2'd3),
+        .scan_en   (scan_en),
+        .gated_clk (tail_south_clk)
+    );
+
+    always_ff @(posedge head_north_clk) begin
+        head_north <= take && push_position[1:0] == 2'd0 ? port_data : tail_north;
+    end
+
+    always_ff @(posedge head_south_clk) begin
+        head_south <= take && push_position[1:0] == 2'd1 ? port_data : tail_south;
+    end
+
+    always_ff @(posedge tail_north_clk) begin
+        tail_north <= port_data;
+    end
+
+    always_ff @(posedge tail_south_clk) begin
+        tail_south <= port_data;
     end
 
     always_ff @(posedge clk or negedge core_rst_n) begin
@@ -139,18 +190,40 @@ module c2c_pixel_input (
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             write_issued <= 1'b0;
-            write_group <= '0;
-            write_row <= '0;
         end else begin
             write_issued <= write_request;
-            if (!cfg_enable) begin
-                write_group <= '0;
-            end else if (pop) begin
-                write_group <= write_group + 4'd1;
-                if (write_group == 4'd15) begin
-                    write_row <= write_row + 8'd1;
-                end
-            end
+        end
+    end
+
+    c2c_clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || !cfg_enable || pop),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_group <= '0;
+        end else if (!cfg_enable) begin
+            write_group <= '0;
+        end else begin
+            write_group <= write_group + 4'd1;
+        end
+    end
+
+    c2c_clock_gate u_write_row_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || (pop && write_group == 4'd15)),
+        .scan_en   (scan_en),
+        .gated_clk (write_row_clk)
+    );
+
+    always_ff @(posedge write_row_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            write_row <= '0;
+        end else begin
+            write_row <= write_row + 8'd1;
         end
     end
 

@@ -1,6 +1,7 @@
 module c2c_regfile (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
     input  logic        request,
     input  logic [5:0]  request_index,
     input  logic        request_write,
@@ -45,6 +46,9 @@ module c2c_regfile (
   logic rejected;
   logic [2:0] status_clear;
   logic [31:0] register_value;
+  logic pitch_clk;
+  logic gain_clk;
+  logic response_clk;
 
   assign access = request & ~acknowledge;
   assign write = access & request_write;
@@ -77,17 +81,31 @@ module c2c_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  c2c_clock_gate u_pitch_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || (write && request_index == PITCH && pitch_valid)),
+      .scan_en  (scan_en),
+      .gated_clk(pitch_clk)
+  );
+
+  always_ff @(posedge pitch_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       cfg_pitch <= 11'd640;
-    else if (write && request_index == PITCH && pitch_valid)
+    else
       cfg_pitch <= request_data[10:0];
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  c2c_clock_gate u_gain_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || (write && request_index == GAIN && gain_valid)),
+      .scan_en  (scan_en),
+      .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       cfg_gain <= 4'd4;
-    else if (write && request_index == GAIN && gain_valid)
+    else
       cfg_gain <= request_data[3:0];
   end
 
@@ -140,11 +158,16 @@ module c2c_regfile (
       acknowledge <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      response_data <= register_value;
-      response_error <= request_write & rejected;
-    end
+  c2c_clock_gate u_response_gate (
+      .clk      (clk),
+      .enable   (access),
+      .scan_en  (scan_en),
+      .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= register_value;
+    response_error <= request_write & rejected;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module c2c_row_sequencer (
     input  logic              clk,
     input  logic              core_rst_n,
+    input  logic              scan_en,
     input  logic              cfg_enable,
     input  logic              cfg_track,
     input  logic [10:0]       cfg_pitch,
@@ -78,6 +79,18 @@ module c2c_row_sequencer (
 
     logic [8:0]        beat_pipe;
 
+    logic              fresh_swath;
+    logic              queue_swath;
+    logic              switch_swath;
+    logic              frame_clk;
+    logic              swath_clk;
+    logic              queue_clk;
+    logic              old_end_clk;
+    logic              row_clk;
+    logic              loaded_clk;
+    logic              correction_clk;
+    logic              phase_clk;
+
     // true when distance is 64 to 127 rows
     function automatic logic spans_window(input logic [7:0] distance);
         return distance[7:6] == 2'b01;
@@ -93,16 +106,25 @@ module c2c_row_sequencer (
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             slot <= '0;
-            frame <= IDLE;
         end else begin
             slot <= slot + 2'd1;
-            if (slot == 2'd3) begin
-                if (start_row) begin
-                    frame <= '0;
-                end else if (frame != IDLE) begin
-                    frame <= frame + 5'd1;
-                end
-            end
+        end
+    end
+
+    c2c_clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || (slot == 2'd3 && (start_row || frame != IDLE))),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            frame <= IDLE;
+        end else if (start_row) begin
+            frame <= '0;
+        end else begin
+            frame <= frame + 5'd1;
         end
     end
 
@@ -139,6 +161,10 @@ module c2c_row_sequencer (
         end
     end
 
+    assign fresh_swath = cfg_enable && swath_start && (!in_swath || !old_rows_left);
+    assign queue_swath = cfg_enable && swath_start && in_swath && old_rows_left;
+    assign switch_swath = cfg_enable && !swath_start && old_pending && !spans_window(old_end - next);
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             next <= '0;
@@ -146,42 +172,26 @@ module c2c_row_sequencer (
             in_swath <= 1'b0;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
-            old_end <= '0;
-            pending_first <= '0;
-            swath_pitch <= 11'd640;
-            swath_gain <= 4'd4;
-            queued_pitch <= 11'd640;
-            queued_gain <= 4'd4;
         end else if (!cfg_enable) begin
             in_swath <= 1'b0;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
-        end else if (swath_start && (!in_swath || !old_rows_left)) begin
+        end else if (fresh_swath) begin
             next <= swath_start_row + 8'd64;
             next_first <= 1'b1;
             in_swath <= 1'b1;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
-            swath_pitch <= cfg_pitch;
-            swath_gain <= cfg_gain;
-        end else if (swath_start) begin
+        end else if (queue_swath) begin
             next <= next_advanced;
             next_first <= first_advanced;
             params_valid <= valid_advanced;
             old_pending <= 1'b1;
-            if (!old_pending) begin
-                old_end <= swath_start_row;
-            end
-            pending_first <= swath_start_row + 8'd64;
-            queued_pitch <= cfg_pitch;
-            queued_gain <= cfg_gain;
-        end else if (old_pending && !spans_window(old_end - next)) begin
+        end else if (switch_swath) begin
             next <= pending_first;
             next_first <= 1'b1;
             params_valid <= 1'b0;
             old_pending <= 1'b0;
-            swath_pitch <= queued_pitch;
-            swath_gain <= queued_gain;
         end else begin
             next <= next_advanced;
             next_first <= first_advanced;
@@ -189,13 +199,76 @@ module c2c_row_sequencer (
         end
     end
 
+    // PITCH and GAIN of the swath, from the port at its start or from the queue
+    c2c_clock_gate u_swath_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || fresh_swath || switch_swath),
+        .scan_en   (scan_en),
+        .gated_clk (swath_clk)
+    );
+
+    always_ff @(posedge swath_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            swath_pitch <= 11'd640;
+            swath_gain <= 4'd4;
+        end else if (swath_start) begin
+            swath_pitch <= cfg_pitch;
+            swath_gain <= cfg_gain;
+        end else begin
+            swath_pitch <= queued_pitch;
+            swath_gain <= queued_gain;
+        end
+    end
+
+    // the swath that waits
+    c2c_clock_gate u_queue_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || queue_swath),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            pending_first <= '0;
+            queued_pitch <= 11'd640;
+            queued_gain <= 4'd4;
+        end else begin
+            pending_first <= swath_start_row + 8'd64;
+            queued_pitch <= cfg_pitch;
+            queued_gain <= cfg_gain;
+        end
+    end
+
+    c2c_clock_gate u_old_end_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || (queue_swath && !old_pending)),
+        .scan_en   (scan_en),
+        .gated_clk (old_end_clk)
+    );
+
+    always_ff @(posedge old_end_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            old_end <= '0;
+        end else begin
+            old_end <= swath_start_row;
+        end
+    end
+
     // current row
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    c2c_clock_gate u_row_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || start_row),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             center <= '0;
             row_swath_first <= 1'b0;
             row_tag <= '0;
-        end else if (start_row) begin
+        end else begin
             center <= next;
             row_swath_first <= next_first;
             row_tag <= next_first ? 2'd0 : row_tag + 2'd1;
@@ -232,18 +305,38 @@ module c2c_row_sequencer (
         end
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    c2c_clock_gate u_loaded_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || first_trigger),
+        .scan_en   (scan_en),
+        .gated_clk (loaded_clk)
+    );
+
+    always_ff @(posedge loaded_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             pitch_loaded <= 11'd640;
             gain <= 4'd4;
+        end else begin
+            pitch_loaded <= swath_pitch;
+            gain <= swath_gain;
+        end
+    end
+
+    c2c_clock_gate u_correction_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || first_trigger || step_valid),
+        .scan_en   (scan_en),
+        .gated_clk (correction_clk)
+    );
+
+    always_ff @(posedge correction_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             correction <= '0;
             pitch_effective <= 11'd640;
         end else if (first_trigger) begin
-            pitch_loaded <= swath_pitch;
-            gain <= swath_gain;
             correction <= '0;
             pitch_effective <= swath_pitch;
-        end else if (step_valid) begin
+        end else begin
             correction <= correction_updated;
             pitch_effective <= pitch_updated;
         end
@@ -263,17 +356,28 @@ module c2c_row_sequencer (
             setup_first <= 1'b0;
             coefficient_load_forward <= 1'b0;
             coefficient_load_back <= 1'b0;
-            forward_phase <= '0;
-            back_phase <= '0;
         end else begin
             rows_load <= first_trigger || step_valid;
             setup_first <= first_trigger;
             coefficient_load_forward <= rows_load;
             coefficient_load_back <= coefficient_load_forward;
-            if (rows_load) begin
-                forward_phase <= fraction;
-                back_phase <= 5'd0 - fraction;
-            end
+        end
+    end
+
+    c2c_clock_gate u_phase_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || rows_load),
+        .scan_en   (scan_en),
+        .gated_clk (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            forward_phase <= '0;
+            back_phase <= '0;
+        end else begin
+            forward_phase <= fraction;
+            back_phase <= 5'd0 - fraction;
         end
     end
 

@@ -127,6 +127,7 @@ module colusa_c2c #(
         .core_rst_n      (core_rst_n),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .hclk            (hclk),
         .ahb_hresetn     (ahb_hresetn),
         .ahb_hsel        (ahb_hsel),
@@ -163,6 +164,7 @@ module colusa_c2c #(
     c2c_pixel_input u_pixel_input (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .cfg_enable      (cfg_enable),
         .pix_valid       (pix_valid),
         .pix_ready       (pix_ready),
@@ -186,6 +188,7 @@ module colusa_c2c #(
     c2c_row_sequencer u_row_sequencer (
         .clk                      (clk),
         .core_rst_n               (core_rst_n),
+        .scan_en                  (scan_en),
         .cfg_enable               (cfg_enable),
         .cfg_track                (cfg_track),
         .cfg_pitch                (cfg_pitch),
@@ -244,6 +247,7 @@ module colusa_c2c #(
     c2c_coef_table u_coef_table (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .coef_write      (coef_write),
         .coef_index      (coef_index),
         .coef_write_data (coef_write_data),
@@ -267,6 +271,7 @@ module colusa_c2c #(
         c2c_lane u_lane (
             .clk                      (clk),
             .core_rst_n               (core_rst_n),
+            .scan_en                  (scan_en),
             .select_load              (rows_load),
             .forward_rotation         (forward_base[1:0]),
             .back_rotation            (back_base[1:0]),
@@ -288,6 +293,7 @@ module colusa_c2c #(
     c2c_correlator #(.LANES(LANES)) u_correlator (
         .clk               (clk),
         .core_rst_n        (core_rst_n),
+        .scan_en           (scan_en),
         .beat_valid        (beat_valid),
         .beat_last         (beat_last),
         .forward           (forward_result),
@@ -304,6 +310,7 @@ module colusa_c2c #(
     c2c_diff_output #(.LANES(LANES)) u_diff_output (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .scan_en         (scan_en),
         .beat_valid      (beat_valid),
         .beat_first      (beat_first),
         .beat_last       (beat_last),
@@ -325,6 +332,7 @@ module colusa_c2c #(
     c2c_cascade u_cascade (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
+        .scan_en          (scan_en),
         .cfg_enable       (cfg_enable),
         .cfg_chain_head   (cfg_chain_head),
         .west_row_sync    (west_row_sync),
