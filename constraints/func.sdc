@@ -93,6 +93,10 @@ set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $synchronizer
 set_false_path -hold -from $core_registers -to $synchronizers
 set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to $core_registers
 set_false_path -hold -from $fabric_held -to $core_registers
+# The clock gates of the coefficient words and of PITCH and GAIN decode their enables from
+# the held index, so the bound also runs to the clock gating checks of the core clock.
+set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to [get_clocks clk]
+set_false_path -hold -from $fabric_held -to [get_clocks clk]
 set_max_delay 8.51 -ignore_clock_latency -from $core_held -to $fabric_registers
 set_false_path -hold -from $core_held -to $fabric_registers
 
@@ -100,9 +104,12 @@ set_false_path -hold -from $core_held -to $fabric_registers
 if {[info exists ::flow_test_inputs_free]} {
     # The layout flow leaves test_mode and scan_en free, so that its repairs also see the
     # shift paths. They are timed to the core clock and also reach the fabric registers,
-    # and they hold still while either clock runs, so those paths get the crossing bound.
+    # and they hold still while either clock runs, so those paths get the crossing bound,
+    # which also covers scan_en at the test enables of the fabric clock gates.
     set_max_delay 8.51 -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to $fabric_registers
     set_false_path -hold -from [get_ports {test_mode scan_en}] -to $fabric_registers
+    set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
 } else {
     # Functional operation holds both test inputs at 0, which also removes the reset
     # synchronizer bypass from the core reset's paths.

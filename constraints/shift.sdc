@@ -71,5 +71,9 @@ set_max_delay 8.51 -ignore_clock_latency -from $core_registers -to $synchronizer
 set_false_path -hold -from $core_registers -to $synchronizers
 set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to $core_registers
 set_false_path -hold -from $fabric_held -to $core_registers
+# The clock gates of the coefficient words and of PITCH and GAIN decode their enables from
+# the held index, so the bound also runs to the clock gating checks of the core clock.
+set_max_delay 8.51 -ignore_clock_latency -from $fabric_held -to [get_clocks clk]
+set_false_path -hold -from $fabric_held -to [get_clocks clk]
 set_max_delay 8.51 -ignore_clock_latency -from $core_held -to $fabric_registers
 set_false_path -hold -from $core_held -to $fabric_registers
