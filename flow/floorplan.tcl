@@ -10,7 +10,7 @@ link_design $design
 source [file dirname [info script]]/scan.tcl
 read_sdc $sdc_file
 
-# core size from the cells after scan insertion and the macros
+# cell and macro area, for the record
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,11 +24,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# die of 4:1, margins of whole rows and sites
-# Rows start on multiples of the row height, and an even count of rows makes the die's
-# width a whole number of sites, so the 4:1 outline is exact.
+# die of 4:1, frozen
+# The outline was sized at RTL freeze from 0.514 mm2 of cells after scan insertion and the
+# SRAMs at 52% utilization. It stays at that size while the cells change, so that the chip's
+# abutment pitch holds.
+set die_height 922.32
+set die_width [expr {$die_aspect * $die_height}]
+
+# margins of whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
@@ -37,24 +41,12 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set margin_rows [expr {int(ceil($core_margin / $row_height))}]
 set margin_sites [expr {int(ceil($core_margin / $site_width))}]
-set margin_y [expr {$margin_rows * $row_height}]
 set margin_x [expr {$margin_sites * $site_width}]
-set core_height [expr {(-(8.0 * $margin_y - 2.0 * $margin_x) + sqrt((8.0 * $margin_y - 2.0 * $margin_x) ** 2 + 16.0 * $core_area)) / 8.0}]
-set rows [expr {int(floor($core_height / $row_height))}]
-if {($rows + 2 * $margin_rows) % 2} { incr rows }
-set best_error inf
-foreach candidate [list $rows [expr {$rows + 2}]] {
-    set height [expr {($candidate + 2 * $margin_rows) * $row_height}]
-    set width [expr {$die_aspect * $height - 2 * $margin_x}]
-    set error [expr {abs($candidate * $row_height * $width - $core_area)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set best_rows $candidate
-    }
+set margin_y [expr {$margin_rows * $row_height}]
+set rows [expr {int(round($die_height / $row_height)) - 2 * $margin_rows}]
+if {abs(($rows + 2 * $margin_rows) * $row_height - $die_height) > 1e-6} {
+    error "floorplan: a die $die_height um high is no whole number of rows"
 }
-set rows $best_rows
-set die_height [expr {($rows + 2 * $margin_rows) * $row_height}]
-set die_width [expr {$die_aspect * $die_height}]
 set sites [expr {int(round($die_width / $site_width)) - 2 * $margin_sites}]
 if {abs(($sites + 2 * $margin_sites) * $site_width - $die_width) > 1e-6} {
     error "floorplan: a die $die_width um wide is no whole number of sites"
