@@ -62,6 +62,8 @@ module c2c_bank #(
     // rows of this bank for the next center row
     // of the four tap rows from base on, the one in this bank lies in the bank row of
     // base + 3 - BANK
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     c2c_clock_gate u_rows_gate (.clk(clk), .enable(!core_rst_n || rows_load), .scan_en(scan_en), .gated_clk(rows_clk));
 
     always_ff @(posedge rows_clk or negedge core_rst_n) begin

@@ -122,6 +122,8 @@ module c2c_cascade (
       held_valid <= 1'b0;
   end
 
+  // The core reset opens the gates of the registers it clears as well, so that a
+  // simulation that starts in reset, with no falling reset edge, still clears them.
   c2c_clock_gate u_held_gate (
       .clk      (clk),
       .enable   (!core_rst_n || hold),

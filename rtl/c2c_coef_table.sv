@@ -51,6 +51,8 @@ module c2c_coef_table (
     endfunction
 
     // one clock gate a word
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     for (genvar k = 0; k < 32; k++) begin : word
         logic        word_clk;
         logic [31:0] value;

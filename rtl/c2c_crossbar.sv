@@ -20,6 +20,8 @@ module c2c_crossbar (
     logic       select_clk;
 
     // select of the next row, kept beside its muxes
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     c2c_clock_gate u_select_gate (
         .clk       (clk),
         .enable    (!core_rst_n || select_load),

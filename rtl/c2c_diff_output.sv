@@ -74,6 +74,8 @@ module c2c_diff_output #(
         end
     end
 
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     c2c_clock_gate u_nonzero_gate (
         .clk       (clk),
         .enable    (!core_rst_n || count_final),
@@ -89,7 +91,7 @@ module c2c_diff_output #(
         end
     end
 
-    // rows of the swath, held at the top
+    // rows of the swath, saturating
     assign rowcount_clear = row_first_beat && row_swath_first;
 
     c2c_clock_gate u_rowcount_gate (

@@ -102,6 +102,8 @@ module c2c_pixel_input (
         end
     end
 
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     c2c_clock_gate u_input_row_gate (
         .clk       (clk),
         .enable    (!core_rst_n || !cfg_enable || (take && position == 5'd31)),
@@ -123,7 +125,7 @@ module c2c_pixel_input (
     assign pop = write_issued && cfg_enable && count >= 3'd2;
     assign push_position = count - (pop ? 3'd2 : 3'd0);
 
-    // A word pushed to the head in the cycle of a write goes in ahead of the tail's word.
+    // a word pushed into the head in the cycle of a write wins over the tail's word
     c2c_clock_gate u_head_north_gate (
         .clk       (clk),
         .enable    (write_issued || (take && push_position[1:0] == 2'd0)),

@@ -81,6 +81,8 @@ module c2c_regfile (
     end
   end
 
+  // The core reset opens the gates of the registers it clears as well, so that a
+  // simulation that starts in reset, with no falling reset edge, still clears them.
   c2c_clock_gate u_pitch_gate (
       .clk      (clk),
       .enable   (!core_rst_n || (write && request_index == PITCH && pitch_valid)),

@@ -111,6 +111,8 @@ module c2c_row_sequencer (
         end
     end
 
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
     c2c_clock_gate u_frame_gate (
         .clk       (clk),
         .enable    (!core_rst_n || (slot == 2'd3 && (start_row || frame != IDLE))),
@@ -199,7 +201,7 @@ module c2c_row_sequencer (
         end
     end
 
-    // PITCH and GAIN of the swath, from the port at its start or from the queue
+    // PITCH and GAIN of the swath, from the registers at its start or from the queue
     c2c_clock_gate u_swath_gate (
         .clk       (clk),
         .enable    (!core_rst_n || fresh_swath || switch_swath),
