@@ -23,6 +23,17 @@ proc negative {figures} {
         [dict get $figures hold_wns_ns_fast] < 0}
 }
 
+# Sign-off extracts the fast corner with less wire capacitance than these nominal rules, and
+# a write-data path into an SRAM with +0.002 ns of hold here missed by 0.071 ns there. Hold
+# slack under this guard is therefore repaired as if it missed.
+set hold_guard 0.05
+
+proc short {figures} {
+    global hold_guard
+    expr {[dict get $figures setup_wns_ns_slow] < 0 || [dict get $figures hold_wns_ns_slow] < $hold_guard ||
+        [dict get $figures hold_wns_ns_fast] < $hold_guard}
+}
+
 proc write_report {lines} {
     global reports
     set report [open $reports/eco.txt w]
@@ -38,14 +49,14 @@ dict for {name value} $before { lappend report "${name}_before $value" }
 # Without a negative slack the routed database is copied, not written again, because a
 # database written back after extraction differs from the one read. The copy is streamed,
 # since a file copy would keep the source's time and make would run this stage again.
-if {![negative $before]} {
+if {![short $before]} {
     set source [open $build/5_route.odb rb]
     set target [open $build/5_2_eco.odb wb]
     fcopy $source $target
     close $source
     close $target
-    write_report [linsert $report 0 "result unchanged, no endpoint has negative slack, 5_2_eco.odb is a copy of 5_route.odb"]
-    puts "eco: no endpoint has negative slack, the routed database is kept as it is"
+    write_report [linsert $report 0 "result unchanged, no endpoint has negative slack or hold under the guard, 5_2_eco.odb is a copy of 5_route.odb"]
+    puts "eco: no endpoint has negative slack or hold under the guard, the routed database is kept as it is"
     exit 0
 }
 
@@ -83,10 +94,10 @@ if {[dict get $before setup_wns_ns_slow] < 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer,clone,split
 }
 
-# Hold is repaired only when an end misses, and after the setup repair has sized its cells.
-# A hold repair run as a matter of course would pad every end that the route left between
-# zero and the margin, which took 174 buffers on this layout.
-if {[sta::worst_slack -scene slow -min] < 0 || [sta::worst_slack -scene fast -min] < 0} {
+# Hold is repaired only when an end misses or lies under the guard, and after the setup
+# repair has sized its cells. A hold repair run as a matter of course would pad every end
+# that the route left between zero and the margin, which took 174 buffers on this layout.
+if {[sta::worst_slack -scene slow -min] < $hold_guard || [sta::worst_slack -scene fast -min] < $hold_guard} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -136,7 +147,11 @@ write_db $build/5_2_eco.odb
 # timing after the repair
 set after [time_routed $build/5_2_eco_after.spef]
 set result "result repaired"
-if {[negative $after]} { set result "result incomplete, slack is still negative after the repair" }
+if {[negative $after]} {
+    set result "result incomplete, slack is still negative after the repair"
+} elseif {[short $after]} {
+    set result "result incomplete, hold is still under the guard after the repair"
+}
 lappend report "cells_added $added" "cells_resized $resized" "cells_removed $removed" "cells_moved $moved" \
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
 dict for {name value} $after { lappend report "${name}_after $value" }
