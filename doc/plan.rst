@@ -199,12 +199,12 @@ Hold uncertainty is 50 ps on both clocks. Setup is signed off at the slow corner
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget. The fabric side sees the core reset through a reset synchronizer of its own on ``hclk``.
 
-Every crossing between the two clocks is the four-phase handshake of the configuration path. The request and the acknowledge each pass a two-flop synchronizer, and the address, the write data, the read data and the error bit are held in registers while the other side samples them. These paths and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
+Every crossing between the two clocks is the four-phase handshake of the configuration path. The request and the acknowledge each pass a two-flop synchronizer, and the address, the write data, the read data and the error bit are held in registers while the other side samples them. These paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core.
+The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core. With the clock gating of 741c0eb they take 0.490 mm², 51.2%.
 
 .. code-block:: text
 
@@ -232,12 +232,168 @@ Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm 
 Clock tree
 ----------
 
-Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.45 ns on placement estimates. The routed extraction puts the sinks 0.1 to 0.2 ns earlier than those estimates, the SRAM clock pins most, so the routed spread is centred near 2.3 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
+Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.45 ns on placement estimates. The routed extraction puts the sinks 0.1 to 0.2 ns earlier than those estimates, the SRAM clock pins most, so the routed spread is centred near 2.3 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells. Each clock gate is a sink of the tree above it and drives a tree of its own, and the registers behind the gates are balanced with the free ones within the same skew bound.
+
+Clock gating
+------------
+
+Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the synthesized netlist of 741c0eb, 102 gates drive 3,484 of the 4,889 flip-flops (71%).
+
+A gate whose registers the core reset clears is also opened by that reset. The reset clears those registers in hardware with the gate closed, but a simulator that starts with the synchronized reset already low sees no falling edge and would leave them uncleared. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
+
+The enables of the coefficient words, PITCH and GAIN are decoded from the index and direction that the fabric side holds during an access, so the crossing bound of section Clocks, resets and modes also covers their gating checks.
+
+The shares below are the fraction of ``clk`` cycles in which the enable is high at the full input rate, where a center row takes 76 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - registers
+     - flip-flops
+     - gates
+     - enable
+     - share
+   * - ``c2c_bank``
+     - forward, back and center capture registers
+     - 1,536
+     - 24
+     - read of the bank in the slot, one cycle later
+     - 16 of 76 cycles forward and back, 16 of 76 center in the center row's bank
+   * - ``c2c_bank``
+     - bank rows of the next center row
+     - 64
+     - 4
+     - ``rows_load``
+     - 1 of 76
+   * - ``c2c_coef_table``
+     - 32 coefficient words
+     - 1,024
+     - 32
+     - write of the word, only while CTRL.enable is 0
+     - none while running
+   * - ``c2c_interpolator``
+     - coefficients of the row
+     - 256
+     - 8
+     - ``coefficient_load``
+     - 1 of 76
+   * - ``c2c_crossbar``
+     - tap and center selects
+     - 24
+     - 4
+     - ``select_load``
+     - 1 of 76
+   * - ``c2c_row_sequencer``
+     - frame count
+     - 5
+     - 1
+     - slot 3 while a row runs
+     - 19 of 76
+   * - ``c2c_row_sequencer``
+     - swath PITCH and GAIN; queued PITCH, GAIN and first row; end of the old swath
+     - 46
+     - 3
+     - start of a swath, or the switch to a queued one
+     - once a swath
+   * - ``c2c_row_sequencer``
+     - current row, its first-row flag and tag
+     - 11
+     - 1
+     - ``start_row``
+     - 1 of 76
+   * - ``c2c_row_sequencer``
+     - loaded pitch and gain; correction and effective pitch; phases
+     - 43
+     - 3
+     - set-up of the first row, a correction step, ``rows_load``
+     - 1 of 76 each
+   * - ``c2c_correlator``
+     - ROWSUM; correction step
+     - 26
+     - 2
+     - ``beat_last``; ``sum_final``
+     - 1 of 76
+   * - ``c2c_diff_output``
+     - NONZERO; ROWCOUNT
+     - 25
+     - 2
+     - ``count_final``; first row of a swath or a finished row
+     - 1 of 76
+   * - ``c2c_cascade``
+     - held west count and its age; oldest and newest kept counts; east count and tag
+     - 54
+     - 5
+     - a west count held or judged, a local count kept or dropped, a count sent
+     - at most 2 of 76 each
+   * - ``c2c_pixel_input``
+     - write buffer, head and tail, north and south
+     - 256
+     - 4
+     - a bank write or a word pushed into the half
+     - at most 32 of 76 (head), 16 of 76 (tail)
+   * - ``c2c_pixel_input``
+     - input row; write group; write row
+     - 20
+     - 3
+     - last word of a row; a bank write; last write of a row (each also while disabled)
+     - 1, 16 and 1 of 76
+   * - ``c2c_regfile``
+     - PITCH; GAIN; read response and error
+     - 48
+     - 3
+     - a valid write of the register; a core register access
+     - none while running
+   * - ``c2c_ahb_slave`` (``hclk``)
+     - address phase; request index and direction; write data
+     - 46
+     - 3
+     - address phase of a core register access; its first data-phase cycle; the same for a write
+     - none while running
+
+The other registers stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - registers
+     - reason
+   * - ``c2c_lane``, ``c2c_interpolator``, ``c2c_crossbar``
+     - taps, products, interpolated pixels, delays, differences, gradient signs
+     - loaded every cycle
+   * - ``c2c_bank``, ``c2c_row_sequencer``
+     - bank addresses and enables, capture enables, slot, row start, loads, beat window
+     - loaded every cycle
+   * - ``c2c_pixel_input``, ``c2c_diff_output``, ``c2c_cascade``
+     - port registers (pixel word and flags, differences and flags, west inputs, east row sync and count valid)
+     - loaded every cycle, or on 64 of 76 cycles (``diff_data``)
+   * - ``c2c_correlator``, ``c2c_diff_output``
+     - running row sum and beat total; running nonzero count
+     - loaded on 64 or more of 76 cycles
+   * - ``c2c_pixel_input``
+     - word position, waiting flag, buffer count, write request, ``pix_ready``
+     - loaded on 32 or more of 76 cycles
+   * - ``c2c_row_sequencer``
+     - next row, its flags, swath and old-swath state
+     - recomputed every cycle
+   * - ``c2c_regfile``, ``c2c_cascade``, ``c2c_diff_output``
+     - CTRL, acknowledge, armed flag, kept count, held flag, count tag
+     - three flip-flops or fewer, for which a gate (30.8 µm²) is larger than the hold logic it replaces
+   * - ``c2c_regfile``
+     - STATUS
+     - its sticky flags take their set inputs every cycle
+   * - ``c2c_ahb_slave``
+     - transfer state, ``ahb_hrdata``, hold-off count, request, delayed core reset
+     - loaded every cycle (``ahb_hrdata`` is cleared between reads)
+   * - ``c2c_sync``, ``c2c_reset_sync``
+     - synchronizer stages
+     - loaded every cycle
 
 Test
 ----
 
-Every flip-flop is a scan flip-flop. There are nine chains, eight on ``clk`` and one on ``hclk``, so no chain changes clock and no lockup latch is needed. The chains are stitched by location after the first global placement, balanced in length, and none ends on a synchronizer's first stage. Clock gates are the kit's sg13g2_slgcp_1 behind a wrapper, with ``scan_en`` on their test enable. ``scan_en`` also holds the SRAMs disabled so that shifting leaves their contents alone. The SRAMs, clock gates and synchronizers are instantiated only through wrappers, and the SRAM wrapper ties the BIST inputs low, A_DLY high and the bit mask high.
+Every flip-flop is a scan flip-flop. There are nine chains, eight on ``clk`` and one on ``hclk``, so no chain changes clock and no lockup latch is needed. The chains are stitched by location after the first global placement, balanced in length, and none ends on a synchronizer's first stage. Every clock gate has ``scan_en`` on its test enable (section Clock gating), and the registers behind the gates of a clock join that clock's chains. ``scan_en`` also holds the SRAMs disabled so that shifting leaves their contents alone. The SRAMs, clock gates and synchronizers are instantiated only through wrappers, and the SRAM wrapper ties the BIST inputs low, A_DLY high and the bit mask high.
 
 Budgets and margins
 -------------------
