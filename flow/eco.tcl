@@ -24,9 +24,9 @@ proc negative {figures} {
 }
 
 # Sign-off extracts the fast corner with less wire capacitance than these nominal rules, and
-# a write-data path into an SRAM with +0.002 ns of hold here missed by 0.071 ns there. Hold
-# slack under this guard is therefore repaired as if it missed.
-set hold_guard 0.05
+# a write-data path into an SRAM with +0.002 ns of hold here missed by 0.071 ns there, so
+# 0.073 ns apart. Hold slack under this guard is therefore repaired as if it missed.
+set hold_guard 0.08
 
 proc short {figures} {
     global hold_guard
