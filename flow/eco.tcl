@@ -192,10 +192,9 @@ if {[dict get $before setup_wns_ns_slow] < 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer,clone,split
 }
 
-# Hold is repaired only at ends under the floor, and after the setup repair has sized their
-# cells. A repair to the placement's margin of 0.1 ns would pad every end that the route
-# left under it, which took 174 buffers on this layout; under the floor lie only a few
-# cascade inputs, whose minimum input delay leaves them the least room.
+# Hold is repaired only at ends under the floor, to the floor, and after the setup repair
+# has sized their cells. A repair to the placement's margin of 0.1 ns would pad every end
+# that the route left under it, which took 174 buffers on this layout.
 if {[sta::worst_slack -scene slow -min] < $eco_hold_floor || [sta::worst_slack -scene fast -min] < $eco_hold_floor} {
     repair_timing -hold -hold_margin $eco_hold_floor
 }
