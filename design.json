@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets,reset_sweep",
       "+test=pitch_limits",
       "+test=swath_switch",
       "+test=convergence",
