@@ -12,15 +12,34 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_lef $platform/lef/$sram_master.lef
+# The SRAM's Liberty states its data outputs' capacitance limit as 6.4e-14 in a library whose
+# unit is the picofarad, so the flow read almost no room where sign-off reads 64 fF, and the
+# placer's buffers on those outputs could sit far from the pin. The flow reads run-time copies
+# in the build folder with the limit in picofarads.
+proc sram_view {name} {
+    global platform build
+    set channel [open $platform/lib/$name]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\1"0.064"} text]
+    if {$count != 1} { error "settings: $name has $count capacitance limits in farads, not one" }
+    file mkdir $build/sram_views
+    set copy $build/sram_views/$name
+    set channel [open $copy.[pid] w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+    [sram_view ${sram_master}_slow_1p08V_125C.lib]]
 set fast_libs [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+    [sram_view ${sram_master}_fast_1p32V_m55C.lib]]
 set typical_libs [list \
     $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $platform/lib/${sram_master}_typ_1p20V_25C.lib]
+    [sram_view ${sram_master}_typ_1p20V_25C.lib]]
 set site CoreSite
 set dont_use {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
