@@ -173,7 +173,7 @@ Units
      - row-sync retiming, count chain, chain flag
    * - ``c2c_control``, ``c2c_ahb_slave``, ``c2c_regfile``
      - AHB-Lite slave on ``hclk``, registers on ``clk``, and the handshake between them
-   * - ``c2c_sram``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_reset_sync``
+   * - ``c2c_sram``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_level_sync``, ``c2c_reset_sync``
      - wrappers for the SRAM macro, the clock gate cell and the synchronizers
 
 Clocks, resets and modes
@@ -197,9 +197,47 @@ Clocks, resets and modes
 
 Hold uncertainty is 50 ps on both clocks. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% on-chip variation on cells and nets. In ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every port is timed to 10 ns of the 40 ns period.
 
-``rst_n`` is asserted asynchronously and released through a two-flop synchronizer, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget. The fabric side sees the core reset through a reset synchronizer of its own on ``hclk``.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget.
 
-Every crossing between the two clocks is the four-phase handshake of the configuration path. The request and the acknowledge each pass a two-flop synchronizer, and the address, the write data, the read data and the error bit are held in registers while the other side samples them. These paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
+The fabric side sees the core reset through a second ``c2c_reset_sync`` on ``hclk``. Its output ``core_active`` falls asynchronously with ``rst_n`` and rises at the second ``hclk`` edge after ``rst_n`` rises. It is therefore low for at least one full ``hclk`` period however short the ``rst_n`` pulse. The slave's transfer state, responses, hold-off count and request register decide only from ``core_ready``, a two-flop copy of ``core_active`` without reset. No asynchronous edge reaches the three state bits, which could otherwise sample it differently and give an ERROR response of one cycle. The one direct use of ``core_active`` is the asynchronous set of ``request_blocked``, which clears the request line to the core at once. It is released once the slave has seen the reset through ``core_ready`` and dropped its request. A request raised just before the slave sees a short core reset never reaches a core that has already left it. The outcome of an access in each window of a reset is given in the Colusa-C2C interface document, section Clocks and resets.
+
+After a fabric reset, and in every cycle in which ``core_ready`` is low, the hold-off count is loaded with 5. It counts down once a cycle, and the request line can rise only at the edge after it reaches 0. The line therefore stays low for six ``hclk`` cycles (96 ns) after ``ahb_hresetn`` is released or ``core_ready`` rises, and it is raised only while the synchronized acknowledge is low. The worst case is a fabric reset while the core holds the acknowledge of an access that it has taken. The reset clears the request line, and the core drops its acknowledge no later than 34.04 ns after the line falls (the 8.51 ns bound on the line and three ``clk`` edges). The fall reaches the slave's acknowledge synchronizer 8.51 ns later, and its second stage is low no later than 74.55 ns after the reset is asserted, or 90.55 ns if the first stage resolves a cycle late. Both are earlier than the 96 ns after the release at which the request line can rise.
+
+The two clocks meet at the crossings below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - path
+     - how it crosses
+     - reason
+   * - request
+     - ``request_line`` of ``c2c_ahb_slave`` to ``c2c_regfile``
+     - two-flop synchronizer without reset, and the core takes a request only in the first cycle in which it is seen high, never one that is still high when the core reset ends
+     - four-phase handshake of a core register access
+   * - acknowledge
+     - ``c2c_regfile`` to ``c2c_ahb_slave``
+     - two-flop synchronizer, cleared by ``ahb_hresetn``
+     - four-phase handshake
+   * - held request
+     - index, direction and write data on ``hclk`` to the core registers and to the enables of the coefficient-word, PITCH and GAIN gates
+     - held while the request is high, no reset
+     - an access carries its register and data
+   * - held response
+     - read data and error bit on ``clk`` to ``ahb_hrdata`` and the transfer state
+     - held while the acknowledge is high, no reset
+     - an access returns its answer
+   * - core reset state
+     - ``rst_n`` through ``c2c_reset_sync`` on ``hclk`` (``core_active``), then a two-flop copy (``core_ready``)
+     - asserted asynchronously, released on ``hclk``, then synchronized again
+     - the slave must refuse core register accesses from the start of a core reset, see every core reset however short, and decide only from a synchronized level
+   * - request block
+     - ``core_active`` through ``request_blocked`` to the request synchronizer
+     - asynchronous set, released on ``hclk``
+     - a core reset must clear the request line at once
+
+The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
 Floorplan
 ---------
@@ -232,16 +270,18 @@ Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm 
 Clock tree
 ----------
 
-Each clock enters at the north centre. Its insertion delay at the slow corner is between 2.0 and 2.7 ns at every sink, SRAM clock pins included, and the skew over those sinks is at most 0.6 ns, so that the chip can balance eight copies. A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) brings the middle of the sinks' spread to 2.45 ns on placement estimates. The routed extraction puts the sinks 0.1 to 0.2 ns earlier than those estimates, the SRAM clock pins most, so the routed spread is centred near 2.3 ns. The SRAM clock pins are balanced with the registers within the skew bound. They arrive about 0.25 ns ahead of the registers' mean, which adds to the read path's margin. Leaves drive at most eight sinks, the fanout limit of the kit's cells. Each clock gate is a sink of the tree above it and drives a tree of its own, and the registers behind the gates are balanced with the free ones within the same skew bound.
+Each clock enters at the north centre. At the slow corner the insertion delay at every register and SRAM clock pin lies between 2.0 and 2.7 ns, and the skew over those pins is at most 0.6 ns, so that the chip can balance eight copies. Clock gates are stages of the tree, not sinks. The registers behind a gate are balanced with the free ones, so the gate's clock input is reached earlier by the delay of the gate and of the tree below it. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
+
+A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) makes up the rest. The clock-tree stage sizes the chain on placement estimates, which put the sinks 0.1 to 0.2 ns later than the routed extraction (the SRAM clock pins most), and therefore aims the middle of the sinks' spread at 2.45 ns. The ECO stage then trims the chain at its port on the routed, extracted wires until the middle of the routed spread lies within 0.03 ns of 2.35 ns, the middle of the window. The own insertion check measures every register and SRAM clock pin, gated or free, and requires each end of the spread to keep 0.15 ns inside the window, because extraction at the chip can move the block's arrivals. The SRAM clock pins are balanced with the registers within the skew bound and arrive ahead of the registers' mean, which adds to the read path's margin.
 
 Clock gating
 ------------
 
 Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the synthesized netlist of 741c0eb, 102 gates drive 3,484 of the 4,889 flip-flops (71%).
 
-A gate whose registers the core reset clears is also opened by that reset. The reset clears those registers in hardware with the gate closed, but a simulator that starts with the synchronized reset already low sees no falling edge and would leave them uncleared. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
+The 62 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
 
-The enables of the coefficient words, PITCH and GAIN are decoded from the index and direction that the fabric side holds during an access, so the crossing bound of section Clocks, resets and modes also covers their gating checks.
+The enables of the coefficient words, PITCH and GAIN are decoded from the index and direction that the fabric side holds during an access. These registers have no reset, so a fabric reset cannot change an enable while the core uses it, and the crossing bound of section Clocks, resets and modes also covers their gating checks.
 
 The shares below are the fraction of ``clk`` cycles in which the enable is high at the full input rate, where a center row takes 76 cycles.
 
@@ -384,9 +424,9 @@ The other registers stay on the free clock.
      - STATUS
      - its sticky flags take their set inputs every cycle
    * - ``c2c_ahb_slave``
-     - transfer state, ``ahb_hrdata``, hold-off count, request, delayed core reset
+     - transfer state, ``ahb_hrdata``, hold-off count, request, ``request_blocked``
      - loaded every cycle (``ahb_hrdata`` is cleared between reads)
-   * - ``c2c_sync``, ``c2c_reset_sync``
+   * - ``c2c_sync``, ``c2c_level_sync``, ``c2c_reset_sync``
      - synchronizer stages
      - loaded every cycle
 
@@ -425,8 +465,8 @@ Budgets and margins
 
 Delays count from the mean clock arrival at the registers, and every minimum is 0 except on the west inputs. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
 
-Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. In the sign-off run after the review fixes (run 12) the west inputs kept 2.74 ns of setup slack at the slow corner, which covers a neighbour whose clock is late, and 0.036 ns of hold slack at the fast corner beyond the 0.5 ns.
+Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. The gating moved the mean clock arrival from which these delays count, so the margins are taken from the sign-off of the gated design with its routed tree. The run record "Sign-off of the closure" gives the west inputs' setup slack at the slow corner, which covers a neighbour whose clock is late, and their hold slack at the fast corner beyond the 0.5 ns.
 
-The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, so with the 5% derate (6.88 ns), the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, about 1.2 ns of the 8.51 ns period is left for the wire from the macro pin to a capture register placed beside it. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
+The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, or 6.93 ns with the 5% derate. With the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, 8.51 - 6.93 - 0.1 - 0.25 = 1.23 ns of the period is left for the wire from the macro pin to a capture register placed beside it. The capture clock leaves the SRAM's branch before its gate, so the derate also applies to the gate and the tree below it and takes back part of the SRAM clock pins' lead. The routed margin is therefore taken from sign-off's setup check at the slow corner, not from this estimate. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
 
 At full input rate a word arrives every two cycles and a row every 76 cycles (64 cycles of words and the receiver's twelve-cycle line gap). The processing side reads a center row in 16 four-cycle frames and applies the correction in three more, also 76 cycles, so the block keeps pace with four lanes.
