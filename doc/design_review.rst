@@ -1,7 +1,11 @@
 Design review
 =============
 
-The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The last six cases come from a second reading of the plan after the first full sign-off. Each was first run as a directed test or timing check on the design as it then stood, and the fourth column gives that outcome. The last column names the bench run, assertion or flow run that covers the case. Bench runs are named by their ``+test`` plusarg.
+The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The first ten cases come from that review. The next six come from a second reading of the plan after the first full sign-off. Each of those was first run as a directed test or timing check on the design as it then stood, and the last column gives that outcome before the run that covers the case.
+
+The last twelve cases come from the closure of the design. A reading of the signed-off layout's documents, constraints, flow scripts, RTL and run records found the first four. Their fixes brought clock gating throughout and a two-flop copy of the core reset state in the AHB-Lite slave, and the plan with that changed clock structure was reviewed again by reviewers who took no part in it and were given only the requirements and the plan. Their eight findings close the table.
+
+The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +79,51 @@ The design plan was reviewed before design work by reviewers who took no part in
      - settled in the specification
      - ``pix_ready`` is low while disabled and high once enabled, and words without ``pix_sof`` are then taken, dropped and flagged in STATUS.framing until the next ``pix_sof``.
      - passed on the earlier design. Bench run ``framing`` (enable cleared at row 200 with the receiver still offering, and a core reset at row 200)
+   * - The fabric-side output of the core reset synchronizer, which falls asynchronously with ``rst_n``, fed the slave's next-state logic and its request register directly. With ``rst_n`` falling in the setup window of the ``hclk`` edge at which a waiting access finishes, the three state bits could sample different values and mix IDLE and ERROR_FIRST into ERROR_SECOND, an ERROR response of one cycle that leaves the master no cycle to cancel the next transfer.
+     - serious
+     - The slave's state, responses, hold-off and request register decide only from ``core_ready``, a two-flop copy of the core reset state, and the reset windows in the interface document are restated to match. The only direct use of the synchronizer's output left is the asynchronous set of ``request_blocked``, whose output goes only to the request synchronizer.
+     - the testbench's AHB-Lite protocol checker (assertions on every run: ERROR of exactly two cycles, OKAY with ``ahb_hresp`` low, ``ahb_hreadyout`` high with no transfer pending), bench run ``resets,reset_sweep``. Zero-delay simulation cannot split a sample, so the split itself rests on the structural argument in the interface document, section Clocks and resets
+   * - Clock gating throughout was required, but the 24 gates of the bank capture registers were the only ones. The coefficient table (1,024 flip-flops, written only while the block is disabled), the configuration and status registers, the row sequencer's parameter and address registers, the correlator, the cascade and every other register with a load enable were clocked every cycle through a hold multiplexer.
+     - serious
+     - Every register group that is loaded in few cycles is clocked through ``c2c_clock_gate`` with ``scan_en`` on its test enable, 102 gates over 3,484 of the 4,889 flip-flops. The plan lists each gated group with its enable and share, and each group left on the free clock with its reason.
+     - the plan, section Clock gating, the run record "Clock gating", sign-off's slack and clocks checks
+   * - The SRAM clock pins arrived at 2.089 ns, 0.089 ns above the 2.0 ns floor of the insertion window, while the latest sink was at 2.436 ns, 0.264 ns below its ceiling (run record "Whole sign-off after the review fixes"). Extraction differences between the block and the chip could take the SRAM clock pins under the floor.
+     - minor
+     - The ECO stage trims each clock's root chain at its port on the routed, extracted wires until the middle of the routed spread lies within 0.03 ns of 2.35 ns, the middle of the window. The own clock insertion check requires each end of the spread to keep 0.15 ns inside the window.
+     - the ECO stage's root trim, the own clock insertion check (0.15 ns at each end), run record "Sign-off of the closure"
+   * - Four mutants survived the testbench, among them an inverted clock pin on a capture clock gate, which moves the capture to the falling edge of the same cycle where zero-delay simulation cannot see it.
+     - minor
+     - The clock gate wrapper asserts that its gated clock rises and falls only with ``clk`` and is low whenever ``clk`` rises, which fails at the first gated edge of an inverted clock pin. A mutant that no test at the ports or assertion can tell from the design gets the argument that it is equivalent. The design and the mutant draw are unchanged.
+     - the wrapper's assertions, active in every bench run, and the arguments in the run record "Sign-off of the closure"
+   * - A write to PITCH waits for its acknowledge when ``rst_n`` pulses low for 0.5 ns. The core leaves reset at its second ``clk`` edge, 9.11 ns later, while the fabric side acts on the reset only at its next ``hclk`` edge, and the request, which may take up to 8.51 ns to cross, is still high when the core first samples it. The core then writes PITCH after its own reset, in an access that the fabric side has ended because of that reset. Any ``rst_n`` pulse shorter than 7.49 ns can do this.
+     - serious
+     - Fixed in the RTL before this review. ``request_blocked``, set asynchronously by the fabric view of the core reset, clears the request line to the core at once and holds it low until the slave has seen the reset and dropped its request. The plan now states this, and the interface document gives the outcome (the access ends with ERROR, and its write is done whole before the reset or not at all).
+     - bench run ``resets,reset_sweep`` (``rst_n`` pulses of 1.3 to 51.7 ns swept across the acknowledge edge of a waiting access)
+   * - The plan did not say that the fabric view of the core reset asserts asynchronously, and it listed a delayed core reset register. A plain two-flop copy would accept address phases for up to 32 ns into a core reset, and could miss a core reset of 9.11 ns, which no ``hclk`` edge need sample. The plan's crossing list did not cover this copy either.
+     - minor as written
+     - The plan states that ``core_active`` falls with ``rst_n`` and is low for at least one ``hclk`` period, that the slave decides only from its two-flop copy ``core_ready``, and that ``request_blocked`` is set asynchronously. The reset-state copy and the request block are listed as crossings with their reasons.
+     - bench run ``resets,reset_sweep``, the AHB-Lite protocol checker
+   * - A one-cycle ``ahb_hresetn``, asserted at an ``hclk`` edge while the core's acknowledge of an earlier access is high. The synchronized acknowledge reads high until 64 ns after that edge, or 80 ns with a late first stage, so a request raised for the master's first access after the reset could complete with the old response. The plan named a hold-off count but gave no length.
+     - minor
+     - The plan gives the hold-off of six ``hclk`` cycles after a fabric reset or after ``core_ready`` rises, and its worst case. The old acknowledge is low at the slave no later than 90.55 ns after the reset is asserted, and the request line can rise 96 ns after the release at the earliest, and then only while the synchronized acknowledge is low.
+     - bench run ``resets`` (fabric resets cutting a core read at 32 offsets, each followed by an access in the first cycle after the reset, which must answer for its own register)
+   * - A fabric reset during a core write strobe. If it cleared the held index, direction or write data, the enable of a coefficient-word, PITCH or GAIN gate would change asynchronously to ``clk``, which could lose the write or give a runt clock pulse.
+     - minor, conditional
+     - None needed in the RTL, where these registers already have no reset. The plan now states it next to the held response.
+     - bench run ``resets`` (fabric resets cutting a PITCH write at every ``hclk`` cycle of its crossing), the 8.51 ns crossing bound in sign-off's timing
+   * - A gate that the core reset opens clocks its registers at the release edge. They have no hold multiplexer, so a register whose release misses the removal time loads its D input (for GAIN, the held write data) in place of its reset value. The plan named recovery and removal checks only for ``ahb_hresetn``.
+     - minor
+     - Kept. In hardware the reset clears these registers whether the gate is open or not, but a simulator that starts with the core reset already low clears them only on a clock edge or a reset edge, and behind a closed gate it sees neither. The plan now states the reset term in the enables of those 62 gates and that removal is checked at each of their registers.
+     - sign-off's recovery and removal checks of the core reset at the gated registers
+   * - The plan called a clock gate a sink of the tree above it. Applied at a gate pin, the 2.0 to 2.7 ns window and the 0.6 ns skew cannot also hold at the registers behind it, which lie a gate and a leaf stage later, for 3,484 of the 4,889 flip-flops.
+     - minor
+     - The window and the skew apply at register and SRAM clock pins. Clock gates are stages of the tree, not sinks, and the registers behind them are balanced with the free ones.
+     - the own clock insertion check (every register and SRAM clock pin, gated or free), sign-off's clocks check
+   * - The read-path margin used 6.88 ns for the derated clock-to-output, where 6.6 ns × 1.05 = 6.93 ns, which leaves 1.23 ns, not 1.28 ns. The capture clock now also passes through a gate after it leaves the SRAM's branch, and the derate applies to that part too.
+     - minor
+     - The plan gives 6.93 ns and 1.23 ns, and takes the routed margin from sign-off's setup check.
+     - sign-off's setup check at the slow corner
+   * - The abutment hold figure (0.036 ns beyond the 0.5 ns at the fast corner) came from a sign-off before the gating, which moved 71% of the flip-flops behind gates and with them the mean clock arrival from which the port delays count.
+     - minor
+     - The plan takes the west inputs' setup and hold slack from the sign-off of the gated design with its routed tree.
+     - sign-off hold at the fast corner on the west inputs, run record "Sign-off of the closure"
