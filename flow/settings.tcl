@@ -110,9 +110,11 @@ set hold_margin 0.1
 # rules, and a write-data path into an SRAM with +0.002 ns of hold in the flow missed by
 # 0.071 ns at sign-off. The ECO stage repairs hold under this floor as if it missed.
 set eco_hold_floor 0.08
-# Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal
-# estimates, so setup repair keeps this much in hand.
-set setup_margin 0.1
+# Setup repair works on every path under this slack. At 0.1 ns it left the buffers on the
+# SRAM data outputs at the smallest size, driving three capture registers across the
+# channel with a 0.47 ns slew, and the read path closed at +0.76 ns at sign-off; at 0.9 ns
+# they are sized up and the read path gains about 0.27 ns.
+set setup_margin 0.9
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
