@@ -218,6 +218,16 @@ handoff: $(BUILD)/6_final.gds views $(BUILD)/views/$(DESIGN)_pins.csv
 
 .PHONY: handoff
 
+# the kit's whole DRC deck with its extra and density rules, which take over an hour, so it
+# stays out of the sign-off below
+FULL_DRC_OUT = build/signoff/decks
+
+full-drc: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN)_decks.toml --only drc -j $(THREADS) --out $(FULL_DRC_OUT) > $(LOGS)/full_drc.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/full_drc.log; exit $$status
+
+.PHONY: full-drc
+
 # the whole sign-off: every level rebuilt to GDS, the sign-off command, then the own scripts
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=

@@ -1,0 +1,15 @@
+# the kit's whole DRC deck on the block, extra and density rules included; run for drc alone
+include = ["signoff/colusa_c2c.limits.toml"]
+design = "design.json"
+
+[files]
+synth = "build/colusa_c2c/1_synth.v"
+def = "build/colusa_c2c/6_final.def"
+gds = "build/colusa_c2c/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[decks]
+extra_rules = true
+density = true
