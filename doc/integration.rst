@@ -52,3 +52,66 @@ Scan
 ----
 
 Each copy has nine scan chains, eight on ``clk`` and one on ``hclk``, with their inputs on the north edge and their outputs on the south edge. The chip connects them to its test controller or chains the copies. In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+
+Metal fill
+----------
+
+The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
+
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck in the whole-deck DRC run (run 14 in the run records). The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density of the block
+     - global limits
+     - 800 µm windows
+   * - Activ
+     - 31.87%
+     - 35% to 55%
+     - all within 25% to 65% (AFil.g2, AFil.g3)
+   * - GatPoly
+     - 24.88%
+     - 15% minimum
+     - no window rule
+   * - Metal1
+     - 25.68%
+     - 35% to 60%
+     - 10 of 18 below 25%, lowest 22.0% (MFil.h), none above 75%
+   * - Metal2
+     - 16.46%
+     - 35% to 60%
+     - 18 of 18 below 25%, lowest 12.1% (MFil.h), none above 75%
+   * - Metal3
+     - 20.54%
+     - 35% to 60%
+     - 18 of 18 below 25%, lowest 17.0% (MFil.h), none above 75%
+   * - Metal4
+     - 20.13%
+     - 35% to 60%
+     - 18 of 18 below 25%, lowest 12.2% (MFil.h), none above 75%
+   * - Metal5
+     - 17.01%
+     - 35% to 60%
+     - 18 of 18 below 25%, lowest 15.2% (MFil.h), none above 75%
+   * - TopMetal1
+     - 9.47%
+     - 25% to 70%
+     - no window rule
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+     - no window rule
+
+The chip's fill must do the following over the block.
+
+- Metal1 to Metal5 are filled inside the block's outline until every 800 µm window holds at least 25% (MFil.h) and the chip reaches 35% on each layer (M1.j, Mn.j), with the filler's spacing of 0.42 µm to the block's metal (MFil.c).
+- TopMetal1 is filled in the 34.2 µm gaps between the block's supply straps, at least 3.0 µm from them (TM1Fil.c), until the chip reaches 25% (TM1.c). The straps alone give the 9.47% above.
+- TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's straps and TopMetal2 fill together must hold 25% to 70% over the block (TM2.c, TM2.d).
+- Activ is short of its global 35% (AFil.g) but every window meets its bounds. The chip can make up the difference outside the block or with Activ filler in the block's 10 µm margin and the SRAM channels. The standard-cell rows are full, and their fill cells already carry Activ and GatPoly.
+
+These areas are kept free of fill:
+
+- The eight SRAMs (784.48 by 191.34 µm each) on Activ, GatPoly and Metal1 to Metal4, which the macro draws, together with the 6 µm halo along the edge that carries their Metal2 signal pins and faces the logic between the two macro rows. The kit's macro carries no exclusion layer, so the chip draws the nofill layers of Activ, GatPoly and Metal1 to Metal4 (datatype 23 in the layer table of the SG13G2 Layout Rules, section 2) over each macro. Metal5 and TopMetal1 fill may pass over the macros, as the block's own Metal5 straps and wires do.
+- The cascade pins on the east and west edges (Metal3, 0.72 by 0.20 µm, 19 on each edge at 8.4 µm pitch from 385.56 to 536.76 µm above the south edge). The chip is best filled flat after the eight copies are placed, so that the filler sees the pins of both abutted copies. Fill drawn inside the block's own cell instead must stay at least 0.42 µm inside the east and west edges, or it can come closer than that to the neighbour's pins and wires.
