@@ -140,9 +140,22 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 585,921 routed
+   * - `kit's whole DRC deck <14_full_drc_deck.rst>`_
+     - 4638d2d
+     - DRC alone on the final GDS, main, extra and density rules
+     -
+     -
+     -
+     -
+     - 90 (density only)
+     - 3689.28 × 922.32
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
 
 The ECO stage's row gives the flow's own timing of a layout that is byte-identical to the
 signed-off one.
+
+The whole-deck row judges only DRC. Its 90 markers are the density rules of a block without
+fill, and the main and extra rules found nothing.
