@@ -1,4 +1,4 @@
-# the kit's whole DRC deck on the block, extra and density rules included; run for drc alone
+# the kit's whole DRC deck, extra and density rules included, for the drc check alone
 include = ["signoff/colusa_c2c.limits.toml"]
 design = "design.json"
 
