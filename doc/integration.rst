@@ -72,7 +72,7 @@ The two SDC files are the constraints of each mode as sign-off reads them, writt
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` at commit 656dadd, on a layout rebuilt from the flow and RTL of sign-off run 13, is given below, with the arcs of ``rst_n`` apart.
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` at commit 656dadd, on a layout rebuilt from the flow and RTL of sign-off run 13, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -114,29 +114,7 @@ Scan shift can be timed at the chip in two ways. The shift models at the slow an
      - -0.298
      - +0.008
 
-The arcs of ``rst_n`` are apart from these and fail the check. The constraints bound the core reset by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, because it is asserted asynchronously and released through a synchronizer in each clock domain. No Liberty check can carry such a bound, and the models give ``rst_n`` plain setup (recovery) arcs against the propagated clocks instead. The check holds each of them to the setup time that allows the same latest arrival as the bound, taken against the next edge of the arc's clock, and they differ by far more than the tolerance.
-
-.. list-table::
-   :header-rows: 1
-
-   * - model
-     - arc
-     - model (ns)
-     - from the bound (ns)
-   * - functional, slow
-     - ``rst_n`` setup to ``clk``, rising
-     - -2.016
-     - +0.303
-   * - functional, slow
-     - ``rst_n`` setup to ``hclk``, rising
-     - -2.083
-     - +7.799
-   * - shift, slow
-     - ``rst_n`` setup to ``clk``, rising
-     - -0.066
-     - +33.736
-
-The arcs against ``hclk`` have no exact counterpart, since the bound is taken from the ``clk`` edge and the two clocks are asynchronous. The chip must therefore time ``rst_n`` by its own bound, as sign-off does. At the slow corner the release must reach the block's pin within 8.21 ns of the ``clk`` edge at the clock source in functional operation, and within 6.26 ns in scan shift, where it drives every reset pin. There is no hold requirement.
+The constraints bound ``rst_n`` by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, as sign-off asks of an asynchronous input, because it is asserted asynchronously and released through a synchronizer in each clock domain. The model writer leaves such a bound out and gives ``rst_n`` plain recovery arcs against the propagated clocks, about 2.3 ns looser than the bound. The views stage therefore replaces each arc of ``rst_n`` by a scalar setup arc at the value that allows the bound's latest arrival against the next edge of its clock, and ``make liberty-check`` holds it to the same value taken from flat timing. Against ``clk`` the value is the delay from the pin to the farthest register that it reaches. Against ``hclk`` the bound is still taken from the ``clk`` edge, since the two clocks are asynchronous, so that arc (the ``hclk`` period less 8.51 ns, plus the delay) only approximates it. The models give ``rst_n`` no hold arc.
 
 Pins
 ----
@@ -268,7 +246,7 @@ Resets
      - asynchronously, active low
      - synchronously to ``hclk`` by the chip, with no synchronizer in the block
 
-``rst_n`` may change at any time against either clock, so the chip can drive the eight copies from one net with no timing to the clocks. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
+``rst_n`` may fall at any time against either clock. Its release is timed as sign-off times it, within 8.51 ns of a ``clk`` edge including the delay inside the block, and the timing models carry that bound as setup arcs (Timing views). A release that misses the bound is still resolved by the synchronizers, at worst one cycle later, so the chip can drive the eight copies from one net. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
 
 A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, so a copy whose core alone was reset also stops the cascade through it until it is programmed again. The chip should therefore reset the cores of all eight copies together.
 
