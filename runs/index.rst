@@ -140,6 +140,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 585,921 routed
+   * - `testbench on the restated reset windows <14_bench_reset_windows.rst>`_
+     - 8a96591
+     - sign-off lock, design, bench, coverage and mutants only, PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
