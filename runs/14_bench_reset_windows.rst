@@ -63,7 +63,9 @@ Sign-off's function checks
 --------------------------
 
 ``signoff run signoff/colusa_c2c.toml --only lock,design,bench,coverage,mutants -j 4 --out
-build/signoff/function`` on commit a83d7de (RTL 8a96591) took 6 minutes 1 second::
+build/signoff/function`` on commit a83d7de (RTL 8a96591) took 6 minutes 1 second, and
+the same figures came again on effbb02, which changed only this record and the README, in
+6 minutes 7 seconds::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  design       14 of 14 items passed, 3 s
@@ -91,15 +93,17 @@ The twelve runs simulate in 18.0 s together (Verilator's wall times: ``resets,re
      - 99.2% (249 of 251)
    * - mutants caught, all
      - 28 of 30
-     - 27 of 30, 3 others proved equivalent, 14 set aside and redrawn
+     - 27 of 30 (4 of them by a hang), 3 others proved equivalent and 1 set aside
    * - mutants caught, control logic
      - 18 of 20
-     - 17 of 20
+     - 17 of 20 (1 of them by a hang)
    * - simulated time of the twelve runs
      - 14.3 s
      - 18.0 s
 
-The draw changed with the RTL, so the two mutant columns count different mutants. The
+The draw changed with the RTL, so the two mutant columns count different mutants. Sign-off
+set aside 14 drawn mutants by rule and drew others in their place, each changing only a RAM's
+idle pins, unused reads or the order of words, or scan mode. The
 uncovered lines are the slave's ``default`` state arm and the ``test_mode`` arm of the reset
 synchronizer.
 
