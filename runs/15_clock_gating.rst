@@ -23,7 +23,7 @@ the held index now decodes gate enables (``constraints/func.sdc``).
 The before column is the layout of runs 12 and 13 (RTL 4638d2d), rebuilt with the same
 flow. The after column is the layout of commit ddcf72f, which holds the gating, the AHB-Lite
 slave's reset crossing and the closure's flow changes (`sign-off of the closure
-<16_closure_signoff.rst>`_ has its sign-off). Gated flip-flops are counted in the routed
+<17_closure_signoff.rst>`_ has its sign-off). Gated flip-flops are counted in the routed
 netlist by ``scripts/gated_flops.py``. Power is sign-off's own figure on the bench's
 ``workload`` run at the typical corner, from ``signoff run --only power`` on each layout
 (before: run 12).

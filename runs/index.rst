@@ -150,6 +150,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 90 (density only)
      - 3689.28 × 922.32
      -
+   * - `clock gating <15_clock_gating.rst>`_
+     - ddcf72f
+     - routed layout, sign-off power only
+     -
+     -
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 1,619,520 after synthesis, SRAMs included
+   * - `testbench on the restated reset windows <16_bench_reset_windows.rst>`_
+     - 8a96591
+     - sign-off lock, design, bench, coverage and mutants only, PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
