@@ -33,37 +33,48 @@ Every port except the AHB-Lite slave belongs to ``clk``. A core reset alone does
 * ``pix_ready``, ``diff_valid``, ``east_count_valid`` and ``east_row_sync`` are low from the assertion of ``rst_n`` until software enables the block again.
 * Accesses to core registers (every register except ID) get ERROR while the AHB-Lite slave sees the core in reset, as given below.
 
-The slave sees the core reset only through a two-flop synchronizer on ``hclk``, fed by the output of the core reset synchronizer of ``hclk``. The table counts rising edges of ``hclk`` after the edge of ``rst_n``, the first edge after it being edge 1. Each boundary in the table can move one edge later when ``rst_n`` changes within the setup or recovery window of edge 1.
+The slave sees the core reset only through ``core_ready``, a two-flop synchronizer on ``hclk`` fed by ``core_active``, the output of the core reset synchronizer of ``hclk``. ``core_active`` falls with ``rst_n`` and rises at the second ``hclk`` edge after ``rst_n`` rises.
+
+The windows below count rising edges of ``hclk`` from the edge of ``rst_n``. Edge 1 is the first edge after it and edge 0 the last edge before it. An access completes at the edge at which the master samples ``ahb_hreadyout`` high. For an ERROR response that is the second edge after the one at which ``ahb_hresp`` rises. Every completion in this section is given at that edge.
 
 .. list-table::
    :header-rows: 1
 
    * - ``rst_n``
-     - edges
      - access to a core register
+     - outcome
    * - falls
-     - 1 and 2
-     - The slave still sees the core running. An access waiting for the core completes normally at one of these edges if the acknowledge of an answer that the core gave before the reset arrives in time. An address phase sampled at one of these edges is taken and ends with ERROR.
+     - waiting for the core, its acknowledge in time
+     - Completes with the core's answer at edge 1, 2 or 3. If that answer is an ERROR for a rejected write, the access completes at edge 2, 3 or 4.
    * - falls
-     - 3 and later
-     - A waiting access ends with ERROR, whose first cycle follows edge 3. Every address phase sampled while ``rst_n`` is low ends with ERROR.
+     - waiting for the core, its acknowledge not in time
+     - Ends with ERROR at edge 5.
+   * - falls
+     - address phase sampled at edge 1 or 2
+     - Taken, but its request never reaches the core. Ends with ERROR at edge 5.
+   * - falls
+     - address phase sampled at edge 3 or later while ``rst_n`` is low
+     - Ends with ERROR two edges after its address phase.
    * - rises
-     - 1 to 4
-     - An address phase sampled at these edges ends with ERROR.
+     - address phase sampled at edges 1 to 4
+     - Ends with ERROR two edges after its address phase.
    * - rises
-     - 5
-     - Either outcome can occur.
-   * - rises
-     - 6 and later
-     - The access completes normally. The request line to the core rises no earlier than edge 10, six cycles after the slave sees the core leave reset, so that the first access takes extra wait states.
+     - address phase sampled at edge 5 or later
+     - Completes normally. The request line to the core rises no earlier than edge 10, six cycles after ``core_ready`` rises, so the first access takes extra wait states.
 
-A read that completes at edge 1 or 2 after ``rst_n`` falls returns the core's answer, because the core's response registers have no reset and a core reset cannot load them. After its reset the core takes a request only once it has seen the request line low, so a request that is still high when the core reset ends is not done a second time.
+An access waits for the core when its address phase was sampled at edge 0 or earlier and it completes after edge 0. Its acknowledge is in time when the first stage of the acknowledge synchronizer samples the core's acknowledge of that access high at edge 0. The core's acknowledge falls with ``rst_n``, so that stage samples it low from edge 1, and the slave can act on it no later than edge 2. An address phase sampled at edge 1 or 2 after the fall follows its row of the table even when a short pulse of ``rst_n`` has already ended. When ``rst_n`` changes within the setup or recovery window of edge 1, the synchronizers can take the change one edge later, and every edge number above, edge 0 and edge 10 included, then moves one edge later. An address phase sampled at edge 5 after the rise can therefore get either response.
 
-A core reset also clears the request line to the core at once, and the line stays low until the slave has seen the reset and dropped its request. A request that the slave raises at edge 1, 2 or 3, before it sees the reset, therefore never reaches a core that has already left a short reset. A write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value, however short the reset.
+A read that completes with the core's answer after ``rst_n`` falls returns the value that the core gave before the reset. A write that completes with OKAY in the same way was done by the core before the reset, and the reset then returns the register to its reset value, so software sees OKAY for a write that leaves no lasting effect. After its reset the core takes a request only once it has seen the request line low, so a request that is still high when the core reset ends is not done a second time.
+
+A core reset also clears the request line to the core at once. The flip-flop that blocks the line is set asynchronously by ``core_active`` and is released only at an edge at which ``core_ready`` is low, where the slave also drops its request. A request that the slave raises at edge 1 or 2 after the fall, before it sees the reset, therefore never reaches the core, even one that has already left a short reset. A write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value.
+
+``rst_n`` needs no minimum pulse width beyond that of the flip-flops' asynchronous clear in the cell library. Any pulse clears ``core_active``, which then stays low until the second ``hclk`` edge after ``rst_n`` rises, so ``core_ready`` is low for at least one cycle and the slave sees every core reset. The core reset synchronizer on ``clk`` likewise holds the core in reset until the second ``clk`` edge after the rise, and the request line is cleared at the fall. The testbench applied pulses of 1.3 to 80 ns, in zero-delay simulation only (run record "Testbench on the restated reset windows").
 
 In scan test ``test_mode`` bypasses both reset synchronizers, so the slave sees ``rst_n`` rise two edges earlier. The functional windows above assume ``test_mode`` at 0.
 
-No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response, which is held while that acknowledge is high. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. The one direct use of the core reset synchronizer's output is the asynchronous set of the flip-flop that blocks the request line, whose output goes only to the request synchronizer in the core. On the core side the response registers load only in the cycle in which a request is taken, which is decided by the request synchronizer, without reset, and the previous sample of the request, which a core reset sets. A core reset can therefore only end that cycle, and while the acknowledge is high the cycle is already over. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so these two structures, and not a test, rule out the split sample.
+No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response registers. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. The one direct use of the core reset synchronizer's output is the asynchronous set of the flip-flop that blocks the request line, whose output goes only to the request synchronizer in the core.
+
+The core's response registers load only at the ``clk`` edge at which the core takes a request, and the core's acknowledge rises at the same edge. The core takes a request only in the first cycle in which it sees it high, which is decided by the request synchronizer, without reset, and the previous sample of the request. It takes no other request until the slave has seen the synchronized acknowledge and dropped its request, so the response is steady whenever the slave's synchronized acknowledge is high. A core reset clears the core's own acknowledge at once, but the synchronized copy can still be high when the slave samples it at edge 1 or 2. The response stays during that time only because its registers have no reset and their clock gate is closed, since the reset sets the previous sample of the request and no request can then be taken. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so the synchronizers of the slave and the held response, and not a test, rule out the split sample.
 
 A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
@@ -192,7 +203,21 @@ The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htr
 
 Only 32-bit accesses (``ahb_hsize`` = 2) to a mapped word address are legal. Any other size, an address that is not a multiple of four, or an unmapped address gets an ERROR response without touching any register. An ERROR response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A read that ends in ERROR returns zero data.
 
-ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. An access then takes about eight ``hclk`` cycles.
+ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. With ``clk`` at 117.5 MHz and every crossing path within its 8.51 ns bound, such an access takes the wait states below, whichever way the synchronizers resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access to a core register
+     - wait states
+   * - first access after a fabric reset or a core reset
+     - 10 at most
+   * - any other, address phase sampled within two edges after the previous such access completed
+     - 9 at most
+   * - any other, address phase sampled later
+     - 5 or 6
+
+The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
 
 Registers
 ---------
