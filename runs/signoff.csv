@@ -1,15 +1,15 @@
 name,figure,value
 colusa_c2c,bench_row_cycles,76
-colusa_c2c,cell_area_um2,585921
+colusa_c2c,cell_area_um2,571489
 colusa_c2c,core_area_um2,3.30089e+06
 colusa_c2c,die_area_um2,3.4027e+06
-colusa_c2c,excepted_endpoints,7680
-colusa_c2c,exceptions,24
-colusa_c2c,hold_slack_ns,0.035945
+colusa_c2c,excepted_endpoints,12140
+colusa_c2c,exceptions,28
+colusa_c2c,hold_slack_ns,0.092342
 colusa_c2c,max_delays_ns,8.51
 colusa_c2c,period_ns,8.51
-colusa_c2c,power_mw,41.9463
-colusa_c2c,setup_slack_ns,0.867547
-colusa_c2c,synth_cells,27209
-colusa_c2c,timed_endpoints,23594
-colusa_c2c,wire_length_um,2.8009e+06
+colusa_c2c,power_mw,30.934
+colusa_c2c,setup_slack_ns,1.03031
+colusa_c2c,synth_cells,23527
+colusa_c2c,timed_endpoints,23762
+colusa_c2c,wire_length_um,2.582e+06
