@@ -151,7 +151,7 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 3689.28 × 922.32
      -
    * - `clock gating <15_clock_gating.rst>`_
-     - ddcf72f
+     - 8a96591
      - routed layout, sign-off power only
      -
      -
@@ -170,6 +170,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `sign-off of the closure <17_closure_signoff.rst>`_
+     - 8a96591
+     - sign-off, whole run, SIGNOFF PASS, figures recorded
+     - +1.030
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 571,489 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
