@@ -70,7 +70,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - An east output register drives the neighbour's west register through abutted pins, and both port minimums were 0. Hold across the abutment then depended on the two copies' clocks agreeing within the 50 ps uncertainty, and the chip can add no delay cells there.
      - serious
      - The west inputs have a minimum input delay of -0.5 ns, met by delay cells ahead of the west port registers, and the integration notes allow the neighbour's clock to arrive up to 0.5 ns earlier.
-     - timing check: about 0.27 ns of cross-copy skew was covered before (fast corner, run 10). Sign-off hold at the fast corner on the west inputs, +0.036 ns beyond the 0.5 ns (run 12)
+     - timing check: about 0.27 ns of cross-copy skew was covered before (fast corner, run record "Whole sign-off of the final flow"). Sign-off hold at the fast corner on the west inputs, +0.036 ns beyond the 0.5 ns (run record "Whole sign-off after the review fixes")
    * - A fabric reset during a crossing access that cleared the held address and write data could let the core sample a mix of cleared and held bits, since the crossing paths may differ by up to 8.51 ns.
      - none in this design
      - The held index, direction and write data have no reset and are loaded only in the first data-phase cycle of an access, at least 32 ns after a fabric reset ends, while the core samples an old request at most 25.53 ns after the request line falls.
@@ -126,4 +126,4 @@ The last column names the bench run, assertion, check or run record that covers 
    * - The abutment hold figure (0.036 ns beyond the 0.5 ns at the fast corner) came from a sign-off before the gating, which moved 71% of the flip-flops behind gates and with them the mean clock arrival from which the port delays count.
      - minor
      - The plan takes the west inputs' setup and hold slack from the sign-off of the gated design with its routed tree.
-     - sign-off hold at the fast corner on the west inputs, run record "Sign-off of the closure"
+     - sign-off hold at the fast corner on the west inputs, +0.12 ns beyond the 0.5 ns, run record "Sign-off of the closure"

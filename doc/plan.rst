@@ -242,7 +242,7 @@ The held registers have no reset on either side. A fabric reset can therefore ch
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core. With the clock gating of 741c0eb they take 0.490 mm², 51.2%.
+The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core. With the clock gating they take 0.490 mm², 51.2% (run record "Clock gating").
 
 .. code-block:: text
 
@@ -277,7 +277,7 @@ A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed
 Clock gating
 ------------
 
-Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the synthesized netlist of 741c0eb, 102 gates drive 3,484 of the 4,889 flip-flops (71%).
+Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%).
 
 The 62 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
 
@@ -465,7 +465,7 @@ Budgets and margins
 
 Delays count from the mean clock arrival at the registers, and every minimum is 0 except on the west inputs. The east outputs are held to arrive within 3.0 ns of the clock, a tightening of the 3.0 ns output budget, so that the east output of one copy and the west input of its abutted neighbour, which is checked to 3.0 ns, meet without an unchecked gap. Inputs are driven by sg13g2_buf_4, and outputs carry 50 fF, or 10 fF on the abutted cascade pins.
 
-Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. The gating moved the mean clock arrival from which these delays count, so the margins are taken from the sign-off of the gated design with its routed tree. The run record "Sign-off of the closure" gives the west inputs' setup slack at the slow corner, which covers a neighbour whose clock is late, and their hold slack at the fast corner beyond the 0.5 ns.
+Hold across the abutment needs its own margin. An east output register drives the neighbour's west port register through abutted pins, so the chip can add no delay between them, and the two copies are clocked by different branches of the chip's clock tree. With both minimums at 0, hold holds only while the two copies' clocks agree within the 50 ps uncertainty. The west inputs are therefore given a minimum input delay of -0.5 ns, which the flow meets with delay cells ahead of the west port registers, so a copy's clock may arrive up to 0.5 ns after its west neighbour's. The gating moved the mean clock arrival from which these delays count, so the margins are taken from the sign-off of the gated design with its routed tree. In the run record "Sign-off of the closure" the west inputs keep +2.43 ns of setup slack at the slow corner, which covers a neighbour whose clock is late by up to that much, and +0.12 ns of hold slack at the fast corner beyond the 0.5 ns.
 
 The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, or 6.93 ns with the 5% derate. With the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, 8.51 - 6.93 - 0.1 - 0.25 = 1.23 ns of the period is left for the wire from the macro pin to a capture register placed beside it. The capture clock leaves the SRAM's branch before its gate, so the derate also applies to the gate and the tree below it and takes back part of the SRAM clock pins' lead. The routed margin is therefore taken from sign-off's setup check at the slow corner, not from this estimate. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
 
