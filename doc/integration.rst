@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. Each figure below names its source. Sign-off figures are those of the run record *Whole sign-off after the review fixes*, which the run record *Sign-off after the review fixes, record compared* repeated with the same layout and figures. Flow figures come from ``make gds THREADS=2`` on commit 2ba632f, whose flow differs from the signed-off one only by a trim of the clock roots on the routed wires. They are the flow's figures, not sign-off's, and stand until the release sign-off gives its own.
+The ports and registers are specified in the Colusa-C2C interface document. Each figure below names its source. Sign-off figures are those of the run record *Sign-off of the closure*, whose layout release 1.0 repeats byte for byte (run record *Release 1.0*). Figures of the project's own scripts come from the same run.
 
 Hand-off views
 --------------
@@ -72,7 +72,7 @@ The two SDC files are the constraints of each mode as sign-off reads them, writt
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` at commit 656dadd, on a layout rebuilt from the flow and RTL of sign-off run 13, is given below.
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of the closure* is given below.
 
 .. list-table::
    :header-rows: 1
@@ -85,33 +85,33 @@ Scan shift can be timed at the chip in two ways. The shift models at the slow an
      - difference (ns)
    * - functional, slow
      - 1004
-     - ``ahb_hsize[0]`` setup to ``hclk``, rising
-     - -0.560
-     - -0.576
-     - +0.016
+     - ``ahb_haddr[4]`` setup to ``hclk``, rising
+     - 0.326
+     - 0.311
+     - +0.015
    * - functional, typical
      - 1004
-     - ``ahb_hsize[0]`` setup to ``hclk``, rising
-     - -0.372
-     - -0.384
+     - ``ahb_haddr[2]`` setup to ``hclk``, rising
+     - 0.359
+     - 0.347
      - +0.012
    * - functional, fast
      - 1004
-     - ``ahb_hsize[0]`` setup to ``hclk``, rising
-     - -0.290
-     - -0.298
+     - ``ahb_haddr[2]`` setup to ``hclk``, rising
+     - 0.199
+     - 0.191
      - +0.008
    * - shift, slow
-     - 1005
-     - ``ahb_hsize[0]`` setup to ``hclk``, rising
-     - -0.560
-     - -0.576
-     - +0.016
+     - 1006
+     - ``ahb_haddr[4]`` setup to ``hclk``, rising
+     - 0.326
+     - 0.311
+     - +0.015
    * - shift, fast
-     - 1005
-     - ``ahb_hsize[0]`` setup to ``hclk``, rising
-     - -0.290
-     - -0.298
+     - 1006
+     - ``ahb_haddr[2]`` setup to ``hclk``, rising
+     - 0.199
+     - 0.191
      - +0.008
 
 The constraints bound ``rst_n`` by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, as sign-off asks of an asynchronous input, because it is asserted asynchronously and released through a synchronizer in each clock domain. The model writer leaves such a bound out and gives ``rst_n`` plain recovery arcs against the propagated clocks, about 2.3 ns looser than the bound. The views stage therefore replaces each arc of ``rst_n`` by a scalar setup arc at the value that allows the bound's latest arrival against the next edge of its clock, and ``make liberty-check`` holds it to the same value taken from flat timing. Against ``clk`` the value is the delay from the pin to the farthest register that it reaches. Against ``hclk`` the bound is still taken from the ``clk`` edge, since the two clocks are asynchronous, so that arc (the ``hclk`` period less 8.51 ns, plus the delay) only approximates it. The models give ``rst_n`` no hold arc.
@@ -150,7 +150,7 @@ Each signal pin lies on the edge that its data flow faces, on Metal4 along the n
      - 19
      - 385.56 to 536.76 µm from the south edge
 
-Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the flow's pin map (flow figures).
+Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the pin map of *Sign-off of the closure*.
 
 The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
 
@@ -211,21 +211,21 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - mean
      - skew
    * - ``clk``
-     - 4,807, 8 of them SRAM clock pins
-     - 2.190 ns
-     - 2.536 ns
-     - 2.363 ns
-     - 2.477 ns
-     - 0.346 ns
+     - 4,808, 8 of them SRAM clock pins
+     - 2.202 ns
+     - 2.503 ns
+     - 2.353 ns
+     - 2.438 ns
+     - 0.301 ns
    * - ``hclk``
-     - 90
-     - 2.339 ns
-     - 2.343 ns
-     - 2.341 ns
-     - 2.341 ns
-     - 0.004 ns
+     - 92
+     - 2.294 ns
+     - 2.316 ns
+     - 2.305 ns
+     - 2.304 ns
+     - 0.022 ns
 
-These are flow figures, from the flow's extraction at the slow corner without the on-chip variation derates (``make clock-insertion`` after ``make gds THREADS=2``). The release sign-off replaces them.
+These are the figures of the project's insertion script in *Sign-off of the closure*, on the flow's extraction at the slow corner without the on-chip variation derates.
 
 Resets
 ------
@@ -278,11 +278,11 @@ The clocks of two abutted copies come from different branches of the chip's tree
      - value
      - source
    * - setup slack of the west inputs, slow corner
-     - +2.74 ns
-     - sign-off, *Whole sign-off after the review fixes*
+     - +2.43 ns
+     - timing of ``func.sdc`` in OpenROAD on the layout and sign-off extraction of *Sign-off of the closure*
    * - hold slack of the west inputs beyond the -0.5 ns minimum, fast corner
-     - +0.036 ns (``west_count[2]``)
-     - sign-off, *Whole sign-off after the review fixes*
+     - +0.12 ns (``west_count[2]``)
+     - the same timing run
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
 
@@ -315,7 +315,7 @@ The block has one supply pair. The SRAMs' array supply is joined to ``VDD`` insi
 
 The drop analysis assumed a chip grid of TopMetal2 straps running east to west every 90 µm, ``VDD`` and ``VSS`` alternating, so that each net has a strap every 180 µm, with the first ``VDD`` strap 45 µm and the first ``VSS`` strap 135 µm above the south edge. The block was fed only where these straps cross its supply pins, which gives 240 ``VDD`` feed points (at 45, 225, 405, 585 and 765 µm) and 245 ``VSS`` feed points (at 135, 315, 495, 675 and 855 µm), each held at the supply. A chip grid that crosses the straps less often than this needs the drop analysed again.
 
-The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.056% on the worse rail. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%.
+The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.048% on the worse rail. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%.
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +324,11 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - value
      - source
    * - static drop on the worse rail, typical corner (1.20 V)
-     - 0.67 mV (0.056%)
-     - sign-off, *Whole sign-off after the review fixes*
+     - 0.58 mV (0.048%, ``VDD``)
+     - sign-off, *Sign-off of the closure*
    * - power on the workload that the drop was analysed at
-     - 41.9 mW
-     - sign-off, *Whole sign-off after the review fixes*
+     - 30.9 mW
+     - sign-off, *Sign-off of the closure*
 
 Scan
 ----
@@ -347,7 +347,7 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 599
+     - 600
    * - 1 to 7
      - ``scan_in[1]`` to ``scan_in[7]``
      - ``scan_out[1]`` to ``scan_out[7]``
@@ -357,9 +357,9 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``hclk``
-     - 90
+     - 92
 
-The lengths are flow figures, from the flow's scan-chain report of ``make gds THREADS=2``, and they add up to the 4,889 flops that the scan shift simulation of *Whole sign-off after the review fixes* shifted. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+The lengths come from the flow's scan-chain report in *Sign-off of the closure*, and they add up to the 4,892 flops that the scan shift simulation of the same run shifted. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -386,11 +386,11 @@ The lengths are flow figures, from the flow's scan-chain report of ``make gds TH
      - value
      - source
    * - setup and hold slack in scan shift, worst corners
-     - +1.878 ns, +0.089 ns
-     - sign-off, *Whole sign-off after the review fixes*
+     - +2.147 ns, +0.100 ns
+     - sign-off, *Sign-off of the closure*
    * - scan shift simulation of the routed netlist through each chain
-     - 0 bad bits in 9 chains of 4,889 flops
-     - project script in *Whole sign-off after the review fixes*
+     - 0 bad bits in 9 chains of 4,892 flops
+     - project script in *Sign-off of the closure*
 
 No ATPG pattern set or fault coverage is delivered with the block.
 
@@ -406,7 +406,7 @@ Metal fill
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck in the whole-deck DRC run (run 14 in the run records). The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck in the run record *The kit's whole DRC deck*. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
 
 .. list-table::
    :header-rows: 1
