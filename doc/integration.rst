@@ -406,7 +406,7 @@ Metal fill
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck in the run record *The kit's whole DRC deck*. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on the release GDS (run record *Release 1.0*). The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
 
 .. list-table::
    :header-rows: 1
@@ -416,33 +416,33 @@ Without fill the block misses the density rules of the kit's SG13G2 Layout Rules
      - global limits
      - 800 µm windows
    * - Activ
-     - 31.87%
+     - 31.85%
      - 35% to 55%
      - all within 25% to 65% (AFil.g2, AFil.g3)
    * - GatPoly
-     - 24.88%
+     - 25.03%
      - 15% minimum
      - no window rule
    * - Metal1
-     - 25.68%
+     - 25.58%
      - 35% to 60%
-     - 10 of 18 below 25%, lowest 22.0% (MFil.h), none above 75%
+     - 10 of 18 below 25%, lowest 21.7% (MFil.h), none above 75%
    * - Metal2
-     - 16.46%
+     - 16.34%
      - 35% to 60%
-     - 18 of 18 below 25%, lowest 12.1% (MFil.h), none above 75%
+     - 18 of 18 below 25%, lowest 11.7% (MFil.h), none above 75%
    * - Metal3
-     - 20.54%
+     - 19.83%
      - 35% to 60%
-     - 18 of 18 below 25%, lowest 17.0% (MFil.h), none above 75%
+     - 18 of 18 below 25%, lowest 16.1% (MFil.h), none above 75%
    * - Metal4
-     - 20.13%
+     - 20.06%
      - 35% to 60%
-     - 18 of 18 below 25%, lowest 12.2% (MFil.h), none above 75%
+     - 18 of 18 below 25%, lowest 13.6% (MFil.h), none above 75%
    * - Metal5
-     - 17.01%
+     - 16.60%
      - 35% to 60%
-     - 18 of 18 below 25%, lowest 15.2% (MFil.h), none above 75%
+     - 18 of 18 below 25%, lowest 14.4% (MFil.h), none above 75%
    * - TopMetal1
      - 9.47%
      - 25% to 70%
