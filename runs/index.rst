@@ -180,6 +180,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 571,489 routed
+   * - `release 1.0 <18_release.rst>`_
+     - 8a96591
+     - sign-off, whole run with the release bars, SIGNOFF PASS, record compared; whole DRC deck on its GDS
+     - +1.030
+     - 0.000
+     - +0.092
+     - 0
+     - 0 (90 density markers in the whole deck)
+     - 3689.28 × 922.32
+     - 571,489 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
