@@ -71,6 +71,44 @@ Flow only. The flow's own timing had shown -0.111 ns from ``test_mode`` into the
 address-phase registers after the root trim, a path that sign-off never times. It went with
 the slave's new reset view, which ``test_mode`` no longer reaches through the state logic.
 
+Reset synchronizer outputs used as data
+---------------------------------------
+
+The one-cycle ERROR came from a reset synchronizer's output used as data. Every use of
+``core_active`` (the ``hclk`` side's synchronizer of ``rst_n``), ``core_rst_n`` (the
+``clk`` side's) and ``ahb_hresetn`` in ``rtl/`` was read again for the same pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - use
+     - outcome
+   * - ``core_active``
+     - the slave's next state in CAPTURE and WAIT, ``finished_read`` into ``ahb_hrdata``, the clear of the request register, and a one-flop copy for new transfers and the hold-off
+     - replaced by ``core_ready``, a two-flop copy without reset (``c2c_level_sync``)
+   * - ``core_active``
+     - asynchronous set of ``request_blocked``, which clears the request line to the core at once
+     - kept: a reset use, whose output goes only to the request synchronizer
+   * - ``core_rst_n``
+     - asynchronous reset of the core's request synchronizer, so that after a short reset the core could take an old request again
+     - the synchronizer has no reset, and the core takes a request only in its first cycle seen high since its reset (``request_seen``)
+   * - ``core_rst_n``
+     - load enable of the core's response registers, which have no reset, cleared at a different instant from the registers
+     - the enable can now only fall under a reset, so a held answer stays as it was
+   * - ``core_rst_n``
+     - enable of 62 clock gates, the gates of the registers that the reset clears
+     - kept: it changes asynchronously only while those registers are held in reset, and its release is timed by recovery and removal at them
+   * - ``core_rst_n``
+     - asynchronous reset in every other core unit
+     - no data use
+   * - ``ahb_hresetn``
+     - asynchronous reset of the slave and the acknowledge synchronizer, straight from the port
+     - no data use; its release is timed by recovery and removal, as AHB-Lite deasserts it on ``hclk``
+
+Unreset core registers loaded from reset registers are read only inside the core, which is
+itself in reset, and were not read one by one.
+
 Against run 12
 --------------
 
