@@ -3,6 +3,9 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+FUNCTION_OUT ?= build/signoff/function
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -24,7 +27,7 @@ model-tests:
 	$(PYTHON) -m pytest -q tests
 
 function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(FUNCTION_OUT)
 
 # A stage runs again only when the content of one of its inputs has changed. Its stamp
 # lists their sums and is rewritten only when that list differs.
@@ -169,11 +172,11 @@ CORNER_NAME_typical = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
 CORNER_SPEFS = $(foreach corner,slow typical fast,$(EXTRACTION)/$(CORNER_NAME_$(corner)).spef)
 
-$(BUILD)/extraction.sha256: $(BUILD)/6_final.def signoff/$(DESIGN).toml FORCE
+$(BUILD)/extraction.sha256: $(BUILD)/6_final.def $(SIGNOFF_CONFIG) FORCE
 	@$(STAMP)
 
 $(CORNER_SPEFS) &: $(BUILD)/extraction.sha256
-	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(BUILD)/extraction > $(LOGS)/extraction.log 2>&1 || { tail -5 $(LOGS)/extraction.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(BUILD)/extraction > $(LOGS)/extraction.log 2>&1 || { tail -5 $(LOGS)/extraction.log; exit 1; }
 
 extraction: $(CORNER_SPEFS)
 
@@ -262,13 +265,19 @@ full-drc: $(BUILD)/6_final.gds
 
 .PHONY: full-drc
 
-# the whole sign-off: every level rebuilt to GDS, the sign-off command, then the own scripts
-SIGNOFF_OUT = build/signoff/$(DESIGN)
+# the whole sign-off: release 1.0 rebuilt to GDS, the sign-off command and the own scripts,
+# then the same for ECO 1 on release 1.0's final database
 SIGNOFF_FLAGS ?=
 
 signoff: handoff power-sources
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-run
+
+include eco/eco.mk
