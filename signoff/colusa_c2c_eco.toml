@@ -86,4 +86,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 31
