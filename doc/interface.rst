@@ -233,8 +233,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 revision 1, bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write
@@ -248,7 +248,7 @@ Registers
    * - 0x00C
      - GAIN
      - read, write
-     - 4
+     - 4 in release 1.0, 7 in release 1.1
      - bits 3 to 0, correlator shift, 0 to 15
    * - 0x010
      - STATUS
