@@ -75,7 +75,9 @@ swath ran with the reset values. The bound on C there was 12 steps either way an
 one. The model study gives C no step at all over 2,000 rows of this image at GAIN 7, and the
 one step allows for the bench's own pixels, drawn by its hash on a 427-row swath (300
 output rows). The inner-tap sum of about -64 a row is now inside the dead band of 128 as
-well, so on this image the ROWSUM reads, not C, tell the gradient's taps apart.
+well, so on this image C no longer tells the gradient's taps apart. The ROWSUM reads and
+the other images still do: a scratch copy of the patched RTL with the sign from taps 1 and 2
+failed all twelve runs, on ROWSUM reads and on output differences.
 
 Two values of the reset sweep equalled the new reset value, and a GAIN that a lost reset
 or a wrongly taken write left at that value could not be told from the reset. The GAIN
