@@ -14,9 +14,9 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function ci-flow
-	@echo "ci: model tests, function checks, flow checks, floorplan check, equivalence and early sign-off"
-	@echo "6 passed, 0 failed"
+ci: model-tests function ci-flow eco-model-tests eco-function
+	@echo "ci: model tests, function checks, flow checks, floorplan check, equivalence and early sign-off, and the model tests and function checks of the sources that ECO 1 patches"
+	@echo "8 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -49,6 +49,13 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
 	$(SYNTHESIZE) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
+
+.PHONY: cts route final gds extraction views layout-picture
+
+# The stages up to the routed database are release 1.0's alone. ECO 1 (eco/eco.mk) runs the
+# stages from the finishing stage on in a second make, in its own build folder, on the
+# database that its ECO stage writes.
+ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan: outline, scan flip-flops, macros, pins and power grid
 $(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -100,13 +107,14 @@ doc/figures/placement.png: $(BUILD)/3_place.def scripts/placement_picture.tcl
 picture: doc/figures/placement.png
 
 # scan chains and clock tree
-.PHONY: cts route final gds extraction views layout-picture
 
 $(BUILD)/4_1_scan.sha256: $(BUILD)/3_place.odb flow/scan_chains.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/4_1_scan.sha256
 	$(FLOW_ENV) $(LAYOUT) flow/scan_chains.tcl > $(LOGS)/4_1_scan.log 2>&1 || { tail -20 $(LOGS)/4_1_scan.log; exit 1; }
+
+$(REPORTS)/scan_chains.txt: $(BUILD)/4_1_scan.odb
 
 $(BUILD)/4_cts.sha256: $(BUILD)/4_1_scan.odb flow/cts.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
@@ -135,6 +143,8 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 eco: $(BUILD)/5_2_eco.odb
 
 .PHONY: eco
+
+endif
 
 # fill, final database, DEF, netlist and parasitics
 $(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE

@@ -9,13 +9,12 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch eco/model.patch)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(DESIGN)_eco FUNCTION_OUT=build/signoff/function_eco \
-    -o $(ECO_BUILD)/5_2_eco.odb -o $(ECO_BUILD)/4_1_scan.odb
+    SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=build/signoff/$(DESIGN)_eco FUNCTION_OUT=build/signoff/function_eco
 
 # The second make runs release 1.0's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-handoff eco-pins eco-function eco-model-tests eco-signoff eco-own-checks
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -68,20 +67,25 @@ $(ECO_BUILD)/5_2_eco.odb: $(ECO_BUILD)/5_2_eco.sha256
 	BUILD_DIR=$(ECO_BUILD) RELEASE_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl FLOW_SDC=constraints/func.sdc \
 	THREADS=$(THREADS) $(LAYOUT) eco/apply.tcl > $(ECO_BUILD)/logs/5_2_eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_2_eco.log; exit 1; }
 
+$(ECO_BUILD)/reports/scan_chains.txt: $(ECO_BUILD)/5_2_eco.odb
+
 eco-layout: $(ECO_BUILD)/5_2_eco.odb
 	$(ECO_MAKE) gds
 
-# views beside release 1.0's, and the pin comparison with release 1.0
-eco-handoff: eco-layout handoff
+# views beside release 1.0's, which make handoff builds too, and the pin comparison with
+# release 1.0
+eco-handoff: eco-layout
 	$(ECO_MAKE) handoff
+
+handoff: eco-handoff
+
+eco-pins: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv eco-handoff
+	$(call RUN_CHECK,compare_pins,$(PYTHON) eco/compare_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
+	    $(VIEWS)/$(DESIGN)_pins.csv $(ECO_BUILD)/views/$(DESIGN)_pins.csv)
 
 eco-own-checks: eco-handoff
 	@status=0; $(ECO_MAKE) own-checks || status=1; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-pins || status=1; exit $$status
-
-eco-pins:
-	$(call RUN_CHECK,compare_pins,$(PYTHON) eco/compare_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef \
-	    $(VIEWS)/$(DESIGN)_pins.csv $(ECO_BUILD)/views/$(DESIGN)_pins.csv)
 
 # sign-off of the ECO with its own configuration, then the own scripts on its layout
 eco-signoff: eco-handoff

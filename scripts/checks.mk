@@ -13,7 +13,7 @@ four-state: $(BUILD)/6_final.v
 four-state-synth: $(BUILD)/1_synth.v
 	$(call RUN_CHECK,four_state_sim_synth,FOUR_STATE_WORK=$(BUILD)/checks/four_state_synth scripts/four_state_sim $(BUILD)/1_synth.v)
 
-scan-shift: $(BUILD)/6_final.v $(BUILD)/4_1_scan.odb
+scan-shift: $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt
 	$(call RUN_CHECK,scan_shift,SCAN_SHIFT_WORK=$(BUILD)/checks/scan_shift scripts/scan_shift $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt)
 
 clock-insertion: $(BUILD)/6_final.def $(BUILD)/6_final.spef
