@@ -38,7 +38,7 @@ At the end of each center row, when CTRL.tracking is 1, the correction becomes C
 
 The sign makes C converge. If p' exceeds the true pitch by e, a periodic image gives y_f ≈ p[c] + e·I'(c) and y_b ≈ p[c] - e·I'(c), so g·(y_f - y_b) ≈ 2e·\|I'\| > 0, S is positive and C falls. Rounding toward zero matters: a floored shift would raise C on every small negative sum while small positive sums leave it alone, so C would settle above the true pitch.
 
-The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and one or two at GAIN 7, and stays there. With Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in at least 99.6% of 2,000 rows, from either start error and at lock, while a floored shift at GAIN 10 drifts to a mean of +1.50 steps. Rounding toward zero leaves C still while \|S\| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 174 on that image, so GAIN 7 or 8. A much smaller GAIN, such as the reset value 4, lets row-sum noise on a featureless area walk C by several steps (between -9 and +4 over 2,000 rows of the 100 or 101 image).
+The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and one or two at GAIN 7, and stays there. With Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in at least 99.6% of 2,000 rows, from either start error and at lock, while a floored shift at GAIN 10 drifts to a mean of +1.50 steps. Rounding toward zero leaves C still while \|S\| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 174 on that image, so GAIN 7 or 8. A much smaller GAIN, such as release 1.0's reset value 4, lets row-sum noise on a featureless area walk C by several steps (between -9 and +4 over 2,000 rows of the 100 or 101 image). Release 1.1 resets GAIN to 7, at which the same study holds C at 0 over those 2,000 rows and converges on the periodic image in one or two rows. At 7 a noisy featureless area at a phase between whole rows still pulls C toward a whole-row pitch (to between -14 and +2 over 2,000 rows of the image with noise 4 at PITCH 649).
 
 The same run measures the gradient's noise bias on featureless areas. On the 100 or 101 image at PITCH 640 and GAIN 4, a sign from the inner taps drives C to +16, while the outer taps leave the mean row sum at -0.06 against -64. With Gaussian noise of 4 counts the outer-tap sign still leaves a mean row sum of up to ±27 at phases between whole rows, and none at phases 0 and 16, because the outer taps carry a little of y_f's weight. This pulls C slowly toward a whole-row pitch on long featureless stretches (about one step in 270 rows at GAIN 8 and PITCH 649).
 
