@@ -13,3 +13,17 @@ colusa_c2c,setup_slack_ns,1.03031
 colusa_c2c,synth_cells,23527
 colusa_c2c,timed_endpoints,23762
 colusa_c2c,wire_length_um,2.582e+06
+colusa_c2c_eco,bench_row_cycles,76
+colusa_c2c_eco,cell_area_um2,571543
+colusa_c2c_eco,core_area_um2,3.30089e+06
+colusa_c2c_eco,die_area_um2,3.4027e+06
+colusa_c2c_eco,excepted_endpoints,12140
+colusa_c2c_eco,exceptions,28
+colusa_c2c_eco,hold_slack_ns,0.092342
+colusa_c2c_eco,max_delays_ns,8.51
+colusa_c2c_eco,period_ns,8.51
+colusa_c2c_eco,power_mw,30.9342
+colusa_c2c_eco,setup_slack_ns,1.03031
+colusa_c2c_eco,synth_cells,23510
+colusa_c2c_eco,timed_endpoints,23762
+colusa_c2c_eco,wire_length_um,2.58216e+06
