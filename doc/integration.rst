@@ -5,10 +5,19 @@ Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.
 
 The ports and registers are specified in the Colusa-C2C interface document. Each figure below names its source. Sign-off figures are those of the run record *Sign-off of the closure*, whose layout release 1.0 repeats byte for byte (run record *Release 1.0*). Figures of the project's own scripts come from the same run.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a change of two register values made on release 1.0's routed layout. GAIN now resets to 7, in the register and in the copies that the row sequencer resets, and ID reads 0xC2C00204 (revision 2 in bits 15 to 8) in place of 0xC2C00104, so that software can tell the releases apart. Software that enables tracking without writing GAIN now gets a correction that stays at 0 on the featureless image of the reference model's study, where GAIN 4 let it walk by several steps. A noisy featureless area at a phase between whole rows still pulls it toward a whole-row pitch at GAIN 7 (run record *Function checks of ECO 1*).
+
+Nothing else changes at the boundary. The LEF pins, the pin map, the outline, the supply pins and the clock tree are those of release 1.0, and the project's pin comparison holds the release 1.1 abstract and pin map to release 1.0's. Sign-off's slack, clock arrival, IR drop and power figures equal release 1.0's to the digits reported (run record *Sign-off of ECO 1*), so a chip integrated with release 1.0 takes release 1.1's views without other changes. The scan chains keep their flip-flops, order and lengths. The eight flip-flops of GAIN bits 0 and 1 now hold their bit inverted, as synthesis keeps every register that resets to 1, so a shift through the chains is unchanged but the value captured from those bits comes out inverted against release 1.0. This matters only to a pattern set written for release 1.0, and none is delivered.
+
+The views of release 1.1 lie in ``build/colusa_c2c_eco`` beside those of release 1.0, with the same file names. The figures below are release 1.0's, and they hold for release 1.1 too.
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/colusa_c2c``.
+``make handoff`` builds every view of both releases from a clean checkout, into ``build/colusa_c2c`` for release 1.0 and ``build/colusa_c2c_eco`` for release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,36 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0 (90 density markers in the whole deck)
      - 3689.28 × 922.32
      - 571,489 routed
+   * - `ECO 1 plan <19_eco_plan.rst>`_
+     - 8a96591 and ``eco/rtl.patch``
+     - plan of the functional ECO, from the patch's derivation and trials of its stage
+     -
+     -
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     -
+   * - `function checks of ECO 1 <20_eco_function.rst>`_
+     - 8a96591 and ``eco/rtl.patch``
+     - sign-off lock, design, bench, coverage and mutants of the patched sources only, PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `sign-off of ECO 1 <21_eco_signoff.rst>`_
+     - 8a96591 and ``eco/rtl.patch``
+     - ECO stage on release 1.0's final database, sign-off, whole run, SIGNOFF PASS, figures recorded
+     - +1.030
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 571,543 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
