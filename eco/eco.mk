@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # The second make runs release 1.0's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-handoff eco-pins eco-function eco-model-tests eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-handoff eco-pins eco-function eco-model-tests eco-signoff eco-own-checks eco-full-drc
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -86,6 +86,11 @@ eco-pins: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv eco-handoff
 eco-own-checks: eco-handoff
 	@status=0; $(ECO_MAKE) own-checks || status=1; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-pins || status=1; exit $$status
+
+# the kit's whole DRC deck on the ECO's GDS, as make full-drc runs it on release 1.0's
+eco-full-drc: eco-layout
+	signoff run signoff/$(DESIGN)_eco_decks.toml --only drc -j $(THREADS) --out build/signoff/decks_eco > $(ECO_BUILD)/logs/full_drc.log 2>&1; \
+	    status=$$?; tail -3 $(ECO_BUILD)/logs/full_drc.log; exit $$status
 
 # sign-off of the ECO with its own configuration, then the own scripts on its layout
 eco-signoff: eco-handoff
