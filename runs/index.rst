@@ -220,6 +220,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 571,543 routed
+   * - `release 1.1 <22_release_1_1.rst>`_
+     - 8a96591 and ``eco/rtl.patch``
+     - release 1.0 and ECO 1 rebuilt from a clean clone, sign-off of both with the release bars, SIGNOFF PASS, record compared
+     - +1.030
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 571,543 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
