@@ -127,5 +127,6 @@ from the ECO stage, and every figure above comes from that build.
 Not run
 -------
 
-The kit's extra and density DRC rules (``make full-drc``) were not run on the ECO's GDS. The
-main deck, which sign-off runs, is clean on it.
+The kit's extra and density DRC rules were not run on the ECO's GDS in this run. The main
+deck, which sign-off runs, is clean on it. They ran later on the same GDS (run record
+*Release 1.1*).

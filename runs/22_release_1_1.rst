@@ -48,3 +48,18 @@ pin map, in ``build/colusa_c2c/views`` and ``build/colusa_c2c_eco/views``.
 CI (``.ci/run`` with an empty HOME, in a fresh clone of 4a998a9, which differs from 19ddd0d
 only in documents and run records) passed in 8 minutes 15 seconds, with the function checks
 of release 1.0 and of the patched sources.
+
+The kit's whole DRC deck
+------------------------
+
+``make eco-full-drc`` (``signoff/colusa_c2c_eco_decks.toml``, with the extra and density
+rules) ran once on release 1.1's GDS, with the same sha256 as above, in 53 minutes. The
+main and extra rules found nothing. The density rules fail as on release 1.0's GDS, as a
+block without fill must: AFil.g, M1.j to M5.j, TM1.c and TM2.c with one marker each,
+M1Fil.h with 10 and M2Fil.h to M5Fil.h with 18 each, 13 rules and 90 markers in all.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 3202 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1844.64, 461.16) in colusa_c2c
+           fail rule/M1Fil.h: 10 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
