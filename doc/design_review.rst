@@ -3,7 +3,9 @@ Design review
 
 The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The first ten cases come from that review. The next six come from a second reading of the plan after the first full sign-off. Each of those was first run as a directed test or timing check on the design as it then stood, and the last column gives that outcome before the run that covers the case.
 
-The last twelve cases come from the closure of the design. A reading of the signed-off layout's documents, constraints, flow scripts, RTL and run records found the first four. Their fixes brought clock gating throughout and a two-flop copy of the core reset state in the AHB-Lite slave, and the plan with that changed clock structure was reviewed again by reviewers who took no part in it and were given only the requirements and the plan. Their eight findings close the table.
+The last twelve cases come from the closure of the design. A reading of the signed-off layout's documents, constraints, flow scripts, RTL and run records found the first four. Their fixes brought clock gating throughout and a two-flop copy of the core reset state in the AHB-Lite slave, and the plan with that changed clock structure was reviewed again by reviewers who took no part in it and were given only the requirements and the plan. Their eight findings follow.
+
+The last five cases come from the review of the plan's section on release 2.0, the memory test and the spare cells, against the requirements, the whole plan and the SRAM macro's datasheet and Liberty. That review also recomputed the run length (12,288 operations), the spare cells (50 groups of about 227 µm², 2.1% of the cell area) and the derated read path, and found them right.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -127,3 +129,23 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - The plan takes the west inputs' setup and hold slack from the sign-off of the gated design with its routed tree.
      - sign-off hold at the fast corner on the west inputs, +0.12 ns beyond the 0.5 ns, run record "Sign-off of the closure"
+   * - The last operation of a run is in cycle L and A_BIST_EN falls from L+1, so the cycle before the change carries an access, against the datasheet's rule. Read with the datasheet's edge sampling of A_BIST_EN, the entry also puts the first operation in the cycle right after the sampled change. A good macro can fail at its last address, and a bench assertion of the rule fires on every run.
+     - serious
+     - A_MEN and A_BIST_MEN stay low for two cycles before and two cycles after each change of A_BIST_EN, on entry and on exit (the design plan, section Memory test, Run timing). The A_BIST_EN path, which the Liberty leaves unchecked, is bounded to one period by ``set_max_delay`` with its reason.
+     - the two-cycle assertion of the testbench's SRAM model on every macro in every cycle, in every bench run and so over every memory test run and every reset during one (``mbist``, ``mbist_faults``, ``mbist_rules``); sign-off's timing of the bounded path
+   * - The plan said a run draws about the functional SRAM power. A read frame makes 20 of its 32 macro accesses and a row keeps the macros busy in about 53% of the cycles, so a run draws about 1.9 times the functional SRAM power, all of it in the SRAM rows at the edges, and the claim that IR drop stays below the functional case's is false.
+     - serious
+     - The claim is removed. Power and static IR drop are signed off a second time with the activity of the bench run ``mbist``, held to the same 3% per rail, on the placed database and on the final one. The Metal5 straps over the SRAM rows are sized for every macro accessed in every cycle.
+     - ``make mbist-power`` (sign-off's power and IR checks with the memory test's activity, placed and final), compared with the functional figures in the run record of the release 2.0 sign-off
+   * - Software clears CTRL.enable mid-swath, and center row c finishes while the writer is still storing rows c+64 and c+65, one slot-3 write every four cycles. A start taken then puts a functional write into the guard cycles about half the time, and words accepted during the run are dropped without a flag.
+     - serious
+     - A start is taken only with the datapath idle: CTRL.enable 0, the last output row finished, the write buffer empty and no write pending. ``pix_ready`` stays low from the accepted start until the guard cycles after the run.
+     - bench run ``mbist_rules``: enable cleared mid-swath at full input rate and starts swept across the rise of MBIST.ready, ERROR before it and taken from it on
+   * - The checkerboard inverted bit i of word a where i[0] xor a[0] is 1. With the column select in the low address bit and the row in the upper bits, the pattern never depends on the row, so vertically adjacent cells always hold equal data and coupling between rows is never tested with opposite values.
+     - minor
+     - The checkerboard is derived from the datasheet's address and column scrambling, so that every cell holds the opposite of its neighbours in its row and in its column (the design plan, section Memory test, Backgrounds).
+     - bench run ``mbist_faults``: a coupling fault between vertically adjacent cells, which only the checkerboard half of the run finds
+   * - A start during a run met the stated condition (enable 0, no output row), and its outcome was not stated. Software could learn that a start would be taken only from an ERROR response.
+     - minor
+     - A start during a run gets ERROR. MBIST gains a read-only ready bit, set exactly when a start would be taken.
+     - bench run ``mbist_rules``: a start during a run (ERROR, run and results unchanged) and a poll of MBIST.ready before each start

@@ -32,6 +32,7 @@ Every port except the AHB-Lite slave belongs to ``clk``. A core reset alone does
 * The line buffer state, the row sequencer, the lanes, the cascade and every configuration register return to their reset values. The line buffer contents are not cleared, but no row written before the reset is read after it.
 * ``pix_ready``, ``diff_valid``, ``east_count_valid`` and ``east_row_sync`` are low from the assertion of ``rst_n`` until software enables the block again.
 * Accesses to core registers (every register except ID) get ERROR while the AHB-Lite slave sees the core in reset, as given below.
+* A memory test run stops, and its results read as not run (section Memory test).
 
 The slave sees the core reset only through ``core_ready``, a two-flop synchronizer on ``hclk`` fed by ``core_active``, the output of the core reset synchronizer of ``hclk``. ``core_active`` falls with ``rst_n`` and rises at the second ``hclk`` edge after ``rst_n`` rises.
 
@@ -76,7 +77,7 @@ No signal that changes asynchronously to ``hclk`` reaches the slave's synchronou
 
 The core's response registers load only at the ``clk`` edge at which the core takes a request, and the core's acknowledge rises at the same edge. The core takes a request only in the first cycle in which it sees it high, which is decided by the request synchronizer, without reset, and the previous sample of the request. It takes no other request until the slave has seen the synchronized acknowledge and dropped its request, so the response is steady whenever the slave's synchronized acknowledge is high. A core reset clears the core's own acknowledge at once, but the synchronized copy can still be high when the slave samples it at edge 1 or 2. The response stays during that time only because its registers have no reset and their clock gate is closed, since the reset sets the previous sample of the request and no request can then be taken. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so the synchronizers of the slave and the held response, and not a test, rule out the split sample.
 
-A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. A memory test run in progress goes on. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` stays low during a core reset and afterwards until CTRL.enable is set. AHB-Lite accesses during a fabric reset are not possible, and those to core registers during a core reset get ERROR as above.
 
@@ -233,8 +234,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write
@@ -248,7 +249,7 @@ Registers
    * - 0x00C
      - GAIN
      - read, write
-     - 4 in release 1.0, 7 in release 1.1
+     - 4 in release 1.0, 7 in releases 1.1 and 2.0
      - bits 3 to 0, correlator shift, 0 to 15
    * - 0x010
      - STATUS
@@ -275,19 +276,31 @@ Registers
      - read
      - 0
      - bits 8 to 0, local count of the last finished output row
+   * - 0x024
+     - MBIST
+     - read, write
+     - 0
+     - memory test start and status (section Memory test), release 2.0 only
+   * - 0x028
+     - MBIST_FAIL
+     - read
+     - 0
+     - first failure of the memory test (section Memory test), release 2.0 only
    * - 0x100 + 4k
      - COEF[k], k = 0 to 31
      - read, write
      - cubic kernel, below
      - phase k, tap t in bits 8t+7 to 8t, signed, six fraction bits
 
-Unused bits read as zero and ignore writes. Writes to ID, CORRECTION, ROWSUM, ROWCOUNT and NONZERO are ignored with an OKAY response.
+Unused bits read as zero and ignore writes. Writes to ID, CORRECTION, ROWSUM, ROWCOUNT, NONZERO and MBIST_FAIL are ignored with an OKAY response. In releases 1.0 and 1.1 the offsets 0x024 and 0x028 are unmapped.
 
 These writes get ERROR and leave the register unchanged:
 
 * PITCH with bits 10 to 0 outside 128 to 1920, or any of bits 31 to 11 set;
 * GAIN with a value over 15;
-* any COEF word while CTRL.enable is 1.
+* any COEF word while CTRL.enable is 1;
+* CTRL with bit 0 set while a memory test run is in progress;
+* MBIST with bit 0 set while MBIST.ready is 0.
 
 The coefficient table resets to the cubic convolution kernel with a = -0.5. For phase k and s = k/32, the taps before quantization are (-s³+2s²-s)/2, (3s³-5s²+2)/2, (-3s³+4s²+s)/2 and (s³-s²)/2. Each is multiplied by 64 and rounded to the nearest integer, halves away from zero, and then tap 1 (for k below 16) or tap 2 (for k of 16 and more) is corrected so that the four taps add up to 64.
 
@@ -328,6 +341,57 @@ phase  tap 0  tap 1  tap 2  tap 3  COEF word
    31      0      1     64     -1  0xFF400100
 =====  =====  =====  =====  =====  ==========
 
+Memory test
+-----------
+
+The block can test its eight SRAMs at speed through their BIST ports. Software starts a run with a write to MBIST, polls MBIST until done is set, and then reads the outcome from MBIST and MBIST_FAIL. A run takes 12,298 ``clk`` cycles (104.7 µs at 117.5 MHz) from the core cycle that takes the start to the cycle in which done is set. The sequence, its timing and the fault classes it is checked against are given in the Colusa-C2C design plan, section Memory test. Macro 2b is the north macro of bank b and macro 2b+1 its south macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - contents
+   * - MBIST (0x024)
+     - 0
+     - write 1: start a run. Read: busy, high from the accepted start until the run and its guard cycles have ended
+   * -
+     - 1
+     - done, set when a run ends and cleared by the next accepted start
+   * -
+     - 2
+     - fail, set when a run finds a failure, at the read that finds it
+   * -
+     - 3
+     - ready, read only: 1 exactly when a start written now would be taken
+   * -
+     - 15 to 8
+     - failing macros, bit 8+m set when macro m has failed a read of the run
+   * - MBIST_FAIL (0x028)
+     - 2 to 0
+     - macro of the first failure
+   * -
+     - 7 to 4
+     - March element of the first failure, 1 to 12
+   * -
+     - 16 to 8
+     - address of the first failure
+   * -
+     - 29 to 24
+     - lowest failing bit of the first failure
+
+The first failure is the failing read that comes first in the run. When several macros fail that read, MBIST_FAIL gives the lowest macro number. MBIST_FAIL is zero while MBIST.fail is 0. Every other bit of both registers reads as zero, and writes to MBIST bits other than bit 0 are ignored.
+
+A start, a write to MBIST with bit 0 set, is taken only while the datapath is idle: no run is in progress, CTRL.enable is 0, the last output row has finished, the write buffer is empty and no line buffer write is pending. MBIST.ready is 1 exactly then. A start at any other time, a run in progress included, gets ERROR and changes nothing. A start that is taken clears done, fail, the failing macros and MBIST_FAIL. A write to MBIST with bit 0 clear gets OKAY and does nothing.
+
+During a run the block's datapath is idle. A CTRL write that sets enable gets ERROR and leaves CTRL unchanged, so ``pix_ready`` stays low from the accepted start until busy falls. A CTRL write with enable clear is done as usual. Every register can be read during a run with the usual wait states. MBIST then shows busy, and fail and the failing macros as far as the run has gone, and MBIST_FAIL shows the first failure once it has been found. PITCH, GAIN and COEF can be written during a run, and take effect as they do while CTRL.enable is 0.
+
+A run leaves the line buffer contents undefined, as a core reset does. The next swath starts with ``pix_sof`` after CTRL.enable is set, and gives the same outputs as the same swath after a core reset.
+
+A core reset stops a run at once. Busy, done, fail, the failing macros and MBIST_FAIL are cleared, so the results read as not run, and the word being accessed may be corrupted, which is allowed because the contents are undefined after a core reset. A fabric reset alone does not stop a run. Its accesses resume after the reset as given under Clocks and resets, and the result of the run can be read afterwards.
+
+In scan test ``test_mode`` holds the macros' A_BIST_EN low and ``scan_en`` holds A_BIST_MEN low, so scan never runs a macro from its BIST port or writes it while shifting.
+
 Requests that meet
 ------------------
 
@@ -358,6 +422,22 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - Accepted, and completed after the request line has been low for six ``hclk`` cycles.
    * - AHB access in the first cycle after a core reset
      - ERROR, as given under Clocks and resets.
+   * - memory test start and a CTRL write
+     - The slave passes one access at a time, so they cannot meet. A start is judged against CTRL as the writes that completed before it left it.
+   * - CTRL.enable cleared during a swath, then a start
+     - The start gets ERROR until the output row in progress has finished, the write buffer has emptied and the pending line buffer writes are done, and it is taken from the first core cycle in which MBIST.ready is 1.
+   * - start during a run
+     - ERROR. The run, its results and MBIST_FAIL are unchanged.
+   * - CTRL write that sets enable during a run
+     - ERROR, and CTRL is unchanged.
+   * - register read during a run
+     - Done with the usual wait states. MBIST shows the run's state in the core cycle that samples the read.
+   * - core reset in the first cycle of a run, or later in it
+     - The run stops, and MBIST and MBIST_FAIL read zero.
+   * - fabric reset in the first cycle of a run, or later in it
+     - The run goes on to its end, and its result can be read after the reset.
+   * - pixel word offered during a run
+     - Not taken, because ``pix_ready`` is low, and STATUS.overrun is set as for any word offered while ``pix_ready`` is low.
 
 Test ports
 ----------
@@ -370,10 +450,10 @@ Test ports
      - description
    * - ``test_mode``
      - in
-     - 1 in scan test: bypasses the ``rst_n`` synchronizer
+     - 1 in scan test: bypasses the ``rst_n`` synchronizer and holds the SRAMs' A_BIST_EN low
    * - ``scan_en``
      - in
-     - 1 while shifting: opens every clock gate and holds the SRAMs disabled
+     - 1 while shifting: opens every clock gate and holds the SRAMs disabled on both their ports
    * - ``scan_in[8:0]``
      - in
      - chain inputs, eight chains on ``clk`` (0 to 7) and one on ``hclk`` (8)

@@ -38,7 +38,7 @@ At the end of each center row, when CTRL.tracking is 1, the correction becomes C
 
 The sign makes C converge. If p' exceeds the true pitch by e, a periodic image gives y_f ≈ p[c] + e·I'(c) and y_b ≈ p[c] - e·I'(c), so g·(y_f - y_b) ≈ 2e·\|I'\| > 0, S is positive and C falls. Rounding toward zero matters: a floored shift would raise C on every small negative sum while small positive sums leave it alone, so C would settle above the true pitch.
 
-The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and one or two at GAIN 7, and stays there. With Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in at least 99.6% of 2,000 rows, from either start error and at lock, while a floored shift at GAIN 10 drifts to a mean of +1.50 steps. Rounding toward zero leaves C still while \|S\| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 174 on that image, so GAIN 7 or 8. A much smaller GAIN, such as release 1.0's reset value 4, lets row-sum noise on a featureless area walk C by several steps (between -9 and +4 over 2,000 rows of the 100 or 101 image). Release 1.1 resets GAIN to 7, at which the same study holds C at 0 over those 2,000 rows and converges on the periodic image in one or two rows. At 7 a noisy featureless area at a phase between whole rows still pulls C toward a whole-row pitch (to between -14 and +2 over 2,000 rows of the image with noise 4 at PITCH 649).
+The reference model's convergence run (``python3 model/converge.py``) shows both. On a periodic image with a true pitch of 20.3 rows (649.6 in 1/32 row) and PITCH set 0.42 row above or below it, C reaches the true offset within one step after four output rows at GAIN 8 and one or two at GAIN 7, and stays there. With Gaussian pixel noise of 4 counts and GAIN 8, C stays within one step of the true offset in at least 99.6% of 2,000 rows, from either start error and at lock, while a floored shift at GAIN 10 drifts to a mean of +1.50 steps. Rounding toward zero leaves C still while \|S\| is under 2^GAIN, so GAIN sets a dead band. It should be near log2 of the row sum's change per 1/32 row, 174 on that image, so GAIN 7 or 8. A much smaller GAIN, such as release 1.0's reset value 4, lets row-sum noise on a featureless area walk C by several steps (between -9 and +4 over 2,000 rows of the 100 or 101 image). Releases 1.1 and 2.0 reset GAIN to 7, at which the same study holds C at 0 over those 2,000 rows and converges on the periodic image in one or two rows. At 7 a noisy featureless area at a phase between whole rows still pulls C toward a whole-row pitch (to between -14 and +2 over 2,000 rows of the image with noise 4 at PITCH 649).
 
 The same run measures the gradient's noise bias on featureless areas. On the 100 or 101 image at PITCH 640 and GAIN 4, a sign from the inner taps drives C to +16, while the outer taps leave the mean row sum at -0.06 against -64. With Gaussian noise of 4 counts the outer-tap sign still leaves a mean row sum of up to ±27 at phases between whole rows, and none at phases 0 and 16, because the outer taps carry a little of y_f's weight. This pulls C slowly toward a whole-row pitch on long featureless stretches (about one step in 270 rows at GAIN 8 and PITCH 649).
 
@@ -173,6 +173,8 @@ Units
      - row-sync retiming, count chain, chain flag
    * - ``c2c_control``, ``c2c_ahb_slave``, ``c2c_regfile``
      - AHB-Lite slave on ``hclk``, registers on ``clk``, and the handshake between them
+   * - ``c2c_mbist``, ``c2c_mbist_collar``
+     - memory test controller and the collar of each SRAM
    * - ``c2c_sram``, ``c2c_clock_gate``, ``c2c_sync``, ``c2c_level_sync``, ``c2c_reset_sync``
      - wrappers for the SRAM macro, the clock gate cell and the synchronizers
 
@@ -259,6 +261,8 @@ The outline is a 4:1 rectangle with its long edges north and south. The core are
 The SRAMs (784.48 by 191.34 µm) lie in two rows along the north and south core edges, N_b upright (R0) and S_b mirrored (MX), so that every pin edge faces the central band. Bank b is the column pair N_b and S_b. Banks 0 and 1 lie west of the central gap and banks 2 and 3 east of it, with a 12 µm channel between the two macros of each half row, which placement blockages keep free of logic. The central gap between the macro rows is 507 µm wide. The capture registers and address drivers are placed along each macro's pin edge, and the group select of each bank in the band under its column. The crossbar and lanes gather in the middle of the band, between the pixel pins above and the difference pins below.
 
 The macro orientation leaves each SRAM's Metal4 supply pins upright, so the horizontal Metal5 straps cross them. Macros, pins and keep-outs are placed by scripts that find them by name, not at fixed coordinates.
+
+Spare cells for metal-only ECOs lie on a grid over the central band, so that every logic cell is within 200 µm of a group. A group is two inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, an A21OI, an XOR2 and two scan flip-flops with reset, 14 cells with their inputs tied and their outputs open. The groups are created after the first global placement and before the scan chains and the clock tree, and named ``spare_*``. The flip-flops' clock inputs are tied, so the spares stay out of the clock tree, and they are kept out of the scan chains and out of the counts of gated flip-flops and chain lengths. A later metal-only ECO connects them and keeps the base layers.
 
 Pins are on Metal4 along the north and south edges and on Metal3 along the east and west edges. Each ``west_*`` pin lies at the same offset, on the same layer and with the same width as its ``east_*`` partner, so abutted copies connect without routing.
 
@@ -433,7 +437,156 @@ The other registers stay on the free clock.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. There are nine chains, eight on ``clk`` and one on ``hclk``, so no chain changes clock and no lockup latch is needed. The chains are stitched by location after the first global placement, balanced in length, and none ends on a synchronizer's first stage. Every clock gate has ``scan_en`` on its test enable (section Clock gating), and the registers behind the gates of a clock join that clock's chains. ``scan_en`` also holds the SRAMs disabled so that shifting leaves their contents alone. The SRAMs, clock gates and synchronizers are instantiated only through wrappers, and the SRAM wrapper ties the BIST inputs low, A_DLY high and the bit mask high.
+Every flip-flop is a scan flip-flop. There are nine chains, eight on ``clk`` and one on ``hclk``, so no chain changes clock and no lockup latch is needed. The chains are stitched by location after the first global placement, balanced in length, and none ends on a synchronizer's first stage. Every clock gate has ``scan_en`` on its test enable (section Clock gating), and the registers behind the gates of a clock join that clock's chains. ``scan_en`` also holds the SRAMs disabled so that shifting leaves their contents alone. The SRAMs, clock gates and synchronizers are instantiated only through wrappers. The SRAM wrapper ties A_DLY high and the functional bit mask high, and drives the BIST port from the macro's collar (section Memory test). In releases 1.0 and 1.1 it tied the BIST inputs low.
+
+Memory test
+-----------
+
+Release 2.0 adds an at-speed test of the eight SRAMs, started and read over AHB-Lite. It drives each macro's own BIST port, so the functional address, data and enable paths keep their logic. A_BIST_EN selects the BIST inputs inside the macro, A_BIST_CLK is tied to the net of the macro's A_CLK, and A_DLY stays high. Its registers and the rules for starting a run are given in the Colusa-C2C interface document, section Memory test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - place
+     - function
+   * - ``c2c_mbist``
+     - central band, beside the register file
+     - start, element sequence, address counter, per-macro fail flags and the first failure
+   * - ``c2c_mbist_collar``, one per macro
+     - at the macro's pin edge, beside the bank's capture registers
+     - BIST port registers, expected data, compare, lowest failing bit
+
+The controller sends all eight collars the same command in every cycle: the operation (none, read or write), the address, the background (solid or checkerboard), the data polarity and the mask step. Each collar registers the command once and drives the macro's BIST pins from those registers, so the long wires to the far macros get a whole cycle. The 64 data and mask bits are expanded from the few command bits by gates after the registers, so no 64-bit bus crosses the die. All eight macros run in lockstep, one operation a cycle.
+
+Read data is compared after the bank's center capture register, never at A_DOUT, so the read path keeps its logic and load. During a run the clock gates of the center capture registers also open for each read of the test. One cycle after the capture the collar registers whether the word differs from the expected one and the lowest differing bit. The controller keeps a sticky fail flag for each macro and the first failure of the run.
+
+Backgrounds
+~~~~~~~~~~~
+
+The macro holds 256 rows of 128 bit cells. Its column multiplexer is 2, so address bit 0 selects the column within a pair and bits 8 to 1 the row. The two cells of data bit d sit side by side in columns 2d and 2d+1. The datasheet's scrambling mirrors the left half of the array (bits 0 to 31) against the right half (bits 32 to 63) and inverts the row address, so the cell of bit d of word a lies in row (not a[8:1]), column 2d+1-a[0] for d below 32 and column 2d+a[0] for the rest. Cells that touch in a row therefore hold the same bit of the row's two words, and cells that touch in a column hold the same bit of words two addresses apart.
+
+The solid background B(a) is zero in every bit. The checkerboard background C(a) holds a[0] xor a[1] in bits 31 to 0 and its inverse in bits 63 to 32, so that every cell holds the opposite of each neighbour in its row and in its column. With a column multiplexer of 2, a pattern built only from the bit index and a[0] would give vertically adjacent cells equal values.
+
+Sequence
+~~~~~~~~
+
+A run is March C- with the solid background, March C- with the checkerboard, and then a mask element. In the table "0" is the background word of the address and "1" its inverse. An element marked "any" runs upward. Within an element the operations of one address take consecutive cycles, and the elements follow one another without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - background
+     - order
+     - operations at each address
+   * - 0
+     - solid
+     - any
+     - w0
+   * - 1
+     - solid
+     - up
+     - r0, w1
+   * - 2
+     - solid
+     - up
+     - r1, w0
+   * - 3
+     - solid
+     - down
+     - r0, w1
+   * - 4
+     - solid
+     - down
+     - r1, w0
+   * - 5
+     - solid
+     - any
+     - r0
+   * - 6 to 11
+     - checkerboard
+     - as 0 to 5
+     - as 0 to 5
+   * - 12
+     - checkerboard
+     - up
+     - write 1 through the even-bit mask, read, write 0 through the odd-bit mask, read
+
+Every write of elements 0 to 11 enables all 64 bits of A_BIST_BM. In element 12 the first write puts the inverse of C(a) through a mask that enables bits 0, 2, 4 and so on to 62, and the second puts C(a) through a mask that enables the odd bits. Both reads expect C(a) with its even bits inverted. A bit whose mask does not hold therefore reads wrong: an odd bit after the first write, an even bit after the second.
+
+Elements 0 to 11 take 10 operations at each of 512 addresses for each background, 10,240 in all, and element 12 takes 2,048, so a run makes 12,288 operations.
+
+Run timing
+~~~~~~~~~~
+
+Edges of ``clk`` are counted from edge 0, at which the register file takes the start. A macro samples its inputs at each edge, and the times below are those at which the macros sample them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - A_BIST_EN
+     - A_BIST_MEN and A_MEN
+   * - 1 to 3
+     - 0
+     - 0
+   * - 4 and 5
+     - 1
+     - 0
+   * - 6 to 12,293
+     - 1
+     - A_BIST_MEN 1 for the 12,288 operations, A_MEN 0
+   * - 12,294 and 12,295
+     - 1
+     - 0
+   * - 12,296 and 12,297
+     - 0
+     - 0
+
+MBIST.busy rises at edge 0 and falls at edge 12,298, at which MBIST.done rises with the final result, so a run takes 12,298 cycles, 104.7 µs at 117.5 MHz. Both enables are low in the two cycles before and the two cycles after each change of A_BIST_EN. The macro's datasheet allows no access in the cycle before and the cycle after A_BIST_EN changes, and its signal table gives A_BIST_EN as sampled at the clock edge, so the rule holds under either reading. The functional enables are held low from edge 1 until busy falls.
+
+A read sampled at edge s is captured at edge s+1 and compared in the collar at edge s+2, and the controller has the outcome at edge s+3. The last read is sampled at edge 12,293, so the result is complete before done rises.
+
+A_BIST_EN is driven from a collar register, and the macro's Liberty gives the pin no timing check. Its path is bounded to one core period by ``set_max_delay`` in the constraints, because the guard cycles give the pin a whole cycle either side of its change. The other BIST pins are timed by the macro's setup and hold checks against A_BIST_CLK, which the clock tree balances with A_CLK.
+
+Faults
+~~~~~~
+
+The reference model (``model/c2c_mbist.py``) gives the expected value of every read of a run for each background and, for each fault class below injected into one macro, the expected MBIST_FAIL record. The testbench injects the same faults into its simulation model of the macro. Cell (a, d) is bit d of word a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fault
+   * - stuck-at 0, stuck-at 1
+     - cell (a, d) always holds 0 (1), whatever is written
+   * - transition up, transition down
+     - cell (a, d) cannot change from 0 to 1 (1 to 0); writes of the other kind work
+   * - address
+     - address a2 reaches word a1: reads and writes of a2 go to word a1, and word a2 is never reached
+   * - horizontal coupling
+     - a write that changes cell (a xor 1, d) from 0 to 1, its neighbour in the row, inverts cell (a, d)
+   * - vertical coupling
+     - cell (a, d) is pulled to the value of its neighbours in the column, cells (a-2, d) and (a+2, d), whenever both hold the opposite of its own value
+   * - mask
+     - bit d of every word ignores its mask: a write with the bit's mask at 0 writes it anyway
+
+A pair of cells can be in any of its four states when March C- reads one of them, whatever the background, so every fault between two cells is found with the solid background alone. In a March element, though, the cells before the current address hold the new value and those after it the old one, so with the solid background a cell never has both neighbours in its column at the opposite value. Only the checkerboard leaves every cell in that state, so the vertical coupling fault is found only in the checkerboard half of the run. A stuck-at or transition fault that the power-up state of the cell leaves unseen in element 1 is found later in the run, and the model gives the element from the cell's state at the start of the run.
+
+Clocking, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller and collar registers are scan flip-flops in the existing nine chains. Their clocks are gated off while no run is in progress, and the gates open from the accepted start until busy falls. The per-macro fail flags and the first failure are held behind their gate until the next accepted start or a core reset. The core reset clears the controller and the collars, and A_BIST_EN and the BIST enables with them, so a run ends at once and its results read as not run. A fabric reset alone does not reach them.
+
+``test_mode`` holds A_BIST_EN low and ``scan_en`` holds A_BIST_MEN low, so scan never runs a macro from its BIST port or writes it while shifting.
+
+Power
+~~~~~
+
+During a run every macro is accessed in every cycle. In functional operation a read frame makes 20 of its 32 macro accesses, and over a 76-cycle row the macros are busy in about 53% of their cycles, so a run draws about 1.9 times the functional SRAM power, in the SRAM rows at the north and south edges, while the lanes are idle. Power and static IR drop are therefore also signed off with the activity of the testbench's memory test run, as a second case held to the same 3% per rail, on the placed database and on the final one. The Metal5 straps over the SRAM rows are sized for every macro accessed in every cycle (section Power grid).
+
 
 Budgets and margins
 -------------------
