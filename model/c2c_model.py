@@ -43,7 +43,7 @@ def coefficient_word(taps):
 @dataclass(frozen=True)
 class Config:
     pitch: int = 640
-    gain: int = 4
+    gain: int = 7
     tracking: bool = True
     coefficients: np.ndarray | None = None
 

@@ -111,7 +111,7 @@ module c2c_regfile (
 
   always_ff @(posedge gain_clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      cfg_gain <= 4'd4;
+      cfg_gain <= 4'd7;
     else
       cfg_gain <= request_data[3:0];
   end

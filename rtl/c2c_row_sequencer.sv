@@ -212,7 +212,7 @@ module c2c_row_sequencer (
     always_ff @(posedge swath_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             swath_pitch <= 11'd640;
-            swath_gain <= 4'd4;
+            swath_gain <= 4'd7;
         end else if (swath_start) begin
             swath_pitch <= cfg_pitch;
             swath_gain <= cfg_gain;
@@ -234,7 +234,7 @@ module c2c_row_sequencer (
         if (!core_rst_n) begin
             pending_first <= '0;
             queued_pitch <= 11'd640;
-            queued_gain <= 4'd4;
+            queued_gain <= 4'd7;
         end else begin
             pending_first <= swath_start_row + 8'd64;
             queued_pitch <= cfg_pitch;
@@ -317,7 +317,7 @@ module c2c_row_sequencer (
     always_ff @(posedge loaded_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             pitch_loaded <= 11'd640;
-            gain <= 4'd4;
+            gain <= 4'd7;
         end else begin
             pitch_loaded <= swath_pitch;
             gain <= swath_gain;

@@ -338,6 +338,19 @@ def test_flat_noise_leaves_correction_near_zero():
     assert np.abs(history).max() <= 3
 
 
+def test_reset_gain_holds_flat_area_and_converges():
+    gain = model.Config().gain
+    for seed in range(4):
+        history = converge.corrections(converge.two_level_image(427, seed), 640, gain)
+        assert np.abs(history).max() <= 1, seed
+
+    image = converge.periodic_image(400, 0.0, 0)
+    for pitch in (663, 636):
+        offset = converge.TRUE_PITCH * model.PHASES - pitch
+        history = converge.corrections(image, pitch, gain)
+        assert converge.rows_to_converge(history, offset) <= 4, pitch
+
+
 def test_correction_converges_with_noise():
     image = converge.periodic_image(1127, 4.0, 7)
     for pitch in (663, 636):
