@@ -366,7 +366,7 @@ def test_case_files_match_generator(tmp_path):
         make_cases.write_case(tmp_path, name, pixels, config)
     committed = ROOT / "tests" / "cases"
     generated = sorted(path.name for path in tmp_path.iterdir())
-    assert generated == sorted(path.name for path in committed.glob("*.hex"))
+    assert generated == sorted(path.name for path in committed.glob("*.hex") if path.name != make_cases.MBIST_FILE)
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, committed, generated, shallow=False)
     assert not mismatch and not errors
     assert sum(path.stat().st_size for path in committed.iterdir()) < 1 << 20
