@@ -360,7 +360,7 @@ The block can test its eight SRAMs at speed through their BIST ports. Software s
      - done, set when a run ends and cleared by the next accepted start
    * -
      - 2
-     - fail, set when a run finds a failure, at the read that finds it
+     - fail, set when a run finds a failure, three cycles after the macros sample the failing read
    * -
      - 3
      - ready, read only: 1 exactly when a start written now would be taken

@@ -464,7 +464,7 @@ Read data is compared after the bank's center capture register, never at A_DOUT,
 Backgrounds
 ~~~~~~~~~~~
 
-The macro holds 256 rows of 128 bit cells. Its column multiplexer is 2, so address bit 0 selects the column within a pair and bits 8 to 1 the row. The two cells of data bit d sit side by side in columns 2d and 2d+1. The datasheet's scrambling mirrors the left half of the array (bits 0 to 31) against the right half (bits 32 to 63) and inverts the row address, so the cell of bit d of word a lies in row (not a[8:1]), column 2d+1-a[0] for d below 32 and column 2d+a[0] for the rest. Cells that touch in a row therefore hold the same bit of the row's two words, and cells that touch in a column hold the same bit of words two addresses apart.
+The macro holds 256 rows of 128 bit cells. Its column multiplexer is 2, so address bit 0 selects the column within a pair and bits 8 to 1 the row. The two cells of data bit d sit side by side in columns 2d and 2d+1. The datasheet's scrambling mirrors the left half of the array (bits 0 to 31) against the right half (bits 32 to 63) and inverts the row address, so the cell of bit d of word a lies in row (not a[8:1]), column 2d+1-a[0] for d below 32 and column 2d+a[0] for the rest. In a row each cell therefore touches the same bit of the row's other word on one side and the next bit of the other word on the other side, except at the mirror line, where bits 31 and 32 of the even word touch. Cells that touch in a column hold the same bit of words two addresses apart.
 
 The solid background B(a) is zero in every bit. The checkerboard background C(a) holds a[0] xor a[1] in bits 31 to 0 and its inverse in bits 63 to 32, so that every cell holds the opposite of each neighbour in its row and in its column. With a column multiplexer of 2, a pattern built only from the bit index and a[0] would give vertically adjacent cells equal values.
 
@@ -567,13 +567,13 @@ The reference model (``model/c2c_mbist.py``) gives the expected value of every r
    * - address
      - address a2 reaches word a1: reads and writes of a2 go to word a1, and word a2 is never reached
    * - horizontal coupling
-     - a write that changes cell (a xor 1, d) from 0 to 1, its neighbour in the row, inverts cell (a, d)
+     - a write that changes cell (a xor 1, d), one of its two neighbours in the row, from 0 to 1 inverts cell (a, d)
    * - vertical coupling
-     - cell (a, d) is pulled to the value of its neighbours in the column, cells (a-2, d) and (a+2, d), whenever both hold the opposite of its own value
+     - cell (a, d) is pulled to the value of its neighbours in the column, cells (a-2, d) and (a+2, d), whenever both hold the opposite of its own value, judged after every write
    * - mask
      - bit d of every word ignores its mask: a write with the bit's mask at 0 writes it anyway
 
-A pair of cells can be in any of its four states when March C- reads one of them, whatever the background, so every fault between two cells is found with the solid background alone. In a March element, though, the cells before the current address hold the new value and those after it the old one, so with the solid background a cell never has both neighbours in its column at the opposite value. Only the checkerboard leaves every cell in that state, so the vertical coupling fault is found only in the checkerboard half of the run. A stuck-at or transition fault that the power-up state of the cell leaves unseen in element 1 is found later in the run, and the model gives the element from the cell's state at the start of the run.
+A pair of cells can be in any of its four states when March C- reads one of them, whatever the background, so every fault between two cells is found with the solid background alone. In a March element, though, the cells before the current address hold the new value and those after it the old one, so with the solid background a cell never has both neighbours in its column at the opposite value. Only the checkerboard leaves every cell in that state, so the vertical coupling fault is found only in the checkerboard half of the run. Only a transition-down fault depends on the cell's state at the start of the run: from 1 it is found in element 1, from 0 in element 3. A stuck-at-1 fault is found in element 1, and stuck-at-0 and transition-up faults in element 2.
 
 Clocking, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
