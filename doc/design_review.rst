@@ -141,7 +141,7 @@ The last column names the bench run, assertion, check or run record that covers 
      - serious
      - A start is taken only with the datapath idle: CTRL.enable 0, the last output row finished, the write buffer empty and no write pending. ``pix_ready`` stays low from the accepted start until the guard cycles after the run.
      - bench run ``mbist_rules``: enable cleared mid-swath at full input rate and starts swept across the rise of MBIST.ready, ERROR before it and taken from it on
-   * - The checkerboard inverted bit i of word a where i[0] xor a[0] is 1. With the column select in the low address bit and the row in the upper bits, the pattern never depends on the row, so vertically adjacent cells always hold equal data and coupling between rows is never tested with opposite values.
+   * - The checkerboard inverted bit i of word a where i[0] xor a[0] is 1. With the column select in the low address bit and the row in the upper bits, the pattern never depends on the row, so vertically adjacent cells always hold equal data and coupling between rows is never tested with opposite values. About half of the cells that touch in a row hold equal data too.
      - minor
      - The checkerboard is derived from the datasheet's address and column scrambling, so that every cell holds the opposite of its neighbours in its row and in its column (the design plan, section Memory test, Backgrounds).
      - bench run ``mbist_faults``: a coupling fault between vertically adjacent cells, which only the checkerboard half of the run finds
