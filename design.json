@@ -6,6 +6,8 @@
     "rtl/c2c_reset_sync.sv",
     "rtl/c2c_clock_gate.sv",
     "rtl/c2c_sram.sv",
+    "rtl/c2c_mbist.sv",
+    "rtl/c2c_mbist_collar.sv",
     "rtl/c2c_ahb_slave.sv",
     "rtl/c2c_regfile.sv",
     "rtl/c2c_control.sv",

@@ -59,7 +59,7 @@ module c2c_ahb_slave #(
   // address decode
   assign select = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign aligned_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
-  assign mapped = ahb_haddr[11:2] <= 10'd8 || ahb_haddr[11:7] == 5'b00010;
+  assign mapped = ahb_haddr[11:2] <= 10'd10 || ahb_haddr[11:7] == 5'b00010;
   assign identity_access = ahb_haddr[11:2] == 10'd0;
   assign identity_read = ahb_hreadyout && select && aligned_word && identity_access && !ahb_hwrite;
 

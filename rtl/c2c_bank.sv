@@ -4,6 +4,7 @@ module c2c_bank #(
     input  logic         clk,
     input  logic         core_rst_n,
     input  logic         scan_en,
+    input  logic         test_mode,
     input  logic [1:0]   slot,
     input  logic         read_forward,
     input  logic         read_back,
@@ -19,7 +20,17 @@ module c2c_bank #(
     input  logic [6:0]   center_row,
     output logic [31:0]  forward_pixels,
     output logic [31:0]  back_pixels,
-    output logic [31:0]  center_pixels
+    output logic [31:0]  center_pixels,
+    input  logic         mbist_busy,
+    input  logic         mbist_enable,
+    input  logic         mbist_read,
+    input  logic         mbist_write,
+    input  logic [8:0]   mbist_address,
+    input  logic         mbist_checker,
+    input  logic         mbist_invert,
+    input  logic [1:0]   mbist_mask,
+    output logic [1:0]   mbist_failed,
+    output logic [1:0][5:0] mbist_failing_bit
 );
 
     logic [4:0]  forward_bank_row;
@@ -59,6 +70,23 @@ module c2c_bank #(
     logic [63:0] center_north;
     logic [63:0] center_south;
 
+    logic        north_bist_enable;
+    logic        north_bist_memory_enable;
+    logic        north_bist_write;
+    logic        north_bist_read;
+    logic [8:0]  north_bist_address;
+    logic [63:0] north_bist_data;
+    logic [63:0] north_bist_mask;
+    logic        north_bist_capture;
+    logic        south_bist_enable;
+    logic        south_bist_memory_enable;
+    logic        south_bist_write;
+    logic        south_bist_read;
+    logic [8:0]  south_bist_address;
+    logic [63:0] south_bist_data;
+    logic [63:0] south_bist_mask;
+    logic        south_bist_capture;
+
     // rows of this bank for the next center row
     // of the four tap rows from base on, the one in this bank lies in the bank row of
     // base + 3 - BANK
@@ -95,6 +123,8 @@ module c2c_bank #(
     // address registers
     // each macro has its own copy, so that both can sit at the pins of macros on opposite
     // edges of the block
+    // A memory test run holds the functional enables low, even though the start is taken
+    // only while no access is due.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             north_enable <= 1'b0;
@@ -103,9 +133,9 @@ module c2c_bank #(
             south_write <= 1'b0;
             access_slot <= '0;
         end else begin
-            north_enable <= access;
+            north_enable <= access && !mbist_busy;
             north_write <= write_here;
-            south_enable <= access;
+            south_enable <= access && !mbist_busy;
             south_write <= write_here;
             access_slot <= slot;
         end
@@ -117,23 +147,91 @@ module c2c_bank #(
     end
 
     c2c_sram u_north (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .enable       (north_enable),
-        .write_enable (north_write),
-        .address      (north_address),
-        .write_data   (write_data[63:0]),
-        .read_data    (north_data)
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .enable             (north_enable),
+        .write_enable       (north_write),
+        .address            (north_address),
+        .write_data         (write_data[63:0]),
+        .read_data          (north_data),
+        .bist_enable        (north_bist_enable),
+        .bist_memory_enable (north_bist_memory_enable),
+        .bist_write         (north_bist_write),
+        .bist_read          (north_bist_read),
+        .bist_address       (north_bist_address),
+        .bist_data          (north_bist_data),
+        .bist_mask          (north_bist_mask)
     );
 
     c2c_sram u_south (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .enable       (south_enable),
-        .write_enable (south_write),
-        .address      (south_address),
-        .write_data   (write_data[127:64]),
-        .read_data    (south_data)
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .enable             (south_enable),
+        .write_enable       (south_write),
+        .address            (south_address),
+        .write_data         (write_data[127:64]),
+        .read_data          (south_data),
+        .bist_enable        (south_bist_enable),
+        .bist_memory_enable (south_bist_memory_enable),
+        .bist_write         (south_bist_write),
+        .bist_read          (south_bist_read),
+        .bist_address       (south_bist_address),
+        .bist_data          (south_bist_data),
+        .bist_mask          (south_bist_mask)
+    );
+
+    // memory test collars
+    // each compares the word in the center capture register of its macro
+    c2c_mbist_collar u_north_collar (
+        .clk                (clk),
+        .core_rst_n         (core_rst_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .run                (mbist_busy),
+        .command_enable     (mbist_enable),
+        .command_read       (mbist_read),
+        .command_write      (mbist_write),
+        .command_address    (mbist_address),
+        .command_checker    (mbist_checker),
+        .command_invert     (mbist_invert),
+        .command_mask       (mbist_mask),
+        .captured           (center_north),
+        .bist_enable        (north_bist_enable),
+        .bist_memory_enable (north_bist_memory_enable),
+        .bist_write         (north_bist_write),
+        .bist_read          (north_bist_read),
+        .bist_address       (north_bist_address),
+        .bist_data          (north_bist_data),
+        .bist_mask          (north_bist_mask),
+        .capture            (north_bist_capture),
+        .failed             (mbist_failed[0]),
+        .failing_bit        (mbist_failing_bit[0])
+    );
+
+    c2c_mbist_collar u_south_collar (
+        .clk                (clk),
+        .core_rst_n         (core_rst_n),
+        .scan_en            (scan_en),
+        .test_mode          (test_mode),
+        .run                (mbist_busy),
+        .command_enable     (mbist_enable),
+        .command_read       (mbist_read),
+        .command_write      (mbist_write),
+        .command_address    (mbist_address),
+        .command_checker    (mbist_checker),
+        .command_invert     (mbist_invert),
+        .command_mask       (mbist_mask),
+        .captured           (center_south),
+        .bist_enable        (south_bist_enable),
+        .bist_memory_enable (south_bist_memory_enable),
+        .bist_write         (south_bist_write),
+        .bist_read          (south_bist_read),
+        .bist_address       (south_bist_address),
+        .bist_data          (south_bist_data),
+        .bist_mask          (south_bist_mask),
+        .capture            (south_bist_capture),
+        .failed             (mbist_failed[1]),
+        .failing_bit        (mbist_failing_bit[1])
     );
 
     // capture enables, one cycle after the access
@@ -150,12 +248,13 @@ module c2c_bank #(
     end
 
     // capture registers
+    // the center gates also open for each read of a memory test
     c2c_clock_gate u_forward_north_gate (.clk(clk), .enable(forward_capture), .scan_en(scan_en), .gated_clk(forward_north_clk));
     c2c_clock_gate u_forward_south_gate (.clk(clk), .enable(forward_capture), .scan_en(scan_en), .gated_clk(forward_south_clk));
     c2c_clock_gate u_back_north_gate (.clk(clk), .enable(back_capture), .scan_en(scan_en), .gated_clk(back_north_clk));
     c2c_clock_gate u_back_south_gate (.clk(clk), .enable(back_capture), .scan_en(scan_en), .gated_clk(back_south_clk));
-    c2c_clock_gate u_center_north_gate (.clk(clk), .enable(center_capture), .scan_en(scan_en), .gated_clk(center_north_clk));
-    c2c_clock_gate u_center_south_gate (.clk(clk), .enable(center_capture), .scan_en(scan_en), .gated_clk(center_south_clk));
+    c2c_clock_gate u_center_north_gate (.clk(clk), .enable(center_capture || north_bist_capture), .scan_en(scan_en), .gated_clk(center_north_clk));
+    c2c_clock_gate u_center_south_gate (.clk(clk), .enable(center_capture || south_bist_capture), .scan_en(scan_en), .gated_clk(center_south_clk));
 
     always_ff @(posedge forward_north_clk) forward_north <= north_data;
     always_ff @(posedge forward_south_clk) forward_south <= south_data;

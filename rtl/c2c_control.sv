@@ -36,7 +36,19 @@ module c2c_control #(
     input  logic [6:0]  correction,
     input  logic [17:0] rowsum,
     input  logic [15:0] rowcount,
-    input  logic [8:0]  nonzero
+    input  logic [8:0]  nonzero,
+    input  logic        row_idle,
+    input  logic        buffer_idle,
+    output logic        mbist_busy,
+    output logic        mbist_enable,
+    output logic        mbist_read,
+    output logic        mbist_write,
+    output logic [8:0]  mbist_address,
+    output logic        mbist_checker,
+    output logic        mbist_invert,
+    output logic [1:0]  mbist_mask,
+    input  logic [7:0]  mbist_failed,
+    input  logic [7:0][5:0] mbist_failing_bit
 );
 
   logic core_active;
@@ -50,6 +62,14 @@ module c2c_control #(
   logic acknowledge_synchronized;
   logic [31:0] response_data;
   logic response_error;
+  logic mbist_start;
+  logic mbist_done;
+  logic mbist_fail;
+  logic [7:0] mbist_failing_macros;
+  logic [2:0] mbist_first_macro;
+  logic [3:0] mbist_first_element;
+  logic [8:0] mbist_first_address;
+  logic [5:0] mbist_first_bit;
 
   // core reset as seen from the fabric clock
   c2c_reset_sync u_core_reset_view (
@@ -137,7 +157,42 @@ module c2c_control #(
       .correction     (correction),
       .rowsum         (rowsum),
       .rowcount       (rowcount),
-      .nonzero        (nonzero)
+      .nonzero        (nonzero),
+      .row_idle       (row_idle),
+      .buffer_idle    (buffer_idle),
+      .mbist_start    (mbist_start),
+      .mbist_busy     (mbist_busy),
+      .mbist_done     (mbist_done),
+      .mbist_fail     (mbist_fail),
+      .mbist_failing_macros(mbist_failing_macros),
+      .mbist_first_macro(mbist_first_macro),
+      .mbist_first_element(mbist_first_element),
+      .mbist_first_address(mbist_first_address),
+      .mbist_first_bit(mbist_first_bit)
+  );
+
+  c2c_mbist u_mbist (
+      .clk            (clk),
+      .core_rst_n     (core_rst_n),
+      .scan_en        (scan_en),
+      .start          (mbist_start),
+      .busy           (mbist_busy),
+      .done           (mbist_done),
+      .fail           (mbist_fail),
+      .failing_macros (mbist_failing_macros),
+      .first_macro    (mbist_first_macro),
+      .first_element  (mbist_first_element),
+      .first_address  (mbist_first_address),
+      .first_bit      (mbist_first_bit),
+      .command_enable (mbist_enable),
+      .command_read   (mbist_read),
+      .command_write  (mbist_write),
+      .command_address(mbist_address),
+      .command_checker(mbist_checker),
+      .command_invert (mbist_invert),
+      .command_mask   (mbist_mask),
+      .collar_failed  (mbist_failed),
+      .collar_bit     (mbist_failing_bit)
   );
 
 endmodule

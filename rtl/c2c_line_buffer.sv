@@ -2,6 +2,7 @@ module c2c_line_buffer (
     input  logic            clk,
     input  logic            core_rst_n,
     input  logic            scan_en,
+    input  logic            test_mode,
     input  logic [1:0]      slot,
     input  logic            read_forward,
     input  logic            read_back,
@@ -17,13 +18,24 @@ module c2c_line_buffer (
     input  logic [6:0]      center_row,
     output logic [3:0][31:0] forward_pixels,
     output logic [3:0][31:0] back_pixels,
-    output logic [3:0][31:0] center_pixels
+    output logic [3:0][31:0] center_pixels,
+    input  logic            mbist_busy,
+    input  logic            mbist_enable,
+    input  logic            mbist_read,
+    input  logic            mbist_write,
+    input  logic [8:0]      mbist_address,
+    input  logic            mbist_checker,
+    input  logic            mbist_invert,
+    input  logic [1:0]      mbist_mask,
+    output logic [7:0]      mbist_failed,
+    output logic [7:0][5:0] mbist_failing_bit
 );
 
     c2c_bank #(.BANK(2'd0)) u_bank0 (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .slot           (slot),
         .read_forward   (read_forward),
         .read_back      (read_back),
@@ -39,13 +51,24 @@ module c2c_line_buffer (
         .center_row     (center_row),
         .forward_pixels (forward_pixels[0]),
         .back_pixels    (back_pixels[0]),
-        .center_pixels  (center_pixels[0])
+        .center_pixels  (center_pixels[0]),
+        .mbist_busy     (mbist_busy),
+        .mbist_enable   (mbist_enable),
+        .mbist_read     (mbist_read),
+        .mbist_write    (mbist_write),
+        .mbist_address  (mbist_address),
+        .mbist_checker  (mbist_checker),
+        .mbist_invert   (mbist_invert),
+        .mbist_mask     (mbist_mask),
+        .mbist_failed   (mbist_failed[1:0]),
+        .mbist_failing_bit(mbist_failing_bit[1:0])
     );
 
     c2c_bank #(.BANK(2'd1)) u_bank1 (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .slot           (slot),
         .read_forward   (read_forward),
         .read_back      (read_back),
@@ -61,13 +84,24 @@ module c2c_line_buffer (
         .center_row     (center_row),
         .forward_pixels (forward_pixels[1]),
         .back_pixels    (back_pixels[1]),
-        .center_pixels  (center_pixels[1])
+        .center_pixels  (center_pixels[1]),
+        .mbist_busy     (mbist_busy),
+        .mbist_enable   (mbist_enable),
+        .mbist_read     (mbist_read),
+        .mbist_write    (mbist_write),
+        .mbist_address  (mbist_address),
+        .mbist_checker  (mbist_checker),
+        .mbist_invert   (mbist_invert),
+        .mbist_mask     (mbist_mask),
+        .mbist_failed   (mbist_failed[3:2]),
+        .mbist_failing_bit(mbist_failing_bit[3:2])
     );
 
     c2c_bank #(.BANK(2'd2)) u_bank2 (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .slot           (slot),
         .read_forward   (read_forward),
         .read_back      (read_back),
@@ -83,13 +117,24 @@ module c2c_line_buffer (
         .center_row     (center_row),
         .forward_pixels (forward_pixels[2]),
         .back_pixels    (back_pixels[2]),
-        .center_pixels  (center_pixels[2])
+        .center_pixels  (center_pixels[2]),
+        .mbist_busy     (mbist_busy),
+        .mbist_enable   (mbist_enable),
+        .mbist_read     (mbist_read),
+        .mbist_write    (mbist_write),
+        .mbist_address  (mbist_address),
+        .mbist_checker  (mbist_checker),
+        .mbist_invert   (mbist_invert),
+        .mbist_mask     (mbist_mask),
+        .mbist_failed   (mbist_failed[5:4]),
+        .mbist_failing_bit(mbist_failing_bit[5:4])
     );
 
     c2c_bank #(.BANK(2'd3)) u_bank3 (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .slot           (slot),
         .read_forward   (read_forward),
         .read_back      (read_back),
@@ -105,7 +150,17 @@ module c2c_line_buffer (
         .center_row     (center_row),
         .forward_pixels (forward_pixels[3]),
         .back_pixels    (back_pixels[3]),
-        .center_pixels  (center_pixels[3])
+        .center_pixels  (center_pixels[3]),
+        .mbist_busy     (mbist_busy),
+        .mbist_enable   (mbist_enable),
+        .mbist_read     (mbist_read),
+        .mbist_write    (mbist_write),
+        .mbist_address  (mbist_address),
+        .mbist_checker  (mbist_checker),
+        .mbist_invert   (mbist_invert),
+        .mbist_mask     (mbist_mask),
+        .mbist_failed   (mbist_failed[7:6]),
+        .mbist_failing_bit(mbist_failing_bit[7:6])
     );
 
 endmodule

@@ -19,7 +19,8 @@ module c2c_pixel_input (
     output logic [7:0]   swath_start_row,
     output logic [7:0]   stored_end,
     output logic         set_framing,
-    output logic         set_overrun
+    output logic         set_overrun,
+    output logic         buffer_idle
 );
 
     logic        port_valid;
@@ -196,6 +197,9 @@ module c2c_pixel_input (
             write_issued <= write_request;
         end
     end
+
+    // write_issued falls at the edge at which the macro samples the last write
+    assign buffer_idle = count == 3'd0 && !write_issued;
 
     c2c_clock_gate u_group_gate (
         .clk       (clk),

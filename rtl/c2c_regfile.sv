@@ -24,7 +24,18 @@ module c2c_regfile (
     input  logic [6:0]  correction,
     input  logic [17:0] rowsum,
     input  logic [15:0] rowcount,
-    input  logic [8:0]  nonzero
+    input  logic [8:0]  nonzero,
+    input  logic        row_idle,
+    input  logic        buffer_idle,
+    output logic        mbist_start,
+    input  logic        mbist_busy,
+    input  logic        mbist_done,
+    input  logic        mbist_fail,
+    input  logic [7:0]  mbist_failing_macros,
+    input  logic [2:0]  mbist_first_macro,
+    input  logic [3:0]  mbist_first_element,
+    input  logic [8:0]  mbist_first_address,
+    input  logic [5:0]  mbist_first_bit
 );
 
   // word index of each register, with bit 5 selecting the coefficient table
@@ -36,6 +47,8 @@ module c2c_regfile (
   localparam logic [5:0] ROWSUM = 6'd6;
   localparam logic [5:0] ROWCOUNT = 6'd7;
   localparam logic [5:0] NONZERO = 6'd8;
+  localparam logic [5:0] MBIST = 6'd9;
+  localparam logic [5:0] MBIST_FAIL = 6'd10;
 
   logic [2:0] status;
   logic request_seen;
@@ -47,6 +60,7 @@ module c2c_regfile (
   logic rejected;
   logic [2:0] status_clear;
   logic [31:0] register_value;
+  logic mbist_ready;
   logic pitch_clk;
   logic gain_clk;
   logic response_clk;
@@ -67,11 +81,21 @@ module c2c_regfile (
     rejected = 1'b0;
     if (coef_select)
       rejected = cfg_enable;
+    else if (request_index == CTRL)
+      rejected = request_data[0] && mbist_busy;
     else if (request_index == PITCH)
       rejected = !pitch_valid;
     else if (request_index == GAIN)
       rejected = !gain_valid;
+    else if (request_index == MBIST)
+      rejected = request_data[0] && !mbist_ready;
   end
+
+  // memory test start
+  // The datapath is idle once the frames of the last row have ended, which is after its
+  // last output beat, and the write buffer has no word left and no write in flight.
+  assign mbist_ready = !mbist_busy && !cfg_enable && row_idle && buffer_idle;
+  assign mbist_start = write && request_index == MBIST && request_data[0] && mbist_ready;
 
   // configuration
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -79,7 +103,7 @@ module c2c_regfile (
       cfg_enable <= 1'b0;
       cfg_track <= 1'b0;
       cfg_chain_head <= 1'b0;
-    end else if (write && request_index == CTRL) begin
+    end else if (write && request_index == CTRL && !rejected) begin
       cfg_enable <= request_data[0];
       cfg_track <= request_data[1];
       cfg_chain_head <= request_data[2];
@@ -150,6 +174,10 @@ module c2c_regfile (
         register_value = {16'd0, rowcount};
       NONZERO:
         register_value = {23'd0, nonzero};
+      MBIST:
+        register_value = {16'd0, mbist_failing_macros, 4'd0, mbist_ready, mbist_fail, mbist_done, mbist_busy};
+      MBIST_FAIL:
+        register_value = {2'd0, mbist_first_bit, 7'd0, mbist_first_address, mbist_first_element, 1'b0, mbist_first_macro};
       default:
         register_value = coef_select ? coef_read_data : 32'd0;
     endcase

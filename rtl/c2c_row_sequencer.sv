@@ -32,7 +32,8 @@ module c2c_row_sequencer (
     output logic              beat_last,
     output logic              row_swath_first,
     output logic [1:0]        row_tag,
-    output logic signed [6:0] correction
+    output logic signed [6:0] correction,
+    output logic              row_idle
 );
 
     localparam logic [4:0] READ_FRAMES = 5'd16;
@@ -102,6 +103,7 @@ module c2c_row_sequencer (
     assign read_forward = reading && slot == 2'd0;
     assign read_back = reading && slot == 2'd1;
     assign read_center = reading && slot == 2'd2;
+    assign row_idle = frame == IDLE;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin

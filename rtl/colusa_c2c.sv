@@ -64,6 +64,19 @@ module colusa_c2c #(
     logic signed [17:0]        rowsum;
     logic [15:0]               rowcount;
     logic [8:0]                nonzero;
+    logic                      row_idle;
+    logic                      buffer_idle;
+
+    logic                      mbist_busy;
+    logic                      mbist_enable;
+    logic                      mbist_read;
+    logic                      mbist_write;
+    logic [8:0]                mbist_address;
+    logic                      mbist_checker;
+    logic                      mbist_invert;
+    logic [1:0]                mbist_mask;
+    logic [7:0]                mbist_failed;
+    logic [7:0][5:0]           mbist_failing_bit;
 
     logic [1:0]                slot;
     logic                      read_forward;
@@ -158,7 +171,19 @@ module colusa_c2c #(
         .correction      (correction),
         .rowsum          (rowsum),
         .rowcount        (rowcount),
-        .nonzero         (nonzero)
+        .nonzero         (nonzero),
+        .row_idle        (row_idle),
+        .buffer_idle     (buffer_idle),
+        .mbist_busy      (mbist_busy),
+        .mbist_enable    (mbist_enable),
+        .mbist_read      (mbist_read),
+        .mbist_write     (mbist_write),
+        .mbist_address   (mbist_address),
+        .mbist_checker   (mbist_checker),
+        .mbist_invert    (mbist_invert),
+        .mbist_mask      (mbist_mask),
+        .mbist_failed    (mbist_failed),
+        .mbist_failing_bit (mbist_failing_bit)
     );
 
     c2c_pixel_input u_pixel_input (
@@ -182,7 +207,8 @@ module colusa_c2c #(
         .swath_start_row (swath_start_row),
         .stored_end      (stored_end),
         .set_framing     (set_framing),
-        .set_overrun     (set_overrun)
+        .set_overrun     (set_overrun),
+        .buffer_idle     (buffer_idle)
     );
 
     c2c_row_sequencer u_row_sequencer (
@@ -219,13 +245,15 @@ module colusa_c2c #(
         .beat_last                (beat_last),
         .row_swath_first          (row_swath_first),
         .row_tag                  (row_tag),
-        .correction               (correction)
+        .correction               (correction),
+        .row_idle                 (row_idle)
     );
 
     c2c_line_buffer u_line_buffer (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
         .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .slot           (slot),
         .read_forward   (read_forward),
         .read_back      (read_back),
@@ -241,7 +269,17 @@ module colusa_c2c #(
         .center_row     (center_row),
         .forward_pixels (forward_pixels),
         .back_pixels    (back_pixels),
-        .center_pixels  (center_pixels)
+        .center_pixels  (center_pixels),
+        .mbist_busy     (mbist_busy),
+        .mbist_enable   (mbist_enable),
+        .mbist_read     (mbist_read),
+        .mbist_write    (mbist_write),
+        .mbist_address  (mbist_address),
+        .mbist_checker  (mbist_checker),
+        .mbist_invert   (mbist_invert),
+        .mbist_mask     (mbist_mask),
+        .mbist_failed   (mbist_failed),
+        .mbist_failing_bit (mbist_failing_bit)
     );
 
     c2c_coef_table u_coef_table (
