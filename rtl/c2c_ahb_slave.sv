@@ -52,6 +52,7 @@ module c2c_ahb_slave #(
   logic identity_read;
   logic finished;
   logic finished_read;
+  logic phase_load;
   logic phase_clk;
   logic request_clk;
   logic data_clk;
@@ -126,9 +127,14 @@ module c2c_ahb_slave #(
   end
 
   // address phase
+  // The enable is decoded from the address phase alone, as the cases of state_next that
+  // lead to CAPTURE are, because a decode of state_next let synthesis route the core's
+  // response error, a crossing, to this gate.
+  assign phase_load = (state == IDLE || state == ERROR_SECOND) && select && aligned_word && mapped && !identity_access && core_ready;
+
   c2c_clock_gate u_phase_gate (
       .clk      (hclk),
-      .enable   (state_next == CAPTURE),
+      .enable   (phase_load),
       .scan_en  (scan_en),
       .gated_clk(phase_clk)
   );

@@ -122,23 +122,30 @@ module c2c_mbist_collar (
     end
 
     // compare with the bank's capture register
+    // the lowest failing bit is found in each byte and in the first failing byte at once,
+    // which keeps the compare within its one cycle
+    function automatic logic [2:0] lowest_in_byte(input logic [7:0] bits);
+        logic [3:0] nibble;
+        logic [1:0] pair;
+        lowest_in_byte[2] = bits[3:0] == '0;
+        nibble = lowest_in_byte[2] ? bits[7:4] : bits[3:0];
+        lowest_in_byte[1] = nibble[1:0] == '0;
+        pair = lowest_in_byte[1] ? nibble[3:2] : nibble[1:0];
+        lowest_in_byte[0] = !pair[0];
+    endfunction
+
     function automatic logic [5:0] lowest(input logic [63:0] bits);
-        logic [31:0] half;
-        logic [15:0] quarter;
-        logic [7:0]  eighth;
-        logic [3:0]  nibble;
-        logic [1:0]  pair;
-        lowest[5] = bits[31:0] == '0;
-        half = lowest[5] ? bits[63:32] : bits[31:0];
-        lowest[4] = half[15:0] == '0;
-        quarter = lowest[4] ? half[31:16] : half[15:0];
-        lowest[3] = quarter[7:0] == '0;
-        eighth = lowest[3] ? quarter[15:8] : quarter[7:0];
-        lowest[2] = eighth[3:0] == '0;
-        nibble = lowest[2] ? eighth[7:4] : eighth[3:0];
-        lowest[1] = nibble[1:0] == '0;
-        pair = lowest[1] ? nibble[3:2] : nibble[1:0];
-        lowest[0] = !pair[0];
+        logic [7:0] failing_byte;
+        logic [7:0] first_byte;
+        failing_byte = '0;
+        for (int b = 0; b < 8; b++) begin
+            failing_byte[b] = bits[8*b +: 8] != '0;
+        end
+        lowest = '0;
+        for (int b = 0; b < 8; b++) begin
+            first_byte[b] = failing_byte[b] && (failing_byte & 8'((1 << b) - 1)) == '0;
+            lowest = lowest | (first_byte[b] ? {3'(b), lowest_in_byte(bits[8*b +: 8])} : 6'd0);
+        end
     endfunction
 
     assign expected = {{32{compare_high}}, {32{compare_low}}} ^ {32{1'b0, compare_flip}};
