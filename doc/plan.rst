@@ -281,9 +281,9 @@ A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed
 Clock gating
 ------------
 
-Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%).
+Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%). The memory test of release 2.0 adds 10 gates and 380 flip-flops, all of them gated.
 
-The 62 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
+The 72 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
 
 The enables of the coefficient words, PITCH and GAIN are decoded from the index and direction that the fabric side holds during an access. These registers have no reset, so a fabric reset cannot change an enable while the core uses it, and the crossing bound of section Clocks, resets and modes also covers their gating checks.
 
@@ -302,7 +302,7 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - forward, back and center capture registers
      - 1,536
      - 24
-     - read of the bank in the slot, one cycle later
+     - read of the bank in the slot, one cycle later, or for the center registers a read of the memory test
      - 16 of 76 cycles forward and back, 16 of 76 center in the center row's bank
    * - ``c2c_bank``
      - bank rows of the next center row
@@ -394,6 +394,24 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - 3
      - address phase of a core register access; its first data-phase cycle; the same for a write
      - none while running
+   * - ``c2c_mbist``
+     - run state, March counters, command, delayed element and address, fail flags, busy and done
+     - 102
+     - 1
+     - accepted start, or busy
+     - none while running, every cycle of a memory test run
+   * - ``c2c_mbist``
+     - first failure
+     - 22
+     - 1
+     - accepted start, or the first failing read of a run
+     - none while running, once a run
+   * - ``c2c_mbist_collar``
+     - BIST port registers, capture strobe, expected word, compare result
+     - 256
+     - 8
+     - busy
+     - none while running, every cycle of a memory test run
 
 The other registers stay on the free clock.
 
@@ -460,6 +478,10 @@ Release 2.0 adds an at-speed test of the eight SRAMs, started and read over AHB-
 The controller sends all eight collars the same command in every cycle: the operation (none, read or write), the address, the background (solid or checkerboard), the data polarity and the mask step. Each collar registers the command once and drives the macro's BIST pins from those registers, so the long wires to the far macros get a whole cycle. The 64 data and mask bits are expanded from the few command bits by gates after the registers, so no 64-bit bus crosses the die. All eight macros run in lockstep, one operation a cycle.
 
 Read data is compared after the bank's center capture register, never at A_DOUT, so the read path keeps its logic and load. During a run the clock gates of the center capture registers also open for each read of the test. One cycle after the capture the collar registers whether the word differs from the expected one and the lowest differing bit. The controller keeps a sticky fail flag for each macro and the first failure of the run.
+
+A command is registered in the controller and again in the collar, so it reaches the macro pins two edges after the controller decides it. The collar keeps the expected word of a read as three bits (the two halves and the element 12 inversion) for the two cycles to the compare. The controller keeps the element and address of every command for five edges, until the compare result of that read reaches it, and loads the first failure from those copies. In element 12 the data pins carry the whole word, the inverse of C(a) for the first write and C(a) for the second, so a bit that ignores its mask takes the other value.
+
+The start rule reads the idle state of the datapath from three places. The row sequencer's frame count must be back at idle, which it reaches after the three tail frames of the last row, four cycles after the row's last output beat. The write buffer must hold no word and the last bank write must have been sampled by its macro (``write_issued`` low). CTRL.enable must be 0, so no row can start and no write can be requested. Together these leave no functional access due in the cycle of the start, so A_MEN is low at edge 1. From edge 2 on, the banks also hold their functional enables low for as long as busy is high.
 
 Backgrounds
 ~~~~~~~~~~~
@@ -578,7 +600,7 @@ A pair of cells can be in any of its four states when March C- reads one of them
 Clocking, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The controller and collar registers are scan flip-flops in the existing nine chains. Their clocks are gated off while no run is in progress, and the gates open from the accepted start until busy falls. The per-macro fail flags and the first failure are held behind their gate until the next accepted start or a core reset. The core reset clears the controller and the collars, and A_BIST_EN and the BIST enables with them, so a run ends at once and its results read as not run. A fabric reset alone does not reach them.
+The controller and collar registers are scan flip-flops in the existing nine chains. Their clocks are gated off while no run is in progress, and the gates open from the accepted start until busy falls. The collars' gates follow busy itself and so open one cycle after the controller's, when the first command reaches them. The per-macro fail flags and the first failure are held behind their gate until the next accepted start or a core reset. The core reset clears the controller and the collars, and A_BIST_EN and the BIST enables with them, so a run ends at once and its results read as not run. A fabric reset alone does not reach them.
 
 ``test_mode`` holds A_BIST_EN low and ``scan_en`` holds A_BIST_MEN low, so scan never runs a macro from its BIST port or writes it while shifting.
 
