@@ -63,6 +63,7 @@ module c2c_mbist (
         last_step = 1'b1;
         case (element)
             4'd0, 4'd6: begin
+                // w0 alone
             end
             4'd1, 4'd7, 4'd3, 4'd9: begin
                 down = element == 4'd3 || element == 4'd9;
