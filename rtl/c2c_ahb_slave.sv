@@ -52,6 +52,7 @@ module c2c_ahb_slave #(
   logic identity_read;
   logic finished;
   logic finished_read;
+  logic phase_load;
   logic phase_clk;
   logic request_clk;
   logic data_clk;
@@ -59,7 +60,7 @@ module c2c_ahb_slave #(
   // address decode
   assign select = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign aligned_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
-  assign mapped = ahb_haddr[11:2] <= 10'd8 || ahb_haddr[11:7] == 5'b00010;
+  assign mapped = ahb_haddr[11:2] <= 10'd10 || ahb_haddr[11:7] == 5'b00010;
   assign identity_access = ahb_haddr[11:2] == 10'd0;
   assign identity_read = ahb_hreadyout && select && aligned_word && identity_access && !ahb_hwrite;
 
@@ -126,9 +127,14 @@ module c2c_ahb_slave #(
   end
 
   // address phase
+  // The enable is decoded from the address phase alone, as the cases of state_next that
+  // lead to CAPTURE are, because a decode of state_next let synthesis route the core's
+  // response error, a crossing, to this gate.
+  assign phase_load = (state == IDLE || state == ERROR_SECOND) && select && aligned_word && mapped && !identity_access && core_ready;
+
   c2c_clock_gate u_phase_gate (
       .clk      (hclk),
-      .enable   (state_next == CAPTURE),
+      .enable   (phase_load),
       .scan_en  (scan_en),
       .gated_clk(phase_clk)
   );
