@@ -279,7 +279,7 @@ Registers
    * - 0x024
      - MBIST
      - read, write
-     - 0
+     - 0x00000008 (ready)
      - memory test start and status (section Memory test), release 2.0 only
    * - 0x028
      - MBIST_FAIL
@@ -388,7 +388,7 @@ During a run the block's datapath is idle. A CTRL write that sets enable gets ER
 
 A run leaves the line buffer contents undefined, as a core reset does. The next swath starts with ``pix_sof`` after CTRL.enable is set, and gives the same outputs as the same swath after a core reset.
 
-A core reset stops a run at once. Busy, done, fail, the failing macros and MBIST_FAIL are cleared, so the results read as not run, and the word being accessed may be corrupted, which is allowed because the contents are undefined after a core reset. A fabric reset alone does not stop a run. Its accesses resume after the reset as given under Clocks and resets, and the result of the run can be read afterwards.
+A core reset stops a run at once. Busy, done, fail, the failing macros and MBIST_FAIL are cleared, so the results read as not run and MBIST reads 0x00000008 (ready alone), and the word being accessed may be corrupted, which is allowed because the contents are undefined after a core reset. A fabric reset alone does not stop a run. Its accesses resume after the reset as given under Clocks and resets, and the result of the run can be read afterwards.
 
 In scan test ``test_mode`` holds the macros' A_BIST_EN low and ``scan_en`` holds A_BIST_MEN low, so scan never runs a macro from its BIST port or writes it while shifting.
 
@@ -433,7 +433,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - register read during a run
      - Done with the usual wait states. MBIST shows the run's state in the core cycle that samples the read.
    * - core reset in the first cycle of a run, or later in it
-     - The run stops, and MBIST and MBIST_FAIL read zero.
+     - The run stops. MBIST reads 0x00000008, with only ready set, and MBIST_FAIL reads zero.
    * - fabric reset in the first cycle of a run, or later in it
      - The run goes on to its end, and its result can be read after the reset.
    * - pixel word offered during a run
