@@ -78,8 +78,19 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 
 place: $(BUILD)/3_place.odb
 
-# checks of the placed design
-checks: $(BUILD)/3_place.odb
+# spare cells
+$(BUILD)/3_1_spares.sha256: $(BUILD)/3_place.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/3_1_spares.odb: $(BUILD)/3_1_spares.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/spares.tcl > $(LOGS)/3_1_spares.log 2>&1 || { tail -20 $(LOGS)/3_1_spares.log; exit 1; }
+
+spares: $(BUILD)/3_1_spares.odb
+
+.PHONY: spares
+
+# checks of the placed design with its spare cells
+checks: $(BUILD)/3_1_spares.odb
 	$(FLOW_ENV) $(LAYOUT) flow/checks.tcl > $(LOGS)/3_checks.log 2>&1 || { grep FAIL $(LOGS)/3_checks.log | head -40; exit 1; }
 	$(FLOW_ENV) $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/3_check_floorplan.log 2>&1 || { grep -E 'FAIL|rror' $(LOGS)/3_check_floorplan.log | head -40; exit 1; }
 
@@ -103,7 +114,7 @@ picture: doc/figures/placement.png
 
 # scan chains and clock tree
 
-$(BUILD)/4_1_scan.sha256: $(BUILD)/3_place.odb flow/scan_chains.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/4_1_scan.sha256: $(BUILD)/3_1_spares.odb flow/scan_chains.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
 
 $(BUILD)/4_1_scan.odb: $(BUILD)/4_1_scan.sha256

@@ -262,7 +262,9 @@ The SRAMs (784.48 by 191.34 µm) lie in two rows along the north and south core 
 
 The macro orientation leaves each SRAM's Metal4 supply pins upright, so the horizontal Metal5 straps cross them. Macros, pins and keep-outs are placed by scripts that find them by name, not at fixed coordinates.
 
-Spare cells for metal-only ECOs lie on a grid over the central band, so that every logic cell is within 200 µm of a group. A group is two inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, an A21OI, an XOR2 and two scan flip-flops with reset, 14 cells with their inputs tied and their outputs open. The groups are created after the first global placement and before the scan chains and the clock tree, and named ``spare_*``. The flip-flops' clock inputs are tied, so the spares stay out of the clock tree, and they are kept out of the scan chains and out of the counts of gated flip-flops and chain lengths. A later metal-only ECO connects them and keeps the base layers.
+Spare cells for metal-only ECOs lie on a grid over the central band, so that every logic cell is within 200 µm of a group, measured from cell centre to group centre. A group is two inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, an A21OI, an XOR2 and two scan flip-flops with reset (sg13g2_sdfrbpq_1), 13 cells. Their 32 inputs are tied low by four sg13g2_tielo cells, eight to a tie, which is the kit's fanout limit, and their outputs are open. The flip-flops' clock inputs are tied too, so the spares stay out of the clock tree. The groups are created after the first global placement and before the scan chains and the clock tree, named ``spare_*`` and marked dont_touch, so timing repair neither removes nor resizes them. They are kept out of the scan chains and out of the counts of gated flip-flops and chain lengths. A later metal-only ECO connects them and keeps the base layers.
+
+The band between the macro halos is 504.96 µm high (208.68 to 713.64 µm) and the core 3669.12 µm wide. Grid points lie at the centres of the cells of a grid of three rows and 16 columns over the band, 168.32 µm and 229.32 µm apart, so no point of the band is more than half a cell's diagonal, 142.2 µm, from a group. Two rows would allow columns up to 310 µm apart and only 24 groups, too few for the ECOs planned, while three rows of 16 columns give 48 groups and keep 58 µm of the rule in hand. Columns 7 and 8 (at 1730.00 and 1959.32 µm) fall in the central gap, whose logic reaches up to 197 µm beyond the band, so each of them carries one more group at the middle of the gap's north part (812.31 µm) and one at the middle of its south part (110.01 µm). That makes 52 groups of 17 cells, 884 cells in all. The floorplan check requires at least the 48 groups of the band, each complete, and the largest distance from a logic cell to its nearest group, measured on the placed design, within 200 µm.
 
 Pins are on Metal4 along the north and south edges and on Metal3 along the east and west edges. Each ``west_*`` pin lies at the same offset, on the same layer and with the same width as its ``east_*`` partner, so abutted copies connect without routing.
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
-read_db $build/3_place.odb
+read_db $build/3_1_spares.odb
 foreach lib $slow_libs { read_liberty $lib }
 
 set failures {}
@@ -23,9 +23,24 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # unconstrained endpoints and unclocked registers
+# The spare flip-flops' clocks are tied, so check_setup lists their clock pins as
+# unclocked. A warning passes only when every pin under it is a spare's.
 with_output_to_variable text { check_setup -verbose }
+set warnings {}
 foreach line [split $text \n] {
-    if {[string trim $line] ne ""} { fail "timing setup: $line" }
+    if {[string trim $line] eq ""} continue
+    if {[string match Warning:* $line] || ![llength $warnings]} {
+        lappend warnings [list $line {}]
+    } else {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+    }
+}
+foreach warning $warnings {
+    lassign $warning heading pins
+    set others [lsearch -all -inline -not $pins spare_*]
+    if {[llength $pins] && ![llength $others]} continue
+    fail "timing setup: $heading"
+    foreach pin $others { fail "timing setup:   $pin" }
 }
 
 # macros

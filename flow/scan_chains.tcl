@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-open_design $build/3_place.odb
+open_design $build/3_1_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -29,7 +29,12 @@ foreach inst $fabric_flops {
     if {[dict exists $clock_of [$inst getName]]} { error "scan: [$inst getName] is clocked by clk and hclk" }
     dict set clock_of [$inst getName] hclk
 }
+# spare flip-flops, whose clocks are tied, stay out of the chains
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $clock_of [$inst getName]]} { error "scan: spare [$inst getName] is clocked" }
+        continue
+    }
     if {[$inst findITerm SCD] eq "NULL" && ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
     if {![dict exists $clock_of [$inst getName]]} { error "scan: [$inst getName] is on neither clock" }
 }

@@ -87,6 +87,20 @@ set top_supply_layer TopMetal1
 # placement
 set place_density 0.62
 
+# spare cells
+# A group holds these cells, and tie cells for their inputs, each driving at most the
+# kit's fanout limit.
+set spare_cells {
+    sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1
+    sg13g2_or2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_xor2_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_band_rows 3
+set spare_columns 16
+set spare_reach 200.0
+set spare_group_width 27.0
+
 # scan chains
 set core_chains 8
 set scan_column_width 40.0

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # usage: scripts/gated_flops.py NETLIST
 # Counts the flip-flops of a routed netlist whose clock pin is driven through clock
-# buffers from a clock gate, and the gates themselves.
+# buffers from a clock gate, and the gates themselves. Spare cells are not counted.
 
 import re
 import sys
@@ -21,6 +21,8 @@ def main(path):
     masters = Counter()
     for match in INSTANCE.finditer(text):
         master, body = match.group(1), match.group(3)
+        if match.group(2).lstrip("\\").startswith("spare_"):
+            continue
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
         masters[master] += 1
         for output in ("X", "Y", "GCLK", "Q"):
