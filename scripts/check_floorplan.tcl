@@ -1,5 +1,8 @@
 source [file dirname [info script]]/../flow/settings.tcl
-read_db $build/3_place.odb
+# the placed design with its spare cells, or the database named in CHECK_DATABASE
+set database $build/3_1_spares.odb
+if {[info exists ::env(CHECK_DATABASE)]} { set database $::env(CHECK_DATABASE) }
+read_db $database
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -205,6 +208,147 @@ foreach net {VDD VSS} {
     }
     check [expr {$pins > 0}] "$net has $pins pin shapes on $top_supply_layer"
 }
+
+# spare cells
+# A group holds spare_cells and the ties for their inputs, spare_tie_fanout to a tie.
+set expected {}
+set inputs 0
+dict for {name count} $spare_cells {
+    dict set expected $name $count
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs $count }
+    }
+}
+dict set expected $spare_tie [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^(spare_c\d+_r\d+)_} $name -> group]} {
+        check 0 "spare $name belongs to a group"
+        continue
+    }
+    dict lappend groups $group $inst
+}
+set complete {}
+dict for {group insts} $groups {
+    set counts {}
+    foreach inst $insts { dict incr counts [[$inst getMaster] getName] }
+    set same [expr {[dict size $counts] == [dict size $expected]}]
+    dict for {name count} $expected {
+        if {![dict exists $counts $name] || [dict get $counts $name] != $count} { set same 0 }
+    }
+    if {$same} {
+        lappend complete $group
+    } else {
+        check 0 "$group holds [lsort -stride 2 $counts], not [lsort -stride 2 $expected]"
+    }
+}
+set needed [expr {$spare_columns * $spare_band_rows}]
+check [expr {[llength $complete] >= $needed}] \
+    "[llength $complete] complete spare groups of [dict size $expected] cell types, at least $needed"
+
+# ties and open outputs
+proc spare_tie_of {net} {
+    global spare_tie
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set drivers {}
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$term getInst] }
+    }
+    if {[llength $drivers] != 1} { return "" }
+    set inst [lindex $drivers 0]
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $spare_tie} { return "" }
+    return $inst
+}
+set untied 0
+set driving 0
+set overloaded 0
+set flops 0
+set clocks_tied 0
+dict for {group insts} $groups {
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[$master getName] eq $spare_tie} {
+            set loads 0
+            foreach output [$inst getITerms] {
+                if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+                foreach term [[$output getNet] getITerms] {
+                    if {[$term getInst] eq $inst} continue
+                    if {![string match spare_* [[$term getInst] getName]]} { incr overloaded }
+                    incr loads
+                }
+            }
+            if {$loads > $spare_tie_fanout} { incr overloaded }
+            continue
+        }
+        set sequential [$master isSequential]
+        incr flops $sequential
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$term getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tied [expr {[spare_tie_of $net] ne ""}]
+                if {!$tied} { incr untied }
+                if {$sequential && [$mterm getSigType] eq "CLOCK"} { incr clocks_tied $tied }
+            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                incr driving
+            }
+        }
+    }
+}
+check [expr {$untied == 0}] "$untied spare inputs not tied by a spare tie cell"
+check [expr {$overloaded == 0}] "$overloaded spare ties that drive other cells or more than $spare_tie_fanout inputs"
+check [expr {$driving == 0}] "$driving spare outputs connected"
+check [expr {$flops > 0 && $clocks_tied == $flops}] "$clocks_tied of $flops spare flip-flop clocks tied"
+
+# A spare flip-flop with its scan input, enable and output on ties and open is in no chain.
+# Once the chains are stitched, their list must not name a spare either.
+if {[file exists $reports/scan_chains.txt] && [file mtime $reports/scan_chains.txt] >= [file mtime $database]} {
+    set channel [open $reports/scan_chains.txt]
+    set listed [regexp -all -line {^flop \S+ \S+ spare_} [read $channel]]
+    close $channel
+    check [expr {$listed == 0}] "$listed spare flip-flops in the scan chain list"
+}
+
+# reach from every logic cell to its nearest complete group
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set centres {}
+foreach group $complete {
+    set insts [dict get $groups $group]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set reach 0.0
+set farthest none
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock]} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    lassign [centre $inst] x y
+    set nearest inf
+    foreach point $centres {
+        lassign $point group_x group_y
+        set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
+    }
+    if {$nearest > $reach} {
+        set reach $nearest
+        set farthest [$inst getName]
+    }
+}
+check [expr {$reach <= $spare_reach}] \
+    [format "largest distance from a logic cell to its nearest spare group %.1f um (%s), at most %.0f um" \
+    $reach $farthest $spare_reach]
 
 if {$misses} {
     puts "check_floorplan: $misses misses"
