@@ -163,6 +163,8 @@ Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4
 
 The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
 
+The released map, that of releases 1.0 and 1.1, is kept as ``doc/colusa_c2c_pins.csv``. Its first line starts with ``#`` and names the script and the sign-off that wrote it, and readers skip it. ``make pin-compare`` holds a build's LEF pins and pin map to the released map. Every pin must be there in the same order, with the same direction, edge and layer, and with its rectangle at the same place and of the same size within 1 nm.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,9 +1,9 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare
 
-.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets
+.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare
 
 RUN_CHECK = @mkdir -p $(LOGS) $(REPORTS); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; tail -1 $(LOGS)/$(1).log; exit $$status
 
@@ -27,6 +27,12 @@ liberty-check: $(VIEW_FILES) $(BUILD)/6_final.def $(CORNER_SPEFS)
 # targets of the requirements that the sign-off run reports a figure for but does not judge
 budgets:
 	$(call RUN_CHECK,check_budgets,scripts/check_budgets.py $(SIGNOFF_OUT)/report.json)
+
+# the build's abstract and pin map against the released pin map, which the chip abuts
+RELEASED_PINS = doc/$(DESIGN)_pins.csv
+
+pin-compare: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(RELEASED_PINS)
+	$(call RUN_CHECK,compare_pins,scripts/compare_pins.py $(RELEASED_PINS) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv)
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
