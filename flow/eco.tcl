@@ -159,8 +159,11 @@ proc apply_root_change {clock change} {
             return [list add $master]
         }
         swap {
+            # root stages are dont_touch, which replace_cell refuses
             set master [[$stage getMaster] getName]
+            $stage setDoNotTouch false
             replace_cell [$stage getName] $cell
+            $stage setDoNotTouch true
             return [list swap $master]
         }
     }
