@@ -67,7 +67,8 @@ set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # groups
 # Cells are laid out in rows of at most spare_group_width round the grid point, and the
-# ties take the inputs in order, spare_tie_fanout to a tie.
+# ties take the inputs in order, spare_tie_fanout to a tie. A tie's net must not take the
+# tie's own name, because a SPEF reader then reads the net's nodes as pins of the tie.
 set tie_master [$db findMaster $spare_tie]
 foreach term [$tie_master getMTerms] {
     if {[$term getIoType] eq "OUTPUT"} { set tie_output [$term getName] }
@@ -94,7 +95,7 @@ foreach point $points {
     set ties [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
     for {set index 0} {$index < $ties} {incr index} {
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$index]
-        set net [odb::dbNet_create $block ${prefix}_tie_$index]
+        set net [odb::dbNet_create $block ${prefix}_low_$index]
         [$tie findITerm $tie_output] connect $net
         foreach term [lrange $inputs [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] {
             $term connect $net
