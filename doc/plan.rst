@@ -283,9 +283,9 @@ A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed
 Clock gating
 ------------
 
-Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%).
+Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%). The memory test of release 2.0 adds 10 gates and 380 flip-flops, all of them gated.
 
-The 62 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
+The 72 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
 
 The enables of the coefficient words, PITCH and GAIN are decoded from the index and direction that the fabric side holds during an access. These registers have no reset, so a fabric reset cannot change an enable while the core uses it, and the crossing bound of section Clocks, resets and modes also covers their gating checks.
 
@@ -304,7 +304,7 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - forward, back and center capture registers
      - 1,536
      - 24
-     - read of the bank in the slot, one cycle later
+     - read of the bank in the slot, one cycle later, or for the center registers a read of the memory test
      - 16 of 76 cycles forward and back, 16 of 76 center in the center row's bank
    * - ``c2c_bank``
      - bank rows of the next center row
@@ -396,6 +396,24 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - 3
      - address phase of a core register access; its first data-phase cycle; the same for a write
      - none while running
+   * - ``c2c_mbist``
+     - run state, March counters, command, delayed element and address, fail flags, busy and done
+     - 102
+     - 1
+     - accepted start, or busy
+     - none while running, every cycle of a memory test run
+   * - ``c2c_mbist``
+     - first failure
+     - 22
+     - 1
+     - accepted start, or the first failing read of a run
+     - none while running, once a run
+   * - ``c2c_mbist_collar``
+     - BIST port registers, capture strobe, expected word, compare result
+     - 256
+     - 8
+     - busy
+     - none while running, every cycle of a memory test run
 
 The other registers stay on the free clock.
 
@@ -463,10 +481,14 @@ The controller sends all eight collars the same command in every cycle: the oper
 
 Read data is compared after the bank's center capture register, never at A_DOUT, so the read path keeps its logic and load. During a run the clock gates of the center capture registers also open for each read of the test. One cycle after the capture the collar registers whether the word differs from the expected one and the lowest differing bit. The controller keeps a sticky fail flag for each macro and the first failure of the run.
 
+A command is registered in the controller and again in the collar, so it reaches the macro pins two edges after the controller decides it. The collar keeps the expected word of a read as three bits (the two halves and the element 12 inversion) for the two cycles to the compare. The controller keeps the element and address of every command for five edges, until the compare result of that read reaches it, and loads the first failure from those copies. In element 12 the data pins carry the whole word, the inverse of C(a) for the first write and C(a) for the second, so a bit that ignores its mask takes the other value.
+
+The start rule reads the idle state of the datapath from three places. The row sequencer's frame count must be back at idle, which it reaches after the three tail frames of the last row, four cycles after the row's last output beat. The write buffer must hold no word and the last bank write must have been sampled by its macro (``write_issued`` low). CTRL.enable must be 0, so no row can start and no write can be requested. Together these leave no functional access due in the cycle of the start, so A_MEN is low at edge 1. From edge 2 on, the banks also hold their functional enables low for as long as busy is high.
+
 Backgrounds
 ~~~~~~~~~~~
 
-The macro holds 256 rows of 128 bit cells. Its column multiplexer is 2, so address bit 0 selects the column within a pair and bits 8 to 1 the row. The two cells of data bit d sit side by side in columns 2d and 2d+1. The datasheet's scrambling mirrors the left half of the array (bits 0 to 31) against the right half (bits 32 to 63) and inverts the row address, so the cell of bit d of word a lies in row (not a[8:1]), column 2d+1-a[0] for d below 32 and column 2d+a[0] for the rest. Cells that touch in a row therefore hold the same bit of the row's two words, and cells that touch in a column hold the same bit of words two addresses apart.
+The macro holds 256 rows of 128 bit cells. Its column multiplexer is 2, so address bit 0 selects the column within a pair and bits 8 to 1 the row. The two cells of data bit d sit side by side in columns 2d and 2d+1. The datasheet's scrambling mirrors the left half of the array (bits 0 to 31) against the right half (bits 32 to 63) and inverts the row address, so the cell of bit d of word a lies in row (not a[8:1]), column 2d+1-a[0] for d below 32 and column 2d+a[0] for the rest. In a row each cell therefore touches the same bit of the row's other word on one side and the next bit of the other word on the other side, except at the mirror line, where bits 31 and 32 of the even word touch. Cells that touch in a column hold the same bit of words two addresses apart.
 
 The solid background B(a) is zero in every bit. The checkerboard background C(a) holds a[0] xor a[1] in bits 31 to 0 and its inverse in bits 63 to 32, so that every cell holds the opposite of each neighbour in its row and in its column. With a column multiplexer of 2, a pattern built only from the bit index and a[0] would give vertically adjacent cells equal values.
 
@@ -569,18 +591,18 @@ The reference model (``model/c2c_mbist.py``) gives the expected value of every r
    * - address
      - address a2 reaches word a1: reads and writes of a2 go to word a1, and word a2 is never reached
    * - horizontal coupling
-     - a write that changes cell (a xor 1, d) from 0 to 1, its neighbour in the row, inverts cell (a, d)
+     - a write that changes cell (a xor 1, d), one of its two neighbours in the row, from 0 to 1 inverts cell (a, d)
    * - vertical coupling
-     - cell (a, d) is pulled to the value of its neighbours in the column, cells (a-2, d) and (a+2, d), whenever both hold the opposite of its own value
+     - cell (a, d) is pulled to the value of its neighbours in the column, cells (a-2, d) and (a+2, d), whenever both hold the opposite of its own value, judged after every write
    * - mask
      - bit d of every word ignores its mask: a write with the bit's mask at 0 writes it anyway
 
-A pair of cells can be in any of its four states when March C- reads one of them, whatever the background, so every fault between two cells is found with the solid background alone. In a March element, though, the cells before the current address hold the new value and those after it the old one, so with the solid background a cell never has both neighbours in its column at the opposite value. Only the checkerboard leaves every cell in that state, so the vertical coupling fault is found only in the checkerboard half of the run. A stuck-at or transition fault that the power-up state of the cell leaves unseen in element 1 is found later in the run, and the model gives the element from the cell's state at the start of the run.
+A pair of cells can be in any of its four states when March C- reads one of them, whatever the background, so every fault between two cells is found with the solid background alone. In a March element, though, the cells before the current address hold the new value and those after it the old one, so with the solid background a cell never has both neighbours in its column at the opposite value. Only the checkerboard leaves every cell in that state, so the vertical coupling fault is found only in the checkerboard half of the run. Only a transition-down fault depends on the cell's state at the start of the run: from 1 it is found in element 1, from 0 in element 3. A stuck-at-1 fault is found in element 1, and stuck-at-0 and transition-up faults in element 2.
 
 Clocking, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The controller and collar registers are scan flip-flops in the existing nine chains. Their clocks are gated off while no run is in progress, and the gates open from the accepted start until busy falls. The per-macro fail flags and the first failure are held behind their gate until the next accepted start or a core reset. The core reset clears the controller and the collars, and A_BIST_EN and the BIST enables with them, so a run ends at once and its results read as not run. A fabric reset alone does not reach them.
+The controller and collar registers are scan flip-flops in the existing nine chains. Their clocks are gated off while no run is in progress, and the gates open from the accepted start until busy falls. The collars' gates follow busy itself and so open one cycle after the controller's, when the first command reaches them. The per-macro fail flags and the first failure are held behind their gate until the next accepted start or a core reset. The core reset clears the controller and the collars, and A_BIST_EN and the BIST enables with them, so a run ends at once and its results read as not run. A fabric reset alone does not reach them.
 
 ``test_mode`` holds A_BIST_EN low and ``scan_en`` holds A_BIST_MEN low, so scan never runs a macro from its BIST port or writes it while shifting.
 
