@@ -38,6 +38,12 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/gds_merge.py``
      - no technology LEF; then no SRAM layout
      - stops on vias without layout; then on the SRAM without layout
+   * - ``scripts/check_floorplan.tcl``, spare grid
+     - a spare group moved 180 µm out of the central gap, five groups removed, a group missing a cell with two inputs open (run record *Spare cells and the pin contract*)
+     - FAIL at 279.3 µm from a group, 47 complete groups, and the group's counts and open inputs, exit 1 on each
+   * - ``scripts/compare_pins.py``
+     - the build's pin map and LEF with ``pix_ready`` moved 0.48 µm east (same record)
+     - FAIL, one difference for each file moved
    * - ``scripts/pin_map.py``, ``scripts/power_sources.py``
      - a DEF without its die area; a DEF whose supply straps are not on TopMetal1
      - exit 1 with the reason

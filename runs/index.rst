@@ -230,6 +230,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 571,543 routed
+   * - `spare cells and the pin contract <23_spare_cells.rst>`_
+     - 7f86682
+     - GDS and hand-off views with the spare stage, sign-off's layout, logic and timing checks, PARTIAL
+     - +1.034
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 627,155 routed, 13,303 of it spares
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
