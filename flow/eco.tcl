@@ -159,8 +159,12 @@ proc apply_root_change {clock change} {
             return [list add $master]
         }
         swap {
+            # a stage that an earlier trial put back is dont_touch, which bars the swap
             set master [[$stage getMaster] getName]
+            set kept [$stage isDoNotTouch]
+            $stage setDoNotTouch false
             replace_cell [$stage getName] $cell
+            $stage setDoNotTouch $kept
             return [list swap $master]
         }
     }
