@@ -6,3 +6,6 @@ LAYOUT = laypnr -exit
 
 # equivalence of a netlist with the rtl
 EQUIVALENCE = tools/equivalence.sh
+
+# switching activity of a bench run on a netlist
+ACTIVITY_SIMULATION = tools/activity_sim.sh
