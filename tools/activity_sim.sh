@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# usage: tools/activity_sim.sh WORK_FOLDER NETLIST RUN [FROM_FIGURE TO_FIGURE]
+# usage: tools/activity_sim.sh WORK_FOLDER NETLIST RUN [FROM TO]
 # Runs the testbench's RUN (its plusargs, such as "test=mbist") on NETLIST with poppy and
 # writes the switching activity of the design to WORK_FOLDER/activity.saif, over the whole
-# run or between the times of the two FIGURE lines that the run prints. Exit 0 only when the
-# run ends with BENCH PASS and the activity covers exactly that window.
+# run or between two times, each the name of a FIGURE line that the run prints or a number of
+# ns. Exit 0 only when the run ends with BENCH PASS and the activity covers exactly the window.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,10 +44,10 @@ if [ -z "$from_figure" ]; then
     exit 0
 fi
 
-# window between two figures, in picoseconds, the bench's precision
+# window between two figures, or two times in ns, in picoseconds, the bench's precision
 figure_ps() {
-    local value
-    value=$(sed -n "s/^FIGURE $1 \([0-9.]*\)\$/\1/p" "$work/run.log" | tail -1)
+    local value=$1
+    [[ $value =~ ^[0-9.]+$ ]] || value=$(sed -n "s/^FIGURE $1 \([0-9.]*\)\$/\1/p" "$work/run.log" | tail -1)
     [ -n "$value" ] || fail "the run $run printed no FIGURE $1"
     python3 -c "print(round($value * 1000))"
 }
@@ -61,11 +61,15 @@ status=0
 tools/netlist_sim.sh "$work/run" "$bench_top" "$netlist" $models $bench_files "${plusargs[@]}" \
     --status "$work/window.status" --status-ended --activity "$work/activity.saif" --activity-scope "$scope" \
     --activity-from "$from_ps" -timeout "$to_ps" > "$work/window.log" 2>&1 || status=$?
-grep -qx "timeout $to_ps" "$work/window.status" || fail "the repeated run did not stop at $to_ps ps (exit $status), see $work/window.log"
-grep -qx "FIGURE $from_figure .*" "$work/window.log" || fail "the repeated run printed no FIGURE $from_figure"
+# The status gives the last time step before the stop, which lies less than a clock period
+# before the window's end when no event falls on it.
+read -r ending stop_ps < <(sed -n 2p "$work/window.status")
+period_ps=$(python3 -c "print(round($period_ns * 1000))")
+[ "$ending" = timeout ] && [ "$stop_ps" -le "$to_ps" ] && [ $((to_ps - stop_ps)) -lt "$period_ps" ] \
+    || fail "the repeated run did not stop at $to_ps ps (exit $status), see $work/window.log"
 [ "$(grep "^FIGURE $from_figure " "$work/window.log")" = "$(grep "^FIGURE $from_figure " "$work/run.log")" ] \
     || fail "the repeated run moved $from_figure"
 duration=$(sed -n 's/^(DURATION \([0-9]*\))$/\1/p' "$work/activity.saif")
-[ "$duration" = "$((to_ps - from_ps))" ] || fail "the activity lasts ${duration:-no} ps, not the window's $((to_ps - from_ps))"
+[ "$duration" = "$((stop_ps - from_ps))" ] || fail "the activity lasts ${duration:-no} ps, not the window's $((stop_ps - from_ps))"
 grep -qx '(TIMESCALE 1 ps)' "$work/activity.saif" || fail "the activity is not in picoseconds"
-echo "activity_sim: $run on $netlist, $from_figure to $to_figure, $from_ps to $to_ps ps"
+echo "activity_sim: $run on $netlist, $from_figure to $to_figure, $from_ps to $stop_ps ps"
