@@ -242,6 +242,16 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 
 .PHONY: power-sources
 
+# second power case: power and static IR drop with the memory test's activity, judged at the
+# same 3% per rail (on the placed database, power-mbist-placed in scripts/checks.mk)
+MBIST_POWER_OUT = build/signoff/mbist_power
+
+mbist-power: $(BUILD)/6_final.def
+	signoff run signoff/$(DESIGN)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
+
+.PHONY: mbist-power
+
 # pin map for abutment, and the whole hand-off set
 $(BUILD)/pin_map.sha256: $(BUILD)/6_final.def scripts/pin_map.py FORCE
 	@$(STAMP)

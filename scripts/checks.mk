@@ -30,3 +30,26 @@ budgets:
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+# power and static drop with a bench run's activity on the netlist of the placed or the final
+# database, held to the specification's 3% per rail; the memory test's run gives its window
+# as two figures
+POWER_RUN_mbist = test=mbist mbist_start_ns mbist_end_ns
+POWER_RUN_workload = test=workload
+POWER_STAGE_placed = 3_place
+POWER_STAGE_final = 6_final
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+define POWER_CASE
+$(BUILD)/power/$(1)_$(2)/activity.saif: $(BUILD)/$(POWER_STAGE_$(2)).v $(BENCH_FILES) design.json tools/activity_sim.sh
+	@mkdir -p $(LOGS)
+	$(ACTIVITY_SIMULATION) $$(@D) $$< $(POWER_RUN_$(1)) > $(LOGS)/activity_$(1)_$(2).log 2>&1 || { tail -3 $(LOGS)/activity_$(1)_$(2).log; exit 1; }
+
+power-$(1)-$(2): $(BUILD)/power/$(1)_$(2)/activity.saif $(BUILD)/$(POWER_STAGE_$(2)).odb signoff/power_sources.toml
+	@$(FLOW_ENV) POWER_DATABASE=$(BUILD)/$(POWER_STAGE_$(2)).odb POWER_ACTIVITY=$$< POWER_WORK=$(BUILD)/power/$(1)_$(2) \
+	    $(LAYOUT) scripts/power_drop.tcl > $(LOGS)/power_drop_$(1)_$(2).log 2>&1; status=$$$$?; \
+	    grep '^power_drop:' $(LOGS)/power_drop_$(1)_$(2).log; tail -1 $(LOGS)/power_drop_$(1)_$(2).log; exit $$$$status
+
+.PHONY: power-$(1)-$(2)
+endef
+$(foreach run,mbist workload,$(foreach stage,placed final,$(eval $(call POWER_CASE,$(run),$(stage)))))
