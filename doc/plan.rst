@@ -271,6 +271,26 @@ Power grid
 
 Metal1 rails follow the rows. Horizontal Metal5 straps (1.8 µm wide, 30.24 µm pitch) cover the whole core, SRAM rows included, and lie midway between rails so that they do not block the other supply's vias. Vertical TopMetal1 straps (3.6 µm wide, 75.6 µm pitch for the pair) are the block's supply pins. Signals use Metal1 to Metal5, and TopMetal2 is left to the chip. Static IR drop is at most 3% of the supply on each rail, with the block fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, at the pitch given in the integration notes.
 
+The Metal5 straps over the SRAM rows are sized for the memory test, in which every macro is accessed in every cycle. The costliest access in the macro's Liberty is a write-through, 71.40 pJ at the slow corner, 91.42 pJ at the typical and 108.33 pJ at the fast, which are the datasheet's total power in µW/MHz. At 117.5 MHz a macro therefore draws at most 12.73 mW, or 9.64 mA from 1.32 V at the fast corner (7.77 mA at the slow and 8.95 mA at the typical corner), and the eight macros draw 77.1 mA. Leakage is 2.6 µW or less. Each macro is crossed by six VDD and seven VSS straps. Each strap is joined to the 68 Metal4 supply pins of its net by Via4 arrays of 12 to 24 cuts and fed by three TopVia1 cuts from each TopMetal1 strap of its net, ten VDD and eleven VSS over a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path of one macro's VDD current
+     - current at the fast corner
+     - limit in the technology LEF
+   * - a Metal5 strap, its sixth share along its whole length
+     - 1.61 mA
+     - 3.6 mA (2 mA/µm, 1.8 µm)
+   * - a TopVia1 crossing, one of 60
+     - 0.16 mA
+     - 4.2 mA (three cuts of 1.4 mA)
+   * - a Via4 crossing, one of 408
+     - 0.024 mA
+     - 4.8 mA (at least 12 cuts of 0.4 mA)
+
+Every path is below its limit even if one strap took a whole strap's share through a single crossing, so the grid was not changed for the memory test.
+
 Clock tree
 ----------
 
