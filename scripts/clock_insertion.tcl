@@ -7,6 +7,8 @@ set sdc_file constraints/func.sdc
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_count 8
+# A_BIST_CLK is tied to the net of A_CLK, so each SRAM has two sinks on clk.
+set sram_clock_pins {A_CLK A_BIST_CLK}
 set lowest 2.0
 set highest 2.7
 set skew_limit 0.6
@@ -72,8 +74,14 @@ if {[catch {
 
     # sinks
     # A sink is the clock pin of an edge-triggered register or of an SRAM. Clock gates are
-    # part of the tree and are left out.
-    set all_sinks [all_registers -clock_pins -edge_triggered]
+    # part of the tree and are left out. The timer takes only A_CLK of an SRAM as a register
+    # clock pin, so the SRAMs' other clock pins are added by name.
+    set sram_cells [get_cells -filter "ref_name == $sram_master"]
+    set sram_extra_pins {}
+    foreach pin [get_pins -of_objects $sram_cells] {
+        if {[get_property $pin lib_pin_name] in [lrange $sram_clock_pins 1 end]} { lappend sram_extra_pins $pin }
+    }
+    set all_sinks [concat [all_registers -clock_pins -edge_triggered] $sram_extra_pins]
     set reached {}
     set table [open $table_file w]
     puts $table "clock\tsink\tcell\tinsertion_ns"
@@ -88,6 +96,9 @@ if {[catch {
             fail none "[expr {[llength $all_of_clock] - [llength $sinks]}] sinks of $clock are not clocked on its rising edge"
         }
         if {![llength $sinks]} { fail none "$clock reaches no sink" }
+        foreach pin $sram_extra_pins {
+            if {$clock in [lmap reaching [get_property $pin clocks] { get_full_name $reaching }]} { lappend sinks $pin }
+        }
 
         set delays {}
         set srams 0
@@ -101,7 +112,7 @@ if {[catch {
                 lappend delays [expr {$arrival - $source_arrival}]
             }
             if {$cell eq $sram_master} { incr srams }
-            dict set reached $pin_name 1
+            dict set reached $pin_name $clock
             puts $table [format "%s\t%s\t%s\t%.4f" $clock $pin_name $cell [expr {$late - $source_arrival}]]
         }
         set count [llength $sinks]
@@ -109,7 +120,7 @@ if {[catch {
         set maximum [tcl::mathfunc::max {*}$delays]
         set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
         set skew [expr {$maximum - $minimum}]
-        puts [format "%s: %d sinks (%d SRAMs), insertion min %.3f max %.3f mean %.3f ns, skew %.3f ns" \
+        puts [format "%s: %d sinks (%d SRAM clock pins), insertion min %.3f max %.3f mean %.3f ns, skew %.3f ns" \
             $clock $count $srams $minimum $maximum $mean $skew]
         dict set results $clock [list $count $srams $minimum $maximum $mean $skew]
     }
@@ -136,8 +147,18 @@ if {[catch {
         }
         if {$skew > $skew_limit} { lappend misses [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit] }
     }
-    if {[lindex [dict get $results clk] 1] != $sram_count} {
-        lappend misses "clk reaches [lindex [dict get $results clk] 1] SRAM clock pins, not $sram_count"
+    if {[llength $sram_cells] != $sram_count} { lappend misses "[llength $sram_cells] SRAMs, not $sram_count" }
+    set unreached {}
+    foreach sram $sram_cells {
+        foreach pin $sram_clock_pins {
+            set pin_name [get_full_name $sram]/$pin
+            if {![dict exists $reached $pin_name] || [dict get $reached $pin_name] ne "clk"} { lappend unreached $pin_name }
+        }
+    }
+    if {[llength $unreached]} { lappend misses "clk does not reach [llength $unreached] SRAM clock pins, [lindex $unreached 0] first" }
+    set sram_sinks [expr {$sram_count * [llength $sram_clock_pins]}]
+    if {[lindex [dict get $results clk] 1] != $sram_sinks} {
+        lappend misses "clk reaches [lindex [dict get $results clk] 1] SRAM clock pins, not $sram_sinks"
     }
     puts "$name: per-sink table in $table_file"
     if {[llength $misses]} { fail [format "%.3f ns skew" $worst_skew] "([join $misses ", "])" }
