@@ -44,11 +44,13 @@ POWER_RUN_workload = test=workload
 POWER_STAGE_placed = 3_place
 POWER_STAGE_final = 6_final
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the bench's own model of the SRAM, where sign-off names one, in place of the kit's
+MACRO_MODELS := $(shell python3 -c 'import tomllib; print(" ".join(file for macro in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")).get("macro", []) for file in macro.get("model", [])))')
 
 define POWER_CASE
-$(BUILD)/power/$(1)_$(2)/activity.saif: $(BUILD)/$(POWER_STAGE_$(2)).v $(BENCH_FILES) design.json tools/activity_sim.sh
+$(BUILD)/power/$(1)_$(2)/activity.saif: $(BUILD)/$(POWER_STAGE_$(2)).v $(BENCH_FILES) $(MACRO_MODELS) design.json tools/activity_sim.sh
 	@mkdir -p $(LOGS)
-	$(ACTIVITY_SIMULATION) $$(@D) $$< $(POWER_RUN_$(1)) > $(LOGS)/activity_$(1)_$(2).log 2>&1 || { tail -3 $(LOGS)/activity_$(1)_$(2).log; exit 1; }
+	ACTIVITY_MODELS="$(MACRO_MODELS)" $(ACTIVITY_SIMULATION) $$(@D) $$< $(POWER_RUN_$(1)) > $(LOGS)/activity_$(1)_$(2).log 2>&1 || { tail -3 $(LOGS)/activity_$(1)_$(2).log; exit 1; }
 
 power-$(1)-$(2): $(BUILD)/power/$(1)_$(2)/activity.saif $(BUILD)/$(POWER_STAGE_$(2)).odb signoff/power_sources.toml
 	@$(FLOW_ENV) POWER_DATABASE=$(BUILD)/$(POWER_STAGE_$(2)).odb POWER_ACTIVITY=$$< POWER_WORK=$(BUILD)/power/$(1)_$(2) \

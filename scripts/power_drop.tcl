@@ -36,18 +36,27 @@ if {[catch {
     # activity
     # The simulator names the nets of the flat netlist, not the pins of its cells, so each
     # net's toggles and time at 1 are given to every pin on it. Ports come from read_saif.
+    # Only the nets of the design's own level are taken, not those inside models of macros.
     read_saif -scope $scope $activity
     set channel [open $activity]
     set duration_ns 0.0
     set scale 0.0
     set matched 0
     set unmatched 0
+    set level {}
     while {[gets $channel line] >= 0} {
         if {[regexp {^\(TIMESCALE (\d+) (fs|ps|ns)\)$} $line -> count unit]} {
             set scale [expr {$count * [dict get {fs 1e-6 ps 1e-3 ns 1.0} $unit]}]
         } elseif {[regexp {^\(DURATION (\d+)\)$} $line -> duration]} {
             set duration_ns [expr {$duration * $scale}]
-        } elseif {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)$} $line -> net_name low high toggles]} {
+        } elseif {[regexp {^\(INSTANCE (\S+)$} $line -> instance]} {
+            lappend level $instance
+        } elseif {$line eq "(NET"} {
+            lappend level NET
+        } elseif {$line eq ")"} {
+            set level [lrange $level 0 end-1]
+        } elseif {[lindex $level end] eq "NET" && [join [lrange $level 0 end-1] /] eq $scope
+                && [regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)$} $line -> net_name low high toggles]} {
             if {$duration_ns <= 0} { fail none "$activity gives no duration before its first net" }
             set net [get_nets -quiet [string map {\\ {} [ \\[ ] \\]} $net_name]]
             if {$net eq ""} {
