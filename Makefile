@@ -287,6 +287,7 @@ signoff: handoff power-sources
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
+	    $(MAKE) --no-print-directory --keep-going mbist-power power-mbist-placed || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 .PHONY: signoff signoff-run
