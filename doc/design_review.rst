@@ -136,7 +136,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - The plan said a run draws about the functional SRAM power. A read frame makes 20 of its 32 macro accesses and a row keeps the macros busy in about 53% of the cycles, so a run draws about 1.9 times the functional SRAM power, all of it in the SRAM rows at the edges, and the claim that IR drop stays below the functional case's is false.
      - serious
      - The claim is removed. Power and static IR drop are signed off a second time with the activity of the bench run ``mbist``, held to the same 3% per rail, on the placed database and on the final one. The Metal5 straps over the SRAM rows are sized for every macro accessed in every cycle.
-     - ``make mbist-power`` (sign-off's power and IR checks with the memory test's activity, placed and final), compared with the functional figures in the run record of the release 2.0 sign-off
+     - ``make mbist-power``, sign-off's power and IR checks with the activity of ``mbist`` on the final layout, and ``make power-mbist-placed``, the project's own check of the placed database, which sign-off's checks cannot read; both compared with the functional figures, run record "Memory test power case"
    * - Software clears CTRL.enable mid-swath, and center row c finishes while the writer is still storing rows c+64 and c+65, one slot-3 write every four cycles. A start taken then puts a functional write into the guard cycles about half the time, and words accepted during the run are dropped without a flag.
      - serious
      - A start is taken only with the datapath idle: CTRL.enable 0, the last output row finished, the write buffer empty and no write pending. ``pix_ready`` stays low from the accepted start until the guard cycles after the run.

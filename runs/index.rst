@@ -230,6 +230,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 571,543 routed
+   * - `memory test power case <23_memory_test_power.rst>`_
+     - 7f86682
+     - final database; sign-off's power, IR and timing checks only, functional and memory test
+     - +0.953
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 608,503 routed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
