@@ -253,6 +253,16 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 
 .PHONY: power-sources
 
+# second power case: power and static IR drop with the memory test's activity, judged at the
+# same 3% per rail (on the placed database, power-mbist-placed in scripts/checks.mk)
+MBIST_POWER_OUT = build/signoff/mbist_power
+
+mbist-power: $(BUILD)/6_final.def
+	signoff run signoff/$(DESIGN)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
+
+.PHONY: mbist-power
+
 # pin map for abutment, and the whole hand-off set
 $(BUILD)/pin_map.sha256: $(BUILD)/6_final.def scripts/pin_map.py FORCE
 	@$(STAMP)
@@ -288,6 +298,7 @@ signoff: handoff power-sources
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
+	    $(MAKE) --no-print-directory --keep-going mbist-power power-mbist-placed || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 .PHONY: signoff signoff-run
