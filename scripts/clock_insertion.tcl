@@ -49,7 +49,7 @@ if {[catch {
     # Inputs that drive nothing, such as the unread AHB-Lite inputs, have no parasitics to carry.
     proc loads {name} {
         set net [expr {[llength [get_ports -quiet $name]] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
-        if {![llength $net]} { return 0 }
+        if {![llength $net] || $net eq "NULL"} { return 0 }
         set count [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         foreach port [get_ports -quiet [get_full_name $net]] {
             if {[get_property $port direction] eq "output"} { incr count }
@@ -81,7 +81,9 @@ if {[catch {
     foreach pin [get_pins -of_objects $sram_cells] {
         if {[get_property $pin lib_pin_name] in [lrange $sram_clock_pins 1 end]} { lappend sram_extra_pins $pin }
     }
-    set all_sinks [concat [all_registers -clock_pins -edge_triggered] $sram_extra_pins]
+    # Spare flip-flops have their clock tied, so they are no sinks.
+    set register_pins [lsearch -all -inline -not -glob [lmap pin [all_registers -clock_pins -edge_triggered] { get_full_name $pin }] spare_*]
+    set all_sinks [concat [get_pins $register_pins] $sram_extra_pins]
     set reached {}
     set table [open $table_file w]
     puts $table "clock\tsink\tcell\tinsertion_ns"
