@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=resets,reset_sweep",
-      "+test=pitch_limits",
+      "+test=pitch_limits,ahb",
       "+test=swath_switch",
-      "+test=convergence",
-      "+test=ahb",
+      "+test=convergence,cases",
       "+test=chain",
       "+test=framing",
-      "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=mbist",
+      "+test=mbist_faults,mbist_rules"
     ]
   },
   "spec": "doc/plan.rst",
