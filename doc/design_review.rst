@@ -132,7 +132,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - The last operation of a run is in cycle L and A_BIST_EN falls from L+1, so the cycle before the change carries an access, against the datasheet's rule. Read with the datasheet's edge sampling of A_BIST_EN, the entry also puts the first operation in the cycle right after the sampled change. A good macro can fail at its last address, and a bench assertion of the rule fires on every run.
      - serious
      - A_MEN and A_BIST_MEN stay low for two cycles before and two cycles after each change of A_BIST_EN, on entry and on exit (the design plan, section Memory test, Run timing). The A_BIST_EN path, which the Liberty leaves unchecked, is bounded to one period by ``set_max_delay`` with its reason.
-     - the two-cycle assertion of the testbench's SRAM model on every macro in every cycle, in every bench run and so over every memory test run and every reset during one (``mbist``, ``mbist_faults``, ``mbist_rules``); sign-off's timing of the bounded path
+     - the two-cycle assertion of the testbench's SRAM model on every macro in every cycle, in every bench run and so over every memory test run and every reset during one (``mbist``, ``mbist_faults``, ``mbist_rules``), where only the change of A_BIST_EN that a core reset makes at once is excused, since it may cut the word being accessed; the pin timing of each whole run checked against the plan's table at every macro; sign-off's timing of the bounded path
    * - The plan said a run draws about the functional SRAM power. A read frame makes 20 of its 32 macro accesses and a row keeps the macros busy in about 53% of the cycles, so a run draws about 1.9 times the functional SRAM power, all of it in the SRAM rows at the edges, and the claim that IR drop stays below the functional case's is false.
      - serious
      - The claim is removed. Power and static IR drop are signed off a second time with the activity of the bench run ``mbist``, held to the same 3% per rail, on the placed database and on the final one. The Metal5 straps over the SRAM rows are sized for every macro accessed in every cycle.
