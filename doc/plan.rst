@@ -588,7 +588,7 @@ Edges of ``clk`` are counted from edge 0, at which the register file takes the s
      - 0
      - 0
 
-MBIST.busy rises at edge 0 and falls at edge 12,298, at which MBIST.done rises with the final result, so a run takes 12,298 cycles, 104.7 µs at 117.5 MHz. Both enables are low in the two cycles before and the two cycles after each change of A_BIST_EN. The macro's datasheet allows no access in the cycle before and the cycle after A_BIST_EN changes, and its signal table gives A_BIST_EN as sampled at the clock edge, so the rule holds under either reading. The functional enables are held low from edge 1 until busy falls.
+MBIST.busy rises at edge 0 and falls at edge 12,298, at which MBIST.done rises with the final result, so a run takes 12,298 cycles, 104.7 µs at 117.5 MHz. Both enables are low in the two cycles before and the two cycles after each change of A_BIST_EN that a run makes. A core reset clears A_BIST_EN at once and may cut an access (section Clocking, reset and scan). The macro's datasheet allows no access in the cycle before and the cycle after A_BIST_EN changes, and its signal table gives A_BIST_EN as sampled at the clock edge, so the rule holds under either reading. The functional enables are held low from edge 1 until busy falls.
 
 A read sampled at edge s is captured at edge s+1 and compared in the collar at edge s+2, and the controller has the outcome at edge s+3. The last read is sampled at edge 12,293, so the result is complete before done rises.
 

@@ -62,19 +62,35 @@ foreach inst [$block getInsts] {
 # The root chains were sized on placement estimates, which run 0.1 to 0.2 ns above the
 # routed arrivals. Each chain is trimmed at its port until the middle of its clock's
 # routed spread lies within trim_tolerance of the middle of the insertion window.
-proc spread_middle {clock} {
+proc spread_ends {clock} {
     set times [lmap {pin edges} [clock_arrivals $clock slow] { expr {[tcl::mathop::+ {*}$edges] / 2.0} }]
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc spread_middle {clock} {
+    return [expr {[tcl::mathop::+ {*}[spread_ends $clock]] / 2.0}]
+}
+
+# the tolerance that also keeps both ends of the clock's spread the end margin inside the
+# window, less 5 ps for the change from estimates to extraction of the trimmed nets
+proc clock_tolerance {clock} {
+    global trim_tolerance insertion_window insertion_end_margin
+    lassign [spread_ends $clock] earliest latest
+    set room [expr {([lindex $insertion_window 1] - [lindex $insertion_window 0] - 2 * $insertion_end_margin - ($latest - $earliest)) / 2.0 - 0.005}]
+    return [expr {max(0.005, min($trim_tolerance, $room))}]
 }
 
 set trim_aim [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2.0}]
 set gaps {}
+set tolerances {}
 set needs_trim 0
 foreach clock {clk hclk} {
     set gap [expr {$trim_aim - [spread_middle $clock]}]
     dict set gaps $clock $gap
+    dict set tolerances $clock [clock_tolerance $clock]
     lappend report [format "%s_root_gap_before_ns %.3f" $clock $gap]
-    if {abs($gap) > $trim_tolerance} { set needs_trim 1 }
+    lappend report [format "%s_root_tolerance_ns %.3f" $clock [dict get $tolerances $clock]]
+    if {abs($gap) > [dict get $tolerances $clock]} { set needs_trim 1 }
 }
 
 # Without a miss or a root to trim, the routed database is copied, not written
@@ -101,8 +117,10 @@ foreach {layer share} $route_adjustments {
 global_route -start_incremental
 
 # root trim
-# A stage is added at the port, or the stage at the port is removed or changed to a
-# shorter delay, and each change is kept only if it brings the middle closer to the aim.
+# A stage is added at the port, or the stage at the port is removed, or one stage of the
+# chain is changed to another buffer of the ladder, and each change is kept only if it
+# brings the middle closer to the aim. Adding or removing a stage moves the middle by about
+# 0.1 ns, a change of a buffer's drive by 10 to 40 ps.
 proc port_stage {clock} {
     global block
     foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
@@ -113,18 +131,44 @@ proc port_stage {clock} {
 }
 
 proc root_changes {clock gap} {
-    global root_ladder
+    global root_ladder block root_buffers
     set stage [port_stage $clock]
     if {$stage eq ""} { error "eco: the $clock port drives no root stage" }
     set master [[$stage getMaster] getName]
     if {$gap > 0} {
-        return [list [list add [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]]]
+        set changes [list [list add [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]]]
+    } else {
+        set changes [expr {$master in $root_ladder ? [list [list remove]] : {}}]
     }
-    set changes {}
-    if {$master in $root_ladder} { lappend changes [list remove] }
-    set step [lsearch $root_ladder $master]
-    if {$step > 0} { lappend changes [list swap [lindex $root_ladder [expr {$step - 1}]]] }
-    return $changes
+    # stages are named by their place in the chain, which a removal and its undo keep
+    set swaps {}
+    set index 0
+    foreach inst [chain_stages $clock] {
+        set current [[$inst getMaster] getName]
+        if {$current in $root_buffers} {
+            foreach cell $root_buffers {
+                if {$cell ne $current} { lappend swaps [list swap $cell $index] }
+            }
+        }
+        incr index
+    }
+    return [concat $swaps $changes]
+}
+
+# the root stages from the port down to the tree
+proc chain_stages {clock} {
+    set stages {}
+    set stage [port_stage $clock]
+    while {$stage ne ""} {
+        lappend stages $stage
+        set next ""
+        foreach iterm [[[$stage findITerm X] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $stage && [string match ${clock}_root_delay* [$inst getName]]} { set next $inst }
+        }
+        set stage $next
+    }
+    return $stages
 }
 
 proc apply_root_change {clock change} {
@@ -159,13 +203,14 @@ proc apply_root_change {clock change} {
             return [list add $master]
         }
         swap {
-            # a stage that an earlier trial put back is dont_touch, which bars the swap
+            # root stages are dont_touch, which bars the swap
+            set stage [lindex [chain_stages $clock] [lindex $change 2]]
             set master [[$stage getMaster] getName]
             set kept [$stage isDoNotTouch]
             $stage setDoNotTouch false
             replace_cell [$stage getName] $cell
             $stage setDoNotTouch $kept
-            return [list swap $master]
+            return [list swap $master [lindex $change 2]]
         }
     }
 }
@@ -173,7 +218,8 @@ proc apply_root_change {clock change} {
 set trims {}
 foreach clock {clk hclk} {
     set gap [dict get $gaps $clock]
-    while {abs($gap) > $trim_tolerance} {
+    set tolerance [dict get $tolerances $clock]
+    while {abs($gap) > $tolerance} {
         set best ""
         foreach change [root_changes $clock $gap] {
             set undo [apply_root_change $clock $change]

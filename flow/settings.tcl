@@ -116,7 +116,11 @@ set insertion_window {2.0 2.7}
 # middle. The ECO stage then trims it at the port on the routed wires.
 set insertion_target 2.45
 set trim_tolerance 0.03
+# Each end of the routed spread must also keep this much inside the window, as the own
+# insertion check requires, so a wide spread tightens the tolerance of the trim.
+set insertion_end_margin 0.15
 set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set root_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1
