@@ -71,14 +71,16 @@ if {[catch {
             puts "$class: absent"
             continue
         }
+        # A_BIST_EN has no hold check in the Liberty, only the bound on its path
         set figures {}
-        foreach delay {max min} {
+        foreach delay [expr {$class eq "bist_enable" ? {max} : {max min}}] {
             set paths [find_timing_paths {*}$options -path_delay $delay -group_path_count 1 -sort_by_slack]
             if {![llength $paths]} { fail "$class: no $delay path" }
             set path [lindex $paths 0]
             lappend figures [format %.3f [get_property $path slack]]
             if {$delay eq "max"} { set endpoint [get_full_name [get_property $path endpoint]] }
         }
+        if {[llength $figures] == 1} { lappend figures unchecked }
         puts $table "$class\t[join $figures \t]\t$endpoint"
         puts "$class: setup [lindex $figures 0] ns, hold [lindex $figures 1] ns at the slow corner, worst at $endpoint"
         report_checks {*}$options -path_delay max -digits 3 -fields {slew capacitance fanout} > $build/reports/path_$class.txt
