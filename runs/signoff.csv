@@ -1,18 +1,21 @@
 name,figure,value
+colusa_c2c,bench_mbist_cycles,12304
+colusa_c2c,bench_mbist_end_ns,105269
+colusa_c2c,bench_mbist_start_ns,309
 colusa_c2c,bench_row_cycles,76
-colusa_c2c,cell_area_um2,571489
+colusa_c2c,cell_area_um2,623698
 colusa_c2c,core_area_um2,3.30089e+06
 colusa_c2c,die_area_um2,3.4027e+06
-colusa_c2c,excepted_endpoints,12140
-colusa_c2c,exceptions,28
-colusa_c2c,hold_slack_ns,0.092342
+colusa_c2c,excepted_endpoints,13352
+colusa_c2c,exceptions,29
+colusa_c2c,hold_slack_ns,0.088145
 colusa_c2c,max_delays_ns,8.51
 colusa_c2c,period_ns,8.51
-colusa_c2c,power_mw,30.934
-colusa_c2c,setup_slack_ns,1.03031
-colusa_c2c,synth_cells,23527
-colusa_c2c,timed_endpoints,23762
-colusa_c2c,wire_length_um,2.582e+06
+colusa_c2c,power_mw,30.8316
+colusa_c2c,setup_slack_ns,0.994122
+colusa_c2c,synth_cells,26108
+colusa_c2c,timed_endpoints,27190
+colusa_c2c,wire_length_um,3.01781e+06
 colusa_c2c_eco,bench_row_cycles,76
 colusa_c2c_eco,cell_area_um2,571543
 colusa_c2c_eco,core_area_um2,3.30089e+06

@@ -1,9 +1,9 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare floorplan-final path-report
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare floorplan-routed path-report
 
-.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare floorplan-final path-report
+.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare floorplan-routed path-report
 
 RUN_CHECK = @mkdir -p $(LOGS) $(REPORTS); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; tail -1 $(LOGS)/$(1).log; exit $$status
 
@@ -39,9 +39,10 @@ pin-compare: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(RELEASED_PINS)
 path-report: $(BUILD)/6_final.def $(CORNER_SPEFS)
 	$(call RUN_CHECK,path_report,BUILD_DIR=$(BUILD) $(LAYOUT) scripts/path_report.tcl)
 
-# the floorplan and spare-grid check on the final database, as CI runs it on the placed one
-floorplan-final: $(BUILD)/6_final.odb
-	$(call RUN_CHECK,check_floorplan_final,$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/6_final.odb $(LAYOUT) scripts/check_floorplan.tcl)
+# the floorplan and spare-grid check on the routed database before fill, whose cells would
+# count as placed area, as CI runs it on the placed one
+floorplan-routed: $(BUILD)/5_2_eco.odb
+	$(call RUN_CHECK,check_floorplan_routed,$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/5_2_eco.odb $(LAYOUT) scripts/check_floorplan.tcl)
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
