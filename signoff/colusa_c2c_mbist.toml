@@ -18,6 +18,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
