@@ -129,7 +129,8 @@ Not run
 -------
 
 The memory test's figures come from the bench of branch ``bench`` at 0c92d60, before it
-reached main, with its SRAM model in place of the kit's. Sign-off's whole run, the timing
+reached main, with its SRAM model in place of the kit's. The placed case gave the same
+figures with that branch at a31e2b1. Sign-off's memory test case has not yet run from main. Sign-off's whole run, the timing
 models and the DRC decks were not run on this build. Sign-off's timing of this layout (slack,
 sdc, constrained and exceptions) passed, with the bounded A_BIST_EN path at +7.009 ns of its
 8.51 ns at the slow corner and the other BIST pins at +4.560 ns setup (slow) and +0.091 ns
