@@ -87,6 +87,20 @@ set top_supply_layer TopMetal1
 # placement
 set place_density 0.62
 
+# spare cells
+# A group holds these cells, and tie cells for their inputs, each driving at most the
+# kit's fanout limit.
+set spare_cells {
+    sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1
+    sg13g2_or2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_xor2_1 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_band_rows 3
+set spare_columns 16
+set spare_reach 200.0
+set spare_group_width 27.0
+
 # scan chains
 set core_chains 8
 set scan_column_width 40.0
@@ -102,7 +116,11 @@ set insertion_window {2.0 2.7}
 # middle. The ECO stage then trims it at the port on the routed wires.
 set insertion_target 2.45
 set trim_tolerance 0.03
+# Each end of the routed spread must also keep this much inside the window, as the own
+# insertion check requires, so a wide spread tightens the tolerance of the trim.
+set insertion_end_margin 0.15
 set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set root_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
 set hold_margin 0.1

@@ -230,7 +230,17 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 571,543 routed
-   * - `memory test power case <23_memory_test_power.rst>`_
+   * - `spare cells and the pin contract <23_spare_cells.rst>`_
+     - 7f86682
+     - GDS and hand-off views with the spare stage, sign-off's layout, logic and timing checks, PARTIAL
+     - +1.034
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 627,155 routed, 13,303 of it spares
+   * - `memory test power case <24_memory_test_power.rst>`_
      - 7f86682
      - final database; sign-off's power, IR and timing checks only, functional and memory test
      - +0.953
