@@ -4,8 +4,8 @@ Memory test power case
 Review case 12 showed that a memory test run keeps every SRAM busy in every cycle, so power
 and static IR drop are judged a second time with the activity of the bench run ``mbist``.
 This run took both cases, functional and memory test, on the placed and on the final
-database of one build of the memory test's RTL (main at 7f86682, flow of branch ``power``),
-with the specification's 3% per rail.
+database of one build of main at 7d58219 (the memory test's RTL, bench and spare cells), with
+the specification's 3% per rail.
 
 Sign-off's power and IR checks read only a routed layout. With the placed DEF as the
 layout of a scratch configuration, both stopped at extraction::
@@ -38,34 +38,34 @@ to 105,269 ns. The functional case takes the whole ``workload`` run, 282.5 µs.
      - drop VSS
    * - functional
      - final, sign-off
-     - 31.30 mW
+     - 30.83 mW
      - 8.52 mW
      - 0.046%
-     - 0.046%
+     - 0.042%
    * - functional
      - final, own check
-     - 25.10 mW
-     - 7.50 mW
-     - 0.210%
-     - 0.172%
+     - 24.60 mW
+     - 7.49 mW
+     - 0.189%
+     - 0.177%
    * - functional
      - placed, own check
      - 21.40 mW
-     - 7.49 mW
+     - 7.48 mW
      - 0.187%
      - 0.173%
    * - memory test
      - final, sign-off
-     - 87.06 mW
+     - 86.56 mW
      - 64.16 mW
      - 0.041%
-     - 0.039%
+     - 0.037%
    * - memory test
      - final, own check
-     - 80.40 mW
+     - 79.90 mW
      - 64.20 mW
-     - 0.141%
-     - 0.162%
+     - 0.142%
+     - 0.161%
    * - memory test
      - placed, own check
      - 75.90 mW
@@ -83,9 +83,9 @@ On the final database the own check finds the SRAMs' power within 0.1% of sign-o
 memory test and 12% under it for the workload, and the whole block 8% and 20% under, mostly
 in the clock tree and the flip-flops, which it times with ideal clocks on estimated wires.
 Its drop is three to five times sign-off's, with a coarser model of the grid (94,919
-resistors on VDD against sign-off's 241,452). As a stand-in for the placed database it is
-therefore pessimistic on the drop and about 13% optimistic on power, and 13% more current
-would still leave the placed drop near 0.21%.
+resistors on VDD against sign-off's 244,202). As a stand-in for the placed database it is
+therefore pessimistic on the drop and about 12% optimistic on power, and 12% more current
+would still leave the placed drop near 0.20%.
 
 The largest currents of sign-off's memory test solution over the SRAM rows are 0.193 mA on
 a Metal5 segment, 0.105 mA through a Via4 array and 0.267 mA through a TopVia1 array, against
@@ -107,7 +107,7 @@ and with no activity file. ``make mbist-power`` failed while the bench had no ru
 (``SIGNOFF FAIL``, exit 1).
 
 The clock insertion check now counts each SRAM's A_BIST_CLK with the registers, 5,196 sinks
-on ``clk`` of which 16 are SRAM clock pins, and passes at 2.196 to 2.524 ns with 0.327 ns of
+on ``clk`` of which 16 are SRAM clock pins, and passes at 2.166 to 2.527 ns with 0.361 ns of
 skew. It failed on a copy of this DEF with one A_BIST_CLK pin taken off its clock net (``1
 register or SRAM clock pins are reached by neither clock``). A first form of the change also
 failed on the layout built before the memory test, whose A_BIST_CLK pins are tied low (``clk
@@ -128,10 +128,10 @@ restores it (commit 3cdbd50), and the stage then chose the removal.
 Not run
 -------
 
-The memory test's figures come from the bench of branch ``bench`` at 0c92d60, before it
-reached main, with its SRAM model in place of the kit's. The placed case gave the same
-figures with that branch at a31e2b1. Sign-off's memory test case has not yet run from main. Sign-off's whole run, the timing
-models and the DRC decks were not run on this build. Sign-off's timing of this layout (slack,
-sdc, constrained and exceptions) passed, with the bounded A_BIST_EN path at +7.009 ns of its
-8.51 ns at the slow corner and the other BIST pins at +4.560 ns setup (slow) and +0.091 ns
-hold (fast) against A_BIST_CLK.
+Every figure above comes from main's bench with its own SRAM model in place of the kit's. A
+first pass with the bench of branch ``bench`` at 0c92d60, before it reached main and before
+the spare cells, gave 87.06 mW and 0.041% at sign-off and the same placed figures. Sign-off's
+whole run, the timing models and the DRC decks were not run on this build. Sign-off's timing
+of that earlier layout (slack, sdc, constrained and exceptions, the index row's figures)
+passed, with the bounded A_BIST_EN path at +7.009 ns of its 8.51 ns at the slow corner and
+the other BIST pins at +4.560 ns setup (slow) and +0.091 ns hold (fast) against A_BIST_CLK.
