@@ -3,21 +3,39 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. Each figure below names its source. Sign-off figures are those of the run record *Sign-off of the closure*, whose layout release 1.0 repeats byte for byte (run record *Release 1.0*). Figures of the project's own scripts come from the same run.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 2.0, which main builds. Each figure below names its source. Sign-off figures are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), and figures of the project's own scripts come from the same run.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is release 1.0 with ECO 1, a change of two register values made on release 1.0's routed layout. GAIN now resets to 7, in the register and in the copies that the row sequencer resets, and ID reads 0xC2C00204 (revision 2 in bits 15 to 8) in place of 0xC2C00104, so that software can tell the releases apart. Software that enables tracking without writing GAIN now gets a correction that stays at 0 on the featureless image of the reference model's study, where GAIN 4 let it walk by several steps. A noisy featureless area at a phase between whole rows still pulls it toward a whole-row pitch at GAIN 7 (run record *Function checks of ECO 1*).
+.. list-table::
+   :header-rows: 1
 
-Nothing else changes at the boundary. The LEF pins, the pin map, the outline, the supply pins and the clock tree are those of release 1.0, and the project's pin comparison holds the release 1.1 abstract and pin map to release 1.0's. Sign-off's slack, clock arrival, IR drop and power figures equal release 1.0's to the digits reported (run record *Sign-off of ECO 1*), so a chip integrated with release 1.0 takes release 1.1's views without other changes. The scan chains keep their flip-flops, order and lengths. The eight flip-flops of GAIN bits 0 and 1 now hold their bit inverted, as synthesis keeps every register that resets to 1, so a shift through the chains is unchanged but the value captured from those bits comes out inverted against release 1.0. This matters only to a pattern set written for release 1.0, and none is delivered.
+   * - release
+     - commit
+     - ID
+     - change
+   * - 1.0
+     - 5d7b0fe
+     - 0xC2C00104
+     - first release
+   * - 1.1
+     - 19ddd0d
+     - 0xC2C00204
+     - ECO 1 on release 1.0's layout: GAIN resets to 7
+   * - 2.0
+     - main
+     - 0xC2C00304
+     - memory test of the SRAMs, spare cells, ECO 1 in the RTL
 
-The views of release 1.1 lie in ``build/colusa_c2c_eco`` beside those of release 1.0, with the same file names. The figures below are release 1.0's, and they hold for release 1.1 too.
+Release 2.0 is a new revision of the RTL in release 1.x's outline and pin map. The LEF pins, the pin map, the outline, the supply pins, the port budgets and the insertion window are those of release 1.x, and ``make pin-compare`` holds every build to the released pin map (section Pins), so a chip integrated with release 1.x places release 2.0 in the same place and connects it the same way. What the chip sees change is in the registers and in the views. ID reads 0xC2C00304, GAIN resets to 7 as in release 1.1, and the registers MBIST (0x024) and MBIST_FAIL (0x028), unmapped in release 1.x, start and report the memory test (section Memory test). The timing models, netlist, parasitics and scan chains are new and must be taken together from one hand-off. The block draws 30.8 mW on the functional workload, as release 1.x did, and 86.6 mW while the memory test runs (section Power).
+
+Release 1.1 was release 1.0 with ECO 1, a change of two register values made on release 1.0's routed layout, with release 1.0's views apart from the netlist and its timing figures (run record *Sign-off of ECO 1*). In release 1.1 the eight flip-flops of GAIN bits 0 and 1 hold their bit inverted, so a value captured from them in scan test comes out inverted against release 1.0. Each release builds and signs off from its own commit.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both releases from a clean checkout, into ``build/colusa_c2c`` for release 1.0 and ``build/colusa_c2c_eco`` for release 1.1.
+``make handoff`` builds every view of release 2.0 from a clean checkout, into ``build/colusa_c2c``. The views of releases 1.0 and 1.1 are built by ``make handoff`` from their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +99,7 @@ The two SDC files are the constraints of each mode as sign-off reads them, writt
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of the closure* is given below.
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below.
 
 .. list-table::
    :header-rows: 1
@@ -94,34 +112,34 @@ Scan shift can be timed at the chip in two ways. The shift models at the slow an
      - difference (ns)
    * - functional, slow
      - 1004
-     - ``ahb_haddr[4]`` setup to ``hclk``, rising
-     - 0.326
-     - 0.311
-     - +0.015
+     - ``ahb_haddr[3]`` setup to ``hclk``, rising
+     - -0.113
+     - -0.123
+     - +0.010
    * - functional, typical
      - 1004
-     - ``ahb_haddr[2]`` setup to ``hclk``, rising
-     - 0.359
-     - 0.347
-     - +0.012
+     - ``ahb_haddr[3]`` setup to ``hclk``, rising
+     - -0.130
+     - -0.138
+     - +0.008
    * - functional, fast
      - 1004
-     - ``ahb_haddr[2]`` setup to ``hclk``, rising
-     - 0.199
-     - 0.191
-     - +0.008
+     - ``ahb_haddr[4]`` setup to ``hclk``, rising
+     - -0.172
+     - -0.177
+     - +0.005
    * - shift, slow
      - 1006
-     - ``ahb_haddr[4]`` setup to ``hclk``, rising
-     - 0.326
-     - 0.311
-     - +0.015
+     - ``ahb_haddr[3]`` setup to ``hclk``, rising
+     - -0.113
+     - -0.123
+     - +0.010
    * - shift, fast
      - 1006
-     - ``ahb_haddr[2]`` setup to ``hclk``, rising
-     - 0.199
-     - 0.191
-     - +0.008
+     - ``ahb_haddr[4]`` setup to ``hclk``, rising
+     - -0.172
+     - -0.177
+     - +0.005
 
 The constraints bound ``rst_n`` by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, as sign-off asks of an asynchronous input, because it is asserted asynchronously and released through a synchronizer in each clock domain. The model writer leaves such a bound out and gives ``rst_n`` plain recovery arcs against the propagated clocks, about 2.3 ns looser than the bound. The views stage therefore replaces each arc of ``rst_n`` by a scalar setup arc at the value that allows the bound's latest arrival against the next edge of its clock, and ``make liberty-check`` holds it to the same value taken from flat timing. Against ``clk`` the value is the delay from the pin to the farthest register that it reaches. Against ``hclk`` the bound is still taken from the ``clk`` edge, since the two clocks are asynchronous, so that arc (the ``hclk`` period less 8.51 ns, plus the delay) only approximates it. The models give ``rst_n`` no hold arc.
 
@@ -159,7 +177,7 @@ Each signal pin lies on the edge that its data flow faces, on Metal4 along the n
      - 19
      - 385.56 to 536.76 µm from the south edge
 
-Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the pin map of *Sign-off of the closure*.
+Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the released pin map, which release 2.0's equals.
 
 The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
 
@@ -222,21 +240,21 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - mean
      - skew
    * - ``clk``
-     - 4,808, 8 of them SRAM clock pins
-     - 2.202 ns
-     - 2.503 ns
-     - 2.353 ns
-     - 2.438 ns
-     - 0.301 ns
+     - 5,196, 16 of them SRAM clock pins (A_CLK and A_BIST_CLK of each macro)
+     - 2.166 ns
+     - 2.527 ns
+     - 2.347 ns
+     - 2.446 ns
+     - 0.361 ns
    * - ``hclk``
      - 92
-     - 2.294 ns
-     - 2.316 ns
-     - 2.305 ns
-     - 2.304 ns
-     - 0.022 ns
+     - 2.345 ns
+     - 2.360 ns
+     - 2.352 ns
+     - 2.351 ns
+     - 0.015 ns
 
-These are the figures of the project's insertion script in *Sign-off of the closure*, on the flow's extraction at the slow corner without the on-chip variation derates.
+These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
 Resets
 ------
@@ -261,7 +279,7 @@ Resets
 
 A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, so a copy whose core alone was reset also stops the cascade through it until it is programmed again. The chip should therefore reset the cores of all eight copies together.
 
-A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high and leaves the core running. An access that the core had already started is finished by the core, so a write in it is done whole or not at all. The first transfer after the reset is accepted in its first cycle, and an access to a core register then takes extra wait states until the core has seen the end of any earlier request.
+A core reset also stops a memory test run, whose results then read as not run. A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high and leaves the core running, a memory test run included. An access that the core had already started is finished by the core, so a write in it is done whole or not at all. The first transfer after the reset is accepted in its first cycle, and an access to a core register then takes extra wait states until the core has seen the end of any earlier request.
 
 Around a core reset, ID is answered as usual. An access to any other register ends with ERROR if its address phase starts while ``rst_n`` is low or within a short window after it rises, completes normally once a few more ``hclk`` cycles have passed, and may end either way in between. An access already waiting for the core when ``rst_n`` falls ends with ERROR, and a write in it is done whole or not at all. The cycle counts of these windows are given in the Colusa-C2C interface document, section Clocks and resets.
 
@@ -271,6 +289,7 @@ At power-up the chip should use this order:
 #. Start ``clk`` and ``hclk``. Both synchronizers of ``rst_n`` need clock edges to release.
 #. Release ``rst_n``.
 #. Release ``ahb_hresetn`` on an ``hclk`` edge, late enough after the rise of ``rst_n`` that an access to a core register completes normally. If the fabric reset ends earlier, software keeps to ID until then.
+#. If the SRAMs are to be tested at power-on, run the memory test on each copy (section Memory test) before CTRL.enable is set. The eight copies can run it at once.
 #. Program each copy over AHB-Lite, first the coefficient table while CTRL.enable is 0 if the cubic kernel it resets to does not suit, then PITCH and GAIN, and last CTRL, with the chain head set on the westernmost copy only.
 
 Each copy then takes pixels from the first word with ``pix_sof``.
@@ -289,10 +308,10 @@ The clocks of two abutted copies come from different branches of the chip's tree
      - value
      - source
    * - setup slack of the west inputs, slow corner
-     - +2.43 ns
-     - timing of ``func.sdc`` in OpenROAD on the layout and sign-off extraction of *Sign-off of the closure*
+     - +2.67 ns
+     - timing of the hand-off's ``colusa_c2c_func.sdc`` in OpenROAD on the layout and sign-off extraction of *Sign-off of release 2.0*
    * - hold slack of the west inputs beyond the -0.5 ns minimum, fast corner
-     - +0.12 ns (``west_count[2]``)
+     - +0.13 ns (``west_count[6]``)
      - the same timing run
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
@@ -326,20 +345,31 @@ The block has one supply pair. The SRAMs' array supply is joined to ``VDD`` insi
 
 The drop analysis assumed a chip grid of TopMetal2 straps running east to west every 90 µm, ``VDD`` and ``VSS`` alternating, so that each net has a strap every 180 µm, with the first ``VDD`` strap 45 µm and the first ``VSS`` strap 135 µm above the south edge. The block was fed only where these straps cross its supply pins, which gives 240 ``VDD`` feed points (at 45, 225, 405, 585 and 765 µm) and 245 ``VSS`` feed points (at 135, 315, 495, 675 and 855 µm), each held at the supply. A chip grid that crosses the straps less often than this needs the drop analysed again.
 
-The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.048% on the worse rail. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%.
+The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.046% on the worse rail in functional operation and 0.041% while the memory test runs. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%. During the memory test every SRAM is accessed in every cycle, and the block draws 2.8 times its functional power, most of it in the SRAM rows along the north and south edges. The chip's own analysis should take that case for the time the test runs, with all copies that it tests at once.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - functional workload
+     - memory test
      - source
+   * - power, typical corner
+     - 30.8 mW
+     - 86.6 mW
+     - sign-off, *Sign-off of release 2.0* and ``make mbist-power``
+   * - of it in the eight SRAMs
+     - 8.5 mW
+     - 64.2 mW
+     - the same runs
    * - static drop on the worse rail, typical corner (1.20 V)
-     - 0.58 mV (0.048%, ``VDD``)
-     - sign-off, *Sign-off of the closure*
-   * - power on the workload that the drop was analysed at
-     - 30.9 mW
-     - sign-off, *Sign-off of the closure*
+     - 0.55 mV (0.046%)
+     - 0.50 mV (0.041%)
+     - the same runs
+   * - static drop on the placed database
+     - 0.187% (own check)
+     - 0.182% (own check)
+     - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
 Scan
 ----
@@ -354,23 +384,23 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - output
      - clock
      - length
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+   * - 0, 2, 4, 6
+     - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[6]``
+     - ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]``, ``scan_out[6]``
      - ``clk``
-     - 600
-   * - 1 to 7
-     - ``scan_in[1]`` to ``scan_in[7]``
-     - ``scan_out[1]`` to ``scan_out[7]``
+     - 647 each
+   * - 1, 3, 5, 7
+     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]``, ``scan_in[7]``
+     - ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]``, ``scan_out[7]``
      - ``clk``
-     - 600 each
+     - 648 each
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``hclk``
      - 92
 
-The lengths come from the flow's scan-chain report in *Sign-off of the closure*, and they add up to the 4,892 flops that the scan shift simulation of the same run shifted. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. The memory test's controller and collar flip-flops are in these chains. The 104 spare flip-flops are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +418,7 @@ The lengths come from the flow's scan-chain report in *Sign-off of the closure*,
      - 1
      - 25 MHz each
 
-``test_mode`` bypasses both synchronizers of ``rst_n``, so in scan test the core reset comes straight from its port. ``rst_n`` and ``ahb_hresetn`` must be high while the chains shift. ``scan_en`` puts the flip-flops on their scan inputs, holds the SRAMs disabled and opens every clock gate. The block's clock gates are all the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the scan enable, so each flop behind a gate shifts whatever the gate's enable. The capture cycle between shifts (``test_mode`` 1, ``scan_en`` 0) clocks the functional paths and has no constraint mode of its own. Joining chains of different copies, or a ``clk`` chain to the ``hclk`` chain, is left to the chip, which must time those joins.
+``test_mode`` bypasses both synchronizers of ``rst_n``, so in scan test the core reset comes straight from its port. ``rst_n`` and ``ahb_hresetn`` must be high while the chains shift. ``scan_en`` puts the flip-flops on their scan inputs, holds the SRAMs disabled on both their ports and opens every clock gate. ``test_mode`` holds each SRAM's A_BIST_EN low, so scan never runs a macro from its BIST port. The block's clock gates are all the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the scan enable, so each flop behind a gate shifts whatever the gate's enable. The capture cycle between shifts (``test_mode`` 1, ``scan_en`` 0) clocks the functional paths and has no constraint mode of its own. Joining chains of different copies, or a ``clk`` chain to the ``hclk`` chain, is left to the chip, which must time those joins.
 
 .. list-table::
    :header-rows: 1
@@ -397,27 +427,37 @@ The lengths come from the flow's scan-chain report in *Sign-off of the closure*,
      - value
      - source
    * - setup and hold slack in scan shift, worst corners
-     - +2.147 ns, +0.100 ns
-     - sign-off, *Sign-off of the closure*
+     - +1.913 ns, +0.088 ns
+     - sign-off, *Sign-off of release 2.0*
    * - scan shift simulation of the routed netlist through each chain
-     - 0 bad bits in 9 chains of 4,892 flops
-     - project script in *Sign-off of the closure*
+     - 0 bad bits in 9 chains of 5,272 flops
+     - project script in *Sign-off of release 2.0*
 
 No ATPG pattern set or fault coverage is delivered with the block.
 
-SRAM test
----------
+Memory test
+-----------
 
-The eight SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``. The SRAM wrapper ties all BIST inputs of the macro low, ``A_BIST_EN`` included, so the macros always run from their functional port and no memory BIST on the chip can reach them through the block's pins. ``scan_en`` holds the macros disabled while the chains shift, so scan neither writes nor reads them. Scan test reaches the logic around the macros up to their pins, because the addresses, write data and enables come from scan flip-flops and the read data is captured in scan flip-flops beside each macro. An ATPG tool without a model of the macro leaves the paths from the read data pins into those flip-flops untested.
+The eight SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``. Release 2.0 tests them at speed from inside the block, through each macro's BIST port, with a controller beside the register file and a collar at each macro. The test is started and read over AHB-Lite, so it needs no pin, no chip BIST and no test clock of its own. It runs March C- with a solid and a checkerboard background and then a mask element on all eight macros at once, and it reports a fail flag for each macro and the first failure with its macro, March element, address and lowest failing bit (Colusa-C2C interface document, section Memory test; design plan, section Memory test).
 
-No memory test reaches the SRAM arrays. The only path into and out of them is functional operation, in which pixels are written to the line buffer and read back through the crossbar, the interpolators and the arbiter, and these do not return the stored words unchanged. A fault in an array therefore shows only as wrong differences in a functional test with known images, and the coverage of such a test has not been measured. This is a limitation of the block.
+To run it, software on the chip or the tester does the following on each copy.
+
+#. With CTRL.enable at 0, read MBIST until bit 3 (ready) is 1. After a core reset it is 1 at once. After CTRL.enable is cleared during a swath it rises once the output row in progress and the line buffer writes have finished.
+#. Write 1 to MBIST. An ERROR response means that the datapath was not idle, and the start had no effect.
+#. Read MBIST until bit 1 (done) is 1. The run takes 12,298 ``clk`` cycles, 104.7 µs at 117.5 MHz; the testbench measured 12,304 cycles from the completion of the start write to the completion of the first read that showed done. Reads during the run are allowed.
+#. Bit 2 (fail) is 0 for a good copy. Otherwise bits 15 to 8 name the failing macros (macro 2b is the north macro of bank b and 2b+1 its south macro, bank 0 westmost) and MBIST_FAIL gives the first failure.
+#. Set CTRL.enable. The line buffer's contents are undefined after a run, as after a core reset, and the next swath starts with ``pix_sof``.
+
+In production test the tester runs these steps over AHB-Lite with ``clk`` at 117.5 MHz, so the arrays and their bit masks are tested at speed, with ``test_mode`` and ``scan_en`` at 0. At power-on the chip can run the same steps before it enables the copies (section Resets). The copies are independent, so all eight can run at once, in 104.7 µs, drawing 86.6 mW each at the typical corner against 30.8 mW in functional operation (section Power). A core reset during a run stops it, and a fabric reset does not.
+
+``scan_en`` holds both ports of each macro disabled while the chains shift, and ``test_mode`` holds A_BIST_EN low, so scan neither writes nor reads the arrays. Scan test reaches the logic around the macros up to their pins, the memory test's registers included. An ATPG tool without a model of the macro leaves the paths from the read data pins into the capture flip-flops untested, and the memory test covers them at speed.
 
 Metal fill
 ----------
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on the release GDS (run record *Release 1.0*). The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). DENSITY_PLACEHOLDER The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
 
 .. list-table::
    :header-rows: 1

@@ -244,7 +244,7 @@ The held registers have no reset on either side. A fabric reset can therefore ch
 Floorplan
 ---------
 
-The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core. With the clock gating they take 0.490 mm², 51.2% (run record "Clock gating").
+The outline is a 4:1 rectangle with its long edges north and south. The core area is the standard-cell area after scan insertion plus the 1.20 mm² of the eight SRAMs, divided by 0.52. With 0.514 mm² of cells after scan insertion (trial synthesis, 26,872 cells), this gives a core of 3.30 mm² and a die of 3689.28 by 922.32 µm, with a 10 µm margin round the core. The outline stays fixed from there. After the changes of the second review the cells after scan insertion take 0.520 mm², 52.1% of the same core. With the clock gating they take 0.490 mm², 51.2% (run record "Clock gating"). Release 2.0 keeps the outline. Its memory test and spare cells bring the routed standard cells to 0.624 mm², and the core to 55.3% with the macros (run record "Sign-off of release 2.0").
 
 .. code-block:: text
 

@@ -242,14 +242,34 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 627,155 routed, 13,303 of it spares
    * - `memory test power case <24_memory_test_power.rst>`_
      - 7f86682
-     - final database; sign-off's power, IR and timing checks only, functional and memory test
-     - +0.953
+     - placed and final databases of main at 7d58219; sign-off's power and IR checks and the own check, functional and memory test
+     - +0.994
      - 0.000
-     - +0.089
+     - +0.088
      - 0
      - 0
      - 3689.28 × 922.32
-     - 608,503 routed
+     - 623,698 routed
+   * - `memory test function checks <25_memory_test_function.rst>`_
+     - 7f86682
+     - synthesis; model tests; bench, coverage, mutants and gate-level runs of sign-off
+     -
+     -
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 26,116 cells after synthesis
+   * - `sign-off of release 2.0 <26_release_2_0_signoff.rst>`_
+     - 7f86682
+     - sign-off, whole run with --record on 7d58219, SIGNOFF PASS; memory test power case and own scripts
+     - +0.994
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 623,698 routed, 13,303 of it spares
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
