@@ -270,6 +270,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 623,698 routed, 13,303 of it spares
+   * - `release 2.0 <27_release_2_0.rst>`_
+     - 7f86682
+     - release 2.0 rebuilt from a clean clone of 5a01081, sign-off with the release bars, SIGNOFF PASS, record compared; memory test power case and own scripts
+     - +0.994
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 623,698 routed, 13,303 of it spares
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
