@@ -14,9 +14,9 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function ci-flow
-	@echo "ci: model tests, function checks, flow checks, floorplan check, equivalence and early sign-off"
-	@echo "6 passed, 0 failed"
+ci: model-tests function ci-flow eco-model-tests eco-function
+	@echo "ci: model tests, function checks, flow checks, floorplan check, equivalence and early sign-off, and the model tests and function checks of the sources that ECO 2 patches"
+	@echo "8 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -51,6 +51,11 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
 synth: $(BUILD)/1_synth.v
 
 .PHONY: cts route final gds extraction views layout-picture
+
+# The stages up to the routed database are release 2.0's alone. ECO 2 (eco/eco.mk) runs the
+# stages from the finishing stage on in a second make, in its own build folder, on the
+# database that its ECO stage writes.
+ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan: outline, scan flip-flops, macros, pins and power grid
 $(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -149,6 +154,8 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 eco: $(BUILD)/5_2_eco.odb
 
 .PHONY: eco
+
+endif
 
 # fill, final database, DEF, netlist and parasitics
 $(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
@@ -289,17 +296,22 @@ full-drc: $(BUILD)/6_final.gds
 
 .PHONY: full-drc
 
-# the whole sign-off: the design rebuilt to GDS, the sign-off command and the own scripts
+# the whole sign-off: release 2.0 rebuilt to GDS, the sign-off command, the memory test's power
+# cases and the own scripts, then the same for ECO 2 on release 2.0's final database, whose
+# placed database and memory test are release 2.0's
 SIGNOFF_FLAGS ?=
+POWER_CASES = $(if $(filter build/$(DESIGN),$(BUILD)),mbist-power power-mbist-placed)
 
 signoff: handoff power-sources
-	@$(MAKE) --no-print-directory signoff-run
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
-	    $(MAKE) --no-print-directory --keep-going mbist-power power-mbist-placed || status=1; \
+	    $(if $(POWER_CASES),$(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1;) \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 .PHONY: signoff signoff-run
 
+include eco/eco.mk

@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+# usage: eco/design_json.py SOURCE_JSON PATCHED_ROOT OUTPUT_JSON
+# The patched copy's design description: release 2.0's, with every source, bench and model
+# path moved into the patched copy. The bench reads its cases from tests/cases, which the ECO
+# leaves as they are, so the data path stays.
+
+import json
+import sys
+from pathlib import Path
+
+source, root, output = sys.argv[1:4]
+design = json.loads(Path(source).read_text())
+
+
+def moved(path):
+    copy = Path(root) / path
+    if not copy.exists():
+        sys.exit(f"design_json: {copy} is not in the patched copy")
+    return str(copy)
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["model"] = moved(design["model"])
+Path(output).write_text(json.dumps(design, indent=2) + "\n")
