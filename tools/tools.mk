@@ -9,3 +9,6 @@ EQUIVALENCE = tools/equivalence.sh
 
 # switching activity of a bench run on a netlist
 ACTIVITY_SIMULATION = tools/activity_sim.sh
+
+# benches of the SRAM models, and testbench runs with the kit's SRAM model
+SRAM_COMPARE_SIMULATION = tools/sram_compare.sh
