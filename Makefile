@@ -253,6 +253,7 @@ doc/figures/layout.png: $(BUILD)/layout_picture.sha256
 layout-picture: doc/figures/layout.png
 
 include scripts/checks.mk
+include scripts/sram_compare.mk
 
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
