@@ -14,9 +14,9 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function ci-flow eco-model-tests eco-function
-	@echo "ci: model tests, function checks, flow checks, floorplan check, equivalence and early sign-off, and the model tests and function checks of the sources that ECO 2 patches"
-	@echo "8 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram ci-flow eco-model-tests eco-function
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, flow checks, floorplan check, equivalence and early sign-off, and the model tests and function checks of the sources that ECO 2 patches"
+	@echo "10 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
