@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # The second make runs release 2.0's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -70,6 +70,14 @@ $(ECO_BUILD)/5_2_eco.odb: $(ECO_BUILD)/5_2_eco.sha256
 	THREADS=$(THREADS) $(LAYOUT) eco/apply.tcl > $(ECO_BUILD)/logs/5_2_eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_2_eco.log; exit 1; }
 
 $(ECO_BUILD)/reports/scan_chains.txt: $(ECO_BUILD)/5_2_eco.odb
+
+# the plan's figures: the stage up to its list of nets to be routed again, with the layers of
+# their release 2.0 wires, without routing (build/colusa_c2c_eco2/plan/reports/eco_plan.txt)
+eco-plan: $(BUILD)/6_final.odb $(REPORTS)/scan_chains.txt $(ECO_BUILD)/patch.tcl eco/apply.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_BUILD)/plan/reports
+	BUILD_DIR=$(ECO_BUILD)/plan RELEASE_DIR=$(BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl FLOW_SDC=constraints/func.sdc \
+	THREADS=$(THREADS) ECO_PLAN_ONLY=1 $(LAYOUT) eco/apply.tcl > $(ECO_BUILD)/plan/eco_plan.log 2>&1 || { tail -20 $(ECO_BUILD)/plan/eco_plan.log; exit 1; }
+	tail -1 $(ECO_BUILD)/plan/reports/eco_plan.txt
 
 eco-layout: $(ECO_BUILD)/5_2_eco.odb
 	$(ECO_MAKE) gds

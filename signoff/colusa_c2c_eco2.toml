@@ -60,3 +60,32 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test test_mode bypasses both reset synchronizers, so the tester drives the reset directly"
+
+# release 2.0's final layout is the start; ECO 2 is metal-only and uses its spare cells
+[frozen]
+start = "build/colusa_c2c/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_c11_r3_sdfrbpq_0"]
+reason = "the spare scan flip-flop that holds STATUS.clamped takes its clock from clknet_leaf_177_clk, the leaf of clk's tree nearest to it that is fed by no clock gate and has room under the fanout limit of 8 (6 sinks before, 7 after); it is the tree's one new sink"
+
+# the ECO's own targets, from its plan (runs/30_eco2_plan.rst)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 44
