@@ -261,14 +261,37 @@ proc spare_tie_of {net} {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $spare_tie} { return "" }
     return $inst
 }
+# A spare that an ECO has joined to the logic (an input off its ties, or its output driving a
+# load) is used: it is counted, per group and kind, and the checks below hold the rest.
+proc spare_used {inst} {
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$term getNet]
+        if {[$mterm getIoType] eq "INPUT" && [spare_tie_of $net] eq ""} { return 1 }
+        if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            return 1
+        }
+    }
+    return 0
+}
 set untied 0
 set driving 0
 set overloaded 0
 set flops 0
 set clocks_tied 0
+set used {}
+set used_kinds {}
+set free 0
 dict for {group insts} $groups {
     foreach inst $insts {
         set master [$inst getMaster]
+        if {[$master getName] ne $spare_tie && [spare_used $inst]} {
+            dict lappend used $group [$inst getName]
+            dict incr used_kinds [$master getName]
+            continue
+        }
+        if {[$master getName] ne $spare_tie} { incr free }
         if {[$master getName] eq $spare_tie} {
             set loads 0
             foreach output [$inst getITerms] {
@@ -298,18 +321,25 @@ dict for {group insts} $groups {
         }
     }
 }
-check [expr {$untied == 0}] "$untied spare inputs not tied by a spare tie cell"
+set used_count [tcl::mathop::+ 0 {*}[lmap {group names} $used { llength $names }]]
+puts [format "spares: %d used in %d groups (%s), %d free" $used_count [dict size $used] \
+    [join [lmap {name count} [lsort -stride 2 $used_kinds] { format "%s %d" $name $count }] ", "] $free]
+dict for {group names} $used { puts "spares: $group uses [lsort $names]" }
+check [expr {$untied == 0}] "$untied inputs of free spares not tied by a spare tie cell"
 check [expr {$overloaded == 0}] "$overloaded spare ties that drive other cells or more than $spare_tie_fanout inputs"
-check [expr {$driving == 0}] "$driving spare outputs connected"
-check [expr {$flops > 0 && $clocks_tied == $flops}] "$clocks_tied of $flops spare flip-flop clocks tied"
+check [expr {$driving == 0}] "$driving outputs of free spares connected"
+check [expr {$flops > 0 && $clocks_tied == $flops}] "$clocks_tied of $flops free spare flip-flop clocks tied"
 
-# A spare flip-flop with its scan input, enable and output on ties and open is in no chain.
-# Once the chains are stitched, their list must not name a spare either.
+# A free spare flip-flop with its scan input, enable and output on ties and open is in no chain.
+# Once the chains are stitched, their list may name only used spare flip-flops.
 if {[file exists $reports/scan_chains.txt] && [file mtime $reports/scan_chains.txt] >= [file mtime $database]} {
     set channel [open $reports/scan_chains.txt]
-    set listed [regexp -all -line {^flop \S+ \S+ spare_} [read $channel]]
+    set listed [regexp -all -inline -line {^flop \S+ \S+ (spare_\S+)} [read $channel]]
     close $channel
-    check [expr {$listed == 0}] "$listed spare flip-flops in the scan chain list"
+    set used_names [concat {*}[dict values $used]]
+    set stray 0
+    foreach {line name} $listed { if {$name ni $used_names} { incr stray } }
+    check [expr {$stray == 0}] "$stray free spare flip-flops in the scan chain list, [expr {[llength $listed] / 2}] listed"
 }
 
 # reach from every logic cell to its nearest complete group
