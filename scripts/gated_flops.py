@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # usage: scripts/gated_flops.py NETLIST
 # Counts the flip-flops of a routed netlist whose clock pin is driven through clock
-# buffers from a clock gate, and the gates themselves. Spare cells are not counted.
+# buffers from a clock gate, and the gates themselves. Spare cells are not counted, unless an
+# ECO has put a spare flip-flop to use, with its clock off its group's tie.
 
 import re
 import sys
@@ -11,6 +12,7 @@ GATE = "sg13g2_slgcp_1"
 FLOP = re.compile(r"sg13g2_s?dfrbpq")
 TREE = re.compile(r"sg13g2_(buf|inv|dlygate)")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13\w*)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+TIE_NET = re.compile(r"spare_c\d+_r\d+_low_\d+")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 
 
@@ -21,9 +23,10 @@ def main(path):
     masters = Counter()
     for match in INSTANCE.finditer(text):
         master, body = match.group(1), match.group(3)
-        if match.group(2).lstrip("\\").startswith("spare_"):
-            continue
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        if match.group(2).lstrip("\\").startswith("spare_") and \
+                not (FLOP.match(master) and not TIE_NET.match(pins.get("CLK", "").lstrip("\\"))):
+            continue
         masters[master] += 1
         for output in ("X", "Y", "GCLK", "Q"):
             if output in pins:
