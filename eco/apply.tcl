@@ -120,7 +120,9 @@ foreach cell $eco_cells {
     release_spare $inst
     set out [$inst findITerm $output]
     if {[$out getNet] ne "NULL"} { error "eco: spare $name already drives [[$out getNet] getName]" }
-    set net_name [expr {[dict exists $register_names $name] ? [dict get $register_names $name] : "eco2_$name"}]
+    # a new register's output net takes the register's name, with its brackets escaped as the
+    # database keeps them, so that netlists write it as one name
+    set net_name [expr {[dict exists $register_names $name] ? [string map {[ \\[ ] \\]} [dict get $register_names $name]] : "eco2_$name"}]
     $out connect [odb::dbNet_create $block $net_name]
     lappend used $inst
 }

@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # The second make runs release 2.0's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks eco-full-drc
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -91,6 +91,11 @@ handoff: eco-handoff
 # the own scripts on the ECO's layout, the pin comparison with the released pin map among them
 eco-own-checks: eco-handoff
 	$(ECO_MAKE) own-checks
+
+# the kit's whole DRC deck on the ECO's GDS, as make full-drc runs it on release 2.0's
+eco-full-drc: eco-layout
+	signoff run signoff/$(DESIGN)_eco2_decks.toml --only drc -j $(THREADS) --out build/signoff/decks_eco2 > $(ECO_BUILD)/logs/full_drc.log 2>&1; \
+	    status=$$?; tail -3 $(ECO_BUILD)/logs/full_drc.log; exit $$status
 
 # sign-off of the ECO with its own configuration, then the own scripts on its layout
 eco-signoff: eco-handoff

@@ -86,6 +86,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# 44 nets whose pins change, and two neighbours whose wires the router moved to reach the pins
+# of spare_c08_r4_inv_1 and spare_c09_r2_and2_0 (first run; the plan's revision gives them)
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 46
