@@ -24,11 +24,17 @@ Releases
      - 0xC2C00204
      - ECO 1 on release 1.0's layout: GAIN resets to 7
    * - 2.0
-     - main
+     - 5a01081
      - 0xC2C00304
      - memory test of the SRAMs, spare cells, ECO 1 in the RTL
+   * - 2.1
+     - main
+     - 0xC2C00404
+     - ECO 2 on release 2.0's layout, metal-only on its spare cells: STATUS bit 3 ``clamped``
 
 Release 2.0 is a new revision of the RTL in release 1.x's outline and pin map. The LEF pins, the pin map, the outline, the supply pins, the port budgets and the insertion window are those of release 1.x, and ``make pin-compare`` holds every build to the released pin map (section Pins), so a chip integrated with release 1.x places release 2.0 in the same place and connects it the same way. What the chip sees change is in the registers and in the views. ID reads 0xC2C00304, GAIN resets to 7 as in release 1.1, and the registers MBIST (0x024) and MBIST_FAIL (0x028), unmapped in release 1.x, start and report the memory test (section Memory test). The timing models, netlist, parasitics and scan chains are new and must be taken together from one hand-off. The block draws 30.8 mW on the functional workload, as release 1.x did, and 86.6 mW while the memory test runs (section Power).
+
+Release 2.1 is release 2.0 with ECO 2, made on release 2.0's routed layout with release 2.0's spare cells and no other cell changed. What the chip sees change is two registers: STATUS bit 3, ``clamped``, is a sticky flag, written 1 to clear like bits 0 to 2, that is set when the one-row limit cuts a step of the pitch correction (interface document, registers STATUS and CORRECTION), and ID reads 0xC2C00404. Release 2.0 reads STATUS bit 3 as 0. Ports, pins, the pin map, the outline, the supply pins, the grid above Metal5, port budgets, reset values and every other register are release 2.0's, and the pin comparison holds release 2.1's LEF pins and pin map to the released pin map. The base layers and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: a chip that has release 2.0's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only (run record *ECO 2 plan*). The netlist, timing models and parasitics are new and must be taken from release 2.1's hand-off (``build/colusa_c2c_eco2/views``); scan chain 6 is one flip-flop longer (section Scan).
 
 Release 1.1 was release 1.0 with ECO 1, a change of two register values made on release 1.0's routed layout, with release 1.0's views apart from the netlist and its timing figures (run record *Sign-off of ECO 1*). In release 1.1 the eight flip-flops of GAIN bits 0 and 1 hold their bit inverted, so a value captured from them in scan test comes out inverted against release 1.0. Each release builds and signs off from its own commit.
 
