@@ -361,6 +361,9 @@ set violations [route_violations $reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 write_db $build/5_2_eco.odb
 
+# release 2.0's floorplan record, which the ECO keeps, for the floorplan check
+file copy -force $release/reports/floorplan.txt $reports/floorplan.txt
+
 # the scan chains with the new flip-flop
 set channel [open $reports/scan_chains.txt w]
 foreach line $chain_lines {

@@ -84,7 +84,7 @@ No release logic is left without a load, so no cell has to be disconnected and t
 Spares
 ------
 
-15 of release 2.0's 676 spare gates and flip-flops, in 9 of its 52 groups; 661 stay free.
+15 of release 2.0's 676 spare gates and flip-flops, in 8 of its 52 groups; 661 stay free.
 
 .. list-table::
    :header-rows: 1

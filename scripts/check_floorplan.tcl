@@ -38,9 +38,11 @@ set at_floorplan [dict get $recorded utilization]
 check [expr {abs($at_floorplan - $utilization) < 0.015}] \
     [format "utilization at the floorplan %.1f%% is within 1.5 points of %.0f%%" [expr {100 * $at_floorplan}] [expr {100 * $utilization}]]
 check [expr {abs([dict get $recorded core_area_um2] - $core_area) < 1.0}] "core area is the one the floorplan recorded"
+# fill cells are no placed logic: an ECO's database keeps the final layout's fill
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 check [expr {$used / $core_area < $utilization + 0.08}] \
