@@ -637,7 +637,7 @@ ECO 2 (release 2.1)
 
 Release 2.1 adds STATUS bit 3, ``clamped``, a sticky flag set in the cycle in which a finished row's step is cut by the one-row limit of section Function (tracking on, the stepped value beyond -32 or +32, not the set-up of a swath's first center row), and makes ID read revision 4. It is a metal-only change of release 2.0's final routed layout: every cell keeps its place and master, fill included, and the new logic is made of the spare cells of section Floorplan. The RTL, bench and model changes are patches in ``eco/`` that make applies to a copy of release 2.0's sources, so main still builds release 2.0, and ``signoff/colusa_c2c_eco2.toml`` signs the ECO off with the same locked limits and a frozen table against release 2.0's final layout (run record "ECO 2 plan").
 
-The gate-level patch is derived from the synthesis of the patched copy against release 2.0's, and each new gate is mapped onto a spare of its kind nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset like the other STATUS bits, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. The ECO uses 15 spares in 8 groups and routes 44 nets again; Metal1 to Metal5 and Via1 to Via4 change, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 do not.
+The gate-level patch is derived from the synthesis of the patched copy against release 2.0's, and each new gate is mapped onto a spare of its kind nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset like the other STATUS bits, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. The ECO uses 15 spares in 8 groups and routes 46 nets again, 44 whose pins change and two neighbours whose wires the router moved to reach the spares' pins; Metal1 to Metal5 and Via1 to Via4 change, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 do not.
 
 
 Budgets and margins
