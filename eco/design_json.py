@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # usage: eco/design_json.py SOURCE_JSON PATCHED_ROOT OUTPUT_JSON
 # The patched copy's design description: release 2.0's, with every source, bench and model
-# path moved into the patched copy. The bench reads its cases from tests/cases, which the ECO
-# leaves as they are, so the data path stays.
+# path moved into the patched copy, and the bench's new test added to one run. The bench
+# reads its cases from tests/cases, which the ECO leaves as they are, so the data path stays.
 
 import json
 import sys
@@ -24,4 +24,10 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["model"] = moved(design["model"])
+
+# release 2.1's bench test of STATUS.clamped joins the chain run, since the run list is full
+runs = design["bench"]["plusargs"]
+if runs.count("+test=chain") != 1:
+    sys.exit("design_json: release 2.0's run list has no single '+test=chain' run")
+runs[runs.index("+test=chain")] = "+test=chain,clamped"
 Path(output).write_text(json.dumps(design, indent=2) + "\n")
