@@ -234,8 +234,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in release 2.1
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in release 2.1), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write
@@ -255,7 +255,7 @@ Registers
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 framing, bit 1 chain, bit 2 overrun, all sticky
+     - bit 0 framing, bit 1 chain, bit 2 overrun, bit 3 clamped (release 2.1), all sticky
    * - 0x014
      - CORRECTION
      - read
@@ -280,17 +280,19 @@ Registers
      - MBIST
      - read, write
      - 0x00000008 (ready)
-     - memory test start and status (section Memory test), release 2.0 only
+     - memory test start and status (section Memory test), releases 2.0 and 2.1
    * - 0x028
      - MBIST_FAIL
      - read
      - 0
-     - first failure of the memory test (section Memory test), release 2.0 only
+     - first failure of the memory test (section Memory test), releases 2.0 and 2.1
    * - 0x100 + 4k
      - COEF[k], k = 0 to 31
      - read, write
      - cubic kernel, below
      - phase k, tap t in bits 8t+7 to 8t, signed, six fraction bits
+
+STATUS.clamped, bit 3, is new in release 2.1, and earlier releases read it as zero. It is set in the core cycle in which the correction register takes a step that the one-row limit cuts, that is a finished center row's step with CTRL.tracking at 1 whose value C - q lies outside -32 to +32 (design plan, section Correction). CORRECTION shows the step from the same cycle. A step that lands on exactly -32 or +32 is not cut and leaves the flag alone, and while CTRL.tracking is 0 no step is taken and nothing sets it. The set-up of a swath's first center row clears C and applies no step, so it sets nothing. Like bits 0 to 2 the flag is sticky and cleared by writing 1 to it, a write of 1 to bits 0 to 2 leaves it, a core reset clears it and a fabric reset alone does not. Bits 31 to 4 of STATUS read as zero.
 
 Unused bits read as zero and ignore writes. Writes to ID, CORRECTION, ROWSUM, ROWCOUNT, NONZERO and MBIST_FAIL are ignored with an OKAY response. In releases 1.0 and 1.1 the offsets 0x024 and 0x028 are unmapped.
 
@@ -410,6 +412,12 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - The output row in progress finishes, ``pix_ready`` falls in the next cycle, the partly received row is dropped, and the block idles until a word with ``pix_sof`` arrives after CTRL.enable is set again.
    * - STATUS read while a flag is set
      - The read returns the flags as they were in the core cycle that sampled the read. A flag that is set in the same cycle as a write that clears it stays set.
+   * - correction step cut by the limit and a write that clears STATUS.clamped, in one core cycle (release 2.1)
+     - The flag stays set, as for the other flags. A clearing write taken in any later cycle clears it.
+   * - correction step cut by the limit and a core reset (release 2.1)
+     - The reset clears C and STATUS.clamped at once. A step that the reset cuts off is never taken, and after the reset the flag reads 0 until a later swath's step sets it.
+   * - correction step and the set-up of a swath's first center row (release 2.1)
+     - Not possible. A center row's step is taken within twelve cycles of the row's last read (design plan, section Correction timing), before the row sequencer is idle again, and the first center row of the next swath is set up only once the sequencer is idle and that swath's row 127 is stored. The set-up clears C, applies no step and leaves STATUS.clamped as it is.
    * - pixel word in the cycle a core reset ends
      - Not taken, because ``pix_ready`` is low until CTRL.enable is set.
    * - write buffer full at a write slot
