@@ -6,7 +6,8 @@ correction register takes a step that the one-row limit cuts, and ID reads 0xC2C
 (revision 4). Release 2.0's RTL, testbench, model and tests stay as they are, and
 ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/model.patch`` are applied in that order to
 a copy of them, which ``make eco-sources`` builds in ``build/colusa_c2c_eco2/src``. The RTL
-patch was read against the request and left as it was. Its set term is the finished row's
+patch was compared with the flag's description in the interface document and was not
+changed. Its set term is the finished row's
 step, with CTRL.tracking at 1, outside the set-up of a first center row, and with the
 stepped value beyond -32 or +32. The stepped value is 9 bits wide and the step magnitude
 saturates at 127, so a cut step of any size is seen.
@@ -108,7 +109,6 @@ differed from commit 1c22baf in one message only, and the second and third ran o
 same commit between them. Other work loaded the machine throughout (load average 5 to 8 on
 15 cores). The third run::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  coverage     3 of 3 items passed, 194 s
    PASS  bench        16 of 16 items passed, 195 s
@@ -235,8 +235,8 @@ ECO's final netlist.
 Open
 ----
 
-The step and the set-up of a first center row cannot meet, so the request's case of a step
-in the set-up's cycle has no test. A row's step comes in its tail frames, while the set-up
+The step and the set-up of a first center row cannot meet, so the case of a step in the
+set-up's cycle, which the interface document lists, has no test. A row's step comes in its tail frames, while the set-up
 waits for the idle frame and for the new swath's row 127, whose write must wait until the
 old swath's last center row has read the line buffer. A scratch copy that counted both
 signals over seven runs (``workload``, ``swath_switch``, ``convergence,cases``,
