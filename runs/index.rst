@@ -280,6 +280,46 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 623,698 routed, 13,303 of it spares
+   * - `SRAM model against the kit's model <28_sram_model_compare.rst>`_
+     - 7f86682
+     - RTL simulation: the bench's SRAM model against the kit's in 200,000 random cycles, and the bench runs with the kit's model; sign-off's design and bench checks
+     -
+     -
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     -
+   * - `the kit's whole DRC deck on release 2.0 <29_full_drc_release_2_0.rst>`_
+     - 7f86682
+     - sign-off drc with the extra and density rules on release 2.0's GDS, 71 minutes
+     -
+     -
+     -
+     -
+     - 88 (density only)
+     - 3689.28 × 922.32
+     -
+   * - `ECO 2 plan <30_eco2_plan.rst>`_
+     - 7f86682 and ``eco/rtl.patch``
+     - derivation of the gate-level patch on the spare cells and the ECO stage's plan, before any routing
+     -
+     -
+     -
+     -
+     -
+     - 3689.28 × 922.32
+     - 15 spares used
+   * - `function checks of ECO 2 <31_eco2_function.rst>`_
+     - 7f86682 and ``eco/rtl.patch``
+     - sign-off lock, design, bench, coverage and mutants of the patched sources only, PARTIAL; bench runs on the patched synthesis in the simulator
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.

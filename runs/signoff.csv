@@ -30,3 +30,20 @@ colusa_c2c_eco,setup_slack_ns,1.03031
 colusa_c2c_eco,synth_cells,23510
 colusa_c2c_eco,timed_endpoints,23762
 colusa_c2c_eco,wire_length_um,2.58216e+06
+colusa_c2c_eco2,bench_mbist_cycles,12304
+colusa_c2c_eco2,bench_mbist_end_ns,105269
+colusa_c2c_eco2,bench_mbist_start_ns,309
+colusa_c2c_eco2,bench_row_cycles,76
+colusa_c2c_eco2,cell_area_um2,623698
+colusa_c2c_eco2,core_area_um2,3.30089e+06
+colusa_c2c_eco2,die_area_um2,3.4027e+06
+colusa_c2c_eco2,excepted_endpoints,13362
+colusa_c2c_eco2,exceptions,29
+colusa_c2c_eco2,hold_slack_ns,0.088342
+colusa_c2c_eco2,max_delays_ns,8.51
+colusa_c2c_eco2,period_ns,8.51
+colusa_c2c_eco2,power_mw,30.8393
+colusa_c2c_eco2,setup_slack_ns,0.994101
+colusa_c2c_eco2,synth_cells,26006
+colusa_c2c_eco2,timed_endpoints,27196
+colusa_c2c_eco2,wire_length_um,3.02329e+06
