@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 2.0, which main builds. Each figure below names its source. Sign-off figures are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), and figures of the project's own scripts come from the same run.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe releases 2.0 and 2.1, which main builds: release 2.1 is release 2.0's layout with ECO 2, and where a figure of the two differs, both are given. Each figure below names its source. Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -41,7 +41,7 @@ Release 1.1 was release 1.0 with ECO 1, a change of two register values made on 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.0 from a clean checkout, into ``build/colusa_c2c``. The views of releases 1.0 and 1.1 are built by ``make handoff`` from their own commits.
+``make handoff`` builds every view of release 2.0 from a clean checkout, into ``build/colusa_c2c``, and every view of release 2.1 into ``build/colusa_c2c_eco2`` (``views/`` and ``6_final.gds`` there). The views of releases 1.0 and 1.1 are built by ``make handoff`` from their own commits.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The two SDC files are the constraints of each mode as sign-off reads them, writt
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below.
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below. Release 2.1's models, written the same way from its own extraction, passed with the same worst arc, 0.010 ns over 5,024 arcs (*ECO 2 sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``hclk``
      - 92
 
-The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. The memory test's controller and collar flip-flops are in these chains. The 104 spare flip-flops are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +433,8 @@ The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*,
      - value
      - source
    * - setup and hold slack in scan shift, worst corners
-     - +1.913 ns, +0.088 ns
-     - sign-off, *Sign-off of release 2.0*
+     - +1.913 ns, +0.088 ns (release 2.1: +1.336 ns, +0.089 ns; the setup figure is the 8.51 ns crossing bound, which holds in every mode)
+     - sign-off, *Sign-off of release 2.0* and *ECO 2 sign-off*
    * - scan shift simulation of the routed netlist through each chain
      - 0 bad bits in 9 chains of 5,272 flops
      - project script in *Sign-off of release 2.0*
