@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # The second make runs release 2.0's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks eco-full-drc
+.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks eco-full-drc eco-picture
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -91,6 +91,15 @@ handoff: eco-handoff
 # the own scripts on the ECO's layout, the pin comparison with the released pin map among them
 eco-own-checks: eco-handoff
 	$(ECO_MAKE) own-checks
+
+# picture of the ECO's area with the nets that it routed again, from the final DEF and the
+# stage's record (generated, committed as doc/figures/eco2_nets.png)
+doc/figures/eco2_nets.png: eco-layout scripts/eco_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PATCH=$(ECO_BUILD)/reports/eco_patch.txt PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+
+eco-picture: doc/figures/eco2_nets.png
 
 # the kit's whole DRC deck on the ECO's GDS, as make full-drc runs it on release 2.0's
 eco-full-drc: eco-layout
