@@ -320,6 +320,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `ECO 2 sign-off <32_eco2_signoff.rst>`_
+     - 7f86682 and ``eco/rtl.patch``
+     - ECO 2 on release 2.0's final database: five runs, the last with --record on 8f9461b, SIGNOFF PASS with the frozen table and goals; own scripts; the whole DRC deck on release 2.1's GDS
+     - +0.994
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 623,698, release 2.0's cells, 15 spares used
+   * - `release 2.1 <33_release_2_1.rst>`_
+     - 7f86682 and ``eco/rtl.patch``
+     - release 2.0 rebuilt and ECO 2 applied from a clean clone of a20fb37, sign-off of both with the release bars, SIGNOFF PASS, records compared; own scripts on both
+     - +0.994
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 623,698, release 2.0's cells, 15 spares used
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
