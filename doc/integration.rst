@@ -28,7 +28,7 @@ Releases
      - 0xC2C00304
      - memory test of the SRAMs, spare cells, ECO 1 in the RTL
    * - 2.1
-     - main
+     - a20fb37
      - 0xC2C00404
      - ECO 2 on release 2.0's layout, metal-only on its spare cells: STATUS bit 3 ``clamped``
 
