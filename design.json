@@ -28,7 +28,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
+      "period_ns": 7.5,
       "target_ns": 8.51
     },
     {
@@ -65,7 +65,7 @@
       "+test=pitch_limits,ahb",
       "+test=swath_switch",
       "+test=convergence,cases",
-      "+test=chain",
+      "+test=chain,clamped",
       "+test=framing",
       "+test=random +seed=1",
       "+test=random +seed=2",

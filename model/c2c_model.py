@@ -13,6 +13,12 @@ PITCH_MIN = 128
 PITCH_MAX = 1920
 GAIN_MAX = 15
 
+STATUS_FRAMING = 1
+STATUS_CHAIN = 2
+STATUS_OVERRUN = 4
+STATUS_CLAMPED = 8
+STATUS_MASK = 15
+
 
 def round_half_away(value):
     magnitude = int(abs(value) + Fraction(1, 2))
@@ -71,6 +77,7 @@ class OutputRow:
     row_sum: int
     next_correction: int
     nonzero: int
+    clamped: bool = False
 
 
 def tap_positions(center, pitch):
@@ -103,11 +110,30 @@ def gradient_sign(pixels, position):
     return np.sign(pixels[row + 2] - pixels[row - 1])
 
 
-def next_correction(correction, row_sum, gain):
+def stepped_correction(correction, row_sum, gain):
     step = abs(row_sum) >> gain
     if row_sum < 0:
         step = -step
-    return max(-CORRECTION_LIMIT, min(CORRECTION_LIMIT, correction - step))
+    return correction - step
+
+
+def next_correction(correction, row_sum, gain):
+    return max(-CORRECTION_LIMIT, min(CORRECTION_LIMIT, stepped_correction(correction, row_sum, gain)))
+
+
+# STATUS.clamped, release 2.1: a step that lands on the limit is not cut
+def step_clamped(correction, row_sum, gain):
+    stepped = stepped_correction(correction, row_sum, gain)
+    return stepped > CORRECTION_LIMIT or stepped < -CORRECTION_LIMIT
+
+
+def sets_clamped(correction, row_sum, config):
+    return config.tracking and step_clamped(correction, row_sum, config.gain)
+
+
+# one core cycle of STATUS; a flag set in the cycle of a clearing write stays set
+def status_after(status, sets=0, clears=0):
+    return ((status & ~clears) | sets) & STATUS_MASK
 
 
 def check_swath(swath):
@@ -140,6 +166,7 @@ def process_swath(swath, config, index=0, correction_rule=None, gradient_rule=No
 
         row_sum = int(np.sum(gradient(pixels, forward) * (y_forward - y_back)))
         updated = rule(correction, row_sum, config.gain) if config.tracking else correction
+        clamped = sets_clamped(correction, row_sum, config)
 
         yield OutputRow(
             swath=index,
@@ -149,6 +176,7 @@ def process_swath(swath, config, index=0, correction_rule=None, gradient_rule=No
             row_sum=row_sum,
             next_correction=updated,
             nonzero=int(np.count_nonzero(differences)),
+            clamped=clamped,
         )
         correction = updated
 

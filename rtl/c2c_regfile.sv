@@ -21,6 +21,7 @@ module c2c_regfile (
     input  logic        set_framing,
     input  logic        set_chain,
     input  logic        set_overrun,
+    input  logic        set_clamped,
     input  logic [6:0]  correction,
     input  logic [17:0] rowsum,
     input  logic [15:0] rowcount,
@@ -50,7 +51,7 @@ module c2c_regfile (
   localparam logic [5:0] MBIST = 6'd9;
   localparam logic [5:0] MBIST_FAIL = 6'd10;
 
-  logic [2:0] status;
+  logic [3:0] status;
   logic request_seen;
   logic access;
   logic write;
@@ -58,7 +59,7 @@ module c2c_regfile (
   logic pitch_valid;
   logic gain_valid;
   logic rejected;
-  logic [2:0] status_clear;
+  logic [3:0] status_clear;
   logic [31:0] register_value;
   logic mbist_ready;
   logic pitch_clk;
@@ -141,13 +142,13 @@ module c2c_regfile (
   end
 
   // sticky flags, a set in the cycle of a clearing write wins
-  assign status_clear = write && request_index == STATUS ? request_data[2:0] : 3'd0;
+  assign status_clear = write && request_index == STATUS ? request_data[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      status <= 3'd0;
+      status <= 4'd0;
     else
-      status <= (status & ~status_clear) | {set_overrun, set_chain, set_framing};
+      status <= (status & ~status_clear) | {set_clamped, set_overrun, set_chain, set_framing};
   end
 
   // coefficient port
@@ -165,7 +166,7 @@ module c2c_regfile (
       GAIN:
         register_value = {28'd0, cfg_gain};
       STATUS:
-        register_value = {29'd0, status};
+        register_value = {28'd0, status};
       CORRECTION:
         register_value = {{25{correction[6]}}, correction};
       ROWSUM:

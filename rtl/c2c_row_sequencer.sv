@@ -33,6 +33,7 @@ module c2c_row_sequencer (
     output logic              row_swath_first,
     output logic [1:0]        row_tag,
     output logic signed [6:0] correction,
+    output logic              set_clamped,
     output logic              row_idle
 );
 
@@ -308,6 +309,10 @@ module c2c_row_sequencer (
             pitch_updated = pitch_stepped;
         end
     end
+
+    // STATUS.clamped: a finished row's step, with tracking on, whose stepped value the
+    // one-row limit cut; the set-up of a swath's first center row applies no step
+    assign set_clamped = step_valid && !first_trigger && cfg_track && (stepped > 9'sd32 || stepped < -9'sd32);
 
     c2c_clock_gate u_loaded_gate (
         .clk       (clk),

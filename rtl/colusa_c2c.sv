@@ -60,6 +60,7 @@ module colusa_c2c #(
     logic                      set_framing;
     logic                      set_chain;
     logic                      set_overrun;
+    logic                      set_clamped;
     logic signed [6:0]         correction;
     logic signed [17:0]        rowsum;
     logic [15:0]               rowcount;
@@ -168,6 +169,7 @@ module colusa_c2c #(
         .set_framing     (set_framing),
         .set_chain       (set_chain),
         .set_overrun     (set_overrun),
+        .set_clamped     (set_clamped),
         .correction      (correction),
         .rowsum          (rowsum),
         .rowcount        (rowcount),
@@ -246,6 +248,7 @@ module colusa_c2c #(
         .row_swath_first          (row_swath_first),
         .row_tag                  (row_tag),
         .correction               (correction),
+        .set_clamped              (set_clamped),
         .row_idle                 (row_idle)
     );
 

@@ -1,33 +1,0 @@
-#!/usr/bin/env python3
-# usage: eco/design_json.py SOURCE_JSON PATCHED_ROOT OUTPUT_JSON
-# The patched copy's design description: release 2.0's, with every source, bench and model
-# path moved into the patched copy, and the bench's new test added to one run. The bench
-# reads its cases from tests/cases, which the ECO leaves as they are, so the data path stays.
-
-import json
-import sys
-from pathlib import Path
-
-source, root, output = sys.argv[1:4]
-design = json.loads(Path(source).read_text())
-
-
-def moved(path):
-    copy = Path(root) / path
-    if not copy.exists():
-        sys.exit(f"design_json: {copy} is not in the patched copy")
-    return str(copy)
-
-
-design["files"] = [moved(path) for path in design["files"]]
-design["inc"] = [moved(path) for path in design["inc"]]
-design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
-design["model"] = moved(design["model"])
-
-# release 2.1's bench test of STATUS.clamped joins the chain run, since the run list is full
-runs = design["bench"]["plusargs"]
-if runs.count("+test=chain") != 1:
-    sys.exit("design_json: release 2.0's run list has no single '+test=chain' run")
-runs[runs.index("+test=chain")] = "+test=chain,clamped"
-Path(output).write_text(json.dumps(design, indent=2) + "\n")
