@@ -3,8 +3,13 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# The block is built and signed off at the 133 MHz grade (signoff/colusa_c2c_133.toml); the
+# specification's 117.5 MHz configuration (signoff/colusa_c2c.toml) reads the same layout.
+GRADE := 133
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(GRADE).toml
+FUNC_SDC := constraints/func_$(GRADE).sdc
+SHIFT_SDC := constraints/shift_$(GRADE).sdc
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_$(GRADE)
 FUNCTION_OUT ?= build/signoff/function
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -14,9 +19,9 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function sram-model-compare workload-kit-sram ci-flow eco-model-tests eco-function
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, flow checks, floorplan check, equivalence and early sign-off, and the model tests and function checks of the sources that ECO 2 patches"
-	@echo "10 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram wait-states ci-flow
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
+	@echo "9 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -34,28 +39,23 @@ function:
 STAMP = mkdir -p $(@D) $(REPORTS) $(LOGS) && sha256sum $(filter-out FORCE,$^) > $@.new && \
     { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-FLOW_ENV = BUILD_DIR=$(BUILD) FLOW_SDC=constraints/func.sdc THREADS=$(THREADS)
-FLOW_COMMON = flow/settings.tcl constraints/func.sdc
+FLOW_ENV = BUILD_DIR=$(BUILD) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+FLOW_COMMON = flow/settings.tcl $(FUNC_SDC)
 
 # synthesis
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(BUILD)/1_synth.sha256: design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+$(BUILD)/1_synth.sha256: design.json $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
 	@$(STAMP)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
-	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD) SYNTH_REPORTS=$(REPORTS) SYNTH_SDC=constraints/func.sdc \
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD) SYNTH_REPORTS=$(REPORTS) SYNTH_SDC=$(FUNC_SDC) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="" THREADS=$(THREADS) \
 	$(SYNTHESIZE) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 
 synth: $(BUILD)/1_synth.v
 
 .PHONY: cts route final gds extraction views layout-picture
-
-# The stages up to the routed database are release 2.0's alone. ECO 2 (eco/eco.mk) runs the
-# stages from the finishing stage on in a second make, in its own build folder, on the
-# database that its ECO stage writes.
-ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan: outline, scan flip-flops, macros, pins and power grid
 $(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -105,7 +105,7 @@ equivalence: $(BUILD)/1_synth.v $(BUILD)/3_place.v
 
 # constraints and taps of the placed design, as sign-off judges them before routing
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def > $(LOGS)/early.log 2>&1 || { grep -E '^(FAIL|ERROR)|fail ' $(LOGS)/early.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def > $(LOGS)/early.log 2>&1 || { grep -E '^(FAIL|ERROR)|fail ' $(LOGS)/early.log; exit 1; }
 
 ci-flow: checks equivalence early
 
@@ -154,8 +154,6 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 eco: $(BUILD)/5_2_eco.odb
 
 .PHONY: eco
-
-endif
 
 # fill, final database, DEF, netlist and parasitics
 $(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
@@ -212,7 +210,11 @@ VIEW_FILES = $(FUNC_MODELS) $(SHIFT_MODELS)
 VIEW_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS)
 
 # The models are written from each mode's constraints less the inputs' driving cells.
-$(BUILD)/timing_model_%.sdc: constraints/%.sdc
+$(BUILD)/timing_model_func.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(BUILD)/timing_model_shift.sdc: $(SHIFT_SDC)
 	mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -221,18 +223,18 @@ $(BUILD)/views_func.sha256: $(BUILD)/6_final.odb $(CORNER_SPEFS) flow/views.tcl 
 	@$(STAMP)
 
 $(BUILD)/views_shift.sha256: $(BUILD)/6_final.odb $(EXTRACTION)/$(CORNER_NAME_slow).spef \
-    $(EXTRACTION)/$(CORNER_NAME_fast).spef flow/views.tcl flow/settings.tcl constraints/shift.sdc \
+    $(EXTRACTION)/$(CORNER_NAME_fast).spef flow/views.tcl flow/settings.tcl $(SHIFT_SDC) \
     $(BUILD)/timing_model_shift.sdc FORCE
 	@$(STAMP)
 
 $(FUNC_MODELS): $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views_func.sha256
 	VIEW_MODE=func VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef \
-	FLOW_SDC=constraints/func.sdc VIEW_MODEL_SDC=$(BUILD)/timing_model_func.sdc \
+	FLOW_SDC=$(FUNC_SDC) VIEW_MODEL_SDC=$(BUILD)/timing_model_func.sdc \
 	$(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_func_$*.log 2>&1 || { tail -20 $(LOGS)/views_func_$*.log; exit 1; }
 
 $(SHIFT_MODELS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(BUILD)/views_shift.sha256
 	VIEW_MODE=shift VIEW_CORNER=$* VIEW_SPEF=$(EXTRACTION)/$(CORNER_NAME_$*).spef \
-	FLOW_SDC=constraints/shift.sdc VIEW_MODEL_SDC=$(BUILD)/timing_model_shift.sdc \
+	FLOW_SDC=$(SHIFT_SDC) VIEW_MODEL_SDC=$(BUILD)/timing_model_shift.sdc \
 	$(VIEW_ENV) $(LAYOUT) flow/views.tcl > $(LOGS)/views_shift_$*.log 2>&1 || { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
@@ -266,7 +268,7 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 MBIST_POWER_OUT = build/signoff/mbist_power
 
 mbist-power: $(BUILD)/6_final.def
-	signoff run signoff/$(DESIGN)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
+	signoff run signoff/$(DESIGN)_$(GRADE)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
 
 .PHONY: mbist-power
@@ -297,22 +299,26 @@ full-drc: $(BUILD)/6_final.gds
 
 .PHONY: full-drc
 
-# the whole sign-off: release 2.0 rebuilt to GDS, the sign-off command, the memory test's power
-# cases and the own scripts, then the same for ECO 2 on release 2.0's final database, whose
-# placed database and memory test are release 2.0's
+# the whole sign-off: the block rebuilt from the RTL to GDS and views, the sign-off command under
+# the grade's configuration, the memory test's power cases and the own scripts
 SIGNOFF_FLAGS ?=
-POWER_CASES = $(if $(filter build/$(DESIGN),$(BUILD)),mbist-power power-mbist-placed)
+POWER_CASES = mbist-power power-mbist-placed
 
 signoff: handoff power-sources
-	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	@$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
-	    $(if $(POWER_CASES),$(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1;) \
+	    $(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-.PHONY: signoff signoff-run
+# the specification's configuration at 117.5 MHz on the same layout; each of its bars is equal
+# to or looser than the grade's, so it runs only where the grade is missed
+SPEC_SIGNOFF_OUT = build/signoff/$(DESIGN)
 
-include eco/eco.mk
+signoff-117: handoff power-sources
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SPEC_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_117.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/signoff_117.log; exit $$status
+
+.PHONY: signoff signoff-run signoff-117

@@ -106,10 +106,14 @@ set_false_path -hold -from $core_held -to $fabric_registers
 # memory test enable at the SRAMs
 # The macro's Liberty has no timing check on A_BIST_EN. Both enables stay low for two cycles
 # before and after each change of the collar's enable register, which gives the pin a whole
-# cycle on either side of a change, so the path is bounded to one core period. The other BIST
-# pins are timed by the macro's own checks against A_BIST_CLK, which shares A_CLK's net.
+# cycle on either side of a change. The bound ignores clock latency, and the insertion window
+# (2.15 to 2.55 ns at every sink) lets an SRAM clock pin be up to 0.40 ns earlier than the collar
+# register, so a path that met one whole period could still reach the macro after its next edge.
+# The path is therefore bounded to one core period less those 0.40 ns, 8.51 - 0.40 = 8.11 ns.
+# The other BIST pins are timed by the macro's own checks against A_BIST_CLK, which shares
+# A_CLK's net.
 set collar_enables [get_cells -hierarchical *enable_pin* -filter "full_name =~ *_collar*"]
-set_max_delay 8.51 -ignore_clock_latency -from $collar_enables -to [get_pins -hierarchical */A_BIST_EN]
+set_max_delay 8.11 -ignore_clock_latency -from $collar_enables -to [get_pins -hierarchical */A_BIST_EN]
 
 # test inputs in functional operation
 if {[info exists ::flow_test_inputs_free]} {
