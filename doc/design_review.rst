@@ -3,9 +3,11 @@ Design review
 
 The design plan was reviewed before design work by reviewers who took no part in writing it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. The plan now carries each fix. The first ten cases come from that review. The next six come from a second reading of the plan after the first full sign-off. Each of those was first run as a directed test or timing check on the design as it then stood, and the last column gives that outcome before the run that covers the case.
 
-The last twelve cases come from the closure of the design. A reading of the signed-off layout's documents, constraints, flow scripts, RTL and run records found the first four. Their fixes brought clock gating throughout and a two-flop copy of the core reset state in the AHB-Lite slave, and the plan with that changed clock structure was reviewed again by reviewers who took no part in it and were given only the requirements and the plan. Their eight findings follow.
+The next twelve cases come from the closure of the design. A reading of the signed-off layout's documents, constraints, flow scripts, RTL and run records found the first four. Their fixes brought clock gating throughout and a two-flop copy of the core reset state in the AHB-Lite slave, and the plan with that changed clock structure was reviewed again by reviewers who took no part in it and were given only the requirements and the plan. Their eight findings follow.
 
-The last five cases come from the review of the plan's section on release 2.0, the memory test and the spare cells, against the requirements, the whole plan and the SRAM macro's datasheet and Liberty. That review also recomputed the run length (12,288 operations), the spare cells (50 groups of about 227 µm², 2.1% of the cell area) and the derated read path, and found them right.
+The next five cases come from the review of the plan's section on release 2.0, the memory test and the spare cells, against the requirements, the whole plan and the SRAM macro's datasheet and Liberty. That review also recomputed the run length (12,288 operations), the spare cells (50 groups of about 227 µm², 2.1% of the cell area) and the derated read path, and found them right.
+
+The last four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -149,3 +151,19 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - A start during a run gets ERROR. MBIST gains a read-only ready bit, set exactly when a start would be taken.
      - bench run ``mbist_rules``: a start during a run (ERROR, run and results unchanged) and a poll of MBIST.ready before each start
+   * - The plan took 0.3 ns of useful skew on the read path as new margin, worth +0.28 ns. Release 2.0's tree already clocks the capture registers about 0.20 ns after the SRAM clock pins, and the whole tree lies within 0.04 ns of the 2.15 to 2.55 ns window, so a lead of 0.30 ns adds only +0.08 to +0.09 ns. The aim of +0.15 ns would need a lead of 0.36 ns and leave no room for spread or the root trim.
+     - serious
+     - The read path is budgeted lever by lever from release 2.0's routed arrivals (skew, capture registers at the pins, clock slew and A_DOUT load, a clock path shared by a macro and its capture registers), +0.15 to +0.19 ns in all and +0.06 to +0.08 ns from the skew alone (the design plan, section 133 MHz grade). The bar is zero slack at sign-off, the 0.15 ns end margins and the root trim stay, and no margin is given up. The trial also reports the paths into the SRAM pins, which an earlier SRAM clock costs.
+     - the trial run record ``runs/35_grade_trial.rst``, with the read path step by step and each lever's measured worth, and the closure records FIGURE(run records); sign-off's setup check at the slow corner; the own insertion check ``scripts/clock_insertion.tcl``
+   * - At 133.3 MHz two core periods (15.0 ns) and both crossing paths fit in one 16.0 ns ``hclk`` period, so a quiet access to a core register can end after four wait states. The interface document gave five or six, and the locked testbench checks only the upper bounds.
+     - minor
+     - The interface document gives 4 to 6 wait states at the grade, and the integration notes name it as the one behaviour at the ports that the grade changes.
+     - ``make wait-states``, the simulation in ``sim/`` that runs in CI beside the locked testbench with ``clk`` at 7.50 ns, counts the wait states of quiet accesses and fails on fewer than 4 or more than 6; the interface document, section AHB-Lite slave
+   * - The bound of one period on A_BIST_EN ignores clock latency. With an SRAM clock pin up to 0.40 ns ahead of the collar register, a path of 7.2 to 7.5 ns would pass and still reach the macro after its next edge, so the first BIST operation would fall in the cycle after the change.
+     - minor
+     - A_BIST_EN is bounded to 7.10 ns, one period less the 0.40 ns that the window allows between two sinks, and the constraint gives that reason. The 117.5 MHz constraints take 8.11 ns for the same reason.
+     - sign-off's timing of the bounded path in ``func`` (``constraints/func_133.sdc``)
+   * - Half the core period applied to every test port would move ``scan_in[8]`` and ``scan_out[8]``, which are timed against ``hclk``, from 4.25 to 3.75 ns and so loosen them, and the grade would not be as tight as 117.5 MHz in every bar.
+     - minor
+     - The ``hclk`` chain's ports keep 4.25 ns in the constraints. The grade's locked 3.75 ns is a floor that 4.25 ns meets.
+     - sign-off's sdc check and port budgets in ``func``
