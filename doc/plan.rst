@@ -197,7 +197,7 @@ Clocks, resets and modes
      - 25 MHz (40 ns)
      - AHB-Lite slave only, asynchronous to ``clk``
 
-Hold uncertainty is 50 ps on both clocks. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% on-chip variation on cells and nets. In ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every port is timed to 10 ns of the 40 ns period.
+Release 3.0 is signed off with ``clk`` at 7.50 ns (section 133 MHz grade). Hold uncertainty is 50 ps on both clocks. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% on-chip variation on cells and nets. In ``shift`` both clocks run at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and every port is timed to 10 ns of the 40 ns period.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget.
 
@@ -239,7 +239,7 @@ The two clocks meet at the crossings below.
      - asynchronous set, released on ``hclk``
      - a core reset must clear the request line at once
 
-The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
+The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns, or 7.50 ns at the grade) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
 Floorplan
 ---------
@@ -588,11 +588,11 @@ Edges of ``clk`` are counted from edge 0, at which the register file takes the s
      - 0
      - 0
 
-MBIST.busy rises at edge 0 and falls at edge 12,298, at which MBIST.done rises with the final result, so a run takes 12,298 cycles, 104.7 µs at 117.5 MHz. Both enables are low in the two cycles before and the two cycles after each change of A_BIST_EN that a run makes. A core reset clears A_BIST_EN at once and may cut an access (section Clocking, reset and scan). The macro's datasheet allows no access in the cycle before and the cycle after A_BIST_EN changes, and its signal table gives A_BIST_EN as sampled at the clock edge, so the rule holds under either reading. The functional enables are held low from edge 1 until busy falls.
+MBIST.busy rises at edge 0 and falls at edge 12,298, at which MBIST.done rises with the final result, so a run takes 12,298 cycles, 104.7 µs at 117.5 MHz and 92.2 µs at 133.3 MHz. Both enables are low in the two cycles before and the two cycles after each change of A_BIST_EN that a run makes. A core reset clears A_BIST_EN at once and may cut an access (section Clocking, reset and scan). The macro's datasheet allows no access in the cycle before and the cycle after A_BIST_EN changes, and its signal table gives A_BIST_EN as sampled at the clock edge, so the rule holds under either reading. The functional enables are held low from edge 1 until busy falls.
 
 A read sampled at edge s is captured at edge s+1 and compared in the collar at edge s+2, and the controller has the outcome at edge s+3. The last read is sampled at edge 12,293, so the result is complete before done rises.
 
-A_BIST_EN is driven from a collar register, and the macro's Liberty gives the pin no timing check. Its path is bounded to one core period by ``set_max_delay`` in the constraints, because the guard cycles give the pin a whole cycle either side of its change. The other BIST pins are timed by the macro's setup and hold checks against A_BIST_CLK, which the clock tree balances with A_CLK.
+A_BIST_EN is driven from a collar register, and the macro's Liberty gives the pin no timing check. The guard cycles give the pin a whole cycle either side of its change, so its path is bounded by ``set_max_delay`` to one core period less the 0.40 ns by which the insertion window lets an SRAM clock pin lead the collar register, 8.11 ns at 117.5 MHz (section 133 MHz grade). The other BIST pins are timed by the macro's setup and hold checks against A_BIST_CLK, which the clock tree balances with A_CLK.
 
 Faults
 ~~~~~~
@@ -635,9 +635,9 @@ During a run every macro is accessed in every cycle. In functional operation a r
 ECO 2 (release 2.1)
 -------------------
 
-Release 2.1 adds STATUS bit 3, ``clamped``, a sticky flag set in the cycle in which a finished row's step is cut by the one-row limit of section Function (tracking on, the stepped value beyond -32 or +32, not the set-up of a swath's first center row), and makes ID read revision 4. It is a metal-only change of release 2.0's final routed layout: every cell keeps its place and master, fill included, and the new logic is made of the spare cells of section Floorplan. The RTL, bench and model changes are patches in ``eco/`` that make applies to a copy of release 2.0's sources, so main still builds release 2.0, and ``signoff/colusa_c2c_eco2.toml`` signs the ECO off with the same locked limits and a frozen table against release 2.0's final layout (run record "ECO 2 plan").
+Release 2.1 adds STATUS bit 3, ``clamped``, a sticky flag set in the cycle in which a finished row's step is cut by the one-row limit of section Function (tracking on, the stepped value beyond -32 or +32, not the set-up of a swath's first center row), and makes ID read revision 4. It is a metal-only change of release 2.0's final routed layout: every cell keeps its place and master, fill included, and the new logic is made of the spare cells of section Floorplan. The RTL, bench and model changes were patches in ``eco/`` that make applied to a copy of release 2.0's sources, so that the commit of release 2.1 still builds release 2.0, and ``signoff/colusa_c2c_eco2.toml`` signs the ECO off with the same locked limits and a frozen table against release 2.0's final layout (run record "ECO 2 plan").
 
-The gate-level patch is derived from the synthesis of the patched copy against release 2.0's, and each new gate is mapped onto a spare of its kind nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset like the other STATUS bits, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. The ECO uses 15 spares in 8 groups and routes 46 nets again, 44 whose pins change and two neighbours whose wires the router moved to reach the spares' pins; Metal1 to Metal5 and Via1 to Via4 change, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 do not.
+The gate-level patch is derived from the synthesis of the patched copy against release 2.0's, and each new gate is mapped onto a spare of its kind nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset like the other STATUS bits, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. The ECO uses 15 spares in 8 groups and routes 46 nets again, 44 whose pins change and two neighbours whose wires the router moved to reach the spares' pins; Metal1 to Metal5 and Via1 to Via4 change, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 do not. Release 3.0 takes the change into the RTL (section 133 MHz grade).
 
 
 Budgets and margins
@@ -675,3 +675,152 @@ Hold across the abutment needs its own margin. An east output register drives th
 The SRAM read path sets the tightest margin. The macro's clock-to-output is 6.4 to 6.6 ns at the slow corner, or 6.93 ns with the 5% derate. With the capture register's setup (about 0.1 ns) and the 0.25 ns uncertainty, 8.51 - 6.93 - 0.1 - 0.25 = 1.23 ns of the period is left for the wire from the macro pin to a capture register placed beside it. The capture clock leaves the SRAM's branch before its gate, so the derate also applies to the gate and the tree below it and takes back part of the SRAM clock pins' lead. The routed margin is therefore taken from sign-off's setup check at the slow corner, not from this estimate. SRAM hold at the slow corner is about 1.0 ns on A_DIN and 0.85 ns on A_ADDR, so the short paths from the bank registers need delay cells.
 
 At full input rate a word arrives every two cycles and a row every 76 cycles (64 cycles of words and the receiver's twelve-cycle line gap). The processing side reads a center row in 16 four-cycle frames and applies the correction in three more, also 76 cycles, so the block keeps pace with four lanes.
+
+133 MHz grade
+-------------
+
+Release 3.0 is a faster grade of the block. It has release 2.1's function, with ECO 2 taken into the RTL, the reference model and the testbench, and it is signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner, in release 2.x's outline, pin map, layers, grid and clock window. Every bar of the grade is equal to or tighter than the specification's, so a chip that runs the block at 117.5 MHz can take it unchanged. A row still takes 76 cycles, which gives 1.754 million rows or 449 million pixels a second, against 396 million at 117.5 MHz. ID stays 0xC2C00404, since software sees release 2.1's block, and the grade is stated in the hand-off documents.
+
+The testbench is release 2.1's, with its run ``clamped``, and it is locked, so the grade is judged by the same bench and no port behaviour may change for speed. The pipeline inside the block may change where a timing report gives the reason, as long as every port keeps release 2.1's cycle behaviour. The grade is signed off with ``signoff/colusa_c2c_133.toml`` and the constraints ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``. ``signoff/colusa_c2c.toml`` keeps the specification's limits for the same layout.
+
+Clocking
+~~~~~~~~
+
+``clk`` runs at 7.50 ns in ``func``, with the same 250 ps setup and 50 ps hold uncertainty. ``hclk`` stays at 16.0 ns, and both clocks stay at 25 MHz in ``shift``. The insertion window of 2.0 to 2.7 ns and the 0.6 ns skew bound are unchanged, the own insertion check still keeps 0.15 ns inside each end (every sink within 2.15 to 2.55 ns), and the ECO stage still trims each root to put the middle of the routed spread at 2.35 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 117.5 MHz
+     - 133 MHz grade
+   * - ``clk`` period in ``func``
+     - 8.51 ns
+     - 7.50 ns
+   * - setup and hold uncertainty
+     - 250 ps, 50 ps
+     - the same
+   * - bound on crossings and asynchronous inputs
+     - 8.51 ns
+     - 7.50 ns
+   * - A_BIST_EN at the SRAMs
+     - 8.11 ns
+     - 7.10 ns
+   * - ``pix_*``, ``diff_*``, cascade and ``ahb_*`` budgets
+     - 3.0, 3.4, 3.0, 7.2 ns
+     - the same
+   * - ``east_*`` output delay, for an arrival within 3.0 ns
+     - 5.51 ns
+     - 4.50 ns
+   * - ``scan_*`` and ``test_mode`` in ``func``
+     - 4.25 ns
+     - 3.75 ns, and 4.25 ns on ``scan_in[8]`` and ``scan_out[8]``
+   * - every port in ``shift``
+     - 10 ns
+     - the same
+
+The test ports of the ``clk`` chains take half the core period. Those of the ``hclk`` chain, ``scan_in[8]`` and ``scan_out[8]``, are timed against the 16.0 ns ``hclk`` and keep 4.25 ns, because half the core period would loosen them. The grade's locked limits give 3.75 ns for every test port, and 4.25 ns meets that floor.
+
+The reset windows of the interface document hold at 7.50 ns. After a fabric reset the core drops its acknowledge no later than 30.0 ns after the request line falls, and the slave's synchronized acknowledge is low no later than 69.5 ns after the reset is asserted, or 85.5 ns with a late first stage, both before the 96 ns at which the request line can rise again. The core samples an old request no later than 22.5 ns after the request line falls, before the held registers can load again at least 32 ns after the fabric reset ends. The twelve-cycle correction keeps its schedule in cycles, with the addresses registered at cycle 10.
+
+Read path
+~~~~~~~~~
+
+The read path decides whether the grade can close. The worst read path of release 2.0's sign-off, at the slow corner, is taken step by step to the 7.50 ns period (run record "Sign-off of release 2.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 2.0 at 8.51 ns
+     - at 7.50 ns, as built
+   * - launch clock at A_CLK, late
+     - 2.495 ns
+     - 2.495 ns
+   * - clock to A_DOUT
+     - 6.782 ns
+     - 6.782 ns
+   * - A_DOUT to D
+     - 0.232 ns
+     - 0.232 ns
+   * - capture clock at CLK, early, with the reconvergence credit
+     - 2.600 ns
+     - 2.600 ns
+   * - setup and uncertainty
+     - 0.609 ns
+     - 0.609 ns
+   * - slack
+     - +0.992 ns
+     - -0.018 ns
+
+The macro's clock-to-output is 90% of the period and cannot be changed, so the grade must be closed by the clock and the placement around it. Release 2.0's tree already clocks the capture registers about 0.20 ns after the SRAM clock pins, with the SRAM pins at the early end of the window, so each lever below is counted from those routed arrivals. The estimates are at the slow corner, and the trial measures each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - measured
+   * - as built, at 7.50 ns
+     - -0.018 ns
+     - FIGURE(read path slack as built at 7.50 ns)
+   * - capture registers at their A_DOUT pins, as in release 1.0 (0.205 ns of wire and 0.332 ns of setup at D)
+     - +0.054 ns
+     - FIGURE(capture registers at the pins)
+   * - capture registers clocked about 0.30 ns after the SRAM clock pins instead of 0.20 ns, every sink within 2.15 to 2.55 ns
+     - +0.08 to +0.10 ns
+     - FIGURE(useful skew)
+   * - sharper slew at A_CLK and less load on A_DOUT, from the macro's delay table
+     - +0.02 to +0.04 ns
+     - FIGURE(clock slew and A_DOUT load)
+   * - a longer clock path shared by each macro and its own capture registers
+     - about +0.01 ns for each 0.1 ns shared
+     - FIGURE(shared clock path)
+   * - sum, every lever taken in full
+     - +0.15 to +0.19 ns
+     - FIGURE(read path slack with every lever)
+   * - sum, the skew alone
+     - +0.06 to +0.08 ns
+     - FIGURE(read path slack with the skew alone)
+
+The bar is zero slack at sign-off with the locked uncertainty and derates, and the routed margin is taken from sign-off's setup check. The 0.15 ns end margins of the insertion window and the root trim stay. An earlier SRAM clock costs the bank registers' address, enable and write-data paths into the macros, so the trial reports those paths as well. If the levers fall short, the grade is listed as a miss with its best figure and cause, and no margin is given up to reach it.
+
+The capture registers feed the crossbar, the lane select and the 32 multipliers. That stage loses 1.01 ns of period and the capture registers' extra 0.1 ns of clock delay, so it needs about 1.15 ns of slack at 8.51 ns with release 2.0's clocks (measured FIGURE(capture to multiplier slack)). If it has less, the lanes gain a register after the group select. The stage table allows one more stage while the twelve-cycle assertion holds and each output row still starts within its 40 cycles, and the locked testbench judges the port timing. No logic is put between A_DOUT and the capture registers.
+
+Other paths
+~~~~~~~~~~~
+
+Every path class with less than 1.01 ns of slack at 8.51 ns misses at 7.50 ns before any change. The trial places release 2.1's RTL at 7.50 ns with the release flow and reports the worst slack of each class at the slow corner: the read path, capture to multiplier, the interpolator's sum, rounding and saturation, the arbiter and difference output, the correlator's row sum, the correction step into the next row's addresses, crossbar selects and coefficients, the crossing bound, the port paths and the memory test's classes (FIGURE(trial slack by class)). Each class is fixed at its cause, first by placement and clock, then by sizing, and last by retiming the RTL with the report as the reason.
+
+A_BIST_EN is bounded by ``set_max_delay`` without clock latency. The window lets an SRAM clock pin arrive up to 0.40 ns before the collar register that drives its A_BIST_EN, so a path that met a bound of one whole period could reach the macro after its next edge and put the first BIST operation in the cycle after the change, which the datasheet forbids. The bound is therefore one period less 0.40 ns, 7.10 ns at the grade and 8.11 ns at 117.5 MHz, and the constraint gives that reason.
+
+Useful skew on the capture registers moves their hold checks. The scan path into them and the collar's compare registers after them are checked at the fast corner, and hold is repaired with delay cells as before.
+
+Wait states
+~~~~~~~~~~~
+
+At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so a quiet access to a core register can take four wait states instead of five. The upper bounds stay: 6 for a quiet access, 9 back to back and 10 for the first access after a reset. The interface document gives 4 to 6 at the grade, and the integration notes name this as the one behaviour at the ports that the grade changes. ``make wait-states`` simulates quiet accesses with ``clk`` at 7.50 ns beside the locked testbench and fails on fewer than 4 or more than 6.
+
+Power and memory test
+~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. Release 2.0's typical figures give about 35 mW on the workload and about 98 mW while the memory test runs, 73 mW of it in the SRAMs. One macro's share of a Metal5 strap in the memory test grows to about 1.83 mA at the fast corner, against the 3.6 mA limit (section Power grid), and the static drop stays far inside 3% per rail. Both power cases are signed off again. A memory test run still takes 12,298 cycles, 92.2 µs.
+
+Risks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - read path at 90% of the period inside the macro
+     - useful skew within the insertion window, and capture registers at the pins
+   * - capture to multiplier after the useful skew
+     - trial report by class, then one more lane stage after the group select
+   * - twelve-cycle correction at 7.50 ns
+     - the same stages and bench assertion, and a retimed stage if the report asks for one
+   * - hold at the fast corner with a deliberate clock spread
+     - delay cells on the short paths into the late capture registers
+   * - insertion window with a deliberate clock spread
+     - the own insertion check on every clock tree, 0.15 ns inside each end
