@@ -16,7 +16,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, 117.5 MHz (8.51 ns) in functional operation, 25 MHz in scan shift
+     - core clock, in functional operation up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in release 3.0, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``
@@ -77,7 +77,7 @@ No signal that changes asynchronously to ``hclk`` reaches the slave's synchronou
 
 The core's response registers load only at the ``clk`` edge at which the core takes a request, and the core's acknowledge rises at the same edge. The core takes a request only in the first cycle in which it sees it high, which is decided by the request synchronizer, without reset, and the previous sample of the request. It takes no other request until the slave has seen the synchronized acknowledge and dropped its request, so the response is steady whenever the slave's synchronized acknowledge is high. A core reset clears the core's own acknowledge at once, but the synchronized copy can still be high when the slave samples it at edge 1 or 2. The response stays during that time only because its registers have no reset and their clock gate is closed, since the reset sets the previous sample of the request and no request can then be taken. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so the synchronizers of the slave and the held response, and not a test, rule out the split sample.
 
-A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. A memory test run in progress goes on. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles (25.53 ns) after the request line falls, the 8.51 ns bound on the crossing path included. The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. A memory test run in progress goes on. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles after the request line falls, the bound of one core period on the crossing path included (25.53 ns at 117.5 MHz, 22.5 ns at 133.3 MHz). The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` stays low during a core reset and afterwards until CTRL.enable is set. AHB-Lite accesses during a fabric reset are not possible, and those to core registers during a core reset get ERROR as above.
 
@@ -204,21 +204,25 @@ The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htr
 
 Only 32-bit accesses (``ahb_hsize`` = 2) to a mapped word address are legal. Any other size, an address that is not a multiple of four, or an unmapped address gets an ERROR response without touching any register. An ERROR response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A read that ends in ERROR returns zero data.
 
-ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. With ``clk`` at 117.5 MHz and every crossing path within its 8.51 ns bound, such an access takes the wait states below, whichever way the synchronizers resolve.
+ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. With every crossing path within its bound of one core period, such an access takes the wait states below, whichever way the synchronizers resolve.
 
 .. list-table::
    :header-rows: 1
 
    * - access to a core register
-     - wait states
+     - wait states, ``clk`` at 117.5 MHz
+     - wait states, ``clk`` at 133.3 MHz
    * - first access after a fabric reset or a core reset
+     - 10 at most
      - 10 at most
    * - any other, address phase sampled within two edges after the previous such access completed
      - 9 at most
+     - 9 at most
    * - any other, address phase sampled later
      - 5 or 6
+     - 4 to 6
 
-The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
+At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation at 7.50 ns (``make wait-states``) measured FIGURE(wait states measured) on such accesses. The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
 
 Registers
 ---------
@@ -234,8 +238,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in release 2.1
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in release 2.1), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 and 3.0
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 and 3.0), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write
@@ -249,13 +253,13 @@ Registers
    * - 0x00C
      - GAIN
      - read, write
-     - 4 in release 1.0, 7 in releases 1.1 and 2.0
+     - 4 in release 1.0, 7 from release 1.1 on
      - bits 3 to 0, correlator shift, 0 to 15
    * - 0x010
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 framing, bit 1 chain, bit 2 overrun, bit 3 clamped (release 2.1), all sticky
+     - bit 0 framing, bit 1 chain, bit 2 overrun, bit 3 clamped (from release 2.1), all sticky
    * - 0x014
      - CORRECTION
      - read
@@ -280,12 +284,12 @@ Registers
      - MBIST
      - read, write
      - 0x00000008 (ready)
-     - memory test start and status (section Memory test), releases 2.0 and 2.1
+     - memory test start and status (section Memory test), from release 2.0
    * - 0x028
      - MBIST_FAIL
      - read
      - 0
-     - first failure of the memory test (section Memory test), releases 2.0 and 2.1
+     - first failure of the memory test (section Memory test), from release 2.0
    * - 0x100 + 4k
      - COEF[k], k = 0 to 31
      - read, write
@@ -346,7 +350,7 @@ phase  tap 0  tap 1  tap 2  tap 3  COEF word
 Memory test
 -----------
 
-The block can test its eight SRAMs at speed through their BIST ports. Software starts a run with a write to MBIST, polls MBIST until done is set, and then reads the outcome from MBIST and MBIST_FAIL. A run takes 12,298 ``clk`` cycles (104.7 µs at 117.5 MHz) from the core cycle that takes the start to the cycle in which done is set. The sequence, its timing and the fault classes it is checked against are given in the Colusa-C2C design plan, section Memory test. Macro 2b is the north macro of bank b and macro 2b+1 its south macro.
+The block can test its eight SRAMs at speed through their BIST ports. Software starts a run with a write to MBIST, polls MBIST until done is set, and then reads the outcome from MBIST and MBIST_FAIL. A run takes 12,298 ``clk`` cycles (104.7 µs at 117.5 MHz, 92.2 µs at 133.3 MHz) from the core cycle that takes the start to the cycle in which done is set. The sequence, its timing and the fault classes it is checked against are given in the Colusa-C2C design plan, section Memory test. Macro 2b is the north macro of bank b and macro 2b+1 its south macro.
 
 .. list-table::
    :header-rows: 1
@@ -412,11 +416,11 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - The output row in progress finishes, ``pix_ready`` falls in the next cycle, the partly received row is dropped, and the block idles until a word with ``pix_sof`` arrives after CTRL.enable is set again.
    * - STATUS read while a flag is set
      - The read returns the flags as they were in the core cycle that sampled the read. A flag that is set in the same cycle as a write that clears it stays set.
-   * - correction step cut by the limit and a write that clears STATUS.clamped, in one core cycle (release 2.1)
+   * - correction step cut by the limit and a write that clears STATUS.clamped, in one core cycle (from release 2.1)
      - The flag stays set, as for the other flags. A clearing write taken in any later cycle clears it.
-   * - correction step cut by the limit and a core reset (release 2.1)
+   * - correction step cut by the limit and a core reset (from release 2.1)
      - The reset clears C and STATUS.clamped at once. A step that the reset cuts off is never taken, and after the reset the flag reads 0 until a later swath's step sets it.
-   * - correction step and the set-up of a swath's first center row (release 2.1)
+   * - correction step and the set-up of a swath's first center row (from release 2.1)
      - Not possible. A center row's step is taken within twelve cycles of the row's last read (design plan, section Correction timing), before the row sequencer is idle again, and the first center row of the next swath is set up only once the sequencer is idle and that swath's row 127 is stored. The set-up clears C, applies no step and leaves STATUS.clamped as it is.
    * - pixel word in the cycle a core reset ends
      - Not taken, because ``pix_ready`` is low until CTRL.enable is set.
