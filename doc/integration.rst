@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe releases 2.0 and 2.1, which main builds: release 2.1 is release 2.0's layout with ECO 2, and where a figure of the two differs, both are given. Each figure below names its source. Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 3.0, the block's 133 MHz grade, which main builds, beside releases 2.0 and 2.1. Each figure below names its source. Release 3.0's figures come from FIGURE(release 3.0 run record). Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -31,17 +31,23 @@ Releases
      - a20fb37
      - 0xC2C00404
      - ECO 2 on release 2.0's layout, metal-only on its spare cells: STATUS bit 3 ``clamped``
+   * - 3.0
+     - FIGURE(release 3.0 commit)
+     - 0xC2C00404
+     - 133 MHz grade: release 2.1's function with ECO 2 in the RTL, signed off with ``clk`` at 133.3 MHz (7.50 ns)
+
+Release 3.0 is signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner (1.08 V, 125 C), against the specification's 117.5 MHz. Its function, register map and ID are release 2.1's. Every bar of the grade is equal to or tighter than the specification's, so a chip can take release 3.0 in place of release 2.1 and run it at either clock. The outline, the LEF pins and pin map, the supply pins, the layers, the grid, the port budgets and the clock insertion window are those of release 2.x, and ``make pin-compare`` holds the build to the released pin map. The one behaviour at the ports that changes is the wait states of a quiet access to a core register, 4 to 6 with ``clk`` at 133.3 MHz against 5 or 6 at 117.5 MHz (interface document, section AHB-Lite slave). The upper bounds of 6, 9 and 10 wait states hold at both clocks. Release 3.0 is a new layout, synthesized from RTL that carries ECO 2, so every mask layer, the netlist, the timing models, the parasitics and the scan chains are new and must be taken together from its hand-off.
 
 Release 2.0 is a new revision of the RTL in release 1.x's outline and pin map. The LEF pins, the pin map, the outline, the supply pins, the port budgets and the insertion window are those of release 1.x, and ``make pin-compare`` holds every build to the released pin map (section Pins), so a chip integrated with release 1.x places release 2.0 in the same place and connects it the same way. What the chip sees change is in the registers and in the views. ID reads 0xC2C00304, GAIN resets to 7 as in release 1.1, and the registers MBIST (0x024) and MBIST_FAIL (0x028), unmapped in release 1.x, start and report the memory test (section Memory test). The timing models, netlist, parasitics and scan chains are new and must be taken together from one hand-off. The block draws 30.8 mW on the functional workload, as release 1.x did, and 86.6 mW while the memory test runs (section Power).
 
-Release 2.1 is release 2.0 with ECO 2, made on release 2.0's routed layout with release 2.0's spare cells and no other cell changed. What the chip sees change is two registers: STATUS bit 3, ``clamped``, is a sticky flag, written 1 to clear like bits 0 to 2, that is set when the one-row limit cuts a step of the pitch correction (interface document, registers STATUS and CORRECTION), and ID reads 0xC2C00404. Release 2.0 reads STATUS bit 3 as 0. Ports, pins, the pin map, the outline, the supply pins, the grid above Metal5, port budgets, reset values and every other register are release 2.0's, and the pin comparison holds release 2.1's LEF pins and pin map to the released pin map. The base layers and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: a chip that has release 2.0's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only (run record *ECO 2 plan*). The netlist, timing models and parasitics are new and must be taken from release 2.1's hand-off (``build/colusa_c2c_eco2/views``); scan chain 6 is one flip-flop longer (section Scan).
+Release 2.1 is release 2.0 with ECO 2, made on release 2.0's routed layout with release 2.0's spare cells and no other cell changed. What the chip sees change is two registers: STATUS bit 3, ``clamped``, is a sticky flag, written 1 to clear like bits 0 to 2, that is set when the one-row limit cuts a step of the pitch correction (interface document, registers STATUS and CORRECTION), and ID reads 0xC2C00404. Release 2.0 reads STATUS bit 3 as 0. Ports, pins, the pin map, the outline, the supply pins, the grid above Metal5, port budgets, reset values and every other register are release 2.0's, and the pin comparison holds release 2.1's LEF pins and pin map to the released pin map. The base layers and TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged: a chip that has release 2.0's masks needs new masks for Metal1 to Metal5 and Via1 to Via4 only (run record *ECO 2 plan*). The netlist, timing models and parasitics are new and must be taken from release 2.1's hand-off (``build/colusa_c2c_eco2/views`` of commit a20fb37); scan chain 6 is one flip-flop longer (section Scan).
 
 Release 1.1 was release 1.0 with ECO 1, a change of two register values made on release 1.0's routed layout, with release 1.0's views apart from the netlist and its timing figures (run record *Sign-off of ECO 1*). In release 1.1 the eight flip-flops of GAIN bits 0 and 1 hold their bit inverted, so a value captured from them in scan test comes out inverted against release 1.0. Each release builds and signs off from its own commit.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 2.0 from a clean checkout, into ``build/colusa_c2c``, and every view of release 2.1 into ``build/colusa_c2c_eco2`` (``views/`` and ``6_final.gds`` there). The views of releases 1.0 and 1.1 are built by ``make handoff`` from their own commits.
+``make handoff`` builds every view of release 3.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 2.1 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -101,11 +107,11 @@ The block is timed in two modes, functional operation and scan shift, as the sig
 
 Every model describes one cell, ``colusa_c2c``, so a chip analysis loads the models of one mode at a time. The library names (``colusa_c2c_slow``, ``colusa_c2c_shift_slow`` and so on) follow the file names. The functional models hold ``test_mode`` and ``scan_en`` at 0 by case analysis, as the chip does in operation. The shift models hold both at 1. Each model is written from the routed block in a timing session that loads its corner alone, because with several corners loaded the fast model would get the slow corner's clock-to-output delays. The parasitics of each session are the SPEF file of the same corner. The models are written from the constraints of their mode without the driving cells of the inputs, since the chip times its own drivers. The clock tree arcs of ``clk`` and ``hclk`` carry the insertion delay.
 
-The two SDC files are the constraints of each mode as sign-off reads them, written out on the final netlist. The source files in ``constraints/`` refer the port budgets to the layout's mean clock arrival through a procedure of the sign-off environment and find the crossing registers by name patterns. The written files hold the result of both, as a reference clock pin and the instance names of the hand-off netlist, and they need nothing else. They are valid only with the netlist of the same hand-off. They also keep the sign-off's driving cells (``sg13g2_buf_4``) and output loads, so that the block can be timed alone as sign-off times it.
+The two SDC files are the constraints of each mode as sign-off reads them, written out on the final netlist. The source files in ``constraints/`` refer the port budgets to the layout's mean clock arrival through a procedure of the sign-off environment and find the crossing registers by name patterns. The written files hold the result of both, as a reference clock pin and the instance names of the hand-off netlist, and they need nothing else. They are valid only with the netlist of the same hand-off. They also keep the sign-off's driving cells (``sg13g2_buf_4``) and output loads, so that the block can be timed alone as sign-off times it. In release 3.0 they are written from the grade's constraints, ``constraints/func_133.sdc`` and ``constraints/shift_133.sdc``: ``clk`` at 7.50 ns, the crossing bound at 7.50 ns, ``east_*`` at an output delay of 4.50 ns, the test ports at 3.75 ns except ``scan_in[8]`` and ``scan_out[8]`` at 4.25 ns, and A_BIST_EN bounded to 7.10 ns. A chip that runs release 3.0 at 117.5 MHz sets its own clock in them.
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below. Release 2.1's models, written the same way from its own extraction, passed with the same worst arc, 0.010 ns over 5,024 arcs (*ECO 2 sign-off*).
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below. Release 2.1's models, written the same way from its own extraction, passed with the same worst arc, 0.010 ns over 5,024 arcs (*ECO 2 sign-off*). Release 3.0's worst arc is FIGURE(worst Liberty arc of release 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +153,7 @@ Scan shift can be timed at the chip in two ways. The shift models at the slow an
      - -0.177
      - +0.005
 
-The constraints bound ``rst_n`` by a maximum delay of 8.51 ns from the pin, without clock latency and without a hold check, as sign-off asks of an asynchronous input, because it is asserted asynchronously and released through a synchronizer in each clock domain. The model writer leaves such a bound out and gives ``rst_n`` plain recovery arcs against the propagated clocks, about 2.3 ns looser than the bound. The views stage therefore replaces each arc of ``rst_n`` by a scalar setup arc at the value that allows the bound's latest arrival against the next edge of its clock, and ``make liberty-check`` holds it to the same value taken from flat timing. Against ``clk`` the value is the delay from the pin to the farthest register that it reaches. Against ``hclk`` the bound is still taken from the ``clk`` edge, since the two clocks are asynchronous, so that arc (the ``hclk`` period less 8.51 ns, plus the delay) only approximates it. The models give ``rst_n`` no hold arc.
+The constraints bound ``rst_n`` by a maximum delay of one core period from the pin (7.50 ns in release 3.0, 8.51 ns before), without clock latency and without a hold check, as sign-off asks of an asynchronous input, because it is asserted asynchronously and released through a synchronizer in each clock domain. The model writer leaves such a bound out and gives ``rst_n`` plain recovery arcs against the propagated clocks, about 2.3 ns looser than the bound. The views stage therefore replaces each arc of ``rst_n`` by a scalar setup arc at the value that allows the bound's latest arrival against the next edge of its clock, and ``make liberty-check`` holds it to the same value taken from flat timing. Against ``clk`` the value is the delay from the pin to the farthest register that it reaches. Against ``hclk`` the bound is still taken from the ``clk`` edge, since the two clocks are asynchronous, so that arc (the ``hclk`` period less the bound, plus the delay) only approximates it. The models give ``rst_n`` no hold arc.
 
 Pins
 ----
@@ -183,7 +189,7 @@ Each signal pin lies on the edge that its data flow faces, on Metal4 along the n
      - 19
      - 385.56 to 536.76 µm from the south edge
 
-Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the released pin map, which release 2.0's equals.
+Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the released pin map, to which ``make pin-compare`` holds every later release.
 
 The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
 
@@ -223,7 +229,7 @@ Clocks
      - pin centre on the north edge
      - domain
    * - ``clk``
-     - 117.5 MHz (8.51 ns)
+     - up to 133.3 MHz (7.50 ns) in release 3.0, 117.5 MHz (8.51 ns) before
      - 25 MHz
      - 1853.28 µm
      - pixels, line buffer, lanes, registers, cascade
@@ -260,7 +266,7 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - 2.351 ns
      - 0.015 ns
 
-These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
+These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's are FIGURE(clock insertion of release 3.0). Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
 Resets
 ------
@@ -281,7 +287,7 @@ Resets
      - asynchronously, active low
      - synchronously to ``hclk`` by the chip, with no synchronizer in the block
 
-``rst_n`` may fall at any time against either clock. Its release is timed as sign-off times it, within 8.51 ns of a ``clk`` edge including the delay inside the block, and the timing models carry that bound as setup arcs (Timing views). A release that misses the bound is still resolved by the synchronizers, at worst one cycle later, so the chip can drive the eight copies from one net. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
+``rst_n`` may fall at any time against either clock. Its release is timed as sign-off times it, within one core period of a ``clk`` edge (7.50 ns in release 3.0) including the delay inside the block, and the timing models carry that bound as setup arcs (Timing views). A release that misses the bound is still resolved by the synchronizers, at worst one cycle later, so the chip can drive the eight copies from one net. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
 
 A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, so a copy whose core alone was reset also stops the cascade through it until it is programmed again. The chip should therefore reset the cores of all eight copies together.
 
@@ -303,7 +309,7 @@ Each copy then takes pixels from the first word with ``pix_sof``.
 Abutment
 --------
 
-The west inputs go straight into flip-flops and the east outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock with 10 fF of load, and the west inputs to be captured with 3.0 ns of input delay, both counted from the mean clock arrival in the block. Two abutted copies whose clocks are balanced therefore meet setup within one core period with nothing between their pins.
+The west inputs go straight into flip-flops and the east outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock with 10 fF of load (an output delay of 4.50 ns at 7.50 ns, 5.51 ns at 8.51 ns), and the west inputs to be captured with 3.0 ns of input delay, both counted from the mean clock arrival in the block. Two abutted copies whose clocks are balanced therefore meet setup within one core period with nothing between their pins.
 
 The clocks of two abutted copies come from different branches of the chip's tree, and no delay can be added between abutted pins. The chip must keep the ``clk`` pins of abutted copies within 0.5 ns of each other at all corners. Hold on the west inputs sets this limit. They are timed with a minimum input delay of -0.5 ns, so a copy's clock may arrive up to 0.5 ns after that of its west neighbour without the neighbour's next east output overrunning the copy's west port registers. The other direction, a west neighbour whose clock arrives late, costs setup on the west inputs, which keep far more slack than 0.5 ns.
 
@@ -319,6 +325,9 @@ The clocks of two abutted copies come from different branches of the chip's tree
    * - hold slack of the west inputs beyond the -0.5 ns minimum, fast corner
      - +0.13 ns (``west_count[6]``)
      - the same timing run
+   * - both figures for release 3.0
+     - FIGURE(west input slack of release 3.0)
+     - FIGURE(release 3.0 run record)
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
 
@@ -377,6 +386,8 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - 0.182% (own check)
      - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
+These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws FIGURE(power and drop of release 3.0, workload and memory test).
+
 Scan
 ----
 
@@ -406,7 +417,7 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``hclk``
      - 92
 
-The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+Release 3.0's chains are FIGURE(scan chain lengths of release 3.0). The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +429,7 @@ The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*,
    * - functional
      - 0
      - 0
-     - 117.5 MHz and 62.5 MHz
+     - up to 133.3 MHz (release 3.0) and 62.5 MHz
    * - scan shift
      - 1
      - 1
@@ -438,6 +449,9 @@ The lengths come from the flow's scan-chain report in *Sign-off of release 2.0*,
    * - scan shift simulation of the routed netlist through each chain
      - 0 bad bits in 9 chains of 5,272 flops
      - project script in *Sign-off of release 2.0*
+   * - both figures for release 3.0
+     - FIGURE(scan shift slack and simulation of release 3.0)
+     - FIGURE(release 3.0 run record)
 
 No ATPG pattern set or fault coverage is delivered with the block.
 
@@ -450,11 +464,11 @@ To run it, software on the chip or the tester does the following on each copy.
 
 #. With CTRL.enable at 0, read MBIST until bit 3 (ready) is 1. After a core reset it is 1 at once. After CTRL.enable is cleared during a swath it rises once the output row in progress and the line buffer writes have finished.
 #. Write 1 to MBIST. An ERROR response means that the datapath was not idle, and the start had no effect.
-#. Read MBIST until bit 1 (done) is 1. The run takes 12,298 ``clk`` cycles, 104.7 µs at 117.5 MHz; the testbench measured 12,304 cycles from the completion of the start write to the completion of the first read that showed done. Reads during the run are allowed.
+#. Read MBIST until bit 1 (done) is 1. The run takes 12,298 ``clk`` cycles, 104.7 µs at 117.5 MHz and 92.2 µs at 133.3 MHz; the testbench measured 12,304 cycles from the completion of the start write to the completion of the first read that showed done. Reads during the run are allowed.
 #. Bit 2 (fail) is 0 for a good copy. Otherwise bits 15 to 8 name the failing macros (macro 2b is the north macro of bank b and 2b+1 its south macro, bank 0 westmost) and MBIST_FAIL gives the first failure.
 #. Set CTRL.enable. The line buffer's contents are undefined after a run, as after a core reset, and the next swath starts with ``pix_sof``.
 
-In production test the tester runs these steps over AHB-Lite with ``clk`` at 117.5 MHz, so the arrays and their bit masks are tested at speed, with ``test_mode`` and ``scan_en`` at 0. At power-on the chip can run the same steps before it enables the copies (section Resets). The copies are independent, so all eight can run at once, in 104.7 µs, drawing 86.6 mW each at the typical corner against 30.8 mW in functional operation (section Power). A core reset during a run stops it, and a fabric reset does not.
+In production test the tester runs these steps over AHB-Lite with ``clk`` at the chip's functional frequency, so the arrays and their bit masks are tested at speed, with ``test_mode`` and ``scan_en`` at 0. At power-on the chip can run the same steps before it enables the copies (section Resets). The copies are independent, so all eight can run at once, each drawing 86.6 mW at the typical corner at 117.5 MHz against 30.8 mW in functional operation (section Power). A core reset during a run stops it, and a fabric reset does not.
 
 ``scan_en`` holds both ports of each macro disabled while the chains shift, and ``test_mode`` holds A_BIST_EN low, so scan neither writes nor reads the arrays. Scan test reaches the logic around the macros up to their pins, the memory test's registers included. An ATPG tool without a model of the macro leaves the paths from the read data pins into the capture flip-flops untested, and the memory test covers them at speed.
 
