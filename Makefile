@@ -257,6 +257,19 @@ layout-picture: doc/figures/layout.png
 include scripts/checks.mk
 include scripts/sram_compare.mk
 
+# wait states of quiet core-register accesses over AHB-Lite, clk against hclk at many offsets
+# and drifts; WAIT_STATES_PERIOD=8.51 runs the specification's clock, and WAIT_STATES_FAULT
+# names a patch in sim/faults for a faulty copy of the RTL, on which the check must fail
+WAIT_STATES_PERIOD ?= $(CLOCK_PERIOD_NS)
+WAIT_STATES_FAULT ?=
+WAIT_STATES_TAG = $(WAIT_STATES_PERIOD)$(if $(WAIT_STATES_FAULT),_$(WAIT_STATES_FAULT))
+
+wait-states:
+	$(call RUN_CHECK,wait_states_$(WAIT_STATES_TAG),WAIT_STATES_WORK=$(BUILD)/wait_states/$(WAIT_STATES_TAG) \
+	    RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) sim/wait_states $(WAIT_STATES_PERIOD) $(WAIT_STATES_FAULT))
+
+.PHONY: wait-states
+
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/6_final.def signoff/power_sources.toml
