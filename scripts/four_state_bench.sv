@@ -2,7 +2,7 @@
 
 module four_state_bench;
 
-    localparam real CORE_PERIOD = 8.51;
+    localparam real CORE_PERIOD = 7.50;
     localparam real FABRIC_PERIOD = 16.0;
     localparam int RESET_CYCLES = 16;
     localparam int RUN_CYCLES = 400;
