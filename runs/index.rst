@@ -340,6 +340,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 623,698, release 2.0's cells, 15 spares used
+   * - `function checks of the 133 MHz grade <34_grade_function.rst>`_
+     - 5379c68
+     - sign-off lock, design, bench, coverage and mutants of the grade's configuration on a copy without ``signoff/pending``, PARTIAL, since main's ``make function`` stops on two lists of open items; wait states of quiet accesses on the RTL at 7.50 and 8.51 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
