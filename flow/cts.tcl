@@ -5,6 +5,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# SRAM clock pins leave the tree builder
+# Each macro's clock is later taken from the leaf that clocks its own capture registers'
+# clock gates, so the read path shares the tree down to that leaf.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach name {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $name]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
 # trees from the north pins
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
@@ -41,6 +54,57 @@ foreach clock {clk hclk} {
 }
 detailed_placement
 
+# SRAM clock branches
+# A driver beside each macro's clock pins hangs on the leaf of its capture registers' clock
+# gates, with delay cells ahead of it, so that the macro's clock arrives read_clock_lead_placed
+# before the latest sink of the tree on placement estimates. The capture registers, whose
+# gates sit late in the tree, then see the read data later than the other registers do. The
+# ECO stage sets the lead again on the routed wires.
+set latest [lindex [lsort -real [lmap {pin edges} [clock_arrivals clk slow] { expr {[tcl::mathop::+ {*}$edges] / 2.0} }]] end]
+set sram_target [expr {$latest - $read_clock_lead_placed}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set name [$inst getName]
+    regexp {^(.*)\.u_(north|south)\.u_sram$} $name -> bank side
+    set gate [$block findInst $bank.u_forward_${side}_gate.u_cell]
+    set leaf [[$gate findITerm CLK] getNet]
+    # the three capture gates of one macro on one leaf, where it has room
+    foreach kind {back center} {
+        set iterm [[$block findInst $bank.u_${kind}_${side}_gate.u_cell] findITerm CLK]
+        if {[$iterm getNet] ne $leaf && [llength [$leaf getITerms]] <= $tree_cluster_size} {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+    }
+    # a leaf already at the kit's fanout limit lends its own input net
+    if {[llength [$leaf getITerms]] > $tree_cluster_size} {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf [[[$iterm getInst] findITerm A] getNet] }
+        }
+    }
+    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] connect $leaf }
+    set box [[$inst findITerm A_CLK] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$side eq "north" ? [$box yMin] / double($dbu) - $sram_halo - $row_height : [$box yMax] / double($dbu) + $sram_halo + $row_height}]
+    set driver [insert_buffer -load_pins [list $name/A_CLK $name/A_BIST_CLK] -buffer_cell $sram_clock_driver \
+        -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
+    set chain [list $driver]
+    set head $driver
+    while {1} {
+        estimate_parasitics -placement
+        set arrival [tcl::mathop::+ {*}[dict get [clock_arrivals clk slow] $name/A_CLK]]
+        set gap [expr {$sram_target - $arrival / 2.0}]
+        set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : $gap > 0.3 ? "sg13g2_dlygate4sd1_1" : $gap > 0.07 ? "sg13g2_buf_2" : ""}]
+        puts [format "cts: %s clock %.3f ns short of %.3f ns" $name $gap $sram_target]
+        if {$cell eq ""} break
+        set head [insert_buffer -load_pins [list [$head getName]/A] -buffer_cell $cell -location [list $x $y] \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay]
+        lappend chain $head
+    }
+    foreach cell $chain { set_dont_touch [$cell getName] }
+}
+detailed_placement
+
 # constraints against the built tree
 # The port delays count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -51,7 +115,7 @@ estimate_parasitics -placement
 # timing repair, hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

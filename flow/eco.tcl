@@ -4,6 +4,7 @@ open_corners $build/5_route.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc time_routed {spef} {
     global platform
@@ -80,6 +81,57 @@ proc clock_tolerance {clock} {
     return [expr {max(0.005, min($trim_tolerance, $room))}]
 }
 
+# SRAM clock branches on the routed wires
+# Each macro's clock should arrive read_clock_lead before the latest register of its clock,
+# within sram_trim_tolerance, so that the root trim can still put the whole spread inside
+# the window with the end margins.
+proc sram_chain {sram} {
+    set stages {}
+    set net [[$sram findITerm A_CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sram_clock* [[$iterm getInst] getName]]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $stages
+}
+
+proc sram_arrivals {} {
+    global block sram_master
+    set arrivals {}
+    set latest 0.0
+    dict for {pin edges} [clock_arrivals clk slow] {
+        set time [expr {[tcl::mathop::+ {*}$edges] / 2.0}]
+        if {[string match */A_CLK $pin] || [string match */A_BIST_CLK $pin]} {
+            if {[string match */A_CLK $pin]} { dict set arrivals [file dirname $pin] $time }
+        } else {
+            set latest [expr {max($latest, $time)}]
+        }
+    }
+    return [list $latest $arrivals]
+}
+
+proc sram_gap {sram} {
+    global read_clock_lead
+    lassign [sram_arrivals] latest arrivals
+    return [expr {$latest - $read_clock_lead - [dict get $arrivals $sram]}]
+}
+
+set sram_gaps {}
+lassign [sram_arrivals] latest arrivals
+dict for {sram arrival} $arrivals {
+    dict set sram_gaps $sram [expr {$latest - $read_clock_lead - $arrival}]
+}
+set needs_sram_trim 0
+dict for {sram gap} $sram_gaps {
+    lappend report [format "sram_clock_gap_before_ns %s %.3f" $sram $gap]
+    if {$gap > 0 || $gap < -$sram_trim_tolerance} { set needs_sram_trim 1 }
+}
+
 set trim_aim [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2.0}]
 set gaps {}
 set tolerances {}
@@ -97,7 +149,7 @@ foreach clock {clk hclk} {
 # again, because a database written back after extraction differs from the one read. The
 # copy is streamed, since a file copy would keep the source's time and make would run this
 # stage again.
-if {![negative $before] && !$needs_trim} {
+if {![negative $before] && !$needs_trim && !$needs_sram_trim} {
     set source [open $build/5_route.odb rb]
     set target [open $build/5_2_eco.odb wb]
     fcopy $source $target
@@ -215,6 +267,104 @@ proc apply_root_change {clock change} {
     }
 }
 
+
+# SRAM branch trim
+# A gap above zero means the macro's clock is too early. Each change of one stage of its
+# chain to another cell of the SRAM ladder, the driver kept strong for a sharp edge, or a
+# stage added or removed ahead of the driver, is tried, and the change that brings the
+# arrival into the band from the aim to sram_trim_tolerance before it is kept.
+proc sram_changes {sram} {
+    global sram_ladder sram_drivers
+    set stages [sram_chain $sram]
+    set changes {}
+    set index 0
+    foreach stage $stages {
+        set current [[$stage getMaster] getName]
+        foreach cell [expr {$index == 0 ? $sram_drivers : $sram_ladder}] {
+            if {$cell ne $current} { lappend changes [list swap $index $cell] }
+        }
+        incr index
+    }
+    foreach cell $sram_ladder { lappend changes [list add $cell] }
+    if {[llength $stages] > 1} { lappend changes [list remove] }
+    return $changes
+}
+
+proc apply_sram_change {sram change} {
+    set stages [sram_chain $sram]
+    set driver [lindex $stages 0]
+    lassign $change kind first
+    switch $kind {
+        swap {
+            set stage [lindex $stages $first]
+            set master [[$stage getMaster] getName]
+            $stage setDoNotTouch false
+            replace_cell [$stage getName] [lindex $change 2]
+            $stage setDoNotTouch true
+            return [list swap $first $master]
+        }
+        add {
+            set location [lmap value [$driver getLocation] { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }]
+            $driver setDoNotTouch false
+            set inst [insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $first -location $location \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay]
+            $driver setDoNotTouch true
+            $inst setDoNotTouch true
+            return [list remove]
+        }
+        remove {
+            # the stage just ahead of the driver
+            set stage [lindex $stages 1]
+            set master [[$stage getMaster] getName]
+            set input [[$stage findITerm A] getNet]
+            set output [[$stage findITerm X] getNet]
+            set iterm [$driver findITerm A]
+            $driver setDoNotTouch false
+            $iterm disconnect
+            $iterm connect $input
+            $driver setDoNotTouch true
+            $stage setDoNotTouch false
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $output
+            return [list add $master]
+        }
+    }
+}
+
+proc sram_miss {gap} {
+    global sram_trim_tolerance
+    if {$gap > 0} { return $gap }
+    return [expr {max(0.0, -$gap - $sram_trim_tolerance)}]
+}
+
+set sram_trims {}
+dict for {sram gap} $sram_gaps {
+    set inst [$block findInst $sram]
+    while {[sram_miss $gap] > 0} {
+        set best ""
+        foreach change [sram_changes $inst] {
+            set undo [apply_sram_change $inst $change]
+            set trial [sram_gap $sram]
+            if {[sram_miss $trial] < [sram_miss $gap] && ($best eq "" || [sram_miss $trial] < [sram_miss [lindex $best 1]] ||
+                ([sram_miss $trial] == [sram_miss [lindex $best 1]] && abs($trial) < abs([lindex $best 1])))} {
+                set best [list $change $trial]
+            }
+            apply_sram_change $inst $undo
+        }
+        if {$best eq ""} break
+        apply_sram_change $inst [lindex $best 0]
+        set gap [lindex $best 1]
+        lappend sram_trims "$sram [lindex $best 0]"
+        puts [format "eco: %s clock %s, %.3f ns from the aim on estimates" $sram [lindex $best 0] $gap]
+    }
+}
+
+# the root aim and tolerance once the SRAM branches are set
+foreach clock {clk hclk} {
+    dict set gaps $clock [expr {$trim_aim - [spread_middle $clock]}]
+    dict set tolerances $clock [clock_tolerance $clock]
+}
+
 set trims {}
 foreach clock {clk hclk} {
     set gap [dict get $gaps $clock]
@@ -246,7 +396,7 @@ if {[dict get $before setup_wns_ns_slow] < 0} {
 # has sized their cells. A repair to the placement's margin of 0.1 ns would pad every end
 # that the route left under it, which took 174 buffers on this layout.
 if {[sta::worst_slack -scene slow -min] < $eco_hold_floor || [sta::worst_slack -scene fast -min] < $eco_hold_floor} {
-    repair_timing -hold -hold_margin $eco_hold_floor
+    repair_hold $eco_hold_floor
 }
 
 # legalize the new and resized cells only
@@ -298,7 +448,11 @@ set result "result repaired"
 if {[negative $after]} { set result "result incomplete, an endpoint still misses after the repair" }
 lappend report "cells_added $added" "cells_resized $resized" "cells_removed $removed" "cells_moved $moved" \
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
+foreach trim $sram_trims { lappend report "sram_trim $trim" }
 foreach trim $trims { lappend report "root_trim $trim" }
+dict for {sram arrival} [lindex [sram_arrivals] 1] {
+    lappend report [format "sram_clock_gap_after_ns %s %.3f" $sram [sram_gap $sram]]
+}
 dict for {name value} $after { lappend report "${name}_after $value" }
 foreach clock {clk hclk} {
     lappend report [format "%s_root_gap_after_ns %.3f" $clock [expr {$trim_aim - [spread_middle $clock]}]]

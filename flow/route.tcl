@@ -36,7 +36,7 @@ record_timing $reports/global_route_timing.txt
 # repair on global routes, then route again where cells moved
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 route_globally

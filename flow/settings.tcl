@@ -123,6 +123,17 @@ set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_d
 set root_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_skew 0.6
 set root_driver sg13g2_buf_8
+# SRAM clock pins before the latest sink of the tree, on placement estimates, so that the
+# capture registers are clocked late against their macros (design plan, 133 MHz grade)
+set read_clock_lead_placed 0.30
+set sram_clock_driver sg13g2_buf_8
+# On the routed wires the ECO stage sets each macro's clock read_clock_lead before the
+# latest register, less at most sram_trim_tolerance, which leaves the root trim 25 to 35 ps
+# of room on either side inside the 0.40 ns between the window's end margins.
+set read_clock_lead 0.33
+set sram_trim_tolerance 0.01
+set sram_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
 # Sign-off extracts the fast corner with less wire capacitance than the flow's nominal
 # rules, and a write-data path into an SRAM with +0.002 ns of hold in the flow missed by
@@ -183,6 +194,17 @@ proc clock_arrivals {clock corner} {
         dict set arrivals [get_full_name $pin] [list $early $late]
     }
     return $arrivals
+}
+
+# hold repair with delay cells alone
+# Buffers are barred while hold is repaired, so that each short path is padded by a delay
+# cell and the buffers stay for slew and setup.
+set hold_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc repair_hold {margin} {
+    global hold_barred
+    set_dont_use $hold_barred
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $hold_barred
 }
 
 # the router's count of violations on the routed design
