@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_133.sdc"
     ]
   },
   "goal": {

@@ -3,7 +3,7 @@ set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/col
 set def_file [expr {[info exists ::env(INSERTION_DEF)] ? $::env(INSERTION_DEF) : "$build/6_final.def"}]
 set spef_file [expr {[info exists ::env(INSERTION_SPEF)] ? $::env(INSERTION_SPEF) : "$build/6_final.spef"}]
 set table_file [expr {[info exists ::env(INSERTION_TABLE)] ? $::env(INSERTION_TABLE) : "$build/reports/clock_insertion.tsv"}]
-set sdc_file constraints/func.sdc
+set sdc_file [expr {[info exists ::env(INSERTION_SDC)] ? $::env(INSERTION_SDC) : "constraints/func_133.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_count 8
