@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 3.0, the block's 133 MHz grade, which main builds, beside releases 2.0 and 2.1. Each figure below names its source. Release 3.0's figures come from FIGURE(release 3.0 run record). Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 3.0, the block's 133 MHz grade, which main builds, beside releases 2.0 and 2.1. Each figure below names its source. Release 3.0's figures come from its sign-off and recording runs, ``runs/37_release_3_0.rst``. Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -32,7 +32,7 @@ Releases
      - 0xC2C00404
      - ECO 2 on release 2.0's layout, metal-only on its spare cells: STATUS bit 3 ``clamped``
    * - 3.0
-     - FIGURE(release 3.0 commit)
+     - see ``runs/37_release_3_0.rst``
      - 0xC2C00404
      - 133 MHz grade: release 2.1's function with ECO 2 in the RTL, signed off with ``clk`` at 133.3 MHz (7.50 ns)
 
@@ -111,7 +111,7 @@ The two SDC files are the constraints of each mode as sign-off reads them, writt
 
 Scan shift can be timed at the chip in two ways. The shift models at the slow and fast corners can be used with the chip's own shift constraints (both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1). Otherwise the block is timed flat from ``colusa_c2c.v``, the SPEF of each corner and ``colusa_c2c_shift.sdc``. Note that the shift and functional models agree within 0.3 ps on every arc except those of ``rst_n``. The kit's scan flip-flops check their data input against the clock whatever their scan enable holds, so holding ``scan_en`` at 1 removes no path. In shift, ``test_mode`` bypasses the reset synchronizers and ``rst_n`` reaches the reset pin of every flip-flop directly.
 
-``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below. Release 2.1's models, written the same way from its own extraction, passed with the same worst arc, 0.010 ns over 5,024 arcs (*ECO 2 sign-off*). Release 3.0's worst arc is FIGURE(worst Liberty arc of release 3.0).
+``make liberty-check`` compares every port arc of the five models with flat timing of the same mode on the same SPEF. The flat side is timed in OpenROAD with the constraints of the model, at the slews and load that the port sees in that analysis. Setup and hold values include the constraints' derates, while the delays of clock-to-output and clock tree arcs are compared without them. The late clock-to-output delay is compared with the flat maximum and the early one with the flat minimum. An arc passes within 5% of the flat value or 50 ps, whichever is larger (the specification's tolerance). The check fails on an arc that it cannot find on both sides, on a table it cannot read, and on a failed flat run. Output transitions and the clock pins' minimum period and pulse width are not compared. The worst arc of each model in the run of ``make liberty-check`` in *Sign-off of release 2.0* is given below. Release 2.1's models, written the same way from its own extraction, passed with the same worst arc, 0.010 ns over 5,024 arcs (*ECO 2 sign-off*). Release 3.0's worst arc is 0.012 ns off, over the same 5,024 arcs.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - 2.351 ns
      - 0.015 ns
 
-These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's are FIGURE(clock insertion of release 3.0). Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
+These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
 Resets
 ------
@@ -326,8 +326,8 @@ The clocks of two abutted copies come from different branches of the chip's tree
      - +0.13 ns (``west_count[6]``)
      - the same timing run
    * - both figures for release 3.0
-     - FIGURE(west input slack of release 3.0)
-     - FIGURE(release 3.0 run record)
+     - west inputs +1.441 ns setup (slow), +0.13 ns hold beyond the minimum (fast, ``west_count_tag[0]``)
+     - ``runs/37_release_3_0.rst``, path report and the same hold check on sign-off's fast extraction
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
 
@@ -386,7 +386,7 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - 0.182% (own check)
      - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
-These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws FIGURE(power and drop of release 3.0, workload and memory test).
+These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (``runs/37_release_3_0.rst``).
 
 Scan
 ----
@@ -417,7 +417,7 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``hclk``
      - 92
 
-Release 3.0's chains are FIGURE(scan chain lengths of release 3.0). The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 and 7) and 92 (chain 8), 5,273 in all, and they differ from release 2.x's in order and content. The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +450,8 @@ Release 3.0's chains are FIGURE(scan chain lengths of release 3.0). The lengths 
      - 0 bad bits in 9 chains of 5,272 flops
      - project script in *Sign-off of release 2.0*
    * - both figures for release 3.0
-     - FIGURE(scan shift slack and simulation of release 3.0)
-     - FIGURE(release 3.0 run record)
+     - ``shift`` setup +1.440 ns, hold +0.098 ns; 0 bad bits in 9 chains of 5,273 flops
+     - ``runs/37_release_3_0.rst``
 
 No ATPG pattern set or fault coverage is delivered with the block.
 

@@ -222,7 +222,7 @@ ID is answered in the fabric domain with no wait state. Every other register lie
      - 5 or 6
      - 4 to 6
 
-At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation at 7.50 ns (``make wait-states``) measured FIGURE(wait states measured) on such accesses. The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
+At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation at 7.50 ns (``make wait-states``) measured 4 to 6 wait states on 4,160 such accesses at 160 phases of the two clocks and four drifts of ``clk`` (``runs/34_grade_function.rst``). The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
 
 Registers
 ---------

@@ -763,34 +763,34 @@ The macro's clock-to-output is 90% of the period and cannot be changed, so the g
      - measured
    * - as built, at 7.50 ns
      - -0.018 ns
-     - FIGURE(read path slack as built at 7.50 ns)
+     - +0.188 ns on the trial's layout, which already differs from release 2.0's (runs/35_grade_trial.rst)
    * - capture registers at their A_DOUT pins, as in release 1.0 (0.205 ns of wire and 0.332 ns of setup at D)
      - +0.054 ns
-     - FIGURE(capture registers at the pins)
+     - in place on the trial's layout (A_DOUT to D 0.002 ns, no buffer)
    * - capture registers clocked about 0.30 ns after the SRAM clock pins instead of 0.20 ns, every sink within 2.15 to 2.55 ns
      - +0.08 to +0.10 ns
-     - FIGURE(useful skew)
+     - +0.046 ns (macro 0.057 ns earlier, capture 0.011 ns earlier)
    * - sharper slew at A_CLK and less load on A_DOUT, from the macro's delay table
      - +0.02 to +0.04 ns
-     - FIGURE(clock slew and A_DOUT load)
+     - +0.028 ns (A_CLK slew 0.089 to 0.041 ns)
    * - a longer clock path shared by each macro and its own capture registers
      - about +0.01 ns for each 0.1 ns shared
-     - FIGURE(shared clock path)
+     - +0.030 ns for 0.32 ns more shared
    * - sum, every lever taken in full
      - +0.15 to +0.19 ns
-     - FIGURE(read path slack with every lever)
+     - +0.291 ns, +0.103 ns over the trial
    * - sum, the skew alone
      - +0.06 to +0.08 ns
-     - FIGURE(read path slack with the skew alone)
+     - +0.046 ns
 
 The bar is zero slack at sign-off with the locked uncertainty and derates, and the routed margin is taken from sign-off's setup check. The 0.15 ns end margins of the insertion window and the root trim stay. An earlier SRAM clock costs the bank registers' address, enable and write-data paths into the macros, so the trial reports those paths as well. If the levers fall short, the grade is listed as a miss with its best figure and cause, and no margin is given up to reach it.
 
-The capture registers feed the crossbar, the lane select and the 32 multipliers. That stage loses 1.01 ns of period and the capture registers' extra 0.1 ns of clock delay, so it needs about 1.15 ns of slack at 8.51 ns with release 2.0's clocks (measured FIGURE(capture to multiplier slack)). If it has less, the lanes gain a register after the group select. The stage table allows one more stage while the twelve-cycle assertion holds and each output row still starts within its 40 cycles, and the locked testbench judges the port timing. No logic is put between A_DOUT and the capture registers.
+The capture registers feed the crossbar, the lane select and the 32 multipliers. That stage loses 1.01 ns of period and the capture registers' extra 0.1 ns of clock delay, so it needs about 1.15 ns of slack at 8.51 ns with release 2.0's clocks (measured at 7.50 ns: +2.057 ns into the crossbar taps and +1.924 ns into the multipliers on the trial's layout, so no stage was added). If it has less, the lanes gain a register after the group select. The stage table allows one more stage while the twelve-cycle assertion holds and each output row still starts within its 40 cycles, and the locked testbench judges the port timing. No logic is put between A_DOUT and the capture registers.
 
 Other paths
 ~~~~~~~~~~~
 
-Every path class with less than 1.01 ns of slack at 8.51 ns misses at 7.50 ns before any change. The trial places release 2.1's RTL at 7.50 ns with the release flow and reports the worst slack of each class at the slow corner: the read path, capture to multiplier, the interpolator's sum, rounding and saturation, the arbiter and difference output, the correlator's row sum, the correction step into the next row's addresses, crossbar selects and coefficients, the crossing bound, the port paths and the memory test's classes (FIGURE(trial slack by class)). Each class is fixed at its cause, first by placement and clock, then by sizing, and last by retiming the RTL with the report as the reason.
+Every path class with less than 1.01 ns of slack at 8.51 ns misses at 7.50 ns before any change. The trial places release 2.1's RTL at 7.50 ns with the release flow and reports the worst slack of each class at the slow corner: the read path, capture to multiplier, the interpolator's sum, rounding and saturation, the arbiter and difference output, the correlator's row sum, the correction step into the next row's addresses, crossbar selects and coefficients, the crossing bound, the port paths and the memory test's classes (run record ``runs/35_grade_trial.rst``: every class met at 7.50 ns, the read path worst at +0.182 ns, every other class at +0.98 ns or more). Each class is fixed at its cause, first by placement and clock, then by sizing, and last by retiming the RTL with the report as the reason.
 
 A_BIST_EN is bounded by ``set_max_delay`` without clock latency. The window lets an SRAM clock pin arrive up to 0.40 ns before the collar register that drives its A_BIST_EN, so a path that met a bound of one whole period could reach the macro after its next edge and put the first BIST operation in the cycle after the change, which the datasheet forbids. The bound is therefore one period less 0.40 ns, 7.10 ns at the grade and 8.11 ns at 117.5 MHz, and the constraint gives that reason.
 

@@ -20,15 +20,13 @@ Model tests and sign-off's function checks
    SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
 
 Commit 5379c68 brought ``tb/pending`` in with the locked bench. It holds one row, ``* any
-item of the 133 MHz grade may be listed while it is closed``. ``signoff/pending`` holds the
+item of the 133 MHz grade may be listed while it is closed``. ``signoff/pending`` held the
 ``tool:`` row of the memory test's power and drop on the placed database. The sign-off
-command reads both lists and refuses to choose, so ``make function`` fails on main as it
-stands, and with it ``make ci``. ``signoff lock`` stops with the same error, and ``make
-signoff`` runs the same command. Neither file was changed here, because ``tb/`` must stay
-equal to its locked copy and the choice between the lists belongs with the locked files. One
-list must go: either ``signoff/pending`` is removed and its ``tool:`` row joins
-``tb/pending``, which the lock allows for a locked list but which leaves ``tb/`` unequal to
-its locked copy, or the locked copy drops its list.
+command reads both lists and refuses to choose, so ``make function`` failed on main as it
+stood at e394709, and with it ``make ci``. Commit d21cf31 keeps one list: the ``tool:`` row
+joined ``tb/pending``, which the lock allows for a locked list (rows may be dropped or
+narrowed and ``tool:`` rows added), and ``signoff/pending`` was removed. The whole sign-off
+on the grade's layout (``runs/37_release_3_0.rst``) ran these checks again on main.
 
 To get the figures, the same command ran on a scratch copy of commit e394709 with
 ``signoff/pending`` removed and ``tb/`` as locked, in 7 minutes 57 seconds::

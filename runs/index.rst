@@ -350,6 +350,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `trial at 7.50 ns <35_grade_trial.rst>`_
+     - 5379c68
+     - release 2.1's RTL with the release flow at 7.50 ns, sign-off's slack and electrical checks and the path report by class; every class met, the own insertion check failed (2.567 ns over 2.55 ns)
+     - -0.316
+     - -2.254
+     - +0.101
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 1,669,512 after synthesis
+   * - `closure of the read path <36_grade_closure.rst>`_
+     - 5379c68
+     - seven runs of the SRAM clock branches, their routed trim and the delay-cell hold repair, each to sign-off's slack and electrical checks; read path +0.188 to +0.291 ns, insertion inside 2.15 to 2.55 ns
+     - -0.316
+     - -2.254
+     - +0.098
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 646,447 placed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.

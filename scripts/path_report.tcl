@@ -98,6 +98,7 @@ if {[catch {
         port_east_outputs [list -to [get_ports {east_*}]] \
         port_ahb_inputs [list -from [get_ports {ahb_*}]] \
         port_ahb_outputs [list -to [get_ports {ahb_*}]] \
+        port_scan_outputs [list -to [get_ports {scan_out*}]] \
         controller_to_collar [list -from $controller -to $collars] \
         collar_to_bist_pins [list -to [concat [sram_pins A_BIST_ADDR*] [sram_pins A_BIST_DIN*] [sram_pins A_BIST_BM*] \
             [sram_pins A_BIST_MEN] [sram_pins A_BIST_WEN] [sram_pins A_BIST_REN]]] \
