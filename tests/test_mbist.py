@@ -133,7 +133,8 @@ def test_run_timing():
     assert OPERATIONS[0].edge == 6 and OPERATIONS[-1].edge == 12293
     assert mbist.RUN_CYCLES == 12298
     assert round(mbist.RUN_CYCLES / 117.5, 1) == 104.7
-    assert "12,298 ``clk`` cycles (104.7 µs at 117.5 MHz)" in (ROOT / "doc" / "interface.rst").read_text()
+    assert round(mbist.RUN_CYCLES * 7.5 / 1000, 1) == 92.2
+    assert "12,298 ``clk`` cycles (104.7 µs at 117.5 MHz, 92.2 µs at 133.3 MHz)" in (ROOT / "doc" / "interface.rst").read_text()
 
     enables = [mbist.bist_enables(edge) for edge in range(mbist.RUN_CYCLES + 3)]
     assert [edge for edge, (_, memory) in enumerate(enables) if memory] == [operation.edge for operation in OPERATIONS]
