@@ -16,6 +16,23 @@ colusa_c2c,setup_slack_ns,0.994122
 colusa_c2c,synth_cells,26108
 colusa_c2c,timed_endpoints,27190
 colusa_c2c,wire_length_um,3.01781e+06
+colusa_c2c_133,bench_mbist_cycles,12307
+colusa_c2c_133,bench_mbist_end_ns,92869
+colusa_c2c_133,bench_mbist_start_ns,309
+colusa_c2c_133,bench_row_cycles,76
+colusa_c2c_133,cell_area_um2,646447
+colusa_c2c_133,core_area_um2,3.30089e+06
+colusa_c2c_133,die_area_um2,3.4027e+06
+colusa_c2c_133,excepted_endpoints,13362
+colusa_c2c_133,exceptions,29
+colusa_c2c_133,hold_slack_ns,0.097553
+colusa_c2c_133,max_delays_ns,14.6
+colusa_c2c_133,period_ns,7.5
+colusa_c2c_133,power_mw,35.9828
+colusa_c2c_133,setup_slack_ns,0.290906
+colusa_c2c_133,synth_cells,27184
+colusa_c2c_133,timed_endpoints,27196
+colusa_c2c_133,wire_length_um,3.1399e+06
 colusa_c2c_eco,bench_row_cycles,76
 colusa_c2c_eco,cell_area_um2,571543
 colusa_c2c_eco,core_area_um2,3.30089e+06
