@@ -32,7 +32,7 @@ Releases
      - 0xC2C00404
      - ECO 2 on release 2.0's layout, metal-only on its spare cells: STATUS bit 3 ``clamped``
    * - 3.0
-     - see ``runs/37_release_3_0.rst``
+     - e8fa0f2
      - 0xC2C00404
      - 133 MHz grade: release 2.1's function with ECO 2 in the RTL, signed off with ``clk`` at 133.3 MHz (7.50 ns)
 

@@ -8,7 +8,7 @@ Releases 2.0 and 2.1 still build from their commits. The sign-off's lock check, 
 Release 3.0
 -----------
 
-Release 3.0 is the 133 MHz grade of the block: release 2.1's function, with ECO 2 taken into the RTL, the reference model and the testbench (5379c68), signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner in release 2.x's outline, pin map, layers, grid and clock window (design plan, section 133 MHz grade). ID stays 0xC2C00404. Its release run and commit are in ``runs/37_release_3_0.rst``. The trial of release 2.1's RTL at 7.50 ns called for no RTL change, so the grade's RTL freeze is commit 5379c68 (``runs/35_grade_trial.rst``). The grade was closed by the clock around the read path: each SRAM's clock pins hang on the leaf of their capture registers' clock gates and lead the latest register by 0.33 ns on the routed wires, which took the read path from +0.188 to +0.291 ns (``runs/36_grade_closure.rst``).
+Release 3.0 is the 133 MHz grade of the block: release 2.1's function, with ECO 2 taken into the RTL, the reference model and the testbench (5379c68), signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner in release 2.x's outline, pin map, layers, grid and clock window (design plan, section 133 MHz grade). ID stays 0xC2C00404. Release 3.0 is commit e8fa0f2, whose release run from a clean checkout gave SIGNOFF PASS under the grade's configuration (``runs/37_release_3_0.rst``). The trial of release 2.1's RTL at 7.50 ns called for no RTL change, so the grade's RTL freeze is commit 5379c68 (``runs/35_grade_trial.rst``). The grade was closed by the clock around the read path: each SRAM's clock pins hang on the leaf of their capture registers' clock gates and lead the latest register by 0.33 ns on the routed wires, which took the read path from +0.188 to +0.291 ns (``runs/36_grade_closure.rst``).
 
 Release 2.1
 -----------

@@ -62,8 +62,8 @@ Runs
      - sign-off setup +0.312 ns, reconvergence credit 0.191 ns against 0.144 ns
    * - 6
      - hold repaired with delay cells alone
-     - hold cells 297 ``dlygate4sd1``, 61 ``dlygate4sd2``, 223 ``dlygate4sd3`` (the trial's
-       repair had used 429 ``buf_1``); insertion failed by 1 ps (2.551 ns): the root trim
+     - hold cells 297 ``dlygate4sd1``, 61 ``dlygate4sd2``, 223 ``dlygate4sd3`` and 6
+       ``buf_1`` (the trial's repair had used 429 ``buf_1``); insertion failed by 1 ps (2.551 ns): the root trim
        left the middle 25 ps late, more than the 19 ps of room that a 0.35 ns lead left
    * - 7
      - lead on the routed wires 0.33 ns
@@ -142,8 +142,10 @@ Hold
 ----
 
 Useful skew moves the hold checks of the capture registers and the paths after them. With
-the delay-cell repair, sign-off's hold at the fast corner is +0.098 ns (trial +0.101 ns), and
-the worst hold end is not in the read path's classes.
+the delay-cell repair, sign-off's hold at the fast corner is +0.098 ns (trial +0.101 ns). Run
+7's final layout holds 608 hold cells: 603 delay cells (302 ``dlygate4sd1``, 62
+``dlygate4sd2``, 239 ``dlygate4sd3``) and 5 ``buf_1``. The repair itself cannot choose a
+buffer, so those five were most likely resized by a later setup repair, which was not traced.
 
 Not done
 --------

@@ -370,6 +370,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 646,447 placed
+   * - `release 3.0 <37_release_3_0.rst>`_
+     - 5379c68
+     - make signoff on 581d9f8, the recording run, and the release run from a clean clone of e8fa0f2 with the release bars: SIGNOFF PASS, record compared, own scripts, memory test power at 133.3 MHz; the kit's whole DRC deck
+     - +0.291
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 3689.28 × 922.32
+     - 646,447 placed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
