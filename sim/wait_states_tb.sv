@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module wait_states_tb;
   import c2c_sram_model_pkg::*;
