@@ -111,6 +111,8 @@ module wait_states_tb;
   int histogram [WAIT_LIMIT + 1];
   int pass_histogram [WAIT_LIMIT + 1];
   int pass_accesses;
+  int fit_count;
+  int pass_fit_count;
   string pass_name;
   int unsigned random_state;
 
@@ -203,6 +205,56 @@ module wait_states_tb;
     end
   end
 
+  // when four wait states fit
+  // The slave raises the request at the first data-phase edge. The core takes it at the first
+  // clk edge after the rise at which the rise is older than the request's crossing delay, and
+  // its acknowledge rises two clk edges later. Four wait states fit when the next hclk edge
+  // comes at least the acknowledge's crossing delay after that, that is when two core periods
+  // and both crossings fit in one hclk period. An access in which they fit must take four and
+  // any other must take five or six, since the synchronizers never go metastable here.
+  // The times come from the bench's own clocks and delays and not from the RTL, so a core
+  // that answers a cycle late fails. An edge at the same instant as a change samples the old
+  // value, as the RTL's flip-flops do.
+  int transfer_edges;
+  int core_edges;
+  realtime request_rise_ns;
+  realtime request_taken_ns;
+  realtime acknowledge_rise_ns;
+  real four_slack_ns;
+  bit four_fit;
+
+  task automatic follow_transfer();
+    transfer_edges = 0;
+    core_edges = 0;
+    request_rise_ns = 1.0e12;
+    request_taken_ns = -1.0;
+    acknowledge_rise_ns = -1.0;
+    four_slack_ns = -1.0e6;
+    four_fit = 1'b0;
+  endtask
+
+  always @(posedge hclk) begin
+    transfer_edges++;
+    if (transfer_edges == 2)
+      request_rise_ns = $realtime;
+    if (transfer_edges == 3) begin
+      if (acknowledge_rise_ns >= 0.0 && $realtime > acknowledge_rise_ns)
+        four_slack_ns = $realtime - acknowledge_rise_ns - acknowledge_delay_ns;
+      four_fit = four_slack_ns >= 0.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request_taken_ns < 0.0) begin
+      if ($realtime > request_rise_ns && $realtime - request_rise_ns >= request_delay_ns)
+        request_taken_ns = $realtime;
+    end else if (acknowledge_rise_ns < 0.0) begin
+      core_edges++;
+      if (core_edges == 2)
+        acknowledge_rise_ns = $realtime;
+    end
+  end
+
   // helpers
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
@@ -259,12 +311,26 @@ module wait_states_tb;
     clk_stretch_ns = distance - period_ns * $floor(distance / period_ns);
   endfunction
 
+  function automatic string access_text();
+    string text;
+    text = pass_name;
+    if (phase_ns > 0.0)
+      text = {text, $sformatf(", clk edge %.3f ns after the request", phase_ns)};
+    text = {text, $sformatf(", delays %.3f and %.3f ns", request_delay_ns, acknowledge_delay_ns)};
+    if (request_taken_ns >= 0.0)
+      text = {text, $sformatf(", request taken %.3f ns after its rise", request_taken_ns - request_rise_ns)};
+    if (four_slack_ns > -1.0e5)
+      text = {text, $sformatf(", slack of four wait states %.3f ns", four_slack_ns)};
+    return {text, $sformatf(", at %.3f ns", $realtime)};
+  endfunction
+
   // one transfer
   task automatic transfer(bit write, logic [11:0] address, logic [31:0] data, output int waits,
                           output logic [31:0] read_data, output logic response);
     @(negedge hclk);
     if (phase_ns > 0.0)
       place_clock(phase_ns);
+    follow_transfer();
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -366,13 +432,19 @@ module wait_states_tb;
     pass_accesses++;
     histogram[waits]++;
     pass_histogram[waits]++;
+    fit_count += four_fit;
+    pass_fit_count += four_fit;
     if (response !== 1'b0)
       error($sformatf("%s of %03h ended with ERROR", write ? "write" : "read", address));
     if (waits < WAIT_MIN || waits > WAIT_MAX)
-      error($sformatf("%s of %03h took %0d wait states, not %0d to %0d (%s%s, delays %.3f and %.3f ns, at %.3f ns)",
-                      write ? "write" : "read", address, waits, WAIT_MIN, WAIT_MAX, pass_name,
-                      phase_ns > 0.0 ? $sformatf(", clk edge %.3f ns after the request", phase_ns) : "",
-                      request_delay_ns, acknowledge_delay_ns, $realtime));
+      error($sformatf("%s of %03h took %0d wait states, not %0d to %0d (%s)",
+                      write ? "write" : "read", address, waits, WAIT_MIN, WAIT_MAX, access_text()));
+    else if (four_fit && waits != WAIT_MIN)
+      error($sformatf("%s of %03h took %0d wait states where %0d fit (%s)",
+                      write ? "write" : "read", address, waits, WAIT_MIN, access_text()));
+    else if (!four_fit && waits == WAIT_MIN)
+      error($sformatf("%s of %03h took %0d wait states where they do not fit (%s)",
+                      write ? "write" : "read", address, waits, access_text()));
     if (!write && (address < ADDR_COEF || coef_known[index]) && read_data !== expected)
       error($sformatf("read of %03h returned %h, expected %h", address, read_data, expected));
 
@@ -392,6 +464,7 @@ module wait_states_tb;
   task automatic begin_pass(string name);
     pass_name = name;
     pass_accesses = 0;
+    pass_fit_count = 0;
     foreach (pass_histogram[waits])
       pass_histogram[waits] = 0;
   endtask
@@ -403,18 +476,26 @@ module wait_states_tb;
     if (pass_accesses == 0)
       $display("wait_states: %s: no access", pass_name);
     else
-      $display("wait_states: %s: %0d accesses, %0d to %0d wait states,%s", pass_name, pass_accesses, low, high,
-               histogram_text(pass_histogram));
+      $display("wait_states: %s: %0d accesses, %0d to %0d wait states,%s, four fit in %0d", pass_name,
+               pass_accesses, low, high, histogram_text(pass_histogram), pass_fit_count);
   endtask
 
   // offsets of clk against hclk spread over one hclk period, each taken by every access of
   // its step, without crossing delays or with drawn ones
   task automatic phase_sweep(string name, bit drawn_delays);
     real offset;
+    int fit_before;
+    int fit_offsets;
+    real fit_low_ns;
+    real fit_high_ns;
     begin_pass(name);
+    fit_offsets = 0;
+    fit_low_ns = HCLK_PERIOD_NS;
+    fit_high_ns = 0.0;
     for (int step = 0; step < offsets; step++) begin
       offset = HCLK_PERIOD_NS * (real'(step) + 0.5) / real'(offsets);
       phase_ns = offset - period_ns * $floor(offset / period_ns);
+      fit_before = fit_count;
       for (int k = 0; k < offset_accesses; k++) begin
         if (drawn_delays) begin
           request_delay_ns = random_delay(crossing_ns);
@@ -422,11 +503,21 @@ module wait_states_tb;
         end
         quiet_access(2 + (step + k) % 8);
       end
+      if (fit_count > fit_before) begin
+        fit_offsets++;
+        fit_low_ns = phase_ns < fit_low_ns ? phase_ns : fit_low_ns;
+        fit_high_ns = phase_ns > fit_high_ns ? phase_ns : fit_high_ns;
+      end
     end
     phase_ns = 0.0;
     request_delay_ns = 0.0;
     acknowledge_delay_ns = 0.0;
     end_pass();
+    if (fit_offsets == 0)
+      $display("wait_states: %s: four fit at no offset", name);
+    else
+      $display("wait_states: %s: four fit at %0d of %0d offsets, clk edge %.3f to %.3f ns after the request",
+               name, fit_offsets, offsets, fit_low_ns, fit_high_ns);
   endtask
 
   // clk off its period by a drift, so that the phase walks from access to access
@@ -520,6 +611,7 @@ module wait_states_tb;
       error("made no access");
     $display("wait_states: all: %0d quiet accesses, %0d to %0d wait states,%s", access_count, low, high,
              histogram_text(histogram));
+    $display("wait_states: four fit in %0d accesses", fit_count);
     $display("wait_states: errors %0d", error_count);
     $display("wait_states: done");
     if (error_count != 0)
