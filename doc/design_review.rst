@@ -158,7 +158,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - At 133.3 MHz two core periods (15.0 ns) and both crossing paths fit in one 16.0 ns ``hclk`` period, so a quiet access to a core register can end after four wait states. The interface document gave five or six, and the locked testbench checks only the upper bounds.
      - minor
      - The interface document gives 4 to 6 wait states at the grade, and the integration notes name it as the one behaviour at the ports that the grade changes.
-     - ``make wait-states``, the simulation in ``sim/`` that runs in CI beside the locked testbench with ``clk`` at 7.50 ns, counts the wait states of quiet accesses and fails on fewer than 4 or more than 6; the interface document, section AHB-Lite slave
+     - ``make wait-states``, the simulation in ``sim/`` that runs in CI beside the locked testbench with ``clk`` at 7.50 ns, counts the wait states of quiet accesses and fails on fewer than 4 or more than 6, on five or six where two core periods and both crossings fit one ``hclk`` period and on four where they do not (four in all 287 of 4,160 accesses that had the timing, run record "Four wait states of the 133 MHz grade"); the interface document, section AHB-Lite slave
    * - The bound of one period on A_BIST_EN ignores clock latency. With an SRAM clock pin up to 0.40 ns ahead of the collar register, a path of 7.2 to 7.5 ns would pass and still reach the macro after its next edge, so the first BIST operation would fall in the cycle after the change.
      - minor
      - A_BIST_EN is bounded to 7.10 ns, one period less the 0.40 ns that the window allows between two sinks, and the constraint gives that reason. The 117.5 MHz constraints take 8.11 ns for the same reason.

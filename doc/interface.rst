@@ -222,7 +222,7 @@ ID is answered in the fabric domain with no wait state. Every other register lie
      - 5 or 6
      - 4 to 6
 
-At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation at 7.50 ns (``make wait-states``) measured 4 to 6 wait states on 4,160 such accesses at 160 phases of the two clocks and four drifts of ``clk`` (``runs/34_grade_function.rst``). The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
+At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. It does so when the ``clk`` edge that takes the request, the two core periods after that edge and the acknowledge's crossing all fit in the ``hclk`` period that starts at the first data-phase edge, which raises the request. With short crossing paths, this is a ``clk`` edge less than 1.0 ns after that ``hclk`` edge. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation (``make wait-states``) requires four wait states in every such access that has this timing and five or six in every other, so at 117.5 MHz it requires that four never occur. At 7.50 ns it measured 4 to 6 wait states on 4,160 such accesses at 160 phases of the two clocks and four drifts of ``clk``, four in all 287 accesses that had the timing (run record "Four wait states of the 133 MHz grade"). The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
 
 Registers
 ---------

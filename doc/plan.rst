@@ -799,7 +799,7 @@ Useful skew on the capture registers moves their hold checks. The scan path into
 Wait states
 ~~~~~~~~~~~
 
-At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so a quiet access to a core register can take four wait states instead of five. The upper bounds stay: 6 for a quiet access, 9 back to back and 10 for the first access after a reset. The interface document gives 4 to 6 at the grade, and the integration notes name this as the one behaviour at the ports that the grade changes. ``make wait-states`` simulates quiet accesses with ``clk`` at 7.50 ns beside the locked testbench and fails on fewer than 4 or more than 6.
+At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so a quiet access to a core register can take four wait states instead of five. The upper bounds stay: 6 for a quiet access, 9 back to back and 10 for the first access after a reset. The interface document gives 4 to 6 at the grade, and the integration notes name this as the one behaviour at the ports that the grade changes. ``make wait-states`` simulates quiet accesses with ``clk`` at 7.50 ns beside the locked testbench and fails on fewer than 4 or more than 6. It also fails on five or six in an access in which two core periods and both crossings fit one ``hclk`` period, and on four in any other, so four at 8.51 ns fail.
 
 Power and memory test
 ~~~~~~~~~~~~~~~~~~~~~
