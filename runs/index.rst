@@ -380,6 +380,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3689.28 × 922.32
      - 646,447 placed
+   * - `four wait states of the 133 MHz grade <38_wait_state_four.rst>`_
+     - 5379c68
+     - wait states of quiet accesses on the RTL at 7.50 and 8.51 ns, four required in every access whose timing lets them fit (287 of 4,160 at 7.50 ns, none at 8.51 ns) and refused in any other; the two new faulty RTL copies, the three earlier ones and the script's bad inputs failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
