@@ -3,13 +3,15 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
-# The block is built and signed off at the 133 MHz grade (signoff/colusa_c2c_133.toml); the
-# specification's 117.5 MHz configuration (signoff/colusa_c2c.toml) reads the same layout.
+# Release 4.0 is built in the compact outline at the 133 MHz grade and signed off under
+# signoff/colusa_c2c_compact.toml. The grade's configuration (signoff/colusa_c2c_133.toml) and
+# the specification's (signoff/colusa_c2c.toml) read the same layout.
 GRADE := 133
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(GRADE).toml
+OUTLINE := compact
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(OUTLINE).toml
 FUNC_SDC := constraints/func_$(GRADE).sdc
 SHIFT_SDC := constraints/shift_$(GRADE).sdc
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_$(GRADE)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_$(OUTLINE)
 FUNCTION_OUT ?= build/signoff/function
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -135,8 +137,30 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 
 cts: $(BUILD)/4_cts.odb
 
-# routing
-$(BUILD)/5_route.sha256: $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+# routing: global route and its repairs, then detailed route
+$(BUILD)/5_1_global_route.sha256: $(BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+	@$(STAMP)
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(LOGS)/5_1_global_route.log; exit 1; }
+
+global-route: $(BUILD)/5_1_global_route.odb
+
+# congestion map of the global route, with its figures at the central gap's edges and over
+# the macro channels
+$(REPORTS)/congestion_map.tsv: $(BUILD)/5_1_global_route.odb scripts/congestion_map.tcl
+	BUILD_DIR=$(BUILD) $(LAYOUT) scripts/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 || { tail -5 $(LOGS)/congestion_map.log; exit 1; }
+
+doc/figures/congestion.png: $(REPORTS)/congestion_map.tsv scripts/congestion_picture.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/congestion_picture.py $(REPORTS)/congestion_map.tsv $@ > $(REPORTS)/congestion_figures.txt
+	cat $(REPORTS)/congestion_figures.txt
+
+congestion-map: doc/figures/congestion.png
+
+.PHONY: global-route congestion-map
+
+$(BUILD)/5_route.sha256: $(BUILD)/5_1_global_route.odb flow/route.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
@@ -281,7 +305,7 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 MBIST_POWER_OUT = build/signoff/mbist_power
 
 mbist-power: $(BUILD)/6_final.def
-	signoff run signoff/$(DESIGN)_$(GRADE)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
+	signoff run signoff/$(DESIGN)_$(OUTLINE)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
 
 .PHONY: mbist-power
@@ -313,7 +337,7 @@ full-drc: $(BUILD)/6_final.gds
 .PHONY: full-drc
 
 # the whole sign-off: the block rebuilt from the RTL to GDS and views, the sign-off command under
-# the grade's configuration, the memory test's power cases and the own scripts
+# the compact configuration, the memory test's power cases and the own scripts
 SIGNOFF_FLAGS ?=
 POWER_CASES = mbist-power power-mbist-placed
 
@@ -326,12 +350,18 @@ signoff-run:
 	    $(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# the specification's configuration at 117.5 MHz on the same layout; each of its bars is equal
-# to or looser than the grade's, so it runs only where the grade is missed
+# The 133 MHz grade's configuration and the specification's at 117.5 MHz, on the same layout.
+# Their die-area goal is looser than the compact outline's and each other bar equal or
+# looser, so they run only where the compact configuration is missed.
+GRADE_SIGNOFF_OUT = build/signoff/$(DESIGN)_$(GRADE)
 SPEC_SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff-133: handoff power-sources
+	signoff run signoff/$(DESIGN)_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_133.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/signoff_133.log; exit $$status
 
 signoff-117: handoff power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SPEC_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_117.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff_117.log; exit $$status
 
-.PHONY: signoff signoff-run signoff-117
+.PHONY: signoff signoff-run signoff-133 signoff-117

@@ -397,6 +397,8 @@ if {[dict get $before setup_wns_ns_slow] < 0} {
 # that the route left under it, which took 174 buffers on this layout.
 if {[sta::worst_slack -scene slow -min] < $eco_hold_floor || [sta::worst_slack -scene fast -min] < $eco_hold_floor} {
     repair_hold $eco_hold_floor
+} else {
+    hold_buffers_to_delay_cells
 }
 
 # legalize the new and resized cells only

@@ -25,11 +25,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# die of 4:1, frozen
-# The outline was sized at RTL freeze from 0.514 mm2 of cells after scan insertion and the
-# SRAMs at 52% utilization. It stays at that size while the cells change, so that the chip's
-# abutment pitch holds.
-set die_height 922.32
+# die of 4:1 and a whole number of rows
+set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {$die_aspect * $die_height}]
 
 # margins of whole rows and sites

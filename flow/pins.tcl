@@ -36,23 +36,25 @@ proc ports {patterns} {
     return $names
 }
 
-# a row of pins along the north or south edge, one track pitch apart
-proc place_row {names edge first} {
-    global pin_layer_vertical pin_pitch die_height
+# a row of pins along the north or south edge, at its own pitch
+proc place_row {names edge first pitch} {
+    global pin_layer_vertical die_height
     set x $first
     set y [expr {$edge eq "north" ? $die_height : 0.0}]
     foreach name $names {
         place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] -force_to_die_boundary
-        set x [expr {$x + $pin_pitch}]
+        set x [expr {$x + $pitch}]
     }
 }
 
 # the first pin's place for a row that starts near first and stays within the gap
-proc fit_row {count first} {
-    global pin_pitch gap_left gap_right sram_halo
-    set low [expr {$gap_left + $sram_halo}]
-    set high [expr {$gap_right - $sram_halo - ($count - 1) * $pin_pitch}]
+# on the vertical tracks, so that the router does not move a pin over a halo
+proc fit_row {count first pitch} {
+    global gap_left gap_right sram_halo track_pitch_x
+    set low [expr {ceil(($gap_left + $sram_halo) / $track_pitch_x - 1e-6) * $track_pitch_x}]
+    set high [expr {floor(($gap_right - $sram_halo - ($count - 1) * $pitch) / $track_pitch_x + 1e-6) * $track_pitch_x}]
     if {$high < $low} { error "pins: $count pins do not fit the central gap" }
+    set first [expr {round($first / $track_pitch_x) * $track_pitch_x}]
     return [expr {min(max($first, $low), $high)}]
 }
 
@@ -63,12 +65,13 @@ set ahb [ports {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb
     ahb_hready ahb_hreadyout ahb_hresp ahb_haddr[*] ahb_hwdata[*] ahb_hrdata[*]}]
 set center [expr {($gap_left + $gap_right) / 2}]
 set north [concat $pixel $control $ahb]
-set first [expr {$center - ([llength $pixel] + [llength $control] / 2.0) * $pin_pitch}]
-place_row $north north [fit_row [llength $north] $first]
+set first [expr {$center - ([llength $pixel] + [llength $control] / 2.0) * $pin_pitch_north}]
+place_row $north north [fit_row [llength $north] $first $pin_pitch_north] $pin_pitch_north
 
 # south: differences, then the scan outputs
 set south [ports {diff_valid diff_sof diff_eol diff_data[*] scan_out[*]}]
-place_row $south south [fit_row [llength $south] [expr {$center - ([llength $south] - 1) * $pin_pitch / 2}]]
+set first [expr {$center - ([llength $south] - 1) * $pin_pitch_south / 2}]
+place_row $south south [fit_row [llength $south] $first $pin_pitch_south] $pin_pitch_south
 
 # west and east: each cascade input at the height and on the layer of its east partner
 set cascade [ports {east_row_sync[*] east_count_valid east_count_tag[*] east_count[*]}]

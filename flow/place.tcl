@@ -5,6 +5,46 @@ set_routing_layers -signal $signal_layers
 # a buffer at every port, which later repairs keep
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# A tie cell for each tied input, placed beside it. Merged, the ties of far-apart registers'
+# unused resets became buffered nets across the band, and one reached 2.517 ns of slew at
+# sign-off against 2.507 ns.
+repair_tie_fanout -separation $tie_separation
+
+# read-data capture registers in a strip along their macro's pin edge
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strips {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_line_buffer\.u_bank([0-3])\.(back|center|forward)_(north|south)\\\[\d+\\\]\$_DFF_P_$} \
+            [$inst getName] -> bank kind side]} continue
+    dict lappend strips "u_line_buffer.u_bank$bank.u_$side.u_sram" $inst
+}
+if {[dict size $strips] != 8} { error "place: capture registers found for [dict size $strips] macros, not 8" }
+dict for {name members} $strips {
+    if {[llength $members] != 192} { error "place: $name has [llength $members] capture registers, not 192" }
+    set box [[$block findInst $name] getBBox]
+    set halo [expr {round($sram_halo * $dbu)}]
+    set depth [expr {round($capture_strip * $dbu)}]
+    if {[[$block findInst $name] getOrient] eq "MX"} {
+        set low [expr {[$box yMax] + $halo}]
+        set high [expr {$low + $depth}]
+    } else {
+        set high [expr {[$box yMin] - $halo}]
+        set low [expr {$high - $depth}]
+    }
+    set region [odb::dbRegion_create $block capture_$name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+    set group [odb::dbGroup_create $region capture_$name]
+    foreach inst $members { $group addInst $inst }
+}
+
+# The placer judges routes with the shares that the global router holds back, so that it
+# makes room where the router will be short; without them it saw the band's busiest gcells
+# below capacity, and global routing left 18 gcell edges over the adjusted capacity.
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

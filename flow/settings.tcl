@@ -52,7 +52,12 @@ set scan_twins {
 }
 
 # floorplan
-set utilization 0.52
+# The compact outline is the smallest 4:1 die whose macro rows leave room in the central gap
+# for the north pins at 0.96 um: 224 rows, 3386.88 by 846.72 um. Its utilization follows
+# from the rows and is no longer set: 62.9% at the floorplan, against the 52% start of the
+# specification's outline, which releases 1.0 to 3.0 keep.
+set die_rows 224
+set utilization 0.629
 set die_aspect 4.0
 set core_margin 10.0
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -66,7 +71,10 @@ set sram_channel 12.0
 # pins
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set pin_pitch 1.92
+# The 177 north pins take every second Metal4 track to fit between the halos of the
+# central gap; the south row keeps release 3.0's pitch.
+set pin_pitch_north 0.96
+set pin_pitch_south 1.92
 set cascade_pitch 8.4
 
 # power grid
@@ -86,6 +94,11 @@ set top_supply_layer TopMetal1
 
 # placement
 set place_density 0.62
+# The capture registers of each macro's read data are held in a strip this deep along the
+# macro's pin edge, outside its halo. In the compact outline the placer drew them towards the
+# crossbar, up to 454 um from their pins, and repair put inverter pairs on the read path.
+set capture_strip 80.0
+set tie_separation 1.0
 
 # spare cells
 # A group holds these cells, and tie cells for their inputs, each driving at most the
@@ -97,7 +110,9 @@ set spare_cells {
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_band_rows 3
-set spare_columns 16
+# 17 columns, 198.04 um apart, put column 8 on the centre of the central gap, where it
+# also carries one group in each notch; with 16 no column falls in the gap.
+set spare_columns 17
 set spare_reach 200.0
 set spare_group_width 27.0
 
@@ -198,10 +213,28 @@ proc clock_arrivals {clock corner} {
 
 # hold repair with delay cells alone
 # Buffers are barred while hold is repaired, so that each short path is padded by a delay
-# cell and the buffers stay for slew and setup.
+# cell and the buffers stay for slew and setup. Setup repair pads hold of its own after it
+# changes the tree or moves cells, with buffers (16 buf_1 hold cells in the first compact
+# run): those are made the smallest delay cell first, where setup has room for it.
 set hold_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_delay_cell sg13g2_dlygate4sd1_1
+set hold_swap_setup_room 1.0
+proc hold_buffers_to_delay_cells {} {
+    global hold_barred hold_delay_cell hold_swap_setup_room
+    set delay_master [[ord::get_db] findMaster $hold_delay_cell]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] ni $hold_barred} continue
+        set slack [get_property [get_pins [$inst getName]/X] slack_max]
+        if {$slack eq "" || $slack < $hold_swap_setup_room} continue
+        $inst swapMaster $delay_master
+        incr swapped
+    }
+    puts "hold: $swapped hold buffers made $hold_delay_cell"
+}
 proc repair_hold {margin} {
     global hold_barred
+    hold_buffers_to_delay_cells
     set_dont_use $hold_barred
     repair_timing -hold -hold_margin $margin
     unset_dont_use $hold_barred

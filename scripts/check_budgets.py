@@ -11,7 +11,8 @@ ASPECT_TOLERANCE = 0.01
 INSERTION = (2.0, 2.7)
 SKEW = 0.6
 PLANNED_CELLS = 31000
-PLANNED_UTILISATION = 52.0
+# the compact outline's utilization at the floorplan, set by its rows (design plan, release 4.0)
+PLANNED_UTILISATION = 62.9
 
 
 def fail(figure, reason):
@@ -30,7 +31,7 @@ def figures_of(report):
 
 
 def main():
-    path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/colusa_c2c/report.json")
+    path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/colusa_c2c_compact/report.json")
     if not path.exists():
         fail("none", f"no report {path}")
     try:
@@ -59,7 +60,7 @@ def main():
                  INSERTION[0] <= latency <= INSERTION[1]))
     skew = figures["clock_skew_ns"]
     rows.append(("clock skew within 0.6 ns at the registers", f"{skew:.3f} ns", skew <= SKEW))
-    rows.append((f"utilization, {PLANNED_UTILISATION:.0f}% at the floorplan", f"{figures['utilisation_pct']:.1f}% after routing", None))
+    rows.append((f"utilization, {PLANNED_UTILISATION:.1f}% at the floorplan", f"{figures['utilisation_pct']:.1f}% after routing", None))
     rows.append((f"about {PLANNED_CELLS:,} cells", f"{figures['placed_cells']:.0f} placed cells", None))
 
     misses = 0

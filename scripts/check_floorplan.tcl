@@ -36,7 +36,7 @@ foreach line [split [read $record] \n] { if {[llength $line] >= 2} { dict set re
 close $record
 set at_floorplan [dict get $recorded utilization]
 check [expr {abs($at_floorplan - $utilization) < 0.015}] \
-    [format "utilization at the floorplan %.1f%% is within 1.5 points of %.0f%%" [expr {100 * $at_floorplan}] [expr {100 * $utilization}]]
+    [format "utilization at the floorplan %.1f%% is within 1.5 points of %.1f%%" [expr {100 * $at_floorplan}] [expr {100 * $utilization}]]
 check [expr {abs([dict get $recorded core_area_um2] - $core_area) < 1.0}] "core area is the one the floorplan recorded"
 # fill cells are no placed logic: an ECO's database keeps the final layout's fill
 set used 0.0

@@ -1,5 +1,5 @@
 # the kit's whole DRC deck, extra and density rules included, for the drc check alone
-include = ["signoff/colusa_c2c.limits.toml"]
+include = ["signoff/colusa_c2c_compact.limits.toml"]
 design = "design.json"
 
 [files]
