@@ -1,9 +1,9 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare floorplan-routed path-report
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare port-access floorplan-routed path-report
 
-.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare floorplan-routed path-report
+.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare port-access floorplan-routed path-report
 
 RUN_CHECK = @mkdir -p $(LOGS) $(REPORTS); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; tail -1 $(LOGS)/$(1).log; exit $$status
 
@@ -29,10 +29,18 @@ budgets:
 	$(call RUN_CHECK,check_budgets,scripts/check_budgets.py $(SIGNOFF_OUT)/report.json)
 
 # the build's abstract and pin map against the released pin map, which the chip abuts
-RELEASED_PINS = doc/$(DESIGN)_pins.csv
+# The compact outline has a map of its own; its names, edges, layers and order are those of
+# the map of releases 1.0 to 3.0.
+RELEASED_PINS = doc/$(DESIGN)_$(OUTLINE)_pins.csv
+EARLIER_PINS = doc/$(DESIGN)_pins.csv
 
-pin-compare: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(RELEASED_PINS)
-	$(call RUN_CHECK,compare_pins,scripts/compare_pins.py $(RELEASED_PINS) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv)
+pin-compare: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(RELEASED_PINS) $(EARLIER_PINS)
+	$(call RUN_CHECK,compare_pins,scripts/compare_pins.py $(RELEASED_PINS) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.csv $(EARLIER_PINS))
+
+# every port reached by its net's routed wire on the pin's layer, the 177 north pins at every
+# second Metal4 track among them
+port-access: $(BUILD)/6_final.def
+	$(call RUN_CHECK,port_access,$(PYTHON) scripts/port_access.py $(BUILD)/6_final.def)
 
 # worst setup and hold slack of the read path and of each class of the memory test's paths,
 # on sign-off's slow extraction; a report, which fails only when it cannot run

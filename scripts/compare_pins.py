@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-# usage: scripts/compare_pins.py RELEASED_MAP LEF PIN_MAP
+# usage: scripts/compare_pins.py RELEASED_MAP LEF PIN_MAP [EARLIER_MAP]
 # A build's abstract and pin map against the released pin map. The map gives each pin's
 # layer and rectangle, so the LEF pins are compared shape for shape. Supply pins are not in
-# the map and are left out.
+# the map and are left out. An earlier release's map, where given, must list the same pins
+# with the same direction, edge and layer in the same order along each edge, at any offset;
+# and each west_* pin must lie at its east_* partner's offset.
 
 import csv
 import re
@@ -94,9 +96,10 @@ def edge_of(shape, width, height):
 
 
 def main():
-    if len(sys.argv) != 4:
-        raise Failure("none", "usage: scripts/compare_pins.py RELEASED_MAP LEF PIN_MAP")
-    released_path, lef_path, map_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        raise Failure("none", "usage: scripts/compare_pins.py RELEASED_MAP LEF PIN_MAP [EARLIER_MAP]")
+    released_path, lef_path, map_path = sys.argv[1:4]
+    earlier_path = sys.argv[4] if len(sys.argv) == 5 else None
     released = read_map(released_path)
     built = read_map(map_path)
     width, height, lef_pins = read_lef(lef_path)
@@ -148,6 +151,35 @@ def main():
         if changed:
             differences.append(f"LEF pin {entry['pin']} differs in {', '.join(changed)}")
 
+    # names, directions, edges, layers and order against the earlier release's map
+    if earlier_path:
+        earlier = read_map(earlier_path)
+        def kept(entries):
+            return [(entry["pin"], entry["direction"], entry["edge"], entry["layer"]) for entry in entries]
+        def along(entries):
+            return {edge: [entry["pin"] for entry in sorted(entries, key=lambda entry: entry["offset_um"])
+                           if entry["edge"] == edge] for edge in ("north", "south", "east", "west")}
+        earlier_kept = {row[0]: row for row in kept(earlier)}
+        for row in kept(built):
+            if row[0] not in earlier_kept:
+                differences.append(f"pin map adds {row[0]} against {earlier_path}")
+            elif earlier_kept[row[0]] != row:
+                differences.append(f"pin map row {row[0]} differs from {earlier_path} in direction, edge or layer")
+        for name in sorted(set(earlier_kept) - set(built_names)):
+            differences.append(f"pin map lacks {name} of {earlier_path}")
+        built_along = along(built)
+        for edge, names in along(earlier).items():
+            if names != built_along[edge]:
+                differences.append(f"pins along the {edge} edge are in another order than in {earlier_path}")
+        offsets = {entry["pin"]: entry["offset_um"] for entry in built}
+        for name in sorted(offsets):
+            if name.startswith("east_"):
+                partner = "west_" + name[len("east_"):]
+                if partner not in offsets:
+                    differences.append(f"pin map has no {partner} for {name}")
+                elif not close(offsets[name], offsets[partner]):
+                    differences.append(f"{partner} lies at {offsets[partner]:.3f} um, {name} at {offsets[name]:.3f} um")
+
     for difference in differences[:20]:
         print(f"{NAME}: {difference}")
     if len(differences) > 20:
@@ -156,7 +188,8 @@ def main():
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         raise Failure(count, f"between {lef_path} with {map_path} and {released_path}")
     print(f"PASS {NAME} 0 differences, {len(lef_pins)} LEF signal pins and {len(built)} pin map rows "
-          f"equal the {len(released)} of {released_path}")
+          f"equal the {len(released)} of {released_path}"
+          + (f", names, edges, layers and order those of {earlier_path}" if earlier_path else ""))
 
 
 if __name__ == "__main__":
