@@ -7,7 +7,9 @@ The next twelve cases come from the closure of the design. A reading of the sign
 
 The next five cases come from the review of the plan's section on release 2.0, the memory test and the spare cells, against the requirements, the whole plan and the SRAM macro's datasheet and Liberty. That review also recomputed the run length (12,288 operations), the spare cells (50 groups of about 227 µm², 2.1% of the cell area) and the derated read path, and found them right.
 
-The last four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
+The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
+
+The last five cases come from the review of the plan's section on release 4.0, the compact outline.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -167,3 +169,23 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - The ``hclk`` chain's ports keep 4.25 ns in the constraints. The grade's locked 3.75 ns is a floor that 4.25 ns meets.
      - sign-off's sdc check and port budgets in ``func``
+   * - The spare grid kept 16 columns, 210.42 µm apart. Columns 7 and 8 then fall at 1588.23 and 1798.65 µm, both outside the gap between the halos (1597.36 to 1789.68 µm), and the spare stage adds notch groups only for a column inside the gap, so the port buffers at the top of the north notch (about 833 µm high) would be 287 µm from the nearest group against the 200 µm rule.
+     - serious
+     - 17 columns, 198.04 µm apart, put column 8 on the gap's centre with one more group in each notch: 53 groups, the band within 122 µm and the notches within 138 µm of a group.
+     - the spare stage and the floorplan check's reach test on the trial's placed design (128.7 µm, run record "Trial of the compact outline at 224 rows") and on the release layout (``make floorplan-routed``, run record "Release 4.0")
+   * - The plan changed only the row count and the pin pitch, but the floorplan check holds the floorplan utilization within 1.5 points of 52% and the placed one under 60%, and the same netlist fills 62.9% of the new core at the floorplan and about 66.6% routed, so CI would fail on the first landing. The plan also gave no reason for leaving the specification's 52% start.
+     - serious
+     - The plan states that releases 1.0 to 3.0 keep the specification's outline and that the derivative's outline follows from the macro rows and the north pins, with 62.9% at the floorplan. The floorplan check takes 62.9% (within 1.5 points at the floorplan, under 70.9% placed) with that reason.
+     - the floorplan check in CI on the placed design, seen to fail on release 3.0's placed database (``utilization at the floorplan 52.9% is within 1.5 points of 62.9%``, run record "Trial of the compact outline at 224 rows")
+   * - The drop was scaled by the strap count alone (+10%). The chip's VSS feed rows are 180 µm apart, so the 846.72 µm die keeps four of them instead of five (VSS feed points 245 to 180), and the top VSS straps run 160 µm past their last feed against 56 µm.
+     - minor
+     - The plan states four VSS feed rows and a rise of about 30% to about 0.08%, far inside 3%, with the figure taken from the trial's drop run.
+     - ``signoff/power_sources.toml`` regenerated from the compact grid (220 VDD and 180 VSS feed points); sign-off's ir check on the workload, ``make mbist-power`` and the own placed-database check (run records "Trial of the compact outline at 224 rows" and "Release 4.0")
+   * - The routing estimate set about 1,900 raw tracks against 1,100 nets, but the global router sees Metal3 at half and Metal5 at 0.85 of their tracks (about 1,280), and the 768 capture nets end at each bank's own group select, so about 550 nets cross the gap's edges. The 58% against 49% did not describe what the router sees.
+     - minor
+     - Both sides are restated on the router's capacities, about 550 nets against about 1,280 tracks, 43% against 37% in release 3.0, as an estimate that the trial's global route replaces.
+     - the trial's global route and congestion map at the gap's edges and over the macro channels (``make congestion-map``, run records "Trial of the compact outline at 224 rows" and "Closure of the compact outline")
+   * - One pin pitch setting served the north and south rows, so 0.96 µm on the north would also have put the 48 south pins 0.96 µm apart, against the plan's 1.92 µm.
+     - minor
+     - The north and south rows have their own pitch settings.
+     - the pin comparison with the derivative's released pin map (``make pin-compare``), which also holds names, edges, layers and order to release 3.0's map

@@ -3,7 +3,7 @@ Colusa-C2C interface
 
 Colusa-C2C is one macro of the array-mode cell-to-cell compare engine. It takes one 256-pixel stripe of a TDI swath from the sensor receiver at its north edge, keeps the last 128 rows, and for each center row sends four signed differences a cycle to the defect detector at its south edge. Configuration and status are reached over AHB-Lite on the fabric clock. Eight copies abut east to west and pass a row-sync bundle and a running count of nonzero outputs along the chain.
 
-This document gives everything that is seen at the ports and registers. The function and its arithmetic are defined in the Colusa-C2C design plan, sections Function and Correction.
+This document gives everything that is seen at the ports and registers. The function and its arithmetic are defined in the Colusa-C2C design plan, sections Function and Correction. Release 4.0 behaves at its ports and registers exactly as release 3.0 does; it differs only in its outline and pin offsets, which the integration notes give.
 
 Clocks and resets
 -----------------
@@ -16,7 +16,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, in functional operation up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in release 3.0, 25 MHz in scan shift
+     - core clock, in functional operation up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 and 4.0, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``

@@ -824,3 +824,106 @@ Risks
      - delay cells on the short paths into the late capture registers
    * - insertion window with a deliberate clock spread
      - the own insertion check on every clock tree, 0.15 ns inside each end
+
+Release 4.0: the compact outline
+--------------------------------
+
+Release 4.0 is a derivative of release 3.0 for area. It keeps the grade's RTL (freeze 5379c68), function, testbench, clocks, modes, ports, port budgets and limits, and is signed off with ``signoff/colusa_c2c_compact.toml``, the grade's limits with a die-area goal of at most 2,867,740 µm². A chip arrays eight copies end to end, so the array is 27.10 mm long instead of 29.51 mm. The outline and every pin offset change, so release 4.0 does not replace release 3.0 in place; release 3.0 builds from its own commit. The grade's and the specification's configurations stay in ``signoff/`` and read the same layout.
+
+Outline
+~~~~~~~
+
+The specification's outline started at 52% utilization and was fixed at its RTL freeze, and releases 1.0 to 3.0 keep it. The derivative's outline is set instead by the macro rows and the north pins, and its utilization follows from them.
+
+The width is set by the north edge. The four macros of a row take 4 × 784.48 = 3137.92 µm, the two channels between the macros of each half row 2 × 12 µm and the core margins 2 × 10.08 µm. The macros block Metal1 to Metal4, and Metal5 runs east to west and carries the grid, so no signal pin may lie over a macro: the 177 north pins (pixels, AHB-Lite, clocks, resets and test inputs) all lie in the central gap between the two halves of the north row. At 0.96 µm, every second Metal4 track, they take 169.92 µm. The height is a quarter of the width and a whole number of 3.78 µm rows, and the width a whole number of 0.48 µm sites, so the row count is even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 4.0
+   * - rows (core rows and three margin rows at each edge)
+     - 244
+     - 224 (218 core rows)
+   * - die
+     - 3689.28 × 922.32 µm, 3,402,697 µm²
+     - 3386.88 × 846.72 µm, 2,867,739 µm² (-15.7%)
+   * - core (7014 sites by 218 rows in release 4.0)
+     - 3669.12 × 899.64 µm
+     - 3366.72 × 824.04 µm
+   * - central gap between the halves of a macro row, macros on whole sites
+     - 506.72 µm
+     - 204.32 µm (1591.36 to 1795.68 µm), 192.32 µm between halos
+   * - north pins, 177
+     - 1.92 µm apart
+     - 0.96 µm apart, 1620.48 to 1789.44 µm
+   * - south pins, 48
+     - 1.92 µm apart
+     - 1.92 µm apart, 1648.32 to 1738.56 µm
+   * - band between the macro halos
+     - 504.96 µm high
+     - 429.36 µm high (208.68 to 638.04 µm)
+   * - utilization with the macros at the floorplan (545,372 µm² of cells)
+     - 52.9%
+     - 62.9%
+   * - array of eight copies
+     - 29.51 mm
+     - 27.10 mm
+
+222 rows would leave 162.08 µm between the halos, where the 177 pins fit only on two layers, and 223 rows give no whole number of sites. The macro channels and halos stay at 12 µm and 6 µm. The floorplan check holds the floorplan utilization within 1.5 points of 62.9% and the placed one under 70.9%, with this reason; it fails on the wide outline's 52.9% (run record "Trial of the compact outline at 224 rows").
+
+The north and south rows have their own pitch settings (0.96 and 1.92 µm), and the pin script puts a row's first pin on a Metal4 track inside the halos. The pin order, edges and layers are release 3.0's, the ``west_*`` and ``east_*`` pins keep their 8.4 µm pitch at equal offsets, centred on the band (347.76 to 498.96 µm), and the derivative's pin map (``doc/colusa_c2c_compact_pins.csv``) is a new released map. The pin comparison holds the build's LEF and pin map to it and the names, directions, edges, layers and order to the map of releases 1.0 to 3.0.
+
+Floorplan and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+            177 north pins in the 192 µm gap, 0.96 µm apart
+   +--------------------------------------------------------------------+
+   |[   N0  R0   ][   N1  R0   ] input  [   N2  R0   ][   N3  R0   ]    |
+   |  capture strip (80 µm)     AHB,      capture strip (80 µm)         |
+   |W west port registers, input stage, registers, crossbar, lanes,    E|
+   |  correlator, row sequencer, group selects     east port registers  |
+   |  capture strip (80 µm)     output    capture strip (80 µm)         |
+   |[   S0  MX   ][   S1  MX   ] regs   [   S2  MX   ][   S3  MX   ]    |
+   +--------------------------------------------------------------------+
+            48 south pins, 1.92 µm apart: differences, scan outputs
+
+The topology is release 3.0's: N_b upright and S_b mirrored along the north and south core edges, banks 0 and 1 west of the gap and 2 and 3 east of it, the crossbar and lanes in the middle of the band, the pixel pins above and the difference pins below. The north notch shrinks from 507 to 193 µm, so the input stage, the AHB-Lite slave and the register file spread into the band below it, and the south notch holds the output registers.
+
+The band loses 15% of its horizontal tracks. Metal3 and Metal5 give about 1,020 tracks each across 429 µm, and the Metal5 straps take about 12% of Metal5; with the layer adjustments (Metal3 0.5, Metal5 0.15) the router sees about 1,280. About 550 nets cross the gap's edges, 43% of those tracks against 37% in release 3.0, an estimate that the trial's global route replaced: the router's own map, which counts the held-back shares as used, read 78.6% and 92.2% across the band at the gap's west and east edges, against 72.9% and 86.0% on release 3.0's layout, with no gcell over the layers' capacity (run record "Trial of the compact outline at 224 rows").
+
+In the smaller band the placer drew the read-data capture registers towards the crossbar, up to 454 µm from their pins, and repair then drove the A_DOUT pins through inverter pairs. Each macro's 192 capture registers are therefore placed in a region 80 µm deep along its pin edge, beyond the halo, which other cells may share. A 40 µm region packed them so tightly along the edge that their outputs crowded the band over bank 2, and a 120 µm one gave no gain. The placer also reads the router's layer adjustments, so that it makes room where the router will be short. Each tied input gets its own tie cell: merged, the unused resets of far-apart registers had become one buffered net across the band. The congestion map and its figures come from ``make congestion-map`` (run record "Closure of the compact outline").
+
+Clock tree, grid and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock still enters at the north centre, and the tree spans 8% less width. The read path keeps release 3.0's scheme: each macro's clock pins hang on its capture gates' leaf, aimed 0.30 ns before the latest sink on placement estimates and trimmed on the routed wires to 0.33 ns before the latest register, with every sink inside 2.15 to 2.55 ns. Hold at the fast corner is repaired with delay cells alone, and the hold cells that setup repair adds as buffers are made delay cells.
+
+The grid keeps its layers, widths and pitches: 44 VDD and 45 VSS TopMetal1 straps remain against 48 and 49, and the block's current is the same. The chip's feed rows are 180 µm apart for each net, so the shorter die keeps five VDD feed rows (45 to 765 µm, 220 feed points) and four VSS feed rows (135 to 675 µm, 180 feed points, against five and 245), and the top VSS straps run 160 µm past their last feed over the north macro row against 56 µm in release 3.0. The static drop was expected to rise by about 30%, from 0.060% to about 0.08%; the trial's placed database gave 0.344% against release 3.0's 0.252% with the memory test (own check, ideal clocks and placement estimates), and the release's routed figures are in the run record "Release 4.0".
+
+The spare grid keeps three rows over the band and takes 17 columns, 198.04 µm and 143.12 µm apart, so that column 8 falls on the centre of the central gap and carries one more group in each notch: 53 groups, no point of the band more than 122.2 µm from a grid point. With 16 columns no column would fall in the gap, and the port buffers at the top of the north notch would lie 287 µm from the nearest group. On the trial's placed design the farthest logic cell was 128.7 µm from a group.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Every class but the read path had 0.98 ns or more at 7.50 ns in release 3.0's trial, and horizontal distances fall by 8%. The trial at 224 rows kept every class but the read path at 0.67 ns or more, and the read path's loss to +0.138 ns came from the placement of the capture registers, which the region brought back to +0.277 ns. Power falls slightly with the shorter wires.
+
+Risks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - congestion in the band, worst at the gap's edges
+     - trial global route and congestion map read before detailed routing; placement reads the router's layer adjustments, the capture registers' region at the cause
+   * - 177 north pins at 0.96 µm
+     - the port check (``make port-access``) on every routed layout and the pin comparison; pins could alternate over Metal2 and Metal4 if access failed, which it did not
+   * - less room in the north notch for the input and configuration logic
+     - the path report by class reads the AHB-Lite and pixel paths
+   * - the die-area goal misses
+     - three different, well-founded attempts at 224 rows, then the smallest even row count that closes, with the goal listed with its best figure

@@ -390,6 +390,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `trial at 224 rows <39_compact_trial.rst>`_
+     - 5379c68
+     - release 3.0's flow at 224 rows to global route (8 threads) and to the final layout (4 threads), sign-off's slack and electrical checks, path report by class, congestion map, port check and the placed database's drop; every class met, the read path +0.138 ns with the capture registers away from their pins
+     - +0.140
+     - 0.000
+     - +0.090
+     - 0 (18 edges one track over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 545,372 after synthesis
+   * - `closure of the compact outline <40_compact_closure.rst>`_
+     - 5379c68
+     - eight runs of the placement (router's layer shares, capture-register regions of 40, 80 and 120 µm), tie cells for each input and delay cells for setup repair's hold buffers; read path +0.070 to +0.277 ns, no buffer among the hold cells
+     - +0.279
+     - 0.000
+     - +0.078
+     - 0 (51 edges one track over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 545,372 after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.

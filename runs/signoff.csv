@@ -33,6 +33,23 @@ colusa_c2c_133,setup_slack_ns,0.290906
 colusa_c2c_133,synth_cells,27184
 colusa_c2c_133,timed_endpoints,27196
 colusa_c2c_133,wire_length_um,3.1399e+06
+colusa_c2c_compact,bench_mbist_cycles,12307
+colusa_c2c_compact,bench_mbist_end_ns,92869
+colusa_c2c_compact,bench_mbist_start_ns,309
+colusa_c2c_compact,bench_row_cycles,76
+colusa_c2c_compact,cell_area_um2,665426
+colusa_c2c_compact,core_area_um2,2.77431e+06
+colusa_c2c_compact,die_area_um2,2.86774e+06
+colusa_c2c_compact,excepted_endpoints,13362
+colusa_c2c_compact,exceptions,29
+colusa_c2c_compact,hold_slack_ns,0.077906
+colusa_c2c_compact,max_delays_ns,14.6
+colusa_c2c_compact,period_ns,7.5
+colusa_c2c_compact,power_mw,35.6182
+colusa_c2c_compact,setup_slack_ns,0.278519
+colusa_c2c_compact,synth_cells,27184
+colusa_c2c_compact,timed_endpoints,27196
+colusa_c2c_compact,wire_length_um,3.29144e+06
 colusa_c2c_eco,bench_row_cycles,76
 colusa_c2c_eco,cell_area_um2,571543
 colusa_c2c_eco,core_area_um2,3.30089e+06
