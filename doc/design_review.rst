@@ -156,7 +156,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - The plan took 0.3 ns of useful skew on the read path as new margin, worth +0.28 ns. Release 2.0's tree already clocks the capture registers about 0.20 ns after the SRAM clock pins, and the whole tree lies within 0.04 ns of the 2.15 to 2.55 ns window, so a lead of 0.30 ns adds only +0.08 to +0.09 ns. The aim of +0.15 ns would need a lead of 0.36 ns and leave no room for spread or the root trim.
      - serious
      - The read path is budgeted lever by lever from release 2.0's routed arrivals (skew, capture registers at the pins, clock slew and A_DOUT load, a clock path shared by a macro and its capture registers), +0.15 to +0.19 ns in all and +0.06 to +0.08 ns from the skew alone (the design plan, section 133 MHz grade). The bar is zero slack at sign-off, the 0.15 ns end margins and the root trim stay, and no margin is given up. The trial also reports the paths into the SRAM pins, which an earlier SRAM clock costs.
-     - the trial run record ``runs/35_grade_trial.rst``, with the read path step by step and each lever's measured worth, and the closure record ``runs/36_grade_closure.rst`` with each lever's measured worth; sign-off's setup check at the slow corner; the own insertion check ``scripts/clock_insertion.tcl``
+     - the trial run record "Trial of release 2.1's RTL at 7.50 ns", with the read path step by step and each lever's measured worth, and the closure record "Closure of the read path at 7.50 ns" with each lever's measured worth; sign-off's setup check at the slow corner; the own insertion check ``scripts/clock_insertion.tcl``
    * - At 133.3 MHz two core periods (15.0 ns) and both crossing paths fit in one 16.0 ns ``hclk`` period, so a quiet access to a core register can end after four wait states. The interface document gave five or six, and the locked testbench checks only the upper bounds.
      - minor
      - The interface document gives 4 to 6 wait states at the grade, and the integration notes name it as the one behaviour at the ports that the grade changes.

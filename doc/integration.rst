@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3689.28 by 922.32 µm. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
+Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in release 4.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 3.0, the block's 133 MHz grade, which main builds, beside releases 2.0 and 2.1. Each figure below names its source. Release 3.0's figures come from its sign-off and recording runs, ``runs/37_release_3_0.rst``. Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 4.0, the compact outline of the block's 133 MHz grade, which main builds, beside releases 2.0 to 3.0. Each figure below names its source. Release 4.0's figures come from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -35,6 +35,12 @@ Releases
      - e8fa0f2
      - 0xC2C00404
      - 133 MHz grade: release 2.1's function with ECO 2 in the RTL, signed off with ``clk`` at 133.3 MHz (7.50 ns)
+   * - 4.0
+     - f7a8a90
+     - 0xC2C00404
+     - compact outline: release 3.0's function and grade in a 3386.88 × 846.72 µm die, a new pin map
+
+Release 4.0 is release 3.0 in a smaller outline, 3386.88 by 846.72 µm against 3689.28 by 922.32 µm, 15.7% less area, so that eight copies in a row take 27.10 mm instead of 29.51 mm. It does not replace release 3.0 in place: the outline, every pin's offset and the supply straps' count change, and a chip uses eight copies of one release or of the other. Unchanged from release 3.0 are the RTL and function, the register map and ID (0xC2C00404), the ports and their names, directions, edges and layers and the order of the pins along each edge, the ``west_*`` and ``east_*`` pins at equal offsets with 8.4 µm between them, the clocks, modes, port budgets and constraints of the grade, the clock insertion window, the layers (signals on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 left to the chip), the grid's widths and pitches, the nine scan chains and the memory test. New are the pin map (``doc/colusa_c2c_compact_pins.csv``, section Pins), the number of supply straps and the feed points (section Power), and every mask layer, the netlist, the timing models and the parasitics, which must be taken together from release 4.0's hand-off. Release 3.0 builds from its own commit.
 
 Release 3.0 is signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner (1.08 V, 125 C), against the specification's 117.5 MHz. Its function, register map and ID are release 2.1's. Every bar of the grade is equal to or tighter than the specification's, so a chip can take release 3.0 in place of release 2.1 and run it at either clock. The outline, the LEF pins and pin map, the supply pins, the layers, the grid, the port budgets and the clock insertion window are those of release 2.x, and ``make pin-compare`` holds the build to the released pin map. The one behaviour at the ports that changes is the wait states of a quiet access to a core register, 4 to 6 with ``clk`` at 133.3 MHz against 5 or 6 at 117.5 MHz (interface document, section AHB-Lite slave). The upper bounds of 6, 9 and 10 wait states hold at both clocks. Release 3.0 is a new layout, synthesized from RTL that carries ECO 2, so every mask layer, the netlist, the timing models, the parasitics and the scan chains are new and must be taken together from its hand-off.
 
@@ -47,7 +53,7 @@ Release 1.1 was release 1.0 with ECO 1, a change of two register values made on 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 3.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 2.1 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
+``make handoff`` builds every view of release 4.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -172,28 +178,28 @@ Each signal pin lies on the edge that its data flow faces, on Metal4 along the n
      - Metal4
      - ``pix_*``, ``clk``, ``hclk``, ``rst_n``, ``ahb_hresetn``, ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``ahb_*``
      - 177
-     - 1699.68 to 2037.60 µm from the west edge
+     - 1620.48 to 1789.44 µm from the west edge (releases 1.0 to 3.0: 1699.68 to 2037.60 µm)
    * - south
      - Metal4
      - ``diff_*``, ``scan_out[8:0]``
      - 48
-     - 1799.52 to 1889.76 µm from the west edge
+     - 1648.32 to 1738.56 µm from the west edge (1799.52 to 1889.76 µm)
    * - west
      - Metal3
      - ``west_*``
      - 19
-     - 385.56 to 536.76 µm from the south edge
+     - 347.76 to 498.96 µm from the south edge (385.56 to 536.76 µm)
    * - east
      - Metal3
      - ``east_*``
      - 19
-     - 385.56 to 536.76 µm from the south edge
+     - 347.76 to 498.96 µm from the south edge (385.56 to 536.76 µm)
 
-Pins along the north and south edges are 1.92 µm apart and the cascade pins 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the released pin map, to which ``make pin-compare`` holds every later release.
+In release 4.0 the north pins are 0.96 µm apart, on every second Metal4 track, so that all 177 fit in the central gap between the halves of the north macro row, and the south pins 1.92 µm apart; in releases 1.0 to 3.0 both rows are 1.92 µm apart. The cascade pins are 8.4 µm apart. Each pin shape reaches 0.72 µm into the die and is 0.2 µm wide. The positions are those of the released pin map of each outline, to which ``make pin-compare`` holds every build.
 
 The pin map ``views/colusa_c2c_pins.csv`` is written from the final DEF. It holds one line for each signal pin, sorted by edge and then by offset, and no supply pins.
 
-The released map, that of releases 1.0 and 1.1, is kept as ``doc/colusa_c2c_pins.csv``. Its first line starts with ``#`` and names the script and the sign-off that wrote it, and readers skip it. ``make pin-compare`` holds a build's LEF pins and pin map to the released map. Every pin must be there in the same order, with the same direction, edge and layer, and with its rectangle at the same place and of the same size within 1 nm.
+The released map of release 4.0 is ``doc/colusa_c2c_compact_pins.csv``, and that of releases 1.0 to 3.0 is kept as ``doc/colusa_c2c_pins.csv``. Each map's first line starts with ``#`` and names the script and the run that wrote it, and readers skip it. ``make pin-compare`` holds a build's LEF pins and pin map to the compact map: every pin must be there in the same order, with the same direction, edge and layer, and with its rectangle at the same place and of the same size within 1 nm. It also holds the names, directions, edges, layers and order along each edge to the map of releases 1.0 to 3.0, and each ``west_*`` pin to its ``east_*`` partner's offset. ``make port-access`` checks on the routed layout that the router reached every pin that a cell reads.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +272,7 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - 2.351 ns
      - 0.015 ns
 
-These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
+These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Release 4.0's ``clk`` sinks lie between 2.219 and 2.542 ns (0.323 ns), in the same order, and ``hclk``'s between 2.340 and 2.364 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
 Resets
 ------
@@ -327,7 +333,7 @@ The clocks of two abutted copies come from different branches of the chip's tree
      - the same timing run
    * - both figures for release 3.0
      - west inputs +1.441 ns setup (slow), +0.13 ns hold beyond the minimum (fast, ``west_count_tag[0]``)
-     - ``runs/37_release_3_0.rst``, path report and the same hold check on sign-off's fast extraction
+     - run record "Release 3.0", path report and the same hold check on sign-off's fast extraction
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
 
@@ -347,18 +353,18 @@ The block has one supply pair. The SRAMs' array supply is joined to ``VDD`` insi
      - pitch
    * - ``VDD``
      - TopMetal1
-     - 48
+     - 44 (48 in releases 1.0 to 3.0)
      - 3.6 µm
      - 66.78 µm
      - 75.6 µm
    * - ``VSS``
      - TopMetal1
-     - 49
+     - 45 (49)
      - 3.6 µm
      - 28.98 µm
      - 75.6 µm
 
-The drop analysis assumed a chip grid of TopMetal2 straps running east to west every 90 µm, ``VDD`` and ``VSS`` alternating, so that each net has a strap every 180 µm, with the first ``VDD`` strap 45 µm and the first ``VSS`` strap 135 µm above the south edge. The block was fed only where these straps cross its supply pins, which gives 240 ``VDD`` feed points (at 45, 225, 405, 585 and 765 µm) and 245 ``VSS`` feed points (at 135, 315, 495, 675 and 855 µm), each held at the supply. A chip grid that crosses the straps less often than this needs the drop analysed again.
+The drop analysis assumed a chip grid of TopMetal2 straps running east to west every 90 µm, ``VDD`` and ``VSS`` alternating, so that each net has a strap every 180 µm, with the first ``VDD`` strap 45 µm and the first ``VSS`` strap 135 µm above the south edge. The block was fed only where these straps cross its supply pins, each point held at the supply. In release 4.0's 846.72 µm die that gives 220 ``VDD`` feed points in five rows (at 45, 225, 405, 585 and 765 µm) and 180 ``VSS`` feed points in four rows (at 135, 315, 495 and 675 µm), so the top ``VSS`` straps run 160 µm past their last feed over the north macro row; ``signoff/power_sources.toml`` lists them. Releases 1.0 to 3.0 had 240 and 245 feed points, ``VSS`` also at 855 µm. A chip grid that crosses the straps less often than this needs the drop analysed again.
 
 The specification allows a static drop of 3% of the supply on each rail, shared between the block and the chip because their drops add. The block's drop from its feed points to its cells is 0.046% on the worse rail in functional operation and 0.041% while the memory test runs. A cell in the block sees that drop on top of the chip's drop at the nearest feed points, so the chip's share is the rest of the 3%. During the memory test every SRAM is accessed in every cycle, and the block draws 2.8 times its functional power, most of it in the SRAM rows along the north and south edges. The chip's own analysis should take that case for the time the test runs, with all copies that it tests at once.
 
@@ -386,7 +392,7 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - 0.182% (own check)
      - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
-These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (``runs/37_release_3_0.rst``).
+These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (run record "Release 3.0"). Release 4.0 draws 35.6 mW on the workload and 98.4 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.057% (0.68 mV) and 0.058% (0.69 mV) on the worse rail, and 0.205% on the placed database with the memory test (own check, run record "Release 4.0").
 
 Scan
 ----
@@ -417,7 +423,7 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - ``hclk``
      - 92
 
-Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 and 7) and 92 (chain 8), 5,273 in all, and they differ from release 2.x's in order and content. The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 and 7) and 92 (chain 8), 5,273 in all, and they differ from release 2.x's in order and content. Release 4.0's have the same lengths, stitched anew by location, so their order differs from release 3.0's. The other 106 spare flip-flops of release 4.0 are in no chain. The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +457,7 @@ Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 a
      - project script in *Sign-off of release 2.0*
    * - both figures for release 3.0
      - ``shift`` setup +1.440 ns, hold +0.098 ns; 0 bad bits in 9 chains of 5,273 flops
-     - ``runs/37_release_3_0.rst``
+     - run record "Release 3.0"
 
 No ATPG pattern set or fault coverage is delivered with the block.
 
@@ -477,7 +483,7 @@ Metal fill
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them. Release 4.0's kit deck run (run record "Release 4.0") found 12 density rules with 60 markers over its 3386.88 by 846.72 µm outline: the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c, and the local rules M2Fil.h to M5Fil.h in 16, 8, 12 and 16 windows. The densities below were not measured again on it.
 
 .. list-table::
    :header-rows: 1

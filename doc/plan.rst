@@ -763,7 +763,7 @@ The macro's clock-to-output is 90% of the period and cannot be changed, so the g
      - measured
    * - as built, at 7.50 ns
      - -0.018 ns
-     - +0.188 ns on the trial's layout, which already differs from release 2.0's (runs/35_grade_trial.rst)
+     - +0.188 ns on the trial's layout, which already differs from release 2.0's (run record "Trial of release 2.1's RTL at 7.50 ns")
    * - capture registers at their A_DOUT pins, as in release 1.0 (0.205 ns of wire and 0.332 ns of setup at D)
      - +0.054 ns
      - in place on the trial's layout (A_DOUT to D 0.002 ns, no buffer)
@@ -790,7 +790,7 @@ The capture registers feed the crossbar, the lane select and the 32 multipliers.
 Other paths
 ~~~~~~~~~~~
 
-Every path class with less than 1.01 ns of slack at 8.51 ns misses at 7.50 ns before any change. The trial places release 2.1's RTL at 7.50 ns with the release flow and reports the worst slack of each class at the slow corner: the read path, capture to multiplier, the interpolator's sum, rounding and saturation, the arbiter and difference output, the correlator's row sum, the correction step into the next row's addresses, crossbar selects and coefficients, the crossing bound, the port paths and the memory test's classes (run record ``runs/35_grade_trial.rst``: every class met at 7.50 ns, the read path worst at +0.182 ns, every other class at +0.98 ns or more). Each class is fixed at its cause, first by placement and clock, then by sizing, and last by retiming the RTL with the report as the reason.
+Every path class with less than 1.01 ns of slack at 8.51 ns misses at 7.50 ns before any change. The trial places release 2.1's RTL at 7.50 ns with the release flow and reports the worst slack of each class at the slow corner: the read path, capture to multiplier, the interpolator's sum, rounding and saturation, the arbiter and difference output, the correlator's row sum, the correction step into the next row's addresses, crossbar selects and coefficients, the crossing bound, the port paths and the memory test's classes (run record "Trial of release 2.1's RTL at 7.50 ns": every class met at 7.50 ns, the read path worst at +0.182 ns, every other class at +0.98 ns or more). Each class is fixed at its cause, first by placement and clock, then by sizing, and last by retiming the RTL with the report as the reason.
 
 A_BIST_EN is bounded by ``set_max_delay`` without clock latency. The window lets an SRAM clock pin arrive up to 0.40 ns before the collar register that drives its A_BIST_EN, so a path that met a bound of one whole period could reach the macro after its next edge and put the first BIST operation in the cycle after the change, which the datasheet forbids. The bound is therefore one period less 0.40 ns, 7.10 ns at the grade and 8.11 ns at 117.5 MHz, and the constraint gives that reason.
 
@@ -902,7 +902,7 @@ Clock tree, grid and spares
 
 The clock still enters at the north centre, and the tree spans 8% less width. The read path keeps release 3.0's scheme: each macro's clock pins hang on its capture gates' leaf, aimed 0.30 ns before the latest sink on placement estimates and trimmed on the routed wires to 0.33 ns before the latest register, with every sink inside 2.15 to 2.55 ns. Hold at the fast corner is repaired with delay cells alone, and the hold cells that setup repair adds as buffers are made delay cells.
 
-The grid keeps its layers, widths and pitches: 44 VDD and 45 VSS TopMetal1 straps remain against 48 and 49, and the block's current is the same. The chip's feed rows are 180 µm apart for each net, so the shorter die keeps five VDD feed rows (45 to 765 µm, 220 feed points) and four VSS feed rows (135 to 675 µm, 180 feed points, against five and 245), and the top VSS straps run 160 µm past their last feed over the north macro row against 56 µm in release 3.0. The static drop was expected to rise by about 30%, from 0.060% to about 0.08%; the trial's placed database gave 0.344% against release 3.0's 0.252% with the memory test (own check, ideal clocks and placement estimates), and the release's routed figures are in the run record "Release 4.0".
+The grid keeps its layers, widths and pitches: 44 VDD and 45 VSS TopMetal1 straps remain against 48 and 49, and the block's current is the same. The chip's feed rows are 180 µm apart for each net, so the shorter die keeps five VDD feed rows (45 to 765 µm, 220 feed points) and four VSS feed rows (135 to 675 µm, 180 feed points, against five and 245), and the top VSS straps run 160 µm past their last feed over the north macro row against 56 µm in release 3.0. The static drop was expected to rise by about 30%, from 0.060% to about 0.08%. The trial's placed database gave 0.344% against release 3.0's 0.252% with the memory test (own check, ideal clocks and placement estimates); release 4.0's routed layout gave 0.057% on the workload and 0.058% with the memory test, and its placed database 0.205% (run record "Release 4.0"), all far inside 3% per rail.
 
 The spare grid keeps three rows over the band and takes 17 columns, 198.04 µm and 143.12 µm apart, so that column 8 falls on the centre of the central gap and carries one more group in each notch: 53 groups, no point of the band more than 122.2 µm from a grid point. With 16 columns no column would fall in the gap, and the port buffers at the top of the north notch would lie 287 µm from the nearest group. On the trial's placed design the farthest logic cell was 128.7 µm from a group.
 

@@ -1,31 +1,64 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps.
 
-Releases 2.0 and 2.1 still build from their commits. The sign-off's lock check, however, now compares their testbench with the locked copy of release 3.0's bench, which differs from theirs, and looks for the grade's limits, which their commits do not hold. Their run records stand as they were run.
+Releases 2.0 to 3.0 still build from their commits. The sign-off's lock check, however, now looks for the compact outline's limits, which their commits do not hold, and for releases 2.0 and 2.1 compares their testbench with the locked copy of release 3.0's bench, which differs from theirs. Their run records stand as they were run.
+
+Release 4.0
+-----------
+
+Release 4.0 is the compact outline: release 3.0's RTL (the grade's RTL freeze, 5379c68), function, testbench, clocks, modes, ports and limits, signed off at the 133 MHz grade in the smallest 4:1 outline that the SRAM rows and the north pins allow, 224 rows or 3386.88 × 846.72 µm (2,867,739 µm², 15.7% less than release 3.0), under ``signoff/colusa_c2c_compact.toml`` (design plan, section Release 4.0: the compact outline). ID stays 0xC2C00404. The outline and every pin offset change, so it does not replace release 3.0 in place; its pin map is a new released map with release 3.0's pin names, edges, layers and order (``doc/colusa_c2c_compact_pins.csv``). Release 4.0 is commit f7a8a90, whose release run from a clean checkout gave SIGNOFF PASS under the compact configuration, 30 checks with the record compared, and passed every own script (run record "Release 4.0"); the README gives its figures against release 3.0's. The trial at 224 rows met every class with the read path at +0.138 ns (run record "Trial of the compact outline at 224 rows"), and the closure placed each macro's capture registers in a region 80 µm deep along its pin edge, gave each tied input its own tie cell and made setup repair's hold buffers delay cells, which took the read path to +0.277 ns and sign-off's setup to +0.279 ns (run record "Closure of the compact outline"). Release 3.0 builds from commit e8fa0f2, and its lock check can no longer pass there, since its tree lacks the compact outline's locked limits (not run on that commit).
 
 Release 3.0
 -----------
 
-Release 3.0 is the 133 MHz grade of the block: release 2.1's function, with ECO 2 taken into the RTL, the reference model and the testbench (5379c68), signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner in release 2.x's outline, pin map, layers, grid and clock window (design plan, section 133 MHz grade). ID stays 0xC2C00404. Release 3.0 is commit e8fa0f2, whose release run from a clean checkout gave SIGNOFF PASS under the grade's configuration (``runs/37_release_3_0.rst``). The trial of release 2.1's RTL at 7.50 ns called for no RTL change, so the grade's RTL freeze is commit 5379c68 (``runs/35_grade_trial.rst``). The grade was closed by the clock around the read path: each SRAM's clock pins hang on the leaf of their capture registers' clock gates and lead the latest register by 0.33 ns on the routed wires, which took the read path from +0.188 to +0.291 ns (``runs/36_grade_closure.rst``).
+Release 3.0 is the 133 MHz grade of the block: release 2.1's function, with ECO 2 taken into the RTL, the reference model and the testbench (5379c68), signed off with ``clk`` at 133.3 MHz (7.50 ns) at the slow corner in release 2.x's outline, pin map, layers, grid and clock window (design plan, section 133 MHz grade). ID stays 0xC2C00404. Release 3.0 is commit e8fa0f2, whose release run from a clean checkout gave SIGNOFF PASS under the grade's configuration (run record "Release 3.0"). The trial of release 2.1's RTL at 7.50 ns called for no RTL change, so the grade's RTL freeze is commit 5379c68 (run record "Trial of release 2.1's RTL at 7.50 ns"). The grade was closed by the clock around the read path: each SRAM's clock pins hang on the leaf of their capture registers' clock gates and lead the latest register by 0.33 ns on the routed wires, which took the read path from +0.188 to +0.291 ns (run record "Closure of the read path at 7.50 ns").
+
+Release 3.0's figures, from ``make signoff`` on commit 581d9f8 and the release run from a clean checkout of e8fa0f2, which repeated its GDS byte for byte (run record "Release 3.0"), against the specification's and the grade's bars:
+
+.. csv-table::
+   :header: "target", "specification 117.5 MHz", "133 MHz grade", "release 3.0", "source"
+
+   "core clock, setup at the slow corner (1.08 V, 125 C)", "8.51 ns, 250 ps uncertainty, 5% OCV", "7.50 ns, the same uncertainty and OCV", "+0.291 ns", "sign-off slack"
+   "read path, SRAM to capture register", "within the core period", "within the core period", "+0.285 ns on sign-off's extraction (trial before the clock changes +0.182 ns)", "``build/colusa_c2c/reports/path_classes.tsv``"
+   "hold at the slow and fast corners", "50 ps uncertainty", "the same", "+0.309 ns (slow), +0.098 ns (fast)", "sign-off slack"
+   "fabric clock and scan shift", "62.5 MHz, 480 ps uncertainty; 25 MHz in ``shift``", "the same", "every mode and corner met; ``shift`` setup +1.440 ns, hold +0.098 ns", "sign-off slack"
+   "bound on crossings and asynchronous inputs", "8.51 ns", "7.50 ns", "+1.592 ns fabric to core, +5.640 ns core to fabric", "sign-off slack"
+   "port budgets (pixel 3.0 ns, difference 3.4 ns, cascade 3.0 ns, AHB-Lite 7.2 ns)", "as stated, ``east_*`` arriving within 3.0 ns (output delay 5.51 ns)", "the same (``east_*`` output delay 4.50 ns)", "met, ``east_*`` +0.842 ns; skew at port registers 0.141 ns (``clk``), 0.025 ns (``hclk``)", "sign-off sdc and clocks"
+   "test ports in ``func``", "4.25 ns", "3.75 ns, ``scan_in[8]`` and ``scan_out[8]`` 4.25 ns", "``scan_out`` +2.140 ns", "sign-off sdc and slack"
+   "A_BIST_EN at the SRAMs", "8.11 ns", "7.10 ns", "+4.904 ns", "sign-off slack"
+   "clock insertion delay at the slow corner", "2.0 to 2.7 ns, skew 0.6 ns", "the same, 0.15 ns inside each end", "``clk`` 2.190 to 2.508 ns (0.318 ns), SRAM clock pins at the early end and capture registers late", "``scripts/clock_insertion.tcl``"
+   "modes, full scan, clock gating throughout", "functional and scan shift", "the same", "both modes signed off; 9 chains of 5,273 flip-flops (8 of 647 or 648 on ``clk``, 92 on ``hclk``); 112 clock gates over 3,864 flip-flops (73.3%)", "sign-off slack, ``scripts/scan_shift``, ``scripts/gated_flops.py``"
+   "outline", "4:1, 3689.28 × 922.32 µm from RTL freeze", "the same", "die-area goal met; 52.9% at the floorplan, 56.0% routed", "sign-off goals, ``scripts/check_floorplan.tcl``"
+   "pin edges, cascade pin offsets, layers, pin map", "as stated, the released pin map", "the same", "0 differences in 263 pins; signals on Metal2 to Metal5, grid up to TopMetal1", "``scripts/check_floorplan.tcl``, ``scripts/compare_pins.py``"
+   "static IR drop per rail", "3%", "the same", "0.060% (0.71 mV) on the workload, 0.055% with the memory test; placed database with the memory test 0.252% (own check)", "sign-off ir, ``make mbist-power``, ``make power-mbist-placed``"
+   "Liberty models against flat extracted timing", "every port arc within 5% or 50 ps", "the same", "worst arc 0.012 ns off, 5,024 arcs in five models", "``scripts/check_liberty``"
+   "throughput", "76 cycles a row, 396 million pixels a second", "76 cycles a row, 449 million pixels a second", "76 cycles a row", "bench run ``workload``"
+   "wait states of a quiet core register access", "5 or 6", "4 to 6", "4 to 6 in 4,160 quiet accesses", "``make wait-states``"
+   "size", "about 31,000 cells", "the same", "25,958 logic cells (27,184 after synthesis with buffers and ties); 37,103 placed, 676 spare cells free", "sign-off size"
+   "DRC, LVS, antennas, routing", "clean", "the same", "0 markers, LVS clean, 0 antenna and router violations; the kit's whole deck: main and extra rules clean, its density rules 13 rules with 88 markers, as a block without fill must (``make full-drc``, run record "Release 3.0")", "sign-off; ``make full-drc``"
+   "coverage; mutants", "90% of lines and branches; 85% of 30, 70% of 20 in control logic", "the same", "99.65% of lines, 99.04% of branches; 28 of 30, 16 of 20", "sign-off coverage and mutants"
+   "scan shift, four-state simulation", "every chain shifts, no control output unknown after reset", "the same", "9 chains, 5,273 flops; 0 unknown samples on 11 control outputs", "``scripts/scan_shift``, ``scripts/four_state_sim``"
+   "power, typical corner", "not specified", "not specified", "36.0 mW on the workload, 99.0 mW during the memory test (72.7 mW in the SRAMs)", "sign-off power, ``make mbist-power``"
+   "memory test run", "12,298 cycles, 104.7 µs", "12,298 cycles, 92.2 µs", "12,298 cycles (92.2 µs); the bench's figure 12,307", "bench run ``mbist``"
 
 Release 2.1
 -----------
 
-Release 2.1 is commit a20fb37: release 2.0 with ECO 2, a metal-only change of release 2.0's routed layout made with release 2.0's spare cells. Every cell of release 2.0's layout, fill included, kept its place and master. 15 of the 676 spare gates and flip-flops, in 8 of the 52 groups, carry the new logic, 661 stay free, and 46 nets were routed again. Metal1 to Metal5 and Via1 to Via4 changed, and the base layers, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 did not. In that commit ``make signoff`` builds release 2.0 from the RTL, applies the ECO to its final database in ``build/colusa_c2c_eco2`` and signs both off. From a clean checkout, with the release bars, it gave SIGNOFF PASS for release 2.0 (30 checks) and for ECO 2 (31 checks, the frozen table and goals included), both with the record compared and both GDS files byte-identical to the recording run's, and every own script passed on both layouts, in 60 minutes (``runs/33_release_2_1.rst``). The commits after it up to d33d6ca changed only documents, run records, and the picture of the ECO's nets with its make target and script.
+Release 2.1 is commit a20fb37: release 2.0 with ECO 2, a metal-only change of release 2.0's routed layout made with release 2.0's spare cells. Every cell of release 2.0's layout, fill included, kept its place and master. 15 of the 676 spare gates and flip-flops, in 8 of the 52 groups, carry the new logic, 661 stay free, and 46 nets were routed again. Metal1 to Metal5 and Via1 to Via4 changed, and the base layers, TopVia1, TopMetal1, TopVia2, TopMetal2, the pins and the grid above Metal5 did not. In that commit ``make signoff`` builds release 2.0 from the RTL, applies the ECO to its final database in ``build/colusa_c2c_eco2`` and signs both off. From a clean checkout, with the release bars, it gave SIGNOFF PASS for release 2.0 (30 checks) and for ECO 2 (31 checks, the frozen table and goals included), both with the record compared and both GDS files byte-identical to the recording run's, and every own script passed on both layouts, in 60 minutes (run record "Release 2.1"). The commits after it up to d33d6ca changed only documents, run records, and the picture of the ECO's nets with its make target and script.
 
 Software that enables tracking could not tell that the pitch correction had hit its one-row limit: CORRECTION shows -32 or +32 only while C stays there, so a hit between two polls was lost, and a PITCH off by more than a row looked like a large but valid correction. STATUS bit 3, ``clamped``, is set in the core cycle in which the correction register takes a step that the limit cut (tracking on, a finished row's step, the stepped value beyond -32 or +32; the set-up of a swath's first center row sets nothing), cleared by writing 1 and by a core reset, kept by a fabric reset, and a set wins over a clearing write in the same cycle (``doc/interface.rst``). ID revision 4 tells the parts apart.
 
-The change came after release 2.0, so it was made as a released block is mended (design plan, section ECO 2). In commit a20fb37 ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/model.patch`` are applied by make to a copy of the sources under ``build/colusa_c2c_eco2/src``. The copy is synthesized with release 2.0's script, and ``eco/derive_patch.py`` derives the gate-level patch from the two syntheses, tries each changed next state as the old one joined with one proved term before copying cells, and maps the new gates onto the spare kinds, each on the free spare nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. ``eco/apply.tcl`` joins the spares on release 2.0's final database, cuts no cell, and routes only the nets whose pins change. The plan (``runs/30_eco2_plan.rst``) was written before the first run and revised once: the router moved two neighbouring nets to reach two spares' pins, so the nets-rerouted goal went from 44 to 46. ``signoff/colusa_c2c_eco2.toml`` signs the ECO off with the same locked limits, a frozen table against release 2.0's final DEF (base layers, pins, pin order, outline, ports, the clock tree with the one new sink, and TopVia1 to TopMetal2) and the plan's goals. The bench's run ``clamped`` joined run ``chain`` in the patched copy (``runs/31_eco2_function.rst``). Release 3.0 makes the same change in its RTL, testbench and model, so main no longer has ``eco/``.
+The change came after release 2.0, so it was made as a released block is mended (design plan, section ECO 2). In commit a20fb37 ``eco/rtl.patch``, ``eco/bench.patch`` and ``eco/model.patch`` are applied by make to a copy of the sources under ``build/colusa_c2c_eco2/src``. The copy is synthesized with release 2.0's script, and ``eco/derive_patch.py`` derives the gate-level patch from the two syntheses, tries each changed next state as the old one joined with one proved term before copying cells, and maps the new gates onto the spare kinds, each on the free spare nearest to the signals it joins. The flag is a spare scan flip-flop, reset by the core reset, clocked from the nearest leaf of ``clk``'s tree that no clock gate feeds and that has room under the fanout limit of 8, and stitched into scan chain 6 between two flip-flops of that leaf. ``eco/apply.tcl`` joins the spares on release 2.0's final database, cuts no cell, and routes only the nets whose pins change. The plan (run record "ECO 2 plan") was written before the first run and revised once: the router moved two neighbouring nets to reach two spares' pins, so the nets-rerouted goal went from 44 to 46. ``signoff/colusa_c2c_eco2.toml`` signs the ECO off with the same locked limits, a frozen table against release 2.0's final DEF (base layers, pins, pin order, outline, ports, the clock tree with the one new sink, and TopVia1 to TopMetal2) and the plan's goals. The bench's run ``clamped`` joined run ``chain`` in the patched copy (run record "Function checks of ECO 2"). Release 3.0 makes the same change in its RTL, testbench and model, so main no longer has ``eco/``.
 
 .. image:: figures/eco2_nets.png
    :width: 800
    :alt: ECO 2's area between x 1550 and 2800 µm, with the 46 nets that the ECO routed again highlighted, from the register file in the central gap east to the flag's flip-flop in spare column 11
 
-The picture shows the 46 nets that ECO 2 routed again, on the final layout of release 2.1's recording run (``runs/32_eco2_signoff.rst``). It was generated by ``make eco-picture``, whose target (``eco/eco.mk``) and script (``scripts/eco_picture.tcl``) read that layout's final DEF and the ECO's patch record. Both are in the tree of commit ccef66c, and main, which no longer builds ECO 2's layout, has no such target.
+The picture shows the 46 nets that ECO 2 routed again, on the final layout of release 2.1's recording run (run record "ECO 2 sign-off"). It was generated by ``make eco-picture``, whose target (``eco/eco.mk``) and script (``scripts/eco_picture.tcl``) read that layout's final DEF and the ECO's patch record. Both are in the tree of commit ccef66c, and main, which no longer builds ECO 2's layout, has no such target.
 
-The figures of releases 2.1 and 2.0 are below. Release 2.1's come from ``signoff run --record`` on commit 8f9461b, whose GDS the release run repeated (``runs/32_eco2_signoff.rst``), and release 2.0's from its own recording run (``runs/26_release_2_0_signoff.rst``). Every target of the specification was closed in both, and so were ECO 2's frozen table and goals (0 cells added, removed, moved or resized, at most 46 nets, TopVia1 to TopMetal2 held, one new clock sink), the memory test with its review cases, the power and drop case with the memory test's activity on the final layout, the spare-cell grid, the pin contract, the hand-off views of both releases in both modes with the Liberty check on all five models, the comparison of the bench's SRAM model with the kit's (``runs/28_sram_model_compare.rst``), and the kit's whole DRC deck on both GDS files, whose main and extra rules are clean (``runs/29_full_drc_release_2_0.rst``, ``runs/32_eco2_signoff.rst``). Open were the memory test's power and drop on the placed database, which sign-off's checks cannot read and the project's own check judges in their place (``signoff/pending``), and the kit's density rules, which a block without fill cannot meet and the chip's fill must.
+The figures of releases 2.1 and 2.0 are below. Release 2.1's come from ``signoff run --record`` on commit 8f9461b, whose GDS the release run repeated (run record "ECO 2 sign-off"), and release 2.0's from its own recording run (run record "Sign-off of release 2.0"). Every target of the specification was closed in both, and so were ECO 2's frozen table and goals (0 cells added, removed, moved or resized, at most 46 nets, TopVia1 to TopMetal2 held, one new clock sink), the memory test with its review cases, the power and drop case with the memory test's activity on the final layout, the spare-cell grid, the pin contract, the hand-off views of both releases in both modes with the Liberty check on all five models, the comparison of the bench's SRAM model with the kit's (run record "SRAM model against the kit's model"), and the kit's whole DRC deck on both GDS files, whose main and extra rules are clean (run record "The kit's whole DRC deck on release 2.0", run record "ECO 2 sign-off"). Open were the memory test's power and drop on the placed database, which sign-off's checks cannot read and the project's own check judges in their place (``signoff/pending``), and the kit's density rules, which a block without fill cannot meet and the chip's fill must.
 
 .. list-table::
    :header-rows: 1
@@ -129,22 +162,22 @@ The figures of releases 2.1 and 2.0 are below. Release 2.1's come from ``signoff
 Release 2.0
 -----------
 
-Release 2.0 is commit 5a01081, which built byte for byte from main until ECO 2 went into the RTL (GDS sha256 31326d84…, ``runs/27_release_2_0.rst``). Release 1.0 listed as a weakness that no memory test reached the SRAMs, whose BIST inputs were tied low, and every later fix needed all layers, because the layout had no spare cells. Release 2.0 is a new revision of the RTL that adds both and takes ECO 1 in.
+Release 2.0 is commit 5a01081, which built byte for byte from main until ECO 2 went into the RTL (GDS sha256 31326d84…, run record "Release 2.0"). Release 1.0 listed as a weakness that no memory test reached the SRAMs, whose BIST inputs were tied low, and every later fix needed all layers, because the layout had no spare cells. Release 2.0 is a new revision of the RTL that adds both and takes ECO 1 in.
 
-The memory test (design plan, section Memory test; interface document, section Memory test) is a controller, ``c2c_mbist``, beside the register file and a collar, ``c2c_mbist_collar``, at the pin edge of each macro. It runs March C- with a solid and a physical checkerboard background, derived from the datasheet's address and column scrambling, and then a mask element, 12,288 operations on all eight macros in lockstep and 12,298 cycles with the two-cycle guards around each change of A_BIST_EN. A collar compares the word after the bank's capture register, so the read path from A_DOUT keeps its logic and load (+0.992 ns against release 1.x's +1.018 ns, the 26 ps explained in ``runs/26_release_2_0_signoff.rst``). A run draws 86.6 mW against 30.8 mW on the functional workload. The controller and collars add 2,403 cells and 380 flip-flops, all behind their own clock gates and in the nine chains.
+The memory test (design plan, section Memory test; interface document, section Memory test) is a controller, ``c2c_mbist``, beside the register file and a collar, ``c2c_mbist_collar``, at the pin edge of each macro. It runs March C- with a solid and a physical checkerboard background, derived from the datasheet's address and column scrambling, and then a mask element, 12,288 operations on all eight macros in lockstep and 12,298 cycles with the two-cycle guards around each change of A_BIST_EN. A collar compares the word after the bank's capture register, so the read path from A_DOUT keeps its logic and load (+0.992 ns against release 1.x's +1.018 ns, the 26 ps explained in run record "Sign-off of release 2.0"). A run draws 86.6 mW against 30.8 mW on the functional workload. The controller and collars add 2,403 cells and 380 flip-flops, all behind their own clock gates and in the nine chains.
 
-The spare cells are 52 groups on a grid over the central band and in the central gaps, each of two inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, an A21OI, an XOR2 and two scan flip-flops with reset, with four tie cells for their inputs: 676 spare gates and flip-flops and 208 ties, 884 cells in all and 2.1% of the standard-cell area. Every logic cell lies within 151.4 µm of a group. They are placed by ``flow/spares.tcl`` after the first global placement and kept out of the scan chains, the clock tree and the counts of gated flip-flops and chain lengths (``runs/23_spare_cells.rst``).
+The spare cells are 52 groups on a grid over the central band and in the central gaps, each of two inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, an A21OI, an XOR2 and two scan flip-flops with reset, with four tie cells for their inputs: 676 spare gates and flip-flops and 208 ties, 884 cells in all and 2.1% of the standard-cell area. Every logic cell lies within 151.4 µm of a group. They are placed by ``flow/spares.tcl`` after the first global placement and kept out of the scan chains, the clock tree and the counts of gated flip-flops and chain lengths (run record "Spare cells and the pin contract").
 
 Release 1.1
 -----------
 
-Release 1.1 is commit 19ddd0d, release 1.0 with ECO 1 (``runs/22_release_1_1.rst``). With GAIN at release 1.0's reset value 4, row-sum noise on a featureless area walks the correction by several 1/32-row steps, so software that enables tracking without writing GAIN gets a wandering pitch. ECO 1 makes GAIN reset to 7, in the register and in the three copies that the row sequencer resets, and raises ID's revision to 2 so that software can tell the parts apart. Ports, pins, the register map and every other behaviour are those of release 1.0 (``doc/interface.rst`` gives the reset values of both releases, ``doc/integration.rst`` what the chip sees).
+Release 1.1 is commit 19ddd0d, release 1.0 with ECO 1 (run record "Release 1.1"). With GAIN at release 1.0's reset value 4, row-sum noise on a featureless area walks the correction by several 1/32-row steps, so software that enables tracking without writing GAIN gets a wandering pitch. ECO 1 makes GAIN reset to 7, in the register and in the three copies that the row sequencer resets, and raises ID's revision to 2 so that software can tell the parts apart. Ports, pins, the register map and every other behaviour are those of release 1.0 (``doc/interface.rst`` gives the reset values of both releases, ``doc/integration.rst`` what the chip sees).
 
-The change was an ECO on release 1.0's final routed database, which left release 1.0's RTL, testbench, model and scripts unchanged. In commit 19ddd0d ``eco/`` holds the RTL, bench and model patches, which make applies to a copy of the sources under ``build/colusa_c2c_eco/src``, the derivation of the gate-level patch from the synthesis of that copy and release 1.0's (``eco/derive_patch.py``), the stage that applies it to release 1.0's final database with every other cell held (``eco/apply.tcl``), and the comparison of the ECO's pins with release 1.0's. The patch keeps the eight changed GAIN flip-flops in place and in their chains, inverted behind two inverters as synthesis keeps a register that resets to 1, adds two gates for the ID bits and removes the two old ones: 12 cells added, 2 removed, 31 nets rerouted. ``signoff/colusa_c2c_eco.toml`` signs it off with the same locked limits, a frozen table against release 1.0's final layout and those counts as goals. The bench's bound on the correction's walk on a featureless area tightened from 12 steps to one, from the model's figure at GAIN 7 (``runs/20_eco_function.rst``). In release 1.1 the eight flip-flops of GAIN bits 0 and 1 hold their bit inverted, so a value captured from them in scan test comes out inverted against release 1.0. Release 2.0 makes the same change in its RTL, testbench and model. It is synthesized from that RTL, so its scan flip-flops and chains differ from release 1.x's anyway, and no pattern set depends on either.
+The change was an ECO on release 1.0's final routed database, which left release 1.0's RTL, testbench, model and scripts unchanged. In commit 19ddd0d ``eco/`` holds the RTL, bench and model patches, which make applies to a copy of the sources under ``build/colusa_c2c_eco/src``, the derivation of the gate-level patch from the synthesis of that copy and release 1.0's (``eco/derive_patch.py``), the stage that applies it to release 1.0's final database with every other cell held (``eco/apply.tcl``), and the comparison of the ECO's pins with release 1.0's. The patch keeps the eight changed GAIN flip-flops in place and in their chains, inverted behind two inverters as synthesis keeps a register that resets to 1, adds two gates for the ID bits and removes the two old ones: 12 cells added, 2 removed, 31 nets rerouted. ``signoff/colusa_c2c_eco.toml`` signs it off with the same locked limits, a frozen table against release 1.0's final layout and those counts as goals. The bench's bound on the correction's walk on a featureless area tightened from 12 steps to one, from the model's figure at GAIN 7 (run record "Function checks of ECO 1"). In release 1.1 the eight flip-flops of GAIN bits 0 and 1 hold their bit inverted, so a value captured from them in scan test comes out inverted against release 1.0. Release 2.0 makes the same change in its RTL, testbench and model. It is synthesized from that RTL, so its scan flip-flops and chains differ from release 1.x's anyway, and no pattern set depends on either.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit eb6671f. The outline is fixed from it: 514,451 µm² of standard cells after scan insertion and 1,200,819 µm² of SRAM over a core of 3,300,887 µm² (52.0% at the floorplan) give a die of 3689.28 by 922.32 µm, 3,402,697 µm², which the locked limits now carry as a goal. From there an RTL change needs a reason from a report, a review or a failing test, written in its commit. Three changes answered cases of the second review of the plan: the correlator's gradient sign from the outer taps (8d5647a), PITCH and GAIN captured at ``pix_sof`` (bf85ef8) and the held west count of the count chain (4638d2d). Four more answered the closure reading: the AHB-Lite slave deciding only from a two-flop copy of the core reset state (8a767b8), with the request line blocked at once by a core reset (91fa822), clock gating throughout (741c0eb) and the clock gate wrapper's assertions (8a96591), the last change of release 1.0. The outline stayed as fixed, and the gated design takes 51.2% of it. Release 2.0 changes the RTL for the weakness that release 1.0 listed, no memory test of the SRAMs, and takes in ECO 1 (7f86682, with the controller, the collars and ID revision 3). It keeps the outline, at 55.3% routed. Release 3.0 takes ECO 2 into the RTL (5379c68) and keeps the outline.
 
-Release 1.0 is commit 5d7b0fe, whose RTL is that of 8a96591, and it builds and signs off from that commit (``runs/18_release.rst``).
+Release 1.0 is commit 5d7b0fe, whose RTL is that of 8a96591, and it builds and signs off from that commit (run record "Release 1.0").

@@ -53,3 +53,15 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - testbench
      - one lane of a case file flipped, a case file missing, and the mutants of the sign-off draw
      - BENCH FAIL on each; 27 of 30 and 18 of 20 mutants caught
+   * - ``scripts/check_floorplan.tcl``, the compact outline's utilization
+     - release 3.0's placed database with its floorplan record, under the compact settings (run record *Trial of the compact outline at 224 rows*)
+     - FAIL, ``utilization at the floorplan 52.9% is within 1.5 points of 62.9%``, 1 miss, exit 1
+   * - ``scripts/compare_pins.py``, the earlier release's map
+     - the map of releases 1.0 to 3.0 with two north pins' names swapped; with ``west_row_sync[0]`` on Metal2; the build's map with ``west_row_sync[0]`` 0.42 µm off its east partner; release 4.0's build against the map of releases 1.0 to 3.0 as the released map (run record *Release 4.0*, scratch copies of the maps)
+     - FAIL with 3, 1, 2 and 526 differences
+   * - ``scripts/port_access.py``
+     - release 4.0's routed DEF with the wiring of ``pix_valid``'s net removed
+     - FAIL, ``not reached pix_valid (north, Metal4)``, 1 unreached
+   * - ``scripts/congestion_picture.py``
+     - a table path that does not exist
+     - FAIL, ``no file``

@@ -402,7 +402,7 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 545,372 after synthesis
    * - `closure of the compact outline <40_compact_closure.rst>`_
      - 5379c68
-     - eight runs of the placement (router's layer shares, capture-register regions of 40, 80 and 120 µm), tie cells for each input and delay cells for setup repair's hold buffers; read path +0.070 to +0.277 ns, no buffer among the hold cells
+     - ten runs of the placement (router's layer shares, capture-register regions of 40, 80 and 120 µm), tie cells for each input and delay cells for setup repair's hold buffers; read path +0.070 to +0.277 ns, no buffer among the hold cells
      - +0.279
      - 0.000
      - +0.078
@@ -410,6 +410,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 545,372 after synthesis
+   * - `release 4.0 <41_release_4_0.rst>`_
+     - 5379c68
+     - make signoff with the record on 1c81809, the kit's whole deck on its GDS, and the release run from a clean clone of f7a8a90 with the release bars: SIGNOFF PASS, record compared, die-area goal met, own scripts, memory test power
+     - +0.279
+     - 0.000
+     - +0.078
+     - 0 (51 edges one track over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 665,426 placed
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
