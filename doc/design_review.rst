@@ -172,7 +172,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - The spare grid kept 16 columns, 210.42 µm apart. Columns 7 and 8 then fall at 1588.23 and 1798.65 µm, both outside the gap between the halos (1597.36 to 1789.68 µm), and the spare stage adds notch groups only for a column inside the gap, so the port buffers at the top of the north notch (about 833 µm high) would be 287 µm from the nearest group against the 200 µm rule.
      - serious
      - 17 columns, 198.04 µm apart, put column 8 on the gap's centre with one more group in each notch: 53 groups, the band within 122 µm and the notches within 138 µm of a group.
-     - the spare stage and the floorplan check's reach test on the trial's placed design (128.7 µm, run record "Trial of the compact outline at 224 rows") and on the release layout (``make floorplan-routed``, run record "Release 4.0")
+     - the spare stage and the floorplan check's reach test, measured from each logic cell to the centre of its nearest group: 128.7 µm on the trial's placed design (run record "Trial of the compact outline at 224 rows") and 130.0 µm on the release layout (``make floorplan-routed``, run record "Release 4.0"), against the 200 µm rule
    * - The plan changed only the row count and the pin pitch, but the floorplan check holds the floorplan utilization within 1.5 points of 52% and the placed one under 60%, and the same netlist fills 62.9% of the new core at the floorplan and about 66.6% routed, so CI would fail on the first landing. The plan also gave no reason for leaving the specification's 52% start.
      - serious
      - The plan states that releases 1.0 to 3.0 keep the specification's outline and that the derivative's outline follows from the macro rows and the north pins, with 62.9% at the floorplan. The floorplan check takes 62.9% (within 1.5 points at the floorplan, under 70.9% placed) with that reason.
