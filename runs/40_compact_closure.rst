@@ -137,6 +137,6 @@ Worst slack by class on the release flow's layout, at the slow corner: the corre
 ns, the crossing bound from fabric to core +0.518 ns, the sequencer into the addresses
 +0.722 ns, and the east outputs +0.236 ns, the least after the read path. The east count
 registers sit beside the west inputs, about 2,900 µm from the east pins, and the path reaches
-the edge through four inverters, the last an ``inv_1`` with 0.88 ns of slew at the pin; the
-trial placed them likewise with +1.199 ns. It meets the grade's 4.50 ns output delay and was
+the edge through four inverters, the last an ``inv_1`` with 0.88 ns of slew at the pin; on the trial's layout they sat in the middle of the band, about 1,580 µm from the west edge,
+with +1.199 ns. It meets the grade's 4.50 ns output delay and was
 not changed. Every other class keeps 0.84 ns or more.
