@@ -6,6 +6,7 @@ module c2c_bank #(
     input  logic         scan_en,
     input  logic         test_mode,
     input  logic [1:0]   slot,
+    input  logic         lane_window_next,
     input  logic         read_forward,
     input  logic         read_back,
     input  logic         read_center,
@@ -50,6 +51,13 @@ module c2c_bank #(
     logic        south_enable;
     logic        south_write;
     logic [1:0]  access_slot;
+    logic [1:0]  select_slot;
+    logic        north_address_clk;
+    logic        south_address_clk;
+    logic        north_data_clk;
+    logic        south_data_clk;
+    logic [63:0] north_write_data;
+    logic [63:0] south_write_data;
 
     logic [63:0] north_data;
     logic [63:0] south_data;
@@ -141,10 +149,20 @@ module c2c_bank #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        north_address <= address;
-        south_address <= address;
-    end
+    // the address and write data registers load only for an access of this bank, so the
+    // macro pins stay still between accesses
+    c2c_clock_gate u_north_address_gate (.clk(clk), .enable(access), .scan_en(scan_en), .gated_clk(north_address_clk));
+    c2c_clock_gate u_south_address_gate (.clk(clk), .enable(access), .scan_en(scan_en), .gated_clk(south_address_clk));
+    c2c_clock_gate u_north_data_gate (.clk(clk), .enable(write_here), .scan_en(scan_en), .gated_clk(north_data_clk));
+    c2c_clock_gate u_south_data_gate (.clk(clk), .enable(write_here), .scan_en(scan_en), .gated_clk(south_data_clk));
+
+    always_ff @(posedge north_address_clk) north_address <= address;
+    always_ff @(posedge south_address_clk) south_address <= address;
+
+    // The write buffer's head holds until the macro samples it, so a copy taken with the
+    // address equals what the macro saw when it read the head directly.
+    always_ff @(posedge north_data_clk) north_write_data <= write_data[63:0];
+    always_ff @(posedge south_data_clk) south_write_data <= write_data[127:64];
 
     c2c_sram u_north (
         .clk                (clk),
@@ -152,7 +170,7 @@ module c2c_bank #(
         .enable             (north_enable),
         .write_enable       (north_write),
         .address            (north_address),
-        .write_data         (write_data[63:0]),
+        .write_data         (north_write_data),
         .read_data          (north_data),
         .bist_enable        (north_bist_enable),
         .bist_memory_enable (north_bist_memory_enable),
@@ -169,7 +187,7 @@ module c2c_bank #(
         .enable             (south_enable),
         .write_enable       (south_write),
         .address            (south_address),
-        .write_data         (write_data[127:64]),
+        .write_data         (south_write_data),
         .read_data          (south_data),
         .bist_enable        (south_bist_enable),
         .bist_memory_enable (south_bist_memory_enable),
@@ -266,6 +284,16 @@ module c2c_bank #(
     // group select
     // the forward and back words were captured two and one cycles before the center word,
     // so their quarters run that far ahead
+    // The select index follows the slot only while the lanes load, and holds outside their
+    // window, so the selected quarters stay still through fills, line gaps and idle.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            select_slot <= '0;
+        end else if (lane_window_next) begin
+            select_slot <= slot;
+        end
+    end
+
     function automatic logic [31:0] quarter(input logic [63:0] north, input logic [63:0] south, input logic [1:0] index);
         case (index)
             2'd0: return north[31:0];
@@ -275,8 +303,8 @@ module c2c_bank #(
         endcase
     endfunction
 
-    assign forward_pixels = quarter(forward_north, forward_south, access_slot + 2'd2);
-    assign back_pixels = quarter(back_north, back_south, access_slot + 2'd1);
-    assign center_pixels = quarter(center_north, center_south, access_slot);
+    assign forward_pixels = quarter(forward_north, forward_south, select_slot + 2'd2);
+    assign back_pixels = quarter(back_north, back_south, select_slot + 2'd1);
+    assign center_pixels = quarter(center_north, center_south, select_slot);
 
 endmodule

@@ -4,6 +4,7 @@ module c2c_cascade (
     input  logic        scan_en,
     input  logic        cfg_enable,
     input  logic        cfg_chain_head,
+    input  logic        cfg_chain_head_next,
     input  logic [3:0]  west_row_sync,
     input  logic        west_count_valid,
     input  logic [1:0]  west_count_tag,
@@ -54,9 +55,20 @@ module c2c_cascade (
   logic oldest_clk;
   logic newest_clk;
   logic east_clk;
+  logic west_clk;
 
   // west port registers
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // They are read only while the block is not the chain head, so they stop while it is. The
+  // gate follows the value being written to chain head, so that they load again at the edge
+  // at which chain head clears.
+  c2c_clock_gate u_west_gate (
+      .clk      (clk),
+      .enable   (!core_rst_n || !cfg_chain_head_next),
+      .scan_en  (scan_en),
+      .gated_clk(west_clk)
+  );
+
+  always_ff @(posedge west_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       west_row_sync_port <= 4'd0;
       west_count_valid_port <= 1'b0;

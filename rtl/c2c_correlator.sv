@@ -4,6 +4,7 @@ module c2c_correlator #(
     input  logic                     clk,
     input  logic                     core_rst_n,
     input  logic                     scan_en,
+    input  logic                     lane_window,
     input  logic                     beat_valid,
     input  logic                     beat_last,
     input  logic [LANES-1:0][7:0]    forward,
@@ -25,6 +26,8 @@ module c2c_correlator #(
     logic [17:0]        magnitude;
     logic [17:0]        shifted;
     logic               rowsum_clk;
+    logic               total_clk;
+    logic               sum_clk;
     logic               step_clk;
 
     // terms of one beat
@@ -39,7 +42,14 @@ module c2c_correlator #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    c2c_clock_gate u_total_gate (
+        .clk       (clk),
+        .enable    (lane_window),
+        .scan_en   (scan_en),
+        .gated_clk (total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
         total <= beat_total;
     end
 
@@ -48,15 +58,28 @@ module c2c_correlator #(
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            sum <= '0;
             sum_final <= 1'b0;
         end else begin
             sum_final <= beat_last;
-            if (sum_final) begin
-                sum <= '0;
-            end else if (beat_valid) begin
-                sum <= sum_next;
-            end
+        end
+    end
+
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
+    c2c_clock_gate u_sum_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || beat_valid || sum_final),
+        .scan_en   (scan_en),
+        .gated_clk (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sum <= '0;
+        end else if (sum_final) begin
+            sum <= '0;
+        end else begin
+            sum <= sum_next;
         end
     end
 

@@ -3,6 +3,7 @@ module c2c_crossbar (
     input  logic            core_rst_n,
     input  logic            scan_en,
     input  logic            select_load,
+    input  logic            lane_window,
     input  logic [1:0]      forward_rotation,
     input  logic [1:0]      back_rotation,
     input  logic [1:0]      center_bank,
@@ -18,6 +19,7 @@ module c2c_crossbar (
     logic [1:0] back_select;
     logic [1:0] center_select;
     logic       select_clk;
+    logic       taps_clk;
 
     // select of the next row, kept beside its muxes
     // The core reset opens the gates of the registers it clears as well, so that a
@@ -42,7 +44,14 @@ module c2c_crossbar (
     end
 
     // tap t of a copy comes from the bank of its base row plus t
-    always_ff @(posedge clk) begin
+    c2c_clock_gate u_taps_gate (
+        .clk       (clk),
+        .enable    (lane_window),
+        .scan_en   (scan_en),
+        .gated_clk (taps_clk)
+    );
+
+    always_ff @(posedge taps_clk) begin
         for (int t = 0; t < 4; t++) begin
             forward_taps[t] <= forward_pixels[2'(forward_select + 2'(t))];
             back_taps[t] <= back_pixels[2'(back_select + 2'(t))];

@@ -27,6 +27,8 @@ module c2c_diff_output #(
     logic       rowcount_clear;
     logic       nonzero_clk;
     logic       rowcount_clk;
+    logic       data_clk;
+    logic       count_clk;
 
     // stage D framing
     assign row_first_beat = beat_first;
@@ -37,16 +39,29 @@ module c2c_diff_output #(
             diff_valid <= 1'b0;
             diff_sof <= 1'b0;
             diff_eol <= 1'b0;
-            diff_data <= '0;
             output_first <= 1'b0;
         end else begin
             diff_valid <= beat_valid;
             diff_sof <= beat_first && row_swath_first;
             diff_eol <= beat_last;
             output_first <= beat_first;
-            if (beat_valid) begin
-                diff_data <= difference;
-            end
+        end
+    end
+
+    // The core reset opens the gates of the registers it clears as well, so that a
+    // simulation that starts in reset, with no falling reset edge, still clears them.
+    c2c_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (!core_rst_n || beat_valid),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            diff_data <= '0;
+        end else begin
+            diff_data <= difference;
         end
     end
 

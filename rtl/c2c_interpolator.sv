@@ -2,6 +2,7 @@ module c2c_interpolator (
     input  logic           clk,
     input  logic           scan_en,
     input  logic           coefficient_load,
+    input  logic           lane_window,
     input  logic [31:0]    coefficients,
     input  logic [3:0][7:0] taps,
     output logic [7:0]     pixel
@@ -12,6 +13,7 @@ module c2c_interpolator (
     logic signed [17:0]      sum;
     logic signed [11:0]      scaled;
     logic                    coefficient_clk;
+    logic                    pipeline_clk;
 
     // coefficients of this row
     c2c_clock_gate u_coefficient_gate (
@@ -25,8 +27,15 @@ module c2c_interpolator (
         coefficient <= coefficients;
     end
 
+    c2c_clock_gate u_pipeline_gate (
+        .clk       (clk),
+        .enable    (lane_window),
+        .scan_en   (scan_en),
+        .gated_clk (pipeline_clk)
+    );
+
     // stage M
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         for (int t = 0; t < 4; t++) begin
             product[t] <= $signed({1'b0, taps[t]}) * $signed(coefficient[t]);
         end
@@ -38,7 +47,7 @@ module c2c_interpolator (
         scaled = sum[17:6];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         if (scaled < 12'sd0) begin
             pixel <= 8'd0;
         end else if (scaled > 12'sd255) begin

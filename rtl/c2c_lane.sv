@@ -3,6 +3,7 @@ module c2c_lane (
     input  logic            core_rst_n,
     input  logic            scan_en,
     input  logic            select_load,
+    input  logic            lane_window,
     input  logic [1:0]      forward_rotation,
     input  logic [1:0]      back_rotation,
     input  logic [1:0]      center_bank,
@@ -30,12 +31,14 @@ module c2c_lane (
     logic signed [8:0] back_difference;
     logic              pick_forward;
     logic              opposite;
+    logic              pipeline_clk;
 
     c2c_crossbar u_crossbar (
         .clk              (clk),
         .core_rst_n       (core_rst_n),
         .scan_en          (scan_en),
         .select_load      (select_load),
+        .lane_window      (lane_window),
         .forward_rotation (forward_rotation),
         .back_rotation    (back_rotation),
         .center_bank      (center_bank),
@@ -51,6 +54,7 @@ module c2c_lane (
         .clk              (clk),
         .scan_en          (scan_en),
         .coefficient_load (coefficient_load_forward),
+        .lane_window      (lane_window),
         .coefficients     (coefficients),
         .taps             (forward_taps),
         .pixel            (forward)
@@ -60,15 +64,24 @@ module c2c_lane (
         .clk              (clk),
         .scan_en          (scan_en),
         .coefficient_load (coefficient_load_back),
+        .lane_window      (lane_window),
         .coefficients     (coefficients),
         .taps             (back_taps),
         .pixel            (back)
     );
 
+    // registers of the lane window
+    c2c_clock_gate u_pipeline_gate (
+        .clk       (clk),
+        .enable    (lane_window),
+        .scan_en   (scan_en),
+        .gated_clk (pipeline_clk)
+    );
+
     // gradient sign from forward taps 0 and 3, carried to the back result
     // The inner taps carry most of the forward pixel's weight, so a sign taken from them
     // correlates with its noise and biases the row sum on flat areas.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         positive_pipe <= {positive_pipe[1:0], forward_taps[3] > forward_taps[0]};
         negative_pipe <= {negative_pipe[1:0], forward_taps[3] < forward_taps[0]};
     end
@@ -77,13 +90,13 @@ module c2c_lane (
     assign gradient_negative = negative_pipe[2];
 
     // forward result and center pixel wait for the back result
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         forward_delayed <= forward;
         center_delayed <= center;
     end
 
     // stage D
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pipeline_clk) begin
         forward_difference <= $signed({1'b0, forward_delayed}) - $signed({1'b0, center_delayed});
         back_difference <= $signed({1'b0, back}) - $signed({1'b0, center_delayed});
     end

@@ -54,6 +54,7 @@ module c2c_pixel_input (
     logic        row_allowed;
 
     logic        input_row_clk;
+    logic        port_data_clk;
     logic        head_north_clk;
     logic        head_south_clk;
     logic        tail_north_clk;
@@ -76,7 +77,15 @@ module c2c_pixel_input (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // the data register loads only with a word that is taken, the only time it is read
+    c2c_clock_gate u_port_data_gate (
+        .clk       (clk),
+        .enable    (pix_valid && pix_ready),
+        .scan_en   (scan_en),
+        .gated_clk (port_data_clk)
+    );
+
+    always_ff @(posedge port_data_clk) begin
         port_data <= pix_data;
     end
 

@@ -12,6 +12,7 @@ module c2c_regfile (
     output logic        cfg_enable,
     output logic        cfg_track,
     output logic        cfg_chain_head,
+    output logic        cfg_chain_head_next,
     output logic [10:0] cfg_pitch,
     output logic [3:0]  cfg_gain,
     output logic        coef_write,
@@ -99,6 +100,8 @@ module c2c_regfile (
   assign mbist_start = write && request_index == MBIST && request_data[0] && mbist_ready;
 
   // configuration
+  assign cfg_chain_head_next = write && request_index == CTRL && !rejected ? request_data[2] : cfg_chain_head;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_enable <= 1'b0;

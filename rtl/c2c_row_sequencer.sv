@@ -27,6 +27,8 @@ module c2c_row_sequencer (
     output logic [3:0]        gain,
     output logic              limit_active,
     output logic [7:0]        limit_row,
+    output logic              lane_window,
+    output logic              lane_window_next,
     output logic              beat_valid,
     output logic              beat_first,
     output logic              beat_last,
@@ -407,6 +409,19 @@ module c2c_row_sequencer (
             beat_pipe <= '0;
         end else begin
             beat_pipe <= {beat_pipe[7:0], reading};
+        end
+    end
+
+    // lane window
+    // from the first cycle after a row's reads start to the last beat's stage D load; the
+    // lanes and the group selects move only inside it
+    assign lane_window_next = reading || beat_pipe[5:0] != '0;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            lane_window <= 1'b0;
+        end else begin
+            lane_window <= lane_window_next;
         end
     end
 

@@ -19,7 +19,7 @@ module c2c_sram (
         .A_CLK       (clk),
         .A_MEN       (enable & ~scan_en),
         .A_WEN       (write_enable),
-        .A_REN       (~write_enable),
+        .A_REN       (enable & ~write_enable),
         .A_ADDR      (address),
         .A_DIN       (write_data),
         .A_DLY       (1'b1),

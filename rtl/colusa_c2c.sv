@@ -51,6 +51,7 @@ module colusa_c2c #(
     logic                      cfg_enable;
     logic                      cfg_track;
     logic                      cfg_chain_head;
+    logic                      cfg_chain_head_next;
     logic [10:0]               cfg_pitch;
     logic [3:0]                cfg_gain;
     logic                      coef_write;
@@ -107,6 +108,8 @@ module colusa_c2c #(
     logic                      step_negative;
     logic [6:0]                step_magnitude;
 
+    logic                      lane_window;
+    logic                      lane_window_next;
     logic                      beat_valid;
     logic                      beat_first;
     logic                      beat_last;
@@ -160,6 +163,7 @@ module colusa_c2c #(
         .cfg_enable      (cfg_enable),
         .cfg_track       (cfg_track),
         .cfg_chain_head  (cfg_chain_head),
+        .cfg_chain_head_next (cfg_chain_head_next),
         .cfg_pitch       (cfg_pitch),
         .cfg_gain        (cfg_gain),
         .coef_write      (coef_write),
@@ -242,6 +246,8 @@ module colusa_c2c #(
         .gain                     (gain),
         .limit_active             (limit_active),
         .limit_row                (limit_row),
+        .lane_window              (lane_window),
+        .lane_window_next         (lane_window_next),
         .beat_valid               (beat_valid),
         .beat_first               (beat_first),
         .beat_last                (beat_last),
@@ -258,6 +264,7 @@ module colusa_c2c #(
         .scan_en        (scan_en),
         .test_mode      (test_mode),
         .slot           (slot),
+        .lane_window_next (lane_window_next),
         .read_forward   (read_forward),
         .read_back      (read_back),
         .read_center    (read_center),
@@ -314,6 +321,7 @@ module colusa_c2c #(
             .core_rst_n               (core_rst_n),
             .scan_en                  (scan_en),
             .select_load              (rows_load),
+            .lane_window              (lane_window),
             .forward_rotation         (forward_base[1:0]),
             .back_rotation            (back_base[1:0]),
             .center_bank              (center_row[1:0]),
@@ -335,6 +343,7 @@ module colusa_c2c #(
         .clk               (clk),
         .core_rst_n        (core_rst_n),
         .scan_en           (scan_en),
+        .lane_window       (lane_window),
         .beat_valid        (beat_valid),
         .beat_last         (beat_last),
         .forward           (forward_result),
@@ -376,6 +385,7 @@ module colusa_c2c #(
         .scan_en          (scan_en),
         .cfg_enable       (cfg_enable),
         .cfg_chain_head   (cfg_chain_head),
+        .cfg_chain_head_next (cfg_chain_head_next),
         .west_row_sync    (west_row_sync),
         .west_count_valid (west_count_valid),
         .west_count_tag   (west_count_tag),
