@@ -3,15 +3,17 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
-# Release 4.0 is built in the compact outline at the 133 MHz grade and signed off under
-# signoff/colusa_c2c_compact.toml. The grade's configuration (signoff/colusa_c2c_133.toml) and
-# the specification's (signoff/colusa_c2c.toml) read the same layout.
+# Release 5.0 is built in the compact outline at the 133 MHz grade and signed off under
+# signoff/colusa_c2c_low_power.toml, which adds the workload power goal. The compact outline's
+# configuration, the grade's (signoff/colusa_c2c_133.toml) and the specification's
+# (signoff/colusa_c2c.toml) read the same layout.
 GRADE := 133
 OUTLINE := compact
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(OUTLINE).toml
+RELEASE_CONFIG := low_power
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(RELEASE_CONFIG).toml
 FUNC_SDC := constraints/func_$(GRADE).sdc
 SHIFT_SDC := constraints/shift_$(GRADE).sdc
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_$(OUTLINE)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_$(RELEASE_CONFIG)
 FUNCTION_OUT ?= build/signoff/function
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -350,11 +352,17 @@ signoff-run:
 	    $(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# The 133 MHz grade's configuration and the specification's at 117.5 MHz, on the same layout.
-# Their die-area goal is looser than the compact outline's and each other bar equal or
-# looser, so they run only where the compact configuration is missed.
+# The compact outline's configuration, the 133 MHz grade's and the specification's at
+# 117.5 MHz, on the same layout. Each of their bars is equal to or looser than the release
+# configuration's, so they run only where that configuration is missed.
+COMPACT_SIGNOFF_OUT = build/signoff/$(DESIGN)_$(OUTLINE)
 GRADE_SIGNOFF_OUT = build/signoff/$(DESIGN)_$(GRADE)
 SPEC_SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff-compact: handoff power-sources
+	signoff run signoff/$(DESIGN)_$(OUTLINE).toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_compact.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/signoff_compact.log; exit $$status
+
 
 signoff-133: handoff power-sources
 	signoff run signoff/$(DESIGN)_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_133.log 2>&1; \
@@ -364,4 +372,4 @@ signoff-117: handoff power-sources
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SPEC_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_117.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff_117.log; exit $$status
 
-.PHONY: signoff signoff-run signoff-133 signoff-117
+.PHONY: signoff signoff-run signoff-compact signoff-133 signoff-117

@@ -387,9 +387,9 @@ foreach clock {clk hclk} {
     }
 }
 
-if {[dict get $before setup_wns_ns_slow] < 0} {
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup
-    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,buffer,clone,split
+if {[sta::worst_slack -scene slow -max] < $eco_setup_floor} {
+    repair_timing -setup -setup_margin $eco_setup_floor -sequence sizeup
+    repair_timing -setup -setup_margin $eco_setup_floor -sequence sizeup,buffer,clone,split
 }
 
 # Hold is repaired only at ends under the floor, to the floor, and after the setup repair

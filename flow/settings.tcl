@@ -159,6 +159,10 @@ set eco_hold_floor 0.08
 # channel with a 0.47 ns slew, and the read path closed at +0.76 ns at sign-off; at 0.9 ns
 # they are sized up and the read path gains about 0.27 ns.
 set setup_margin 0.9
+# Sign-off read a lane-to-correlator path 0.29 ns slower than the flow's extraction did,
+# through a one-drive cell that left a 0.87 ns slew at the register. The ECO stage repairs
+# setup on every path under this floor on the routed wires.
+set eco_setup_floor 0.3
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
