@@ -294,6 +294,22 @@ wait-states:
 
 .PHONY: wait-states
 
+# the RTL in lockstep with release 4.0's RTL from its commit, every output port compared at each
+# edge of clk and hclk in every run of the testbench and of the stimulus bench in tests/lockstep.
+# lockstep-fault passes only when the comparison fails on a faulty copy from tests/lockstep/faults.
+LOCKSTEP_REFERENCE = f7a8a90
+LOCKSTEP_FAULT ?= west_port_head_clear
+LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS)
+
+lockstep:
+	$(call RUN_CHECK,lockstep,$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/rtl scripts/lockstep)
+
+lockstep-fault:
+	$(call RUN_CHECK,lockstep_$(LOCKSTEP_FAULT),$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/$(LOCKSTEP_FAULT) \
+	    scripts/lockstep --fault tests/lockstep/faults/$(LOCKSTEP_FAULT).patch "stimulus seed=1")
+
+.PHONY: lockstep lockstep-fault
+
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $(BUILD)/6_final.def signoff/power_sources.toml
