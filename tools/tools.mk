@@ -13,5 +13,6 @@ ACTIVITY_SIMULATION = tools/activity_sim.sh
 # benches of the SRAM models, and testbench runs with the kit's SRAM model
 SRAM_COMPARE_SIMULATION = tools/sram_compare.sh
 
-# testbenches of the RTL beside the locked one, with the bench's SRAM model
+# testbenches of the RTL beside the locked one, and the lockstep runs of the RTL with release
+# 4.0's, with the bench's SRAM model
 RTL_SIMULATION = tools/rtl_sim.sh
