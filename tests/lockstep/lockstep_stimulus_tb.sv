@@ -148,9 +148,8 @@ module lockstep_stimulus_tb;
     end
   end
 
-  // AHB-Lite master, one transfer at a time
-  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
-    @(negedge hclk);
+  // AHB-Lite master, one transfer at a time, its address phase driven at once
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -172,24 +171,27 @@ module lockstep_stimulus_tb;
       error_responses++;
   endtask
 
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    @(negedge hclk);
+    ahb_transfer(write, address, data, read_data);
+  endtask
+
   task automatic ahb_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] ignored;
     ahb_access(1'b1, address, data, ignored);
   endtask
 
-  task automatic ahb_read(logic [11:0] address);
+  task automatic write_control(logic [31:0] value, bit at_once = 1'b0);
     logic [31:0] ignored;
-    ahb_access(1'b0, address, 32'h0, ignored);
-  endtask
-
-  task automatic write_control(logic [31:0] value);
     if (control[2] && !value[2])
       head_clears++;
     if (!control[2] && value[2])
       head_sets++;
     control = value;
     ctrl_writes++;
-    ahb_write(ADDR_CTRL, value);
+    if (!at_once)
+      @(negedge hclk);
+    ahb_transfer(1'b1, ADDR_CTRL, value, ignored);
   endtask
 
   function automatic logic [31:0] tracking();
@@ -286,9 +288,10 @@ module lockstep_stimulus_tb;
     wait_sender_idle();
   endtask
 
-  // core reset alone in mid-traffic, with an access in the first hclk cycle after it, and the
-  // block then enabled as a chain member
+  // core reset alone in mid-traffic, with a read whose address phase is taken at the first
+  // hclk edge after it, and the block then enabled as a chain member
   task automatic swath_core_reset();
+    logic [31:0] ignored;
     start_swath();
     repeat ($urandom_range(2000, 9000))
       @(negedge clk);
@@ -297,17 +300,19 @@ module lockstep_stimulus_tb;
     core_resets_run++;
     repeat ($urandom_range(3, 20))
       @(negedge clk);
+    @(negedge hclk);
     #(1.3);
     rst_n = 1'b1;
     control = 32'h0;
-    ahb_read(ADDR_CTRL);
+    ahb_transfer(1'b0, ADDR_CTRL, 32'h0, ignored);
     repeat (8)
       @(negedge hclk);
     write_control(CTRL_ENABLE | tracking());
     wait_sender_idle();
   endtask
 
-  // fabric reset alone in mid-traffic, with an access in the first hclk cycle after it
+  // fabric reset alone in mid-traffic, with a CTRL write whose address phase is taken at the
+  // first hclk edge after it
   task automatic swath_fabric_reset();
     start_swath();
     repeat ($urandom_range(2000, 9000))
@@ -319,7 +324,7 @@ module lockstep_stimulus_tb;
     repeat ($urandom_range(2, 6))
       @(negedge hclk);
     ahb_hresetn = 1'b1;
-    write_control(control ^ CTRL_HEAD);
+    write_control(control ^ CTRL_HEAD, 1'b1);
     wait_sender_idle();
   endtask
 
