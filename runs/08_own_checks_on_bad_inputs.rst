@@ -65,3 +65,6 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/congestion_picture.py``
      - a table path that does not exist
      - FAIL, ``no file``
+   * - ``scripts/lockstep`` and ``scripts/lockstep_sources.py`` (``make lockstep``)
+     - a commit that does not exist, a fault patch that does not apply, a simulator that writes nothing, stand-ins with no compared cycle and with BENCH FAIL, a one-second time-out, and a faulty RTL copy whose west port registers miss the edge at which chain head clears (run record *Lockstep comparison with release 4.0*)
+     - FAIL ``none`` on each bad input, and a difference at ``east_row_sync`` on the faulty copy (``make lockstep-fault``)

@@ -420,6 +420,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 665,426 placed
+   * - `lockstep comparison with release 4.0 <42_lockstep_harness.rst>`_
+     - 5379c68
+     - RTL simulation: the RTL beside f7a8a90's at every output port and both edges of both clocks, on the testbench's 12 runs and two runs of a stimulus bench that changes chain head under moving west inputs; 1,279,471 ``clk`` cycles equal, and the faulty copy with the west port registers gated by chain head found one cycle after the first clear, which the testbench's runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
