@@ -23,9 +23,9 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function sram-model-compare workload-kit-sram wait-states ci-flow
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
-	@echo "9 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram wait-states lockstep ci-flow
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the RTL in lockstep with release 4.0's, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
+	@echo "10 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -295,6 +295,22 @@ wait-states:
 	    RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) sim/wait_states $(WAIT_STATES_PERIOD) $(WAIT_STATES_FAULT))
 
 .PHONY: wait-states
+
+# the RTL in lockstep with release 4.0's RTL from its commit, every output port compared at each
+# edge of clk and hclk in every run of the testbench and of the stimulus bench in tests/lockstep.
+# lockstep-fault passes only when the comparison fails on a faulty copy from tests/lockstep/faults.
+LOCKSTEP_REFERENCE = f7a8a90
+LOCKSTEP_FAULT ?= west_port_head_clear
+LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS)
+
+lockstep:
+	$(call RUN_CHECK,lockstep,$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/rtl scripts/lockstep)
+
+lockstep-fault:
+	$(call RUN_CHECK,lockstep_$(LOCKSTEP_FAULT),$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/$(LOCKSTEP_FAULT) \
+	    scripts/lockstep --fault tests/lockstep/faults/$(LOCKSTEP_FAULT).patch "stimulus seed=1")
+
+.PHONY: lockstep lockstep-fault
 
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
