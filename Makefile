@@ -23,9 +23,11 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-ci: model-tests function sram-model-compare workload-kit-sram wait-states lockstep ci-flow
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the RTL in lockstep with release 4.0's, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
-	@echo "10 passed, 0 failed"
+# The lockstep comparison with release 4.0's RTL reads that release from the history, which a
+# shallow checkout lacks, so it runs in make signoff and not here.
+ci: model-tests function sram-model-compare workload-kit-sram wait-states ci-flow
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
+	@echo "9 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
