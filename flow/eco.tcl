@@ -82,9 +82,12 @@ proc clock_tolerance {clock} {
 }
 
 # SRAM clock branches on the routed wires
-# Each macro's clock should arrive read_clock_lead before the latest register of its clock,
-# within sram_trim_tolerance, so that the root trim can still put the whole spread inside
-# the window with the end margins.
+# Each macro's clock should arrive read_clock_lead before the latest of its own capture
+# registers, within sram_trim_tolerance. The gated branches of the lanes and of the write
+# data can land later than the capture registers, so an aim taken from the latest register
+# of the block would move the macros later and take the difference off the read path. The
+# aim stays inside the window's end margin, so that the root trim can still put the whole
+# spread inside it.
 proc sram_chain {sram} {
     set stages {}
     set net [[$sram findITerm A_CLK] getNet]
@@ -100,31 +103,41 @@ proc sram_chain {sram} {
     return $stages
 }
 
+# each macro's clock arrival and the latest arrival of its capture registers
 proc sram_arrivals {} {
-    global block sram_master
     set arrivals {}
-    set latest 0.0
+    set captures {}
     dict for {pin edges} [clock_arrivals clk slow] {
         set time [expr {[tcl::mathop::+ {*}$edges] / 2.0}]
-        if {[string match */A_CLK $pin] || [string match */A_BIST_CLK $pin]} {
-            if {[string match */A_CLK $pin]} { dict set arrivals [file dirname $pin] $time }
-        } else {
-            set latest [expr {max($latest, $time)}]
+        if {[string match */A_CLK $pin]} {
+            dict set arrivals [file dirname $pin] $time
+        } elseif {[regexp {^(.*)\.(?:forward|back|center)_(north|south)\[[0-9]+\][^/]*/CLK$} $pin -> bank side]} {
+            set sram $bank.u_$side.u_sram
+            if {![dict exists $captures $sram] || [dict get $captures $sram] < $time} { dict set captures $sram $time }
         }
     }
-    return [list $latest $arrivals]
+    return [list $arrivals $captures]
+}
+
+proc sram_aim {captures sram} {
+    global read_clock_lead insertion_window insertion_end_margin sram_trim_tolerance
+    set floor [expr {[lindex $insertion_window 0] + $insertion_end_margin + $sram_trim_tolerance}]
+    return [expr {max($floor, [dict get $captures $sram] - $read_clock_lead)}]
 }
 
 proc sram_gap {sram} {
-    global read_clock_lead
-    lassign [sram_arrivals] latest arrivals
-    return [expr {$latest - $read_clock_lead - [dict get $arrivals $sram]}]
+    lassign [sram_arrivals] arrivals captures
+    return [expr {[sram_aim $captures $sram] - [dict get $arrivals $sram]}]
 }
 
 set sram_gaps {}
-lassign [sram_arrivals] latest arrivals
+lassign [sram_arrivals] arrivals captures
+if {[dict size $arrivals] != 8 || [dict size $captures] != 8} {
+    error "eco: found [dict size $arrivals] SRAM clock pins and capture registers of [dict size $captures] macros, not 8"
+}
 dict for {sram arrival} $arrivals {
-    dict set sram_gaps $sram [expr {$latest - $read_clock_lead - $arrival}]
+    dict set sram_gaps $sram [expr {[sram_aim $captures $sram] - $arrival}]
+    lappend report [format "sram_capture_latest_ns %s %.3f" $sram [dict get $captures $sram]]
 }
 set needs_sram_trim 0
 dict for {sram gap} $sram_gaps {
@@ -452,7 +465,7 @@ lappend report "cells_added $added" "cells_resized $resized" "cells_removed $rem
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
 foreach trim $sram_trims { lappend report "sram_trim $trim" }
 foreach trim $trims { lappend report "root_trim $trim" }
-dict for {sram arrival} [lindex [sram_arrivals] 1] {
+dict for {sram arrival} [lindex [sram_arrivals] 0] {
     lappend report [format "sram_clock_gap_after_ns %s %.3f" $sram [sram_gap $sram]]
 }
 dict for {name value} $after { lappend report "${name}_after $value" }

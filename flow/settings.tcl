@@ -143,8 +143,8 @@ set root_driver sg13g2_buf_8
 set read_clock_lead_placed 0.30
 set sram_clock_driver sg13g2_buf_8
 # On the routed wires the ECO stage sets each macro's clock read_clock_lead before the
-# latest register, less at most sram_trim_tolerance, which leaves the root trim 25 to 35 ps
-# of room on either side inside the 0.40 ns between the window's end margins.
+# latest of its own capture registers, less at most sram_trim_tolerance, and no earlier than
+# the window's end margin.
 set read_clock_lead 0.33
 set sram_trim_tolerance 0.01
 set sram_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
