@@ -328,6 +328,19 @@ mbist-power: $(BUILD)/6_final.def
 
 .PHONY: mbist-power
 
+# idle power, with no limit: the power check over a window of the workload run after its drain
+# (enabled, waiting for a swath) and of the memory test run before its start (CTRL.enable 0)
+IDLE_POWER_CASES = idle_enabled idle_disabled
+
+power-idle: $(BUILD)/6_final.def
+	@status=0; for case in $(IDLE_POWER_CASES); do \
+	    signoff run signoff/$(DESIGN)_$$case.toml --only power -j $(THREADS) --out build/signoff/$$case \
+	        > $(LOGS)/power_$$case.log 2>&1 || status=1; \
+	    tail -3 $(LOGS)/power_$$case.log; \
+	done; exit $$status
+
+.PHONY: power-idle
+
 # pin map for abutment, and the whole hand-off set
 $(BUILD)/pin_map.sha256: $(BUILD)/6_final.def scripts/pin_map.py FORCE
 	@$(STAMP)
