@@ -68,3 +68,6 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/lockstep`` and ``scripts/lockstep_sources.py`` (``make lockstep``)
      - a commit that does not exist, a fault patch that does not apply, a simulator that writes nothing, stand-ins with no compared cycle and with BENCH FAIL, a one-second time-out, and a faulty RTL copy whose west port registers miss the edge at which chain head clears (run record *Lockstep comparison with release 4.0*)
      - FAIL ``none`` on each bad input, and a difference at ``east_row_sync`` on the faulty copy (``make lockstep-fault``)
+   * - ``scripts/power_breakdown.py``
+     - an instance table cut in the middle of a line and one cut after whole lines, no activity file, an activity line without its duty, another run's ``report.json``, an SRAM Liberty that does not exist (run record *Power breakdown of release 4.0*)
+     - FAIL with the reason and exit 1 on each

@@ -430,6 +430,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `power breakdown of release 4.0 <43_power_breakdown.rst>`_
+     - 5379c68
+     - sign-off's power check on release 4.0's final layout, 35.62 mW on the workload, broken down by unit, cell class and SRAM pin, and over idle windows of the workload and memory test runs, 27.07 mW enabled and 15.13 mW with CTRL.enable 0; the levers of release 5.0 sized from it, and the breakdown script failing on bad inputs
+     -
+     -
+     -
+     -
+     -
+     - 3386.88 × 846.72
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
