@@ -10,7 +10,7 @@ proc time_routed {spef} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    read_corner_spefs $spef
     return [dict create \
         setup_violations [sta::endpoint_violation_count max] \
         hold_violations [sta::endpoint_violation_count min] \
@@ -86,8 +86,8 @@ proc clock_tolerance {clock} {
 # registers, within sram_trim_tolerance. The gated branches of the lanes and of the write
 # data can land later than the capture registers, so an aim taken from the latest register
 # of the block would move the macros later and take the difference off the read path. The
-# aim stays inside the window's end margin, so that the root trim can still put the whole
-# spread inside it.
+# aim is kept within the window less its two end margins of the latest register, so that
+# the root trim can still put the whole spread inside the window.
 proc sram_chain {sram} {
     set stages {}
     set net [[$sram findITerm A_CLK] getNet]
@@ -103,40 +103,46 @@ proc sram_chain {sram} {
     return $stages
 }
 
-# each macro's clock arrival and the latest arrival of its capture registers
+# each macro's clock arrival, the latest arrival of its capture registers and the latest
+# register of the block
 proc sram_arrivals {} {
     set arrivals {}
     set captures {}
+    set latest 0.0
     dict for {pin edges} [clock_arrivals clk slow] {
         set time [expr {[tcl::mathop::+ {*}$edges] / 2.0}]
         if {[string match */A_CLK $pin]} {
             dict set arrivals [file dirname $pin] $time
-        } elseif {[regexp {^(.*)\.(?:forward|back|center)_(north|south)\[[0-9]+\][^/]*/CLK$} $pin -> bank side]} {
+            continue
+        }
+        if {![string match */A_BIST_CLK $pin]} { set latest [expr {max($latest, $time)}] }
+        if {[regexp {^(.*)\.(?:forward|back|center)_(north|south)\[[0-9]+\][^/]*/CLK$} $pin -> bank side]} {
             set sram $bank.u_$side.u_sram
             if {![dict exists $captures $sram] || [dict get $captures $sram] < $time} { dict set captures $sram $time }
         }
     }
-    return [list $arrivals $captures]
+    return [list $arrivals $captures $latest]
 }
 
-proc sram_aim {captures sram} {
-    global read_clock_lead insertion_window insertion_end_margin sram_trim_tolerance
-    set floor [expr {[lindex $insertion_window 0] + $insertion_end_margin + $sram_trim_tolerance}]
+proc sram_aim {captures latest sram} {
+    global read_clock_lead insertion_window insertion_end_margin sram_floor_margin
+    lassign $insertion_window earliest last
+    set floor [expr {$latest - ($last - $earliest - 2 * $insertion_end_margin) + $sram_floor_margin}]
     return [expr {max($floor, [dict get $captures $sram] - $read_clock_lead)}]
 }
 
 proc sram_gap {sram} {
-    lassign [sram_arrivals] arrivals captures
-    return [expr {[sram_aim $captures $sram] - [dict get $arrivals $sram]}]
+    lassign [sram_arrivals] arrivals captures latest
+    return [expr {[sram_aim $captures $latest $sram] - [dict get $arrivals $sram]}]
 }
 
 set sram_gaps {}
-lassign [sram_arrivals] arrivals captures
+lassign [sram_arrivals] arrivals captures latest
 if {[dict size $arrivals] != 8 || [dict size $captures] != 8} {
     error "eco: found [dict size $arrivals] SRAM clock pins and capture registers of [dict size $captures] macros, not 8"
 }
 dict for {sram arrival} $arrivals {
-    dict set sram_gaps $sram [expr {[sram_aim $captures $sram] - $arrival}]
+    dict set sram_gaps $sram [expr {[sram_aim $captures $latest $sram] - $arrival}]
     lappend report [format "sram_capture_latest_ns %s %.3f" $sram [dict get $captures $sram]]
 }
 set needs_sram_trim 0

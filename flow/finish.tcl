@@ -22,7 +22,7 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_corner_spefs $build/6_final.spef
 record_timing $reports/final_timing.txt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/final_setup.txt

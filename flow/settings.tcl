@@ -126,10 +126,11 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_max_skew 0.25
 set insertion_window {2.0 2.7}
-# The root chain is first sized on placement estimates, and the routed arrivals came out
-# 0.1 to 0.2 ns earlier (most at the SRAM clock pins), so the chain aims above the window's
-# middle. The ECO stage then trims it at the port on the routed wires.
-set insertion_target 2.45
+# The root chain is first sized on placement estimates. The routed arrivals with the slow
+# corner's wire capacitance came out about 0.1 ns later, and the trim can add stages but
+# remove only those of the chain, so the chain aims below the window's middle. The ECO stage
+# then trims it at the port on the routed wires.
+set insertion_target 2.25
 set trim_tolerance 0.03
 # Each end of the routed spread must also keep this much inside the window, as the own
 # insertion check requires, so a wide spread tightens the tolerance of the trim.
@@ -147,6 +148,9 @@ set sram_clock_driver sg13g2_buf_8
 # the window's end margin.
 set read_clock_lead 0.33
 set sram_trim_tolerance 0.01
+# The aim also stays this much later than the latest register less the window's room, so
+# that the macros' trims and the root trim's tolerance keep the spread inside the margins.
+set sram_floor_margin 0.03
 set sram_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
@@ -159,10 +163,8 @@ set eco_hold_floor 0.08
 # channel with a 0.47 ns slew, and the read path closed at +0.76 ns at sign-off; at 0.9 ns
 # they are sized up and the read path gains about 0.27 ns.
 set setup_margin 0.9
-# Sign-off read a lane-to-correlator path 0.29 ns slower than the flow's extraction did,
-# through a one-drive cell that left a 0.87 ns slew at the register. The ECO stage repairs
-# setup on every path under this floor on the routed wires.
-set eco_setup_floor 0.3
+# The ECO stage repairs setup on every path under this floor on the routed wires.
+set eco_setup_floor 0.1
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -198,6 +200,35 @@ proc open_corners {database} {
     read_sdc $sdc_file
     source $platform/setRC.tcl
     set_dont_use $dont_use
+}
+
+# routed parasitics at the corners
+# The slow corner is timed with 12% more wire capacitance than the extraction gives and the
+# fast corner with 12% less, the spread of the max and min RC corners at sign-off. With the
+# nominal extraction at both, a wire-bound path from a lane to the correlator read 0.26 ns
+# better in the flow than at sign-off.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_spefs {spef} {
+    global corner_capacitance
+    dict for {corner factor} $corner_capacitance {
+        set copy [file rootname $spef]_$corner.spef
+        set source [open $spef r]
+        set target [open $copy w]
+        set unit_seen 0
+        while {!$unit_seen && [gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> scale unit]} {
+                set line "*C_UNIT [expr {$scale * $factor}] $unit"
+                set unit_seen 1
+            }
+            puts $target $line
+        }
+        if {!$unit_seen} { error "read_corner_spefs: no *C_UNIT line in $spef" }
+        fcopy $source $target
+        close $source
+        close $target
+        read_spef -corner $corner $copy
+    }
 }
 
 # clock arrival at each sink of a clock, register and macro pins alike, early and late
