@@ -2,7 +2,9 @@
 SYNTHESIZE = gatesyn --run-record $(BUILD)/logs/1_synth.run.json tools/synth.tcl
 
 # layout; a stage script runs to its end or stops the tool with an error
-LAYOUT = laypnr -exit
+# The stages call the steps and options of laypnr's own that LAYOUT_STEPS holds.
+LAYOUT_STEPS = tools/layout_steps.tcl
+LAYOUT = LAYOUT_STEPS=$(LAYOUT_STEPS) laypnr -exit
 
 # equivalence of a netlist with the rtl
 EQUIVALENCE = tools/equivalence.sh
