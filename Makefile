@@ -42,7 +42,7 @@ STAMP = mkdir -p $(@D) $(REPORTS) $(LOGS) && sha256sum $(filter-out FORCE,$^) > 
     { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 FLOW_ENV = BUILD_DIR=$(BUILD) FLOW_SDC=$(FUNC_SDC) THREADS=$(THREADS)
-FLOW_COMMON = flow/settings.tcl $(FUNC_SDC)
+FLOW_COMMON = flow/settings.tcl $(FUNC_SDC) $(LAYOUT_STEPS)
 
 # synthesis
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # trees from the north pins
-clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size {*}[clock_tree_options]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

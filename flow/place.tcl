@@ -62,7 +62,7 @@ set summary [open $reports/place_timing.txt w]
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 close $summary
-report_failing_paths -format tsv -slack_max 1.0 -max_count 200 -file $reports/place_failing.tsv
+report_path_causes $reports/place_failing.tsv
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -5,6 +5,8 @@ set sdc_file $::env(FLOW_SDC)
 # the flow times test_mode and scan_en free, where sign-off's functional mode holds them at 0
 set ::flow_test_inputs_free 1
 set threads $::env(THREADS)
+# steps and options of the layout tool's own, as procedures that the stages call by name
+if {[info exists ::env(LAYOUT_STEPS)]} { source $::env(LAYOUT_STEPS) }
 
 # kit views, as sign-off reads them
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -238,15 +240,6 @@ proc repair_hold {margin} {
     set_dont_use $hold_barred
     repair_timing -hold -hold_margin $margin
     unset_dont_use $hold_barred
-}
-
-# the router's count of violations on the routed design
-proc route_violations {file} {
-    utl::teeStringBegin
-    detailed_route -check_only -output_drc $file
-    set text [utl::teeStringEnd]
-    if {![regexp {Number of violations = (\d+)} $text -> count]} { error "route_violations: no count in the router's check" }
-    return $count
 }
 
 # worst and total slack at both corners
