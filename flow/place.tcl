@@ -39,6 +39,50 @@ dict for {name members} $strips {
     foreach inst $members { $group addInst $inst }
 }
 
+# cascade port registers, with the repeaters from their pins, in a strip along their own edge
+set cascade [dict create west {} east {}]
+set low inf
+set high -inf
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(west|east)_} [$bterm getName] -> edge]} continue
+    lassign [port_registers $bterm] registers repeaters
+    if {[llength $registers] != 1 || ![string match u_cascade.* [[lindex $registers 0] getName]]} {
+        error "place: [$bterm getName] has [llength $registers] registers, not one in u_cascade"
+    }
+    dict lappend cascade $edge {*}$registers {*}$repeaters
+    set box [$bterm getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+}
+set core [$block getCoreArea]
+set width [expr {round($cascade_strip * $dbu)}]
+set low [expr {$low - $width}]
+set high [expr {$high + $width}]
+set halo [expr {round($sram_halo * $dbu)}]
+dict for {edge members} $cascade {
+    if {$edge eq "west"} {
+        set left [$core xMin]
+        set right [expr {$left + $width}]
+    } else {
+        set right [$core xMax]
+        set left [expr {$right - $width}]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set box [$inst getBBox]
+        if {$left < [$box xMax] + $halo && $right > [$box xMin] - $halo
+                && $low < [$box yMax] + $halo && $high > [$box yMin] - $halo} {
+            error "place: the $edge cascade strip reaches into the halo of [$inst getName]"
+        }
+    }
+    set region [odb::dbRegion_create $block cascade_$edge]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left $low $right $high
+    set group [odb::dbGroup_create $region cascade_$edge]
+    foreach inst $members { $group addInst $inst }
+    puts "place: [llength $members] cascade cells in the $edge strip"
+}
+
 # The placer judges routes with the shares that the global router holds back, so that it
 # makes room where the router will be short; without them it saw the band's busiest gcells
 # below capacity, and global routing left 18 gcell edges over the adjusted capacity.

@@ -100,6 +100,13 @@ set place_density 0.62
 # macro's pin edge, outside its halo. In the compact outline the placer drew them towards the
 # crossbar, up to 454 um from their pins, and repair put inverter pairs on the read path.
 set capture_strip 80.0
+# The cascade port registers are held in a strip this wide along their own edge, over the
+# rows of the cascade pins and as far again above and below them, so that each stays within
+# cascade_reach of its pin. Release 4.0's placer set the east output registers beside the
+# west inputs, and the port path crossed the band. The placer draws the registers to the
+# strip's inner side, and at 80 um some came 122 um from their pins.
+set cascade_strip 50.0
+set cascade_reach 100.0
 set tie_separation 1.0
 
 # spare cells
@@ -196,6 +203,47 @@ proc open_corners {database} {
     read_sdc $sdc_file
     source $platform/setRC.tcl
     set_dont_use $dont_use
+}
+
+# The register behind a port, found from the port's net: forward from an input through
+# repeaters to the registers that it feeds, back from an output to the register that drives
+# it. Returns the registers and the repeaters on the way, which count as buffers, inverters
+# and delay cells alike (one signal input, one output, no state).
+proc repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set directions {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { lappend directions [$mterm getIoType] }
+    }
+    expr {[lsort $directions] eq {INPUT OUTPUT}}
+}
+proc port_registers {bterm} {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set toward [expr {$forward ? "INPUT" : "OUTPUT"}]
+    set away [expr {$forward ? "OUTPUT" : "INPUT"}]
+    set registers {}
+    set repeaters {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne $toward} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            } elseif {[repeater $inst] && $inst ni $repeaters} {
+                lappend repeaters $inst
+                foreach other [$inst getITerms] {
+                    if {[[$other getMTerm] getIoType] eq $away && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    list [lsort -unique $registers] $repeaters
 }
 
 # clock arrival at each sink of a clock, register and macro pins alike, early and late
