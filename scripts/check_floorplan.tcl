@@ -176,6 +176,28 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$partners == 19}] "$partners cascade pins match their west partners"
 
+# cascade port registers beside their pins, by wire length along x and y
+set registered 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(west|east)_} $name]} continue
+    set registers [lindex [port_registers $bterm] 0]
+    set shape [pin_shape $name]
+    if {[llength $registers] != 1 || ![llength $shape]} {
+        check 0 "$name has a pin and one register, not [llength $registers]"
+        continue
+    }
+    set register [lindex $registers 0]
+    set box [$register getBBox]
+    lassign $shape layer left bottom right top
+    set distance [expr {abs([um [expr {[$box xMin] + [$box xMax]}]] - $left - $right) / 2
+        + abs([um [expr {[$box yMin] + [$box yMax]}]] - $bottom - $top) / 2}]
+    check [expr {$distance <= $cascade_reach}] \
+        [format "%s is %.1f um from its register %s, at most %.0f um" $name $distance [$register getName] $cascade_reach]
+    incr registered
+}
+check [expr {$registered == 38}] "$registered cascade pins with their registers found"
+
 # routing and grid layers
 lassign [split $signal_layers -] lowest highest
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
