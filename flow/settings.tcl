@@ -5,6 +5,8 @@ set sdc_file $::env(FLOW_SDC)
 # the flow times test_mode and scan_en free, where sign-off's functional mode holds them at 0
 set ::flow_test_inputs_free 1
 set threads $::env(THREADS)
+# steps and options of the layout tool's own, as procedures that the stages call by name
+if {[info exists ::env(LAYOUT_STEPS)]} { source $::env(LAYOUT_STEPS) }
 
 # kit views, as sign-off reads them
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -98,6 +100,13 @@ set place_density 0.62
 # macro's pin edge, outside its halo. In the compact outline the placer drew them towards the
 # crossbar, up to 454 um from their pins, and repair put inverter pairs on the read path.
 set capture_strip 80.0
+# The cascade port registers are held in a strip this wide along their own edge, over the
+# rows of the cascade pins and as far again above and below them, so that each stays within
+# cascade_reach of its pin. Release 4.0's placer set the east output registers beside the
+# west inputs, and the port path crossed the band. The placer draws the registers to the
+# strip's inner side, and at 80 um some came 122 um from their pins.
+set cascade_strip 50.0
+set cascade_reach 100.0
 set tie_separation 1.0
 
 # spare cells
@@ -231,6 +240,47 @@ proc read_corner_spefs {spef} {
     }
 }
 
+# The register behind a port, found from the port's net: forward from an input through
+# repeaters to the registers that it feeds, back from an output to the register that drives
+# it. Returns the registers and the repeaters on the way, which count as buffers, inverters
+# and delay cells alike (one signal input, one output, no state).
+proc repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set directions {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { lappend directions [$mterm getIoType] }
+    }
+    expr {[lsort $directions] eq {INPUT OUTPUT}}
+}
+proc port_registers {bterm} {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set toward [expr {$forward ? "INPUT" : "OUTPUT"}]
+    set away [expr {$forward ? "OUTPUT" : "INPUT"}]
+    set registers {}
+    set repeaters {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne $toward} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            } elseif {[repeater $inst] && $inst ni $repeaters} {
+                lappend repeaters $inst
+                foreach other [$inst getITerms] {
+                    if {[[$other getMTerm] getIoType] eq $away && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+                        lappend nets [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    list [lsort -unique $registers] $repeaters
+}
+
 # clock arrival at each sink of a clock, register and macro pins alike, early and late
 proc clock_arrivals {clock corner} {
     set head "($clock ^) r "
@@ -273,15 +323,6 @@ proc repair_hold {margin} {
     set_dont_use $hold_barred
     repair_timing -hold -hold_margin $margin
     unset_dont_use $hold_barred
-}
-
-# the router's count of violations on the routed design
-proc route_violations {file} {
-    utl::teeStringBegin
-    detailed_route -check_only -output_drc $file
-    set text [utl::teeStringEnd]
-    if {![regexp {Number of violations = (\d+)} $text -> count]} { error "route_violations: no count in the router's check" }
-    return $count
 }
 
 # worst and total slack at both corners
