@@ -54,10 +54,6 @@ module c2c_bank #(
     logic [1:0]  select_slot;
     logic        north_address_clk;
     logic        south_address_clk;
-    logic        north_data_clk;
-    logic        south_data_clk;
-    logic [63:0] north_write_data;
-    logic [63:0] south_write_data;
 
     logic [63:0] north_data;
     logic [63:0] south_data;
@@ -149,20 +145,13 @@ module c2c_bank #(
         end
     end
 
-    // the address and write data registers load only for an access of this bank, so the
-    // macro pins stay still between accesses
+    // the address registers load only for an access of this bank, so the macro pins stay
+    // still between accesses
     c2c_clock_gate u_north_address_gate (.clk(clk), .enable(access), .scan_en(scan_en), .gated_clk(north_address_clk));
     c2c_clock_gate u_south_address_gate (.clk(clk), .enable(access), .scan_en(scan_en), .gated_clk(south_address_clk));
-    c2c_clock_gate u_north_data_gate (.clk(clk), .enable(write_here), .scan_en(scan_en), .gated_clk(north_data_clk));
-    c2c_clock_gate u_south_data_gate (.clk(clk), .enable(write_here), .scan_en(scan_en), .gated_clk(south_data_clk));
 
     always_ff @(posedge north_address_clk) north_address <= address;
     always_ff @(posedge south_address_clk) south_address <= address;
-
-    // The write buffer's head holds until the macro samples it, so a copy taken with the
-    // address equals what the macro saw when it read the head directly.
-    always_ff @(posedge north_data_clk) north_write_data <= write_data[63:0];
-    always_ff @(posedge south_data_clk) south_write_data <= write_data[127:64];
 
     c2c_sram u_north (
         .clk                (clk),
@@ -170,7 +159,7 @@ module c2c_bank #(
         .enable             (north_enable),
         .write_enable       (north_write),
         .address            (north_address),
-        .write_data         (north_write_data),
+        .write_data         (write_data[63:0]),
         .read_data          (north_data),
         .bist_enable        (north_bist_enable),
         .bist_memory_enable (north_bist_memory_enable),
@@ -187,7 +176,7 @@ module c2c_bank #(
         .enable             (south_enable),
         .write_enable       (south_write),
         .address            (south_address),
-        .write_data         (south_write_data),
+        .write_data         (write_data[127:64]),
         .read_data          (south_data),
         .bist_enable        (south_bist_enable),
         .bist_memory_enable (south_bist_memory_enable),

@@ -14,7 +14,7 @@ module c2c_pixel_input (
     output logic         write_request,
     output logic [1:0]   write_bank,
     output logic [8:0]   write_address,
-    output logic [127:0] write_data,
+    output logic [3:0][127:0] write_data,
     output logic         swath_start,
     output logic [7:0]   swath_start_row,
     output logic [7:0]   stored_end,
@@ -191,12 +191,28 @@ module c2c_pixel_input (
     end
 
     // bank writes in slot 3
-    // the head drives the macro inputs and must hold until they are sampled, two cycles
-    // after the request
     assign write_request = cfg_enable && slot == 2'd3 && count >= 3'd2;
     assign write_bank = write_row[1:0];
     assign write_address = {write_row[6:2], write_group};
-    assign write_data = {head_south, head_north};
+
+    // write data of each bank
+    // Each bank's copy of the head loads only with a write of that bank, so the other banks'
+    // data wires and macro inputs stay still. The head holds until the macro samples it, two
+    // cycles after the request, so the copy taken one cycle after the request is the same word.
+    for (genvar b = 0; b < 4; b++) begin : bank_data
+        logic copy_clk;
+
+        c2c_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (write_request && write_bank == 2'(b)),
+            .scan_en   (scan_en),
+            .gated_clk (copy_clk)
+        );
+
+        always_ff @(posedge copy_clk) begin
+            write_data[b] <= {head_south, head_north};
+        end
+    end
     assign stored_end = write_row;
 
     always_ff @(posedge clk or negedge core_rst_n) begin

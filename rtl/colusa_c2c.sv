@@ -88,7 +88,7 @@ module colusa_c2c #(
     logic                      write_request;
     logic [1:0]                write_bank;
     logic [8:0]                write_address;
-    logic [127:0]              write_data;
+    logic [3:0][127:0]         write_data;
     logic                      swath_start;
     logic [7:0]                swath_start_row;
     logic [7:0]                stored_end;
