@@ -65,3 +65,6 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/congestion_picture.py``
      - a table path that does not exist
      - FAIL, ``no file``
+   * - ``scripts/check_floorplan.tcl``, cascade port registers
+     - release 4.0's placed database with its spare cells, and its routed one (run record *Cascade port registers*)
+     - FAIL on all 38 registers, 197.9 to 3,009.3 µm from their pins against 100 µm, exit 1, and 38 misses up to 3,012.2 µm on the routed one

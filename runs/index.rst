@@ -420,6 +420,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 665,426 placed
+   * - `cascade port registers <43_cascade_regions.rst>`_
+     - 5379c68
+     - release 4.0's flow to the final layout (4 threads) with the cascade port registers in strips of 30 to 80 µm along their edges, the flow's own timing; every register within 87.1 µm of its pin at 50 µm, the floorplan check failing 38 times on release 4.0's placed database, CI's flow checks passing
+     - +0.174
+     - 0.000
+     - +0.087
+     - 0 (59 edges 66 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 545,372 after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
