@@ -1,9 +1,9 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets pin-compare port-access floorplan-routed path-report lockstep lockstep-fault
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report lockstep lockstep-fault
 
-.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets pin-compare port-access floorplan-routed path-report
+.PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report
 
 RUN_CHECK = @mkdir -p $(LOGS) $(REPORTS); $(2) > $(LOGS)/$(1).log 2>&1; status=$$?; tail -1 $(LOGS)/$(1).log; exit $$status
 
@@ -27,6 +27,16 @@ liberty-check: $(VIEW_FILES) $(BUILD)/6_final.def $(CORNER_SPEFS)
 # targets of the requirements that the sign-off run reports a figure for but does not judge
 budgets:
 	$(call RUN_CHECK,check_budgets,scripts/check_budgets.py $(SIGNOFF_OUT)/report.json)
+
+# The workload power goal with the SRAM macros' pins as the RTL drives them, in place of the
+# power check's weighting of their clock states, which takes the enables as independent
+# (run record "Trial of release 5.0"). The goal is read from the release's locked limits.
+SRAM_TYPICAL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+POWER_GOAL_MW = $(shell python3 -c 'import tomllib; print(next(goal["max"] for goal in tomllib.load(open("signoff/$(DESIGN)_$(RELEASE_CONFIG).limits.toml", "rb"))["goal"] if goal["figure"] == "power_mw"))')
+
+power-as-driven: $(BUILD)/6_final.v
+	$(call RUN_CHECK,power_as_driven,$(PYTHON) scripts/power_breakdown.py --sram-liberty $(SRAM_TYPICAL_LIBERTY) \
+	    --goal-mw $(POWER_GOAL_MW) --tsv $(REPORTS)/power_breakdown.tsv $(SIGNOFF_OUT) $(BUILD)/6_final.v)
 
 # the build's abstract and pin map against the released pin map, which the chip abuts
 # The compact outline has a map of its own; its names, edges, layers and order are those of

@@ -714,6 +714,8 @@ def main():
     parser.add_argument('--cell-liberty', default=kit, help='standard cell Liberty for pin directions and functions')
     parser.add_argument('--tsv', help='write every table here')
     parser.add_argument('--instances', help="write each instance's unit, class and power here")
+    parser.add_argument('--goal-mw', type=float,
+                        help='fail when the workload power with the SRAM pins as driven is above this figure')
     arguments = parser.parse_args()
 
     cells = cell_library(arguments.cell_liberty)
@@ -958,7 +960,21 @@ def main():
     output.append((f'SRAM macro idle at {frequency / 1e6:.2f} MHz, typical Liberty',
                    ('state', 'pJ a cycle', 'uW a macro', f'mW for {len(macros)}'), rows))
 
+    # The power check weighs each SRAM clock state by the product of the enables' duties, as
+    # if they were independent. The macros' pins as the RTL drives them are taken in its place.
+    total = sum(milliwatts(name) for name in instances)
+    as_driven = total - macro_total + coupled
+    rows = [('power check', total), ('SRAM macros in the power check', macro_total), ('SRAM macros as driven', coupled),
+            ('power with the SRAMs as driven', as_driven)]
+    output.append(('workload power with the SRAM pins as driven', ('figure', 'mW'), rows))
+
     print_tables(output)
+    if arguments.goal_mw is not None:
+        verdict = 'PASS' if as_driven <= arguments.goal_mw else 'FAIL'
+        print(f'{verdict} power_as_driven {as_driven:.3f} mW with the SRAM pins as driven, at most {arguments.goal_mw} mW '
+              f'(power check {total:.3f} mW, SRAM macros {macro_total:.3f} mW there and {coupled:.3f} mW as driven)')
+        if verdict == 'FAIL':
+            sys.exit(1)
     if arguments.tsv:
         write_tsv(arguments.tsv, output)
     if arguments.instances:
