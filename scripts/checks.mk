@@ -16,6 +16,7 @@ four-state-synth: $(BUILD)/1_synth.v
 scan-shift: $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt
 	$(call RUN_CHECK,scan_shift,SCAN_SHIFT_WORK=$(BUILD)/checks/scan_shift scripts/scan_shift $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt)
 
+# The slow corner is read with its wire capacitance, as the flow's routed timing reads it.
 clock-insertion: $(BUILD)/6_final.def $(BUILD)/6_final.spef
 	$(call RUN_CHECK,clock_insertion,BUILD_DIR=$(BUILD) $(LAYOUT) scripts/clock_insertion.tcl)
 
