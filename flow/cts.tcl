@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
     }
     foreach cell $chain { set_dont_touch [$cell getName] }
 }
+
 detailed_placement
 
 # constraints against the built tree
@@ -130,5 +131,22 @@ report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capa
     > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $reports/cts_hold.txt
+
+# tree buffers left without a load
+# One leaf buffer of the trial's tree drove nothing once the stage ended, and went on
+# toggling. Such buffers, and any that then drive only them, are taken out.
+set emptied 1
+while {$emptied} {
+    set emptied 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
+        puts "cts: [$inst getName] drives nothing, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set emptied 1
+    }
+}
 
 write_db $build/4_cts.odb
