@@ -379,32 +379,35 @@ dict for {sram gap} $sram_gaps {
 }
 
 # the root aim and tolerance once the SRAM branches are set
-foreach clock {clk hclk} {
-    dict set gaps $clock [expr {$trim_aim - [spread_middle $clock]}]
-    dict set tolerances $clock [clock_tolerance $clock]
+# Each clock's chain is trimmed until the middle of its spread lies within its tolerance of
+# the aim, one change at a time, each the best of those tried.
+proc trim_roots {} {
+    global trim_aim
+    set trims {}
+    foreach clock {clk hclk} {
+        set gap [expr {$trim_aim - [spread_middle $clock]}]
+        set tolerance [clock_tolerance $clock]
+        while {abs($gap) > $tolerance} {
+            set best ""
+            foreach change [root_changes $clock $gap] {
+                set undo [apply_root_change $clock $change]
+                set trial [expr {$trim_aim - [spread_middle $clock]}]
+                if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+                    set best [list $change $trial]
+                }
+                apply_root_change $clock $undo
+            }
+            if {$best eq ""} break
+            apply_root_change $clock [lindex $best 0]
+            set gap [lindex $best 1]
+            lappend trims "$clock [lindex $best 0]"
+            puts [format "eco: %s root %s, %.3f ns from the aim on estimates" $clock [lindex $best 0] $gap]
+        }
+    }
+    return $trims
 }
 
-set trims {}
-foreach clock {clk hclk} {
-    set gap [dict get $gaps $clock]
-    set tolerance [dict get $tolerances $clock]
-    while {abs($gap) > $tolerance} {
-        set best ""
-        foreach change [root_changes $clock $gap] {
-            set undo [apply_root_change $clock $change]
-            set trial [expr {$trim_aim - [spread_middle $clock]}]
-            if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
-                set best [list $change $trial]
-            }
-            apply_root_change $clock $undo
-        }
-        if {$best eq ""} break
-        apply_root_change $clock [lindex $best 0]
-        set gap [lindex $best 1]
-        lappend trims "$clock [lindex $best 0]"
-        puts [format "eco: %s root %s, %.3f ns from the aim on estimates" $clock [lindex $best 0] $gap]
-    }
-}
+set trims [trim_roots]
 
 if {[sta::worst_slack -scene slow -max] < $eco_setup_floor} {
     repair_timing -setup -setup_margin $eco_setup_floor -sequence sizeup
@@ -465,12 +468,56 @@ write_db $build/5_2_eco.odb
 
 # timing after the repair
 set after [time_routed $build/5_2_eco_after.spef]
+
+# second root trim on the routed wires
+# The resized root stages and the repair's new cells are routed only after the trim, and the
+# routed tree came out 0.03 to 0.04 ns later than the trim's estimate on two layouts. Where
+# that takes a clock's middle outside its tolerance, the chain is trimmed again on the new
+# extraction and its nets are routed again.
+set late_trims {}
+foreach clock {clk hclk} {
+    if {abs($trim_aim - [spread_middle $clock]) > [clock_tolerance $clock]} { set late_trims {pending} }
+}
+if {$late_trims ne ""} {
+    set nets_routed [net_signatures $block]
+    set masters_routed {}
+    foreach inst [$block getInsts] { dict set masters_routed [$inst getName] [[$inst getMaster] getName] }
+    global_route -start_incremental
+    set late_trims [trim_roots]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_routed $name] || [dict get $masters_routed $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    global_connect
+    dict for {name signature} [net_signatures $block] {
+        if {[dict exists $nets_routed $name] && [dict get $nets_routed $name] eq $signature} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer $top_signal_layer -verbose 1
+    set violations [route_violations $reports/eco_drc.rpt]
+    set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+    write_db $build/5_2_eco.odb
+    set after [time_routed $build/5_2_eco_after.spef]
+}
 set result "result repaired"
 if {[negative $after]} { set result "result incomplete, an endpoint still misses after the repair" }
 lappend report "cells_added $added" "cells_resized $resized" "cells_removed $removed" "cells_moved $moved" \
     "nets_rerouted $rerouted" "route_violations $violations" "antenna_violations $antennas"
 foreach trim $sram_trims { lappend report "sram_trim $trim" }
 foreach trim $trims { lappend report "root_trim $trim" }
+foreach trim $late_trims { lappend report "root_trim_routed $trim" }
 dict for {sram arrival} [lindex [sram_arrivals] 0] {
     lappend report [format "sram_clock_gap_after_ns %s %.3f" $sram [sram_gap $sram]]
 }
