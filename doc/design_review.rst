@@ -9,7 +9,7 @@ The next five cases come from the review of the plan's section on release 2.0, t
 
 The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
-The last five cases come from the review of the plan's section on release 4.0, the compact outline.
+The five cases before the last six come from the review of the plan's section on release 4.0, the compact outline, and the last six from the review of its section on release 5.0, power recovery.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -189,3 +189,27 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - The north and south rows have their own pitch settings.
      - the pin comparison with the derivative's released pin map (``make pin-compare``), which also holds names, edges, layers and order to release 3.0's map
+   * - Each bank's group select follows the free-running slot counter, so the 384 select outputs step through four stale quarters of the held capture registers in every cycle, in the fill, the line gaps, idle and the memory test, and drive about 0.9 mm of wire each towards the lanes. Gating the tap registers and isolating the multiplier inputs both act after these wires, and the plan's claim that idle leaves only the clock tree above the gates was false.
+     - serious
+     - Each bank's select index follows the slot only while the lanes load (``lane_window_next``) and holds otherwise. Operand isolation of the multipliers is not built: once the taps are gated and the select holds, the multiplier inputs move only inside rows. The idle section names the select.
+     - the breakdown before and after (the first-level muxes and the crossbars' mux trees 2.60 mW in release 4.0, 0.42 mW in release 5.0, run records "Power breakdown of release 4.0" and "Levers of release 5.0"); the lever's own step, 21.35 against 24.90 mW; ``make lockstep``; idle power before and after (``make power-idle``)
+   * - The workload runs the block as the chain head with random values on all 19 west inputs, and the free-running west port registers pass them through the count adder to the east count register. With the west registers by the west edge and the east registers by the east edge, 14 to 18 noisy nets would cross about 3.0 mm in every cycle, about 0.4 to 0.5 mW added to the figure that the goal judges.
+     - serious
+     - The west port registers are gated while the block is the chain head, with the enable taken from the value being written to chain head, so that they load again from the edge at which chain head clears and the ports behave as in release 4.0.
+     - ``make lockstep``, whose stimulus bench clears and sets chain head about 95 times a run under moving west inputs, and ``make lockstep-fault`` on a copy gated by chain head itself (run record "Lockstep comparison with release 4.0"); the cascade's power before and after (run record "Levers of release 5.0"); the floorplan check's distance of each cascade register to its pin (run record "Cascade port registers")
+   * - The plan set the SRAMs' 9.6 mW aside as access energy. The macro's typical Liberty charges 68.9 pJ a read and 80.0 pJ a write, about 2.07 µJ of the 2.41 µJ that the macros draw over the workload. The rest, about 1.3 mW, comes from A_REN high in every idle cycle (0.354 pJ an edge) and from A_DIN toggles (0.165 pJ each, enabled or not) of write data that reaches all four banks.
+     - serious
+     - A_REN is driven from the read enable. Each bank's A_DIN is held unless that bank is written, by a copy of the write buffer's head for each bank, and the hold at the macro is repaired with delay cells. The breakdown showed that sign-off's power check weighs the macro's clock states as if its enables were independent, so the goal is also judged with the pins as driven (``make power-as-driven``, listed in ``tb/pending``).
+     - the breakdown of the macros by pin before and after (10.49 and 8.64 mW as driven, run records "Power breakdown of release 4.0" and "Levers of release 5.0"); the testbench's memory test and workload runs, and ``make workload-kit-sram`` on the kit's SRAM model
+   * - The plan answered an RTL change with the equivalence check, which proves the netlist equal to the new RTL and cannot see a change made in the RTL itself.
+     - minor
+     - A lockstep simulation of release 5.0's RTL against release 4.0's compares every output port at both edges of both clocks, on the workload and on runs with each reset alone in mid-traffic, CTRL.enable cleared mid-row, chain head changed and a memory test run.
+     - ``make lockstep`` and ``make lockstep-fault`` in ``make signoff``'s own checks (run record "Lockstep comparison with release 4.0")
+   * - The ECO stage aims every SRAM clock pin 0.33 ns before the latest register of the block. A new gated branch landing later than release 4.0's latest sink moves all eight macros later and takes the difference off the read path's +0.277 ns.
+     - minor
+     - Each macro is aimed at the latest of its own capture registers, and no earlier than the latest register less the window's room. The first layout of the gated RTL had left bank 1's south macro 0.11 ns ahead of its captures.
+     - the path report's read path against release 4.0's +0.277 ns and the own clock insertion check (run records "Trial of release 5.0" and "Release 5.0")
+   * - Idle power was to be measured by the project's own power script, which uses ideal clocks and read about 20% under sign-off on the workload, mostly in the clock tree, which is most of what idle leaves.
+     - minor
+     - Idle power is measured with sign-off's power check over idle windows of the testbench's workload and memory test runs.
+     - ``make power-idle``, before and after (run records "Power breakdown of release 4.0" and "Release 5.0")

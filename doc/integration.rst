@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in release 4.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
+Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 and 5.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 4.0, the compact outline of the block's 133 MHz grade, which main builds, beside releases 2.0 to 3.0. Each figure below names its source. Release 4.0's figures come from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.0, the power recovery of release 4.0, which main builds, and release 4.0, the compact outline of the block's 133 MHz grade, which main builds, beside releases 2.0 to 3.0. Each figure below names its source. Release 4.0's figures come from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -39,6 +39,48 @@ Releases
      - f7a8a90
      - 0xC2C00404
      - compact outline: release 3.0's function and grade in a 3386.88 × 846.72 µm die, a new pin map
+   * - 5.0
+     - 324c441
+     - 0xC2C00404
+     - power recovery: release 4.0's function, ports, pin map and outline, 12.6 mW on the workload in sign-off's power check against 35.6 mW
+
+Release 5.0 replaces release 4.0 in place. It keeps release 4.0's function, register map and ID (0xC2C00404), ports, outline, pin map (``doc/colusa_c2c_compact_pins.csv``), supply straps and feed points, layers, clocks, modes, port budgets, constraints and clock insertion window, and the lockstep comparison holds every output port of its RTL equal to release 4.0's in every cycle of the testbench's runs and of a stimulus bench (design plan, section Release 5.0: power recovery). New are every mask layer, the netlist, the timing models, the parasitics and the scan chains, which hold 5,794 flip-flops against 5,273, and all must be taken together from release 5.0's hand-off. The block draws 12.6 mW on the functional workload in sign-off's power check and 20.0 mW with the SRAM pins as the RTL drives them, against 35.6 and 36.4 mW, and 5.1 mW while it waits for a swath, against 27.1 mW (section Power).
+
+The timing models change where the registers behind a port moved or now sit behind a clock gate. The table gives the largest value of each arc's tables in the slow functional model, against release 4.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - release 4.0 (ns)
+     - release 5.0 (ns)
+     - why
+   * - ``east_*`` clock to output
+     - 6.52
+     - 5.29
+     - the east output registers are placed along the east edge
+   * - ``diff_data`` clock to output
+     - 5.16
+     - 6.39
+     - the difference registers sit behind a clock gate
+   * - ``scan_out[8]`` clock to output (``hclk``)
+     - 5.46
+     - 7.13
+     - placement of the ``hclk`` chain's last flip-flop
+   * - ``pix_valid`` setup
+     - 0.43
+     - 1.08
+     - the input also opens the pixel data register's gate
+   * - ``ahb_haddr``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite`` setup
+     - 0.56 to 1.23
+     - -0.04 to 0.49
+     - placement of the AHB-Lite slave
+   * - ``hclk`` clock tree
+     - 3.11
+     - 2.82
+     - the ``hclk`` tree is shorter
+
+Every other arc moved by less than 0.3 ns, and the ``clk`` tree arcs by less than 0.05 ns. Every arc is still within the port budgets of the constraints, which sign-off checks.
 
 Release 4.0 is release 3.0 in a smaller outline, 3386.88 by 846.72 µm against 3689.28 by 922.32 µm, 15.7% less area, so that eight copies in a row take 27.10 mm instead of 29.51 mm. It does not replace release 3.0 in place: the outline, every pin's offset and the supply straps' count change, and a chip uses eight copies of one release or of the other. Unchanged from release 3.0 are the RTL and function, the register map and ID (0xC2C00404), the ports and their names, directions, edges and layers and the order of the pins along each edge, the ``west_*`` and ``east_*`` pins at equal offsets with 8.4 µm between them, the clocks, modes, port budgets and constraints of the grade, the clock insertion window, the layers (signals on Metal2 to Metal5, supply pins on TopMetal1, TopMetal2 left to the chip), the grid's widths and pitches, the nine scan chains and the memory test. New are the pin map (``doc/colusa_c2c_compact_pins.csv``, section Pins), the number of supply straps and the feed points (section Power), and every mask layer, the netlist, the timing models and the parasitics, which must be taken together from release 4.0's hand-off. Release 3.0 builds from its own commit.
 
@@ -53,7 +95,7 @@ Release 1.1 was release 1.0 with ECO 1, a change of two register values made on 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 4.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
+``make handoff`` builds every view of release 5.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +314,7 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
      - 2.351 ns
      - 0.015 ns
 
-These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Release 4.0's ``clk`` sinks lie between 2.219 and 2.542 ns (0.323 ns), in the same order, and ``hclk``'s between 2.340 and 2.364 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
+These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Release 4.0's ``clk`` sinks lie between 2.219 and 2.542 ns (0.323 ns), in the same order, and ``hclk``'s between 2.340 and 2.364 ns. Release 5.0's ``clk`` sinks lie between 2.174 and 2.536 ns (0.362 ns) and ``hclk``'s between 2.343 and 2.356 ns, on the flow's extraction with the slow corner's wire capacitance. On the SPEF from which the timing models are written, sign-off's slow extraction, they lie between 2.258 and 2.699 ns (release 4.0: 2.328 to 2.683 ns), inside the specification's 2.0 to 2.7 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
 Resets
 ------
@@ -392,7 +434,7 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - 0.182% (own check)
      - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
-These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (run record "Release 3.0"). Release 4.0 draws 35.6 mW on the workload and 98.4 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.057% (0.68 mV) and 0.058% (0.69 mV) on the worse rail, and 0.205% on the placed database with the memory test (own check, run record "Release 4.0").
+These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (run record "Release 3.0"). Release 4.0 draws 35.6 mW on the workload and 98.4 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.057% (0.68 mV) and 0.058% (0.69 mV) on the worse rail, and 0.205% on the placed database with the memory test (own check, run record "Release 4.0"). Release 5.0 draws 12.6 mW on the workload in sign-off's power check, which weighs the SRAMs' clock states as if their enables were independent, and 20.0 mW with the SRAM pins as the RTL drives them; it draws 5.06 mW enabled and waiting for a swath and 5.37 mW with CTRL.enable 0 after reset, against 27.07 and 15.13 mW (section Idle power of the design plan's release 5.0). It draws 88.0 mW during the memory test, 72.3 mW of it in the SRAMs, with a static drop of 0.082% (0.99 mV) on the workload and 0.084% (1.00 mV) during the memory test on the worse rail, and 0.323% on the placed database with the memory test (own check, run record "Release 5.0"). A chip that sizes its grid for the workload should take the figure with the pins as driven.
 
 Scan
 ----
@@ -407,23 +449,23 @@ All flip-flops are scan flip-flops, stitched into nine chains after placement. N
      - output
      - clock
      - length
-   * - 0, 2, 4, 6
-     - ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[6]``
-     - ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]``, ``scan_out[6]``
+   * - 0, 4
+     - ``scan_in[0]``, ``scan_in[4]``
+     - ``scan_out[0]``, ``scan_out[4]``
      - ``clk``
-     - 647 each
-   * - 1, 3, 5, 7
-     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]``, ``scan_in[7]``
-     - ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]``, ``scan_out[7]``
+     - 712 each
+   * - 1, 2, 3, 5, 6, 7
+     - ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[5]`` to ``scan_in[7]``
+     - ``scan_out[1]`` to ``scan_out[3]``, ``scan_out[5]`` to ``scan_out[7]``
      - ``clk``
-     - 648 each
+     - 713 each
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``hclk``
      - 92
 
-Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 and 7) and 92 (chain 8), 5,273 in all, and they differ from release 2.x's in order and content. Release 4.0's have the same lengths, stitched anew by location, so their order differs from release 3.0's. The other 106 spare flip-flops of release 4.0 are in no chain. The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
+The lengths above are release 5.0's, 5,794 flops in all, from the flow's scan-chain report of its release run; its chains hold the registers that release 5.0 adds, the banks' write data among them. Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 and 7) and 92 (chain 8), 5,273 in all, and they differ from release 2.x's in order and content. Release 4.0's have the same lengths, stitched anew by location, so their order differs from release 3.0's. The other 106 spare flip-flops of release 4.0 are in no chain. The lengths above come from the flow's scan-chain report in *Sign-off of release 2.0*, and they add up to the 5,272 flops that the scan shift simulation of the same run shifted. In release 2.1 chain 6 holds 648: ECO 2's flip-flop, STATUS.clamped, lies between ``lane[2].u_lane.u_back.product[1][5]`` and ``product[1][2]``, and the 5,273 flops shift exactly (*ECO 2 sign-off*). The memory test's controller and collar flip-flops are in these chains. The other spare flip-flops (104 in release 2.0, 103 in release 2.1) are in none, and their clocks are tied. A chain's order can be traced in the hand-off netlist from its ``scan_in`` port.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +500,9 @@ Release 3.0's chains are 647 flops (chains 0, 2 and 5), 648 (chains 1, 3, 4, 6 a
    * - both figures for release 3.0
      - ``shift`` setup +1.440 ns, hold +0.098 ns; 0 bad bits in 9 chains of 5,273 flops
      - run record "Release 3.0"
+   * - both figures for release 5.0
+     - ``shift`` setup +0.931 ns, hold +0.081 ns; 0 bad bits in 9 chains of 5,794 flops
+     - run record "Release 5.0"
 
 No ATPG pattern set or fault coverage is delivered with the block.
 

@@ -298,12 +298,12 @@ Clock tree
 
 Each clock enters at the north centre. At the slow corner the insertion delay at every register and SRAM clock pin lies between 2.0 and 2.7 ns, and the skew over those pins is at most 0.6 ns, so that the chip can balance eight copies. Clock gates are stages of the tree, not sinks. The registers behind a gate are balanced with the free ones, so the gate's clock input is reached earlier by the delay of the gate and of the tree below it. Leaves drive at most eight sinks, the fanout limit of the kit's cells.
 
-A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) makes up the rest. The clock-tree stage sizes the chain on placement estimates, which put the sinks 0.1 to 0.2 ns later than the routed extraction (the SRAM clock pins most), and therefore aims the middle of the sinks' spread at 2.45 ns. The ECO stage then trims the chain at its port on the routed, extracted wires until the middle of the routed spread lies within 0.03 ns of 2.35 ns, the middle of the window. The own insertion check measures every register and SRAM clock pin, gated or free, and requires each end of the spread to keep 0.15 ns inside the window, because extraction at the chip can move the block's arrivals. The SRAM clock pins are balanced with the registers within the skew bound and arrive ahead of the registers' mean, which adds to the read path's margin.
+A tree across this die reaches its sinks after only 0.3 to 1.5 ns, so a designed delay chain below each clock pin (a buffer that drives the tree, then delay cells and buffers) makes up the rest. The clock-tree stage sizes the chain on placement estimates, which put the sinks 0.1 to 0.2 ns later than the routed extraction (the SRAM clock pins most), and therefore aims the middle of the sinks' spread at 2.45 ns. The ECO stage then trims the chain at its port on the routed, extracted wires until the middle of the routed spread lies within 0.03 ns of 2.35 ns, the middle of the window. The own insertion check measures every register and SRAM clock pin, gated or free, on the flow's extraction with the slow corner's wire capacitance (from release 5.0 on; before, at its nominal capacitance), and requires each end of the spread to keep 0.15 ns inside the window, because extraction at the chip can move the block's arrivals. The SRAM clock pins are balanced with the registers within the skew bound and arrive ahead of the registers' mean, which adds to the read path's margin.
 
 Clock gating
 ------------
 
-Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%). The memory test of release 2.0 adds 10 gates and 380 flip-flops, all of them gated.
+Every register group that is loaded in few cycles is clocked through a clock gate of its own, the kit's sg13g2_slgcp_1 behind ``c2c_clock_gate``. The gate holds the group between loads, so a gated group has no hold multiplexer, and its flip-flops see no clock edge while the gate is closed. ``scan_en`` drives the test enable of every gate, so shifting clocks every flip-flop. In the routed netlist of the run record "Sign-off of the closure", 102 gates drive 3,484 of the 4,892 flip-flops (71%). The memory test of release 2.0 adds 10 gates and 380 flip-flops, all of them gated. Release 5.0 adds 33 gates over 1,756 flip-flops, among them the registers that load in every cycle of a row but would otherwise run through the fill of the line buffer, the line gaps and idle, and the 512 flip-flops of the banks' write data, so that 145 gates drive 5,620 of the 5,794 flip-flops (section Release 5.0: power recovery).
 
 The 72 gates whose registers the core reset clears are also opened while that reset is asserted. In hardware the reset clears these registers whether the gate is open or not. A simulator that starts with the core reset already low clears an asynchronously reset register only on a clock edge or a reset edge, and behind a closed gate it would see neither, so the reset term keeps the netlist simulations from starting with unknown registers. The gate is still open at the release edge, so a register behind it keeps its reset value there only if the release arrives at least the removal time after the clock edge. Sign-off's recovery and removal checks on the core reset cover that edge at every one of these registers. Registers without a reset keep their gate closed through a core reset, so a response or a write buffer word that is held across the reset does not change.
 
@@ -332,6 +332,18 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - 4
      - ``rows_load``
      - 1 of 76
+   * - ``c2c_bank``
+     - address of each macro
+     - 72
+     - 8
+     - an access of the bank
+     - 12 of 76 for reads while a row runs, one write in 16 cycles at the full input rate
+   * - ``c2c_crossbar``, ``c2c_interpolator``, ``c2c_lane``
+     - taps, products, interpolated pixels, delays, differences, gradient signs
+     - 1,024
+     - 16
+     - ``lane_window``: from the cycle after a row's reads start to the last beat's stage D load
+     - 71 of 76 while rows run, none in the fill and idle
    * - ``c2c_coef_table``
      - 32 coefficient words
      - 1,024
@@ -380,24 +392,48 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - 2
      - ``beat_last``; ``sum_final``
      - 1 of 76
+   * - ``c2c_correlator``
+     - beat total; running row sum
+     - 29
+     - 2
+     - ``lane_window``; ``beat_valid`` or ``sum_final``
+     - 71 and 65 of 76 while rows run
    * - ``c2c_diff_output``
      - NONZERO; ROWCOUNT
      - 25
      - 2
      - ``count_final``; first row of a swath or a finished row
      - 1 of 76
+   * - ``c2c_diff_output``
+     - ``diff_data``
+     - 36
+     - 1
+     - ``beat_valid``
+     - 64 of 76 while rows run
    * - ``c2c_cascade``
      - held west count and its age; oldest and newest kept counts; east count and tag
      - 54
      - 5
      - a west count held or judged, a local count kept or dropped, a count sent
      - at most 2 of 76 each
+   * - ``c2c_cascade``
+     - west port registers
+     - 19
+     - 1
+     - the value being written to chain head is 0
+     - every cycle unless the block is the chain head
    * - ``c2c_pixel_input``
      - write buffer, head and tail, north and south
      - 256
      - 4
      - a bank write or a word pushed into the half
      - at most 32 of 76 (head), 16 of 76 (tail)
+   * - ``c2c_pixel_input``
+     - pixel data register; write data of each bank
+     - 64; 512
+     - 1; 4
+     - ``pix_valid`` and ``pix_ready``; a write of that bank
+     - 32 of 76 at the full input rate; one write in 16 cycles for each bank
    * - ``c2c_pixel_input``
      - input row; write group; write row
      - 20
@@ -443,17 +479,14 @@ The other registers stay on the free clock.
    * - module
      - registers
      - reason
-   * - ``c2c_lane``, ``c2c_interpolator``, ``c2c_crossbar``
-     - taps, products, interpolated pixels, delays, differences, gradient signs
-     - loaded every cycle
    * - ``c2c_bank``, ``c2c_row_sequencer``
-     - bank addresses and enables, capture enables, slot, row start, loads, beat window
-     - loaded every cycle
+     - bank enables, capture enables, slot, quarter select index, row start, loads, beat window and lane window
+     - loaded every cycle, or two flip-flops with a hold multiplexer (``select_slot``)
    * - ``c2c_pixel_input``, ``c2c_diff_output``, ``c2c_cascade``
-     - port registers (pixel word and flags, differences and flags, west inputs, east row sync and count valid)
-     - loaded every cycle, or on 64 of 76 cycles (``diff_data``)
-   * - ``c2c_correlator``, ``c2c_diff_output``
-     - running row sum and beat total; running nonzero count
+     - port flags (pixel valid, start and end, differences' flags, east row sync and count valid)
+     - loaded every cycle
+   * - ``c2c_diff_output``
+     - running nonzero count
      - loaded on 64 or more of 76 cycles
    * - ``c2c_pixel_input``
      - word position, waiting flag, buffer count, write request, ``pix_ready``
@@ -927,3 +960,203 @@ Risks of the derivative
      - the path report by class reads the AHB-Lite and pixel paths
    * - the die-area goal misses
      - three different, well-founded attempts at 224 rows, then the smallest even row count that closes, with the goal listed with its best figure
+
+Release 5.0: power recovery
+---------------------------
+
+Release 5.0 lowers release 4.0's power on the functional workload by at least 10%, to at most 32.0 mW in sign-off's power check on the testbench's workload run at the typical corner, with the same function, registers, ID (0xC2C00404), ports, pin map, outline, clock window, limits and testbench. It is signed off with ``signoff/colusa_c2c_low_power.toml``, which includes the locked limits of that name: the compact outline's, with the goal ``power_mw`` at most 32.0. The outline and pin map stay, so release 5.0 replaces release 4.0 in place. Release 4.0 builds from its own commit.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 4.0's 35.62 mW by unit, cell class and SRAM pin (run record "Power breakdown of release 4.0") replaced the estimates of the plan. The workload spends most of its time filling the line buffer: the lanes produce output in 9.4% of its cycles (the duty of ``diff_valid``), yet 1,024 lane registers and 385 others ran on the free clock in every cycle, and each bank's group select stepped through four stale quarters of the held capture registers in every cycle, driving the crossbars' mux trees in all four lanes.
+
+.. list-table:: Release 4.0 on the workload (mW)
+   :header-rows: 1
+
+   * - class
+     - power
+     - what it is
+   * - flip-flops on the free clock
+     - 10.42
+     - 1,409 registers, 7.75 mW of it in the lanes' 1,024; about 5.7 µW each for the clock pin alone
+   * - SRAM macros
+     - 9.69
+     - 10.49 mW with the pins as driven (below); A_DIN 1.78 mW, A_REN high in idle cycles 0.34 mW
+   * - clock buffers
+     - 4.95
+     - 1,062 cells; the tree to the gates and free registers is most of it
+   * - group select and crossbar
+     - 2.96
+     - the slot decode, the first-level muxes and the mux trees to the tap registers
+   * - multipliers and sums
+     - 2.31
+     - the interpolators' combinational logic, driven by taps that load every cycle
+   * - repair buffers
+     - 2.12
+     - 1.31 mW of it carries the write data to all eight macros
+   * - flip-flops behind gates
+     - 1.65
+     - 3,864 registers
+   * - hold delay cells, clock gates, other logic
+     - 1.39
+     - 694 delay cells 0.33 mW
+
+Sign-off's power check weighs each of the macro's clock states by the product of the duties of A_MEN, A_WEN and A_REN, as if the three pins were independent. In release 4.0, with A_REN tied to the inverse of A_WEN, that counts too many reads and too few writes, and the macros come out 0.8 mW under their pins as driven. Once A_REN follows the read enable, the product counts only about a tenth of the accesses, and the check reads the eight macros at 1.2 mW where they draw 8.6 mW. The project's own check (``make power-as-driven``, ``scripts/power_breakdown.py``) takes the macros' clock power from the access counts, which the duties of the registered enables give exactly, and the Liberty's energy of each state, and judges the goal on that figure as well. It stands in ``tb/pending`` as a row of the tool.
+
+Levers
+~~~~~~
+
+The levers were built in the order of the power that the breakdown gives them and measured one after another, each on its own layout through the whole flow and sign-off's power check (run record "Levers of release 5.0"). Each layout is a different placement, so a step also carries a few tenths of a milliwatt of layout noise.
+
+.. list-table:: Levers, cumulative (mW on the workload)
+   :header-rows: 1
+
+   * - lever
+     - estimate from the breakdown
+     - power check
+     - pins as driven
+   * - release 4.0
+     -
+     - 35.62
+     - 36.42
+   * - clock gates on the registers that load in every cycle of a row: lane pipelines, correlator total and sum, difference data
+     - about 7
+     - 24.90 (-10.72)
+     - 25.70 (-10.72)
+   * - group select held outside the lane window
+     - about 7 alone, less after the gates
+     - 21.35 (-3.55)
+     - 22.15 (-3.55)
+   * - SRAM pins: A_REN from the read enable, address registers loaded only for an access, A_DIN held unless the bank is written
+     - 0.34 and about 1.2
+     - 13.49 (-7.86)
+     - 20.91 (-1.24)
+   * - clock gates on the pixel data register and on the west port registers while the block is the chain head
+     - about 0.5
+     - 12.76 (-0.73)
+     - 20.17 (-0.73)
+   * - each bank's write data held at the source instead of beside its macros
+     - the write data's repair buffers, 1.31 mW, in part
+     - 12.65 (-0.11)
+     - 20.06 (-0.11)
+
+The gates' estimate took the workload to keep them open about a tenth of the time. They gave more than estimated, because closing the lane registers also stills the multipliers and the crossbars' trees, which the estimate had left with the group select. At a sustained row rate, with a center row in every 76 cycles, the lane gates and the group select would save little: the workload's saving comes from the long fill of the line buffer before each swath's first center row.
+
+The clock tree, the hold cells and power recovery in timing repair act on what the breakdown of the gated design leaves: about 3.3 mW in clock buffers, 0.16 mW in hold cells and under 0.3 mW in cells that repair sized up beyond drive 1 (run record "Trial of release 5.0").
+
+.. list-table:: Flow levers, against the trial's 12.60 mW
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - measured
+     - kept
+   * - clock tree built without ``sg13g2_buf_16``, three attempts
+     - about 0.4 mW
+     - 12.02 mW (-0.58), setup +0.201 ns
+     - no: each attempt left the latest sink about 0.02 ns over 2.55 ns
+   * - power recovery in the clock-tree stage's repair, at its 0.9 ns setup margin
+     - under 0.1 mW
+     - 12.62 mW (+0.02)
+     - no: no gain
+   * - fewer hold cells
+     - about 0.1 mW
+     - not built
+     - the held write data needs a delay cell on about every A_DIN bit (0.37 ns of hold time at the fast corner), and all 2,084 hold cells of the release draw 0.33 mW
+
+RTL changes
+~~~~~~~~~~~
+
+Every new gate is a ``c2c_clock_gate`` with ``scan_en`` on its test enable, and every register behind it joins its clock's scan chains. The enables come from registers, except the pixel data register's, which is the input port's ``pix_valid`` with the ready register, timed against the input budget of 3.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - why it keeps the ports equal
+   * - ``c2c_row_sequencer``
+     - ``lane_window``, a register that is high from the cycle after a row's reads start until the last beat's stage D load (``reading`` or ``beat_pipe[5:0]``, one cycle late), and its input ``lane_window_next``
+     - new signals only
+   * - ``c2c_crossbar``, ``c2c_interpolator``, ``c2c_lane``
+     - taps, products, interpolated pixels, delays, differences and gradient signs behind four gates a lane, open in the lane window
+     - every value that reaches ``beat_valid`` is loaded inside the window, in the same cycles as before
+   * - ``c2c_correlator``
+     - beat total behind a gate open in the lane window; row sum behind a gate open on ``beat_valid`` or ``sum_final``
+     - the row sum adds the total only on ``beat_valid``
+   * - ``c2c_diff_output``
+     - ``diff_data`` behind a gate open on ``beat_valid``, in place of its hold multiplexer
+     - the same loads
+   * - ``c2c_bank``
+     - the quarter select index ``select_slot`` follows the slot only when ``lane_window_next`` is high and holds otherwise; the two address registers behind gates open for an access of the bank
+     - the crossbar loads only in the lane window, when the index equals the old ``access_slot``; the macro reads its address only with A_MEN
+   * - ``c2c_sram``
+     - A_REN is A_MEN's enable without A_WEN, in place of the inverse of A_WEN
+     - the macro reads A_REN only while A_MEN is high
+   * - ``c2c_pixel_input``
+     - a copy of the write buffer's head for each bank, behind a gate open for a write of that bank, drives that bank's A_DIN; the pixel data register behind a gate open on ``pix_valid`` and ``pix_ready``
+     - the head holds until the macro samples it, two cycles after the request, so the copy taken one cycle after the request is the same word; the data register is read only after a taken word
+   * - ``c2c_cascade``, ``c2c_regfile``, ``c2c_control``
+     - the west port registers behind a gate that is open unless the value being written to chain head is 1 (``cfg_chain_head_next``)
+     - they are read only while the block is not the chain head, and they load again at the edge at which chain head clears
+
+The RTL freeze of release 5.0 is commit 4bb610a, the last RTL change of its trial.
+
+Checking the RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence check proves the netlist equal to the new RTL, so it cannot see a change made in the RTL itself. ``make lockstep`` simulates the RTL beside release 4.0's, taken from commit f7a8a90 with its modules renamed, and compares all 13 output ports at both edges of ``clk`` and ``hclk`` in every run of the testbench and in two runs of a stimulus bench that clears and sets chain head while the west inputs move and clears CTRL.enable inside output rows and in the fill (run record "Lockstep comparison with release 4.0"). The testbench's runs cover the workload, each reset alone in mid-traffic, an access in the first cycle after each reset and a memory test run. ``make lockstep-fault`` shows it failing on a copy whose west gate follows chain head itself, which the testbench's 12 runs pass.
+
+Idle power
+~~~~~~~~~~
+
+The block idles between swaths and while CTRL.enable is 0. Both are measured with sign-off's power check over a window of a testbench run (``make power-idle``): the workload run from 246,600 to 249,000 ns, after its last output row, with the block enabled and waiting, and the memory test run from 75 ns to its start, with CTRL.enable 0 after reset. The second window is only 31 cycles long and follows a reset, so its capture registers hold zeros. With the gates and the held select, idle power is the clock tree above the gates, the free registers and the gates' own clock pins.
+
+.. list-table:: Idle power (mW, power check)
+   :header-rows: 1
+
+   * - state
+     - release 4.0
+     - release 5.0
+   * - enabled, waiting for a swath
+     - 27.07
+     - 5.06
+   * - CTRL.enable 0 after reset
+     - 15.13
+     - 5.37
+
+Cascade port registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's placer set the east output registers beside the west inputs, 2,900 µm from their pins. Each cascade port register, with the repeaters between it and its pin, is now placed in a region 50 µm deep along its own edge, spanning the pins' rows and 50 µm above and below them, and the floorplan check holds every one within 100 µm of its pin (at most 87.1 µm placed). It fails 38 times on release 4.0's placed database (run record "Cascade port registers"). The band is crossed by the register-to-register paths inside the cascade, which have a whole core period, and the neighbour sees a sharp edge. The west port registers are gated while the block is the chain head, so the workload's random west inputs no longer cross the band to the east count.
+
+Clock tree and read path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new gated branches of the lanes and of the write data landed later than the capture registers, so the ECO stage's aim for each macro's clock, 0.33 ns before the latest register of the block, moved the macros later and took the difference off the read path (bank 1's south macro 0.11 ns ahead of its captures in the first layout). Each macro is now aimed 0.33 ns before the latest of its own capture registers, and no earlier than the latest register less the window's room and 0.03 ns, so that the root trim can keep every sink inside 2.15 to 2.55 ns. The read path keeps +0.157 ns on sign-off's extraction against release 4.0's +0.277 ns (+0.109 ns in the trial): the macro's lead over its capture registers is about the same, and the loss is an inverter pair that repair put on one A_DOUT pin of bank 2's south macro and the larger load on that pin (run record "Trial of release 5.0", step by step).
+
+The flow's routed timing now reads the slow corner with 12% more wire capacitance than its extraction and the fast corner with 12% less, the spread of sign-off's max and min RC corners. With the nominal extraction at both, a lane-to-correlator path through a one-drive cell read 0.26 ns better in the flow than at sign-off. The root chain is aimed at 2.25 ns on placement estimates, since the routed arrivals at the slow corner's capacitance came out about 0.2 ns later than before, more than the trim could take out. The clock insertion check reads the slow corner in the same way, and release 5.0 gives 2.174 to 2.536 ns. The routed tree can come out 0.03 to 0.04 ns later than the root trim's estimate, so the ECO stage measures it again after routing and trims the roots a second time where a clock's middle left its tolerance. Sign-off's own slow SPEF puts the sinks about 0.08 to 0.16 ns later than the flow's extraction does, 2.258 to 2.699 ns, inside the specification's 2.0 to 2.7 ns but over the end margin; release 4.0 reads 2.328 to 2.683 ns there.
+
+Risks of the release
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - answer
+   * - the goal is missed
+     - the breakdown sized each lever before it was built; the goal is judged by sign-off (12.6 mW) and with the SRAM pins as driven (20.0 mW)
+   * - sign-off's SRAM weighting hides power
+     - the own check ``make power-as-driven`` judges the goal with the pins as driven, and the documents give both figures
+   * - a new gate's enable misses its gating check at 7.50 ns
+     - the enables come from registers; the trial reports the gating checks with the other paths
+   * - an RTL change alters function
+     - the lockstep comparison with release 4.0's RTL, the testbench, coverage and mutants, the model tests and the equivalence of the netlist with the RTL
+   * - the read path loses margin
+     - each macro aimed at its own capture registers, and the path report step by step against release 4.0's +0.277 ns
+   * - the held write data adds hold paths at the macros
+     - about 1,200 of the release's 2,084 delay cells are on A_DIN, against 198 of 694 in release 4.0; all hold cells draw 0.33 mW
+   * - power moves into the memory test case
+     - that case runs with its own configuration and must stay at or under release 4.0's 98.4 mW

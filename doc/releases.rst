@@ -1,14 +1,47 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, and release 5.0 keeps all of release 4.0's and lowers its power.
 
-Releases 2.0 to 3.0 still build from their commits. The sign-off's lock check, however, now looks for the compact outline's limits, which their commits do not hold, and for releases 2.0 and 2.1 compares their testbench with the locked copy of release 3.0's bench, which differs from theirs. Their run records stand as they were run.
+Releases 2.0 to 4.0 still build from their commits. The sign-off's lock check, however, now looks for release 5.0's limits, which their commits do not hold, and for releases 2.0 and 2.1 compares their testbench with the locked copy of release 3.0's bench, which differs from theirs. Their run records stand as they were run.
+
+Release 5.0
+-----------
+
+Release 5.0 recovers power: release 4.0's function, registers, ID (0xC2C00404), ports, pin map, compact outline, clocks, modes and limits, with a power goal of at most 32.0 mW on the workload, signed off under ``signoff/colusa_c2c_low_power.toml`` (design plan, section Release 5.0: power recovery). The outline and pin map stay, so it replaces release 4.0 in place. The breakdown of release 4.0's 35.6 mW (run record "Power breakdown of release 4.0") found 1,409 registers on the free clock and the group select stepping in every cycle of a workload whose lanes work in 9.4% of its cycles. Clock gates on the lanes' pipelines and on the correlator's total and sum, the difference data, the bank addresses, the pixel data register and the west port registers, the group select held outside the lane window, A_REN from the read enable, the address registers gated and each bank's write data held at the source took the workload to 12.6 mW in sign-off's power check and 20.0 mW with the SRAM pins as driven (run record "Levers of release 5.0"). The RTL freeze is commit 4bb610a, and ``make lockstep`` compares the RTL with release 4.0's at every port in every cycle. The trial called for the macros' clocks to be aimed at their own capture registers, for the flow's routed timing to read the slow and fast corners with sign-off's wire capacitance, and for the cascade port registers to be placed along their edges (run records "Trial of release 5.0" and "Cascade port registers"). Release 5.0 is commit 324c441, whose release run from a clean checkout gave SIGNOFF PASS (run record "Release 5.0"); the README gives its figures against release 4.0's. Release 4.0 builds from commit f7a8a90, and its lock check can no longer pass there, since its tree lacks release 5.0's locked limits (not run on that commit).
 
 Release 4.0
 -----------
 
 Release 4.0 is the compact outline: release 3.0's RTL (the grade's RTL freeze, 5379c68), function, testbench, clocks, modes, ports and limits, signed off at the 133 MHz grade in the smallest 4:1 outline that the SRAM rows and the north pins allow, 224 rows or 3386.88 × 846.72 µm (2,867,739 µm², 15.7% less than release 3.0), under ``signoff/colusa_c2c_compact.toml`` (design plan, section Release 4.0: the compact outline). ID stays 0xC2C00404. The outline and every pin offset change, so it does not replace release 3.0 in place; its pin map is a new released map with release 3.0's pin names, edges, layers and order (``doc/colusa_c2c_compact_pins.csv``). Release 4.0 is commit f7a8a90, whose release run from a clean checkout gave SIGNOFF PASS under the compact configuration, 30 checks with the record compared, and passed every own script (run record "Release 4.0"); the README gives its figures against release 3.0's. The trial at 224 rows met every class with the read path at +0.138 ns (run record "Trial of the compact outline at 224 rows"), and the closure placed each macro's capture registers in a region 80 µm deep along its pin edge, gave each tied input its own tie cell and made setup repair's hold buffers delay cells, which took the read path to +0.277 ns and sign-off's setup to +0.279 ns (run record "Closure of the compact outline"). Release 3.0 builds from commit e8fa0f2, and its lock check can no longer pass there, since its tree lacks the compact outline's locked limits (not run on that commit).
+
+Release 4.0's figures, from ``make signoff --record`` on the layout of commit 1c81809 and the release run from a clean checkout of f7a8a90, which repeated its GDS byte for byte (run record "Release 4.0"), against the specification's and the compact outline's bars:
+
+.. csv-table::
+   :header: "target", "specification 117.5 MHz", "compact outline, 133 MHz grade", "release 4.0", "source"
+
+   "die area", "4:1 outline fixed at RTL freeze", "at most 2,867,740 µm², 4:1", "3386.88 × 846.72 µm, 2,867,739 µm²; 62.9% at the floorplan, 67.3% routed", "sign-off goals, ``scripts/check_floorplan.tcl``"
+   "core clock, setup at the slow corner (1.08 V, 125 C)", "8.51 ns, 250 ps uncertainty, 5% OCV", "7.50 ns, the same uncertainty and OCV", "+0.279 ns", "sign-off slack"
+   "read path, SRAM to capture register", "within the core period", "within the core period", "+0.277 ns on sign-off's extraction (trial +0.138 ns)", "``scripts/path_report.tcl``"
+   "hold at the slow and fast corners", "50 ps uncertainty", "the same", "+0.284 ns, +0.078 ns; 694 hold cells, all delay cells", "sign-off slack"
+   "fabric clock and scan shift", "62.5 MHz, 480 ps uncertainty; 25 MHz in ``shift``", "the same", "every mode and corner met; ``shift`` setup +0.518 ns, hold +0.108 ns", "sign-off slack"
+   "bound on crossings and asynchronous inputs", "8.51 ns", "7.50 ns", "+0.518 ns fabric to core, +5.341 ns core to fabric", "sign-off slack, path report"
+   "port budgets (pixel 3.0 ns, difference 3.4 ns, cascade 3.0 ns, AHB-Lite 7.2 ns)", "as stated, ``east_*`` output delay 5.51 ns", "the same, ``east_*`` output delay 4.50 ns", "met, ``east_*`` +0.339 ns; skew at port registers 0.105 ns (``clk``), 0.016 ns (``hclk``)", "sign-off sdc, slack and clocks"
+   "test ports in ``func``", "4.25 ns", "3.75 ns, ``scan_in[8]`` and ``scan_out[8]`` 4.25 ns", "``scan_out`` +1.591 ns", "sign-off sdc, path report"
+   "A_BIST_EN at the SRAMs", "8.11 ns", "7.10 ns", "+5.601 ns", "path report"
+   "clock insertion delay at the slow corner", "2.0 to 2.7 ns, skew 0.6 ns", "the same, 0.15 ns inside each end", "``clk`` 2.219 to 2.542 ns (0.323 ns), SRAM clock pins at the early end", "``scripts/clock_insertion.tcl``"
+   "modes, full scan, clock gating throughout", "functional and scan shift", "the same", "both modes signed off; 9 chains of 5,273 flip-flops (647 or 648 on ``clk``, 92 on ``hclk``); 112 clock gates over 3,864 flip-flops", "sign-off slack, ``scripts/scan_shift``"
+   "pin edges, cascade pin offsets, layers, pin map", "as stated, the released pin map", "the same edges, layers and order; the compact map", "0 differences in 263 pins against the compact map, names, edges, layers and order those of release 3.0; 168 of 168 read north pins reached by the router", "``scripts/compare_pins.py``, ``scripts/port_access.py``"
+   "static IR drop per rail", "3%", "the same", "0.057% (0.68 mV) on the workload, 0.058% with the memory test; placed database with the memory test 0.205% (own check)", "sign-off ir, ``make mbist-power``, ``make power-mbist-placed``"
+   "Liberty models against flat extracted timing", "every port arc within 5% or 50 ps", "the same", "worst arc 0.011 ns off, 5,024 arcs in five models", "``scripts/check_liberty``"
+   "throughput", "76 cycles a row, 396 million pixels a second", "76 cycles a row, 449 million pixels a second", "76 cycles a row", "bench run ``workload``"
+   "wait states of a quiet core register access", "5 or 6", "4 to 6", "4 to 6; four in all 287 of 4,160 accesses whose timing allows them", "``make wait-states``"
+   "size", "about 31,000 cells", "the same", "25,958 logic cells (27,184 after synthesis); 39,587 placed with a tie cell for each of 3,329 tied inputs; 689 spare cells free", "sign-off size"
+   "DRC, LVS, antennas, routing", "clean", "the same", "0 markers, LVS clean, 0 antenna and router violations; the kit's whole deck: main and extra rules clean, its density rules 12 rules with 60 markers, as a block without fill must (``make full-drc``)", "sign-off; ``make full-drc``"
+   "coverage; mutants", "90% of lines and branches; 85% of 30, 70% of 20 in control logic", "the same", "99.65% of lines, 99.04% of branches; 28 of 30, 16 of 20", "sign-off coverage and mutants"
+   "scan shift, four-state simulation", "every chain shifts, no control output unknown after reset", "the same", "9 chains, 5,273 flops; 0 unknown samples on 11 control outputs", "``scripts/scan_shift``, ``scripts/four_state_sim``"
+   "power, typical corner", "not specified", "not specified", "35.6 mW on the workload, 98.4 mW during the memory test (72.7 mW in the SRAMs)", "sign-off power, ``make mbist-power``"
+   "memory test run", "12,298 cycles, 104.7 µs", "12,298 cycles, 92.2 µs", "12,298 cycles (92.2 µs); the bench's figure 12,307", "bench run ``mbist``"
 
 Release 3.0
 -----------
@@ -37,7 +70,7 @@ Release 3.0's figures, from ``make signoff`` on commit 581d9f8 and the release r
    "throughput", "76 cycles a row, 396 million pixels a second", "76 cycles a row, 449 million pixels a second", "76 cycles a row", "bench run ``workload``"
    "wait states of a quiet core register access", "5 or 6", "4 to 6", "4 to 6 in 4,160 quiet accesses", "``make wait-states``"
    "size", "about 31,000 cells", "the same", "25,958 logic cells (27,184 after synthesis with buffers and ties); 37,103 placed, 676 spare cells free", "sign-off size"
-   "DRC, LVS, antennas, routing", "clean", "the same", "0 markers, LVS clean, 0 antenna and router violations; the kit's whole deck: main and extra rules clean, its density rules 13 rules with 88 markers, as a block without fill must (``make full-drc``, run record "Release 3.0")", "sign-off; ``make full-drc``"
+   "DRC, LVS, antennas, routing", "clean", "the same", "0 markers, LVS clean, 0 antenna and router violations; the kit's whole deck: main and extra rules clean, its density rules 13 rules with 88 markers, as a block without fill must (``make full-drc``, run record ""Release 3.0"")", "sign-off; ``make full-drc``"
    "coverage; mutants", "90% of lines and branches; 85% of 30, 70% of 20 in control logic", "the same", "99.65% of lines, 99.04% of branches; 28 of 30, 16 of 20", "sign-off coverage and mutants"
    "scan shift, four-state simulation", "every chain shifts, no control output unknown after reset", "the same", "9 chains, 5,273 flops; 0 unknown samples on 11 control outputs", "``scripts/scan_shift``, ``scripts/four_state_sim``"
    "power, typical corner", "not specified", "not specified", "36.0 mW on the workload, 99.0 mW during the memory test (72.7 mW in the SRAMs)", "sign-off power, ``make mbist-power``"

@@ -71,6 +71,9 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/power_breakdown.py``
      - an instance table cut in the middle of a line and one cut after whole lines, no activity file, an activity line without its duty, another run's ``report.json``, an SRAM Liberty that does not exist (run record *Power breakdown of release 4.0*)
      - FAIL with the reason and exit 1 on each
+   * - ``scripts/power_breakdown.py --goal-mw`` (``make power-as-driven``)
+     - a goal of 15.0 mW on a layout that draws 20.063 mW with the SRAM pins as driven (build E of the run record *Levers of release 5.0*)
+     - ``FAIL power_as_driven 20.063 mW with the SRAM pins as driven, at most 15.0 mW``, exit 1
    * - ``scripts/check_floorplan.tcl``, cascade port registers
      - release 4.0's placed database with its spare cells, and its routed one (run record *Cascade port registers*)
      - FAIL on all 38 registers, 197.9 to 3,009.3 µm from their pins against 100 µm, exit 1, and 38 misses up to 3,012.2 µm on the routed one

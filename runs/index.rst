@@ -450,6 +450,36 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 545,372 after synthesis
+   * - `levers of release 5.0 <45_levers_5_0.rst>`_
+     - 7098c98, 4bb610a
+     - five builds through the flow (8 threads) and sign-off's power check, one for each RTL lever in the breakdown's order: 24.90, 21.35, 13.49, 12.76 and 12.65 mW against release 4.0's 35.62 mW; with the SRAM pins as driven 25.70 to 20.06 against 36.42 mW; the last build's figures in this row
+     - +0.234
+     - 0.000
+     - +0.079
+     - 0 (34 edges 36 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 26,569 cells after synthesis
+   * - `trial of release 5.0 <46_trial_5_0.rst>`_
+     - 4bb610a
+     - whole ``make signoff`` from a clean clone of 4f8de56: 29 checks passed, the record not yet written; power 12.60 mW; the clock tree without ``buf_16`` (12.02 mW) and power recovery (12.62 mW) tried and not kept
+     - +0.120
+     - 0.000
+     - +0.064
+     - 0 (145 edges 156 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 715,166 placed, 26,561 cells after synthesis
+   * - `release 5.0 <47_release_5_0.rst>`_
+     - 4bb610a
+     - the candidates' recording runs (d3cb0c8, 566febc), the kit's whole deck and the idle power check on the release layout, and the release run from a clean clone of 324c441: SIGNOFF PASS with the release bars, 30 checks, record compared; power 12.58 mW, 20.00 mW with the SRAM pins as driven
+     - +0.167
+     - 0.000
+     - +0.081
+     - 0 (156 edges 166 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 714,975 placed, 26,561 cells after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
