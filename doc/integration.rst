@@ -528,7 +528,7 @@ Metal fill
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them. Release 4.0's kit deck run (run record "Release 4.0") found 12 density rules with 60 markers over its 3386.88 by 846.72 µm outline: the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c, and the local rules M2Fil.h to M5Fil.h in 16, 8, 12 and 16 windows. The densities below were not measured again on it.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them. Release 4.0's kit deck run (run record "Release 4.0") found 12 density rules with 60 markers over its 3386.88 by 846.72 µm outline: the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c, and the local rules M2Fil.h to M5Fil.h in 16, 8, 12 and 16 windows. Release 5.0's run (run record "Release 5.0") found the same 12 rules with 52 markers, the local rules in 16, 4, 8 and 16 windows. The densities below were not measured again on either.
 
 .. list-table::
    :header-rows: 1

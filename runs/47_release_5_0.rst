@@ -43,8 +43,8 @@ Runs
      - SIGNOFF PASS, 29 checks, the record written (324c441); every own script passed
    * - 6
      - 566febc
-     - ``make full-drc THREADS=4`` on run 5's GDS
-     - not finished when this record was written
+     - ``make full-drc THREADS=4`` on run 5's GDS, 76 min 36 s
+     - main and extra rules clean; density rules 12 rules, 52 markers
    * - 7
      - 566febc
      - ``make power-idle THREADS=3`` on run 5's layout
@@ -107,6 +107,25 @@ verdict does not count and whose own checks passed above. On sign-off's slow SPE
 insertion script gives ``FAIL clock_insertion 0.441 ns skew (clk max 2.699 ns over 2.55 ns)``:
 the sinks lie between 2.258 and 2.699 ns, inside the specification's 2.0 to 2.7 ns but over the
 end margin, and release 4.0's lie between 2.328 and 2.683 ns there.
+
+Whole deck
+----------
+
+``make full-drc THREADS=4`` ran the kit's deck with its extra and density rules on run 5's GDS,
+which the release run repeated byte for byte, in 76 minutes 36 seconds beside the release run:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 15 items passed, 4591 s
+         fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1693.44, 423.36) in colusa_c2c
+         fail rule/M2Fil.h: 16 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+         fail rule/M3Fil.h: 4 of ...
+         fail rule/M4Fil.h: 8 of ...
+         fail rule/M5Fil.h: 16 of ...
+         (and M1.j to M5.j, TM1.c and TM2.c, 1 each)
+
+The main and extra rules found nothing; the 12 failing rules are the density rules of a block
+without fill, 52 markers against release 4.0's 60.
 
 Figures
 -------
