@@ -19,7 +19,7 @@ foreach line [split $messages \n] {
         fail "constraints: $line"
     }
 }
-source $platform/setRC.tcl
+set_wire_values
 estimate_parasitics -placement
 
 # unconstrained endpoints and unclocked registers

@@ -212,12 +212,16 @@ proc root_changes {clock gap} {
         set changes [expr {$master in $root_ladder ? [list [list remove]] : {}}]
     }
     # stages are named by their place in the chain, which a removal and its undo keep
+    # A buffer of the chain is swapped for another buffer, and a delay cell for another delay
+    # cell, which moves the middle by 0.1 to 0.3 ns where a buffer moves it by 10 to 40 ps.
+    set delay_cells [lsearch -all -inline -glob $root_ladder sg13g2_dlygate*]
     set swaps {}
     set index 0
     foreach inst [chain_stages $clock] {
         set current [[$inst getMaster] getName]
-        if {$current in $root_buffers} {
-            foreach cell $root_buffers {
+        foreach family [list $root_buffers $delay_cells] {
+            if {$current ni $family} continue
+            foreach cell $family {
                 if {$cell ne $current} { lappend swaps [list swap $cell $index] }
             }
         }
@@ -356,27 +360,36 @@ proc sram_miss {gap} {
     return [expr {max(0.0, -$gap - $sram_trim_tolerance)}]
 }
 
-set sram_trims {}
-dict for {sram gap} $sram_gaps {
-    set inst [$block findInst $sram]
-    while {[sram_miss $gap] > 0} {
-        set best ""
-        foreach change [sram_changes $inst] {
-            set undo [apply_sram_change $inst $change]
-            set trial [sram_gap $sram]
-            if {[sram_miss $trial] < [sram_miss $gap] && ($best eq "" || [sram_miss $trial] < [sram_miss [lindex $best 1]] ||
-                ([sram_miss $trial] == [sram_miss [lindex $best 1]] && abs($trial) < abs([lindex $best 1])))} {
-                set best [list $change $trial]
+# SRAM branches to their aims, one change at a time, each the best of those tried
+proc trim_srams {} {
+    global block
+    set trims {}
+    lassign [sram_arrivals] arrivals captures latest
+    dict for {sram arrival} $arrivals {
+        set gap [expr {[sram_aim $captures $latest $sram] - $arrival}]
+        set inst [$block findInst $sram]
+        while {[sram_miss $gap] > 0} {
+            set best ""
+            foreach change [sram_changes $inst] {
+                set undo [apply_sram_change $inst $change]
+                set trial [sram_gap $sram]
+                if {[sram_miss $trial] < [sram_miss $gap] && ($best eq "" || [sram_miss $trial] < [sram_miss [lindex $best 1]] ||
+                    ([sram_miss $trial] == [sram_miss [lindex $best 1]] && abs($trial) < abs([lindex $best 1])))} {
+                    set best [list $change $trial]
+                }
+                apply_sram_change $inst $undo
             }
-            apply_sram_change $inst $undo
+            if {$best eq ""} break
+            apply_sram_change $inst [lindex $best 0]
+            set gap [lindex $best 1]
+            lappend trims "$sram [lindex $best 0]"
+            puts [format "eco: %s clock %s, %.3f ns from the aim on estimates" $sram [lindex $best 0] $gap]
         }
-        if {$best eq ""} break
-        apply_sram_change $inst [lindex $best 0]
-        set gap [lindex $best 1]
-        lappend sram_trims "$sram [lindex $best 0]"
-        puts [format "eco: %s clock %s, %.3f ns from the aim on estimates" $sram [lindex $best 0] $gap]
     }
+    return $trims
 }
+
+set sram_trims [trim_srams]
 
 # the root aim and tolerance once the SRAM branches are set
 # Each clock's chain is trimmed until the middle of its spread lies within its tolerance of
@@ -469,21 +482,33 @@ write_db $build/5_2_eco.odb
 # timing after the repair
 set after [time_routed $build/5_2_eco_after.spef]
 
-# second root trim on the routed wires
+# root trims on the routed wires
 # The resized root stages and the repair's new cells are routed only after the trim, and the
-# routed tree came out 0.03 to 0.04 ns later than the trim's estimate on two layouts. Where
-# that takes a clock's middle outside its tolerance, the chain is trimmed again on the new
-# extraction and its nets are routed again.
+# routed tree came out 0.03 to 0.08 ns from the trim's estimate (the estimate of a changed
+# root net leaves out most of its vias). Where that takes a clock's middle outside its
+# tolerance, the chain is trimmed again on the new extraction and its nets are routed again,
+# until the middle lies within the tolerance or no change brings it closer.
 set late_trims {}
-foreach clock {clk hclk} {
-    if {abs($trim_aim - [spread_middle $clock]) > [clock_tolerance $clock]} { set late_trims {pending} }
-}
-if {$late_trims ne ""} {
+for {set round 1} {$round <= $routed_trim_rounds} {incr round} {
+    set outside 0
+    foreach clock {clk hclk} {
+        set gap [expr {$trim_aim - [spread_middle $clock]}]
+        lappend report [format "%s_root_gap_routed_round_%d_ns %.3f" $clock $round $gap]
+        if {abs($gap) > [clock_tolerance $clock]} { set outside 1 }
+    }
+    lassign [sram_arrivals] arrivals captures latest
+    dict for {sram arrival} $arrivals {
+        set gap [expr {[sram_aim $captures $latest $sram] - $arrival}]
+        lappend report [format "sram_clock_gap_routed_round_%d_ns %s %.3f" $round $sram $gap]
+        if {[sram_miss $gap] > 0} { set outside 1 }
+    }
+    if {!$outside} break
     set nets_routed [net_signatures $block]
     set masters_routed {}
     foreach inst [$block getInsts] { dict set masters_routed [$inst getName] [[$inst getMaster] getName] }
     global_route -start_incremental
-    set late_trims [trim_roots]
+    set round_trims [concat [lmap trim [trim_srams] { list sram $trim }] [trim_roots]]
+    foreach trim $round_trims { lappend late_trims "round $round [join $trim]" }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -504,6 +529,7 @@ if {$late_trims ne ""} {
         incr rerouted
     }
     global_route -end_incremental
+    if {![llength $round_trims]} break
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer $top_signal_layer -verbose 1
     set violations [route_violations $reports/eco_drc.rpt]

@@ -95,6 +95,29 @@ repair_design
 detailed_placement
 check_placement
 
+# The strip holds each register on its edge, not beside its own pin: the placer drew one east
+# register 49 um below its pin and 55 um in from it, 100.8 um in all. A register farther than
+# cascade_pull from its pin is moved to the pin's row, keeping its place across the strip,
+# and legalized again.
+set pulled 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(west|east)_} [$bterm getName]]} continue
+    set register [lindex [lindex [port_registers $bterm] 0] 0]
+    set pin [$bterm getBBox]
+    set box [$register getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distance [expr {(abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) +
+        abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax])) / 2.0 / $dbu}]
+    if {$distance <= $cascade_pull} continue
+    $register setLocation [$box xMin] [expr {$pin_y - ([$box yMax] - [$box yMin]) / 2}]
+    puts [format "place: %s moved to the row of %s, %.1f um from it before" [$register getName] [$bterm getName] $distance]
+    incr pulled
+}
+if {$pulled} {
+    detailed_placement
+    check_placement
+}
+
 # timing at the slow corner, with derates and uncertainty, on placed wires
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \

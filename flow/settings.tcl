@@ -107,6 +107,7 @@ set capture_strip 80.0
 # strip's inner side, and at 80 um some came 122 um from their pins.
 set cascade_strip 50.0
 set cascade_reach 100.0
+set cascade_pull 70.0
 set tie_separation 1.0
 
 # spare cells
@@ -133,17 +134,24 @@ set scan_port_buffer sg13g2_buf_4
 # clock tree
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
-set tree_max_skew 0.25
+# The window leaves 0.35 ns on the flow's aim, and each macro's clock arrives about 0.2 ns
+# before its capture registers, at the window's early end, so the registers take what is
+# left. At 0.25 ns on estimates the routed registers spread over 0.32 ns and the earliest
+# capture registers came 0.05 ns after their macro; at 0.12 ns they spread over 0.21 ns and
+# came 0.17 to 0.24 ns after it.
+set tree_max_skew 0.12
 set insertion_window {2.0 2.7}
-# The root chain is first sized on placement estimates. The routed arrivals with the slow
-# corner's wire capacitance came out about 0.1 ns later, and the trim can add stages but
-# remove only those of the chain, so the chain aims below the window's middle. The ECO stage
-# then trims it at the port on the routed wires.
-set insertion_target 2.25
+# The root chain is first sized on placement estimates. With the vias at the LEF's
+# resistance the routed middle of the spread came out 0.21 ns later than the estimate (0.1 ns
+# with the platform's via values), and the trim can add stages but remove only those of the
+# chain, so the chain aims that much below the window's middle. The ECO stage then trims it
+# at the port on the routed wires.
+set insertion_target 2.14
 set trim_tolerance 0.03
+set routed_trim_rounds 4
 # Each end of the routed spread must also keep this much inside the window, as the own
 # insertion check requires, so a wide spread tightens the tolerance of the trim.
-set insertion_end_margin 0.15
+set insertion_end_margin 0.175
 set root_ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set root_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_skew 0.6
@@ -161,6 +169,7 @@ set sram_trim_tolerance 0.01
 # that the macros' trims and the root trim's tolerance keep the spread inside the margins.
 set sram_floor_margin 0.03
 set sram_drivers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 set sram_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
 # Sign-off extracts the fast corner with less wire capacitance than the flow's nominal
@@ -188,13 +197,61 @@ set bounded_inputs {rst_n}
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# via resistance
+# The platform's wire values give every via layer a tenth of the technology LEF's resistance
+# (Via1 to Via4 2 ohm a cut against 20, TopVia1 0.4 against 4.0, TopVia2 0.22 against 2.2),
+# and the database keeps what they set, so the flow's estimates and its extraction both
+# read the vias at those values, where sign-off's extraction reads the LEF's. On release
+# 5.0's layout that put the clock arrivals 0.07 to 0.19 ns earlier in the flow than at
+# sign-off, the more the longer the branch (run record "Extraction correlation of release
+# 5.1"). The LEF's values are set again behind the platform's.
+proc lef_cut_resistances {lef} {
+    set channel [open $lef]
+    set values {}
+    set layer ""
+    set cut 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        }
+    }
+    close $channel
+    foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+        if {![dict exists $values $layer]} { error "settings: $lef gives no resistance for the cut layer $layer" }
+    }
+    return $values
+}
+set cut_resistances [lef_cut_resistances $tech_lef]
+
+# the platform's wire values, then the vias at the LEF's resistance (set_layer_rc takes
+# kilo-ohms, as the platform's file does)
+proc set_wire_values {} {
+    global platform cut_resistances
+    source $platform/setRC.tcl
+    dict for {layer ohms} $cut_resistances {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cut_resistances {
+        set held [[$tech findLayer $layer] getResistance]
+        if {abs($held - $ohms) > 1e-6 * $ohms} { error "settings: $layer holds $held ohm, not the LEF's $ohms" }
+    }
+}
+
 proc open_design {database} {
     global slow_libs sdc_file platform threads dont_use
     set_thread_count $threads
     read_db $database
     foreach lib $slow_libs { read_liberty $lib }
     read_sdc $sdc_file
-    source $platform/setRC.tcl
+    set_wire_values
     set_dont_use $dont_use
 }
 
@@ -207,7 +264,7 @@ proc open_corners {database} {
     foreach lib $slow_libs { read_liberty -corner slow $lib }
     foreach lib $fast_libs { read_liberty -corner fast $lib }
     read_sdc $sdc_file
-    source $platform/setRC.tcl
+    set_wire_values
     set_dont_use $dont_use
 }
 
