@@ -16,9 +16,11 @@ four-state-synth: $(BUILD)/1_synth.v
 scan-shift: $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt
 	$(call RUN_CHECK,scan_shift,SCAN_SHIFT_WORK=$(BUILD)/checks/scan_shift scripts/scan_shift $(BUILD)/6_final.v $(REPORTS)/scan_chains.txt)
 
-# The slow corner is read with its wire capacitance, as the flow's routed timing reads it.
-clock-insertion: $(BUILD)/6_final.def $(BUILD)/6_final.spef
-	$(call RUN_CHECK,clock_insertion,BUILD_DIR=$(BUILD) $(LAYOUT) scripts/clock_insertion.tcl)
+# The slow corner is read from sign-off's own extraction of the final layout, the one that
+# the hand-off's slow SPEF and Liberty carry, not from the flow's.
+clock-insertion: $(BUILD)/6_final.def $(EXTRACTION)/$(CORNER_NAME_slow).spef
+	$(call RUN_CHECK,clock_insertion,BUILD_DIR=$(BUILD) INSERTION_SPEF=$(EXTRACTION)/$(CORNER_NAME_slow).spef \
+	    $(LAYOUT) scripts/clock_insertion.tcl)
 
 # The flat side is timed in OpenROAD, not in the tool that wrote the views, so that the
 # views are not judged by their own timer.

@@ -1,9 +1,9 @@
 set name clock_insertion
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/colusa_c2c"}]
 set def_file [expr {[info exists ::env(INSERTION_DEF)] ? $::env(INSERTION_DEF) : "$build/6_final.def"}]
-# the slow corner's parasitics as the flow's routed timing reads them, with the slow corner's
-# wire capacitance (flow/settings.tcl, read_corner_spefs)
-set spef_file [expr {[info exists ::env(INSERTION_SPEF)] ? $::env(INSERTION_SPEF) : "$build/6_final_slow.spef"}]
+# the slow corner's parasitics as sign-off extracts them (make extraction), which the
+# hand-off's slow SPEF and Liberty carry
+set spef_file [expr {[info exists ::env(INSERTION_SPEF)] ? $::env(INSERTION_SPEF) : "$build/extraction/parasitics/slow_1p08V_125C.spef"}]
 set table_file [expr {[info exists ::env(INSERTION_TABLE)] ? $::env(INSERTION_TABLE) : "$build/reports/clock_insertion.tsv"}]
 set sdc_file [expr {[info exists ::env(INSERTION_SDC)] ? $::env(INSERTION_SDC) : "constraints/func_133.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
