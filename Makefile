@@ -341,7 +341,19 @@ power-idle: $(BUILD)/6_final.def
 	    tail -3 $(LOGS)/power_$$case.log; \
 	done; exit $$status
 
-.PHONY: power-idle
+# power at the sustained row rate, with no limit: the power check over 20 output rows of the
+# workload run, and the figure with the SRAM pins as driven from the same output
+SUSTAINED_POWER_OUT = build/signoff/sustained
+
+power-sustained: $(BUILD)/6_final.def $(BUILD)/6_final.v
+	@mkdir -p $(LOGS) $(REPORTS)
+	signoff run signoff/$(DESIGN)_sustained.toml --only power -j $(THREADS) --out $(SUSTAINED_POWER_OUT) \
+	    > $(LOGS)/power_sustained.log 2>&1; status=$$?; tail -3 $(LOGS)/power_sustained.log; exit $$status
+	$(PYTHON) scripts/power_breakdown.py --sram-liberty $(SRAM_TYPICAL_LIBERTY) --tsv $(REPORTS)/power_breakdown_sustained.tsv \
+	    $(SUSTAINED_POWER_OUT) $(BUILD)/6_final.v > $(LOGS)/power_as_driven_sustained.log 2>&1; \
+	    status=$$?; grep -E '^(power check|power with the SRAMs as driven) +[0-9.]+$$|FAIL' $(LOGS)/power_as_driven_sustained.log; exit $$status
+
+.PHONY: power-idle power-sustained
 
 # pin map for abutment, and the whole hand-off set
 $(BUILD)/pin_map.sha256: $(BUILD)/6_final.def scripts/pin_map.py FORCE
