@@ -77,3 +77,9 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/check_floorplan.tcl``, cascade port registers
      - release 4.0's placed database with its spare cells, and its routed one (run record *Cascade port registers*)
      - FAIL on all 38 registers, 197.9 to 3,009.3 µm from their pins against 100 µm, exit 1, and 38 misses up to 3,012.2 µm on the routed one
+   * - ``scripts/clock_insertion.tcl`` on sign-off's extraction
+     - release 5.0's final DEF with sign-off's slow SPEF of its release run, the file that its hand-off's slow SPEF and Liberty carry (run record *Extraction correlation of release 5.1*)
+     - ``FAIL clock_insertion 0.441 ns skew (clk max 2.699 ns over 2.55 ns)``, exit 1
+   * - ``scripts/check_floorplan.tcl``, cascade port registers, on a layout of release 5.1's trial
+     - the routed database of layout b in the run record *Clock window of release 5.1*, before cascade registers were moved to their pins' rows
+     - ``FAIL east_row_sync[0] is 100.8 um from its register``, 1 miss, exit 1
