@@ -9,7 +9,7 @@ The next five cases come from the review of the plan's section on release 2.0, t
 
 The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
-The five cases before the last six come from the review of the plan's section on release 4.0, the compact outline, and the last six from the review of its section on release 5.0, power recovery.
+The five cases before the last ten come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the last four from the review of its section on release 5.1, the clock window on sign-off's extraction.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -213,3 +213,19 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - Idle power is measured with sign-off's power check over idle windows of the testbench's workload and memory test runs.
      - ``make power-idle``, before and after (run records "Power breakdown of release 4.0" and "Release 5.0")
+   * - The plan put the macros at 2.15 to 2.22 ns and their capture registers 0.33 ns later, which fills the 0.40 ns window exactly. With each sink held only to 20 ps of sign-off's reading and the root trim to 5 ps, a macro aimed at 2.150 ns on the flow's reading can read 2.130 ns on sign-off's, and a register aimed at 2.550 ns can read 2.570 ns. Layout d of release 5.0's trial landed its earliest sink at 2.147 ns.
+     - serious
+     - The flow aims at 2.175 to 2.525 ns on its own extraction, now within 15 ps of sign-off's at every sink, and the insertion check judges 2.15 to 2.55 ns on sign-off's slow SPEF.
+     - the insertion check on sign-off's slow SPEF of the release layout (``make clock-insertion``); the table of every sink's arrival on both extractions (run records "Extraction correlation of release 5.1" and "Release 5.1")
+   * - The 0.33 ns lead is each macro's distance from the block's latest sink, not from its own capture registers. On release 5.0's trial, without the derates, bank 2 south's macro was at 2.315 ns and its capture register at 2.501 ns, a lead of 0.186 ns. Aiming that macro 0.33 ns before its register would put it one tolerance from the floor and take 0.14 ns from its address and write-data setup.
+     - serious
+     - The macros keep release 5.0's positions, clock drivers and aims, and no sink is moved by hand. With the tree balanced on the vias' own resistance, the late branches of release 5.0 came back inside the aim, and the tree builder's skew bound of 0.12 ns keeps each macro's earliest capture register 0.17 to 0.24 ns after it.
+     - the read path step by step against release 5.0's +0.157 ns and sign-off setup at the slow corner, the paths into the SRAM inputs included (run records "Clock window of release 5.1" and "Release 5.1")
+   * - The fallback trimmed on sign-off's SPEF once, but the ECO stage routes again after each trim (0.040 ns of drift in release 5.0's run 3) and its second trim reads the flow's file. Sign-off's offset over the flow moved from 0.055 to 0.108 ns on the trial's tree to 0.084 to 0.163 ns on the release's, so a second trim on the flow's file would move the root about 0.12 ns later again.
+     - serious
+     - The offset was removed at its cause, the vias' resistance, so the flow's extraction is read after every routing and the fallback was not needed. The ECO stage trims the roots and the macros' branches again on each re-routed layout, up to four rounds, until both lie inside their tolerances.
+     - the ECO stage's trim log (each round's gaps in its report) and the insertion check on the release layout (run records "Clock window of release 5.1" and "Release 5.1")
+   * - The plan said hold cells would grow with earlier macros. Hold at A_DIN is the launch clock plus clock-to-output and path less A_CLK and the 0.37 ns hold time, so an earlier A_CLK adds hold room. The real hold risk is in paths launched from branches that are pulled in and into sinks that a later root trim delays.
+     - minor
+     - The plan names those paths as the hold risk, checked at the fast corner against release 5.0's +0.081 ns, and counts hold cells against release 5.0's 2,084.
+     - sign-off hold at the fast corner and the hold cell count in the release record (run record "Release 5.1")

@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 and 5.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.0, the power recovery of release 4.0, which main builds, and release 4.0, the compact outline of the block's 133 MHz grade, which main builds, beside releases 2.0 to 3.0. Each figure below names its source. Release 4.0's figures come from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, which main builds, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -43,6 +43,53 @@ Releases
      - 324c441
      - 0xC2C00404
      - power recovery: release 4.0's function, ports, pin map and outline, 12.6 mW on the workload in sign-off's power check against 35.6 mW
+   * - 5.1
+     - 4d11e8d
+     - 0xC2C00404
+     - release 5.0's RTL with the clock tree closed on sign-off's extraction: every clock sink within 2.15 to 2.55 ns on the slow SPEF of the hand-off
+
+Release 5.1 replaces release 5.0 in place. It keeps release 5.0's RTL (freeze 4bb610a), function, register map and ID, ports, outline, pin map, supply straps and feed points, layers, clocks, modes, port budgets, constraints and testbench. New are every mask layer, the netlist, the timing models, the parasitics and the order of the scan chains, which hold the same 5,794 flip-flops in nine chains, and all must be taken together from release 5.1's hand-off. Its clock tree was built again with the vias at the technology LEF's resistance, which the flow had read at a tenth, so that every ``clk`` and ``hclk`` sink lies between 2.15 and 2.55 ns on the slow SPEF that the hand-off carries (section Clocks; design plan, section Release 5.1: the clock window on sign-off's extraction). Release 5.0's sinks lay between 2.258 and 2.699 ns on that file.
+
+The timing models change with the tree and with the placement. The table gives the largest value of each arc's tables in the slow functional model, against release 5.0's, for the arcs that moved by more than 0.25 ns and for the clock trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - release 5.0 (ns)
+     - release 5.1 (ns)
+   * - ``scan_out[8]`` clock to output (``hclk``)
+     - 7.13
+     - 6.18
+   * - ``scan_in[*]`` setup
+     - -0.64
+     - 0.12
+   * - ``pix_data[*]`` setup; hold
+     - -0.56; 2.66
+     - 0.03; 2.41
+   * - ``pix_eol`` setup; hold
+     - -1.29; 2.61
+     - -0.77; 2.25
+   * - ``pix_valid`` hold
+     - 2.38
+     - 1.95
+   * - ``scan_out[7]``, ``scan_out[4]``, ``scan_out[6]`` clock to output
+     - 5.89, 4.94, 5.60
+     - 5.37, 5.36, 5.86
+   * - ``east_count_valid`` clock to output
+     - 5.19
+     - 4.75
+   * - ``ahb_hwdata[*]`` hold (``hclk``)
+     - 2.20
+     - 2.46
+   * - ``hclk`` minimum pulse width
+     - 0.64
+     - 0.90
+   * - ``clk`` clock tree, largest value
+     - 3.16
+     - 2.96
+
+Every other arc moved by less than 0.25 ns, and every arc is within the port budgets of the constraints, which sign-off checks. The models were compared with a throw-away script over the two releases' views, not by a project check.
 
 Release 5.0 replaces release 4.0 in place. It keeps release 4.0's function, register map and ID (0xC2C00404), ports, outline, pin map (``doc/colusa_c2c_compact_pins.csv``), supply straps and feed points, layers, clocks, modes, port budgets, constraints and clock insertion window, and the lockstep comparison holds every output port of its RTL equal to release 4.0's in every cycle of the testbench's runs and of a stimulus bench (design plan, section Release 5.0: power recovery). New are every mask layer, the netlist, the timing models, the parasitics and the scan chains, which hold 5,794 flip-flops against 5,273, and all must be taken together from release 5.0's hand-off. The block draws 12.6 mW on the functional workload in sign-off's power check and 20.0 mW with the SRAM pins as the RTL drives them, against 35.6 and 36.4 mW, and 5.1 mW while it waits for a swath, against 27.1 mW (section Power).
 
@@ -316,6 +363,51 @@ Each clock drives a delay chain below its pin and then a tree. At the slow corne
 
 These are the figures of the project's insertion script in *Sign-off of release 2.0*, on the flow's extraction at the slow corner without the on-chip variation derates. Release 3.0's ``clk`` sinks lie between 2.190 and 2.508 ns (0.318 ns), with the SRAM clock pins at the early end and the capture registers late, and ``hclk``'s sinks between 2.332 and 2.381 ns. Release 4.0's ``clk`` sinks lie between 2.219 and 2.542 ns (0.323 ns), in the same order, and ``hclk``'s between 2.340 and 2.364 ns. Release 5.0's ``clk`` sinks lie between 2.174 and 2.536 ns (0.362 ns) and ``hclk``'s between 2.343 and 2.356 ns, on the flow's extraction with the slow corner's wire capacitance. On the SPEF from which the timing models are written, sign-off's slow extraction, they lie between 2.258 and 2.699 ns (release 4.0: 2.328 to 2.683 ns), inside the specification's 2.0 to 2.7 ns. Each macro's A_BIST_CLK is tied to the net of its A_CLK, and the spare flip-flops' clocks are tied, so they are no sinks.
 
+Release 5.1 is judged on sign-off's slow extraction, the one that the hand-off's slow SPEF and Liberty carry: its ``clk`` sinks lie between 2.187 and 2.521 ns (0.334 ns), the SRAM clock pins at 2.187 to 2.249 ns and their capture registers at 2.392 to 2.481 ns, and ``hclk``'s between 2.311 and 2.367 ns, all inside 2.15 to 2.55 ns (``make clock-insertion``, run record "Release 5.1"). The flow's own extraction reads every sink within 14 ps of that file. The late end keeps 0.029 ns to 2.55 ns and 0.179 ns to the specification's 2.7 ns for the chip's fill and extraction.
+
+The Liberty models carry the window as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin, tables over the transition at the pin. At three of their transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - pin
+     - 0 ns (ns)
+     - 0.039 ns (ns)
+     - 0.097 ns (ns)
+   * - ``colusa_c2c_slow.lib``
+     - ``clk``
+     - 2.143 to 2.477
+     - 2.166 to 2.500
+     - 2.200 to 2.533
+   * - ``colusa_c2c_slow.lib``
+     - ``hclk``
+     - 2.281 to 2.337
+     - 2.305 to 2.361
+     - 2.340 to 2.396
+   * - ``colusa_c2c_typical.lib``
+     - ``clk``
+     - 1.362 to 1.581
+     - 1.382 to 1.600
+     - 1.411 to 1.629
+   * - ``colusa_c2c_typical.lib``
+     - ``hclk``
+     - 1.423 to 1.459
+     - 1.444 to 1.481
+     - 1.476 to 1.512
+   * - ``colusa_c2c_fast.lib``
+     - ``clk``
+     - 0.919 to 1.077
+     - 0.934 to 1.092
+     - 0.957 to 1.114
+   * - ``colusa_c2c_fast.lib``
+     - ``hclk``
+     - 0.949 to 0.974
+     - 0.967 to 0.992
+     - 0.993 to 1.018
+
+Each pair is the minimum and the largest rising path from the pin to a sink, without derates. The insertion check drives the pin from the constraints' ``sg13g2_buf_4``, whose edge arrives between the second and third columns, so it reads 2.187 to 2.521 ns. With a sharper edge at the pin than 0.02 ns the earliest ``clk`` sink of the slow model lies under 2.15 ns (2.143 ns at 0 ns). Release 5.0's slow model gave 2.230 to 2.671 ns for ``clk`` at 0 ns.
+
 Resets
 ------
 
@@ -434,7 +526,7 @@ The specification allows a static drop of 3% of the supply on each rail, shared 
      - 0.182% (own check)
      - ``scripts/power_drop.tcl``, run record *Memory test power case*
 
-These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (run record "Release 3.0"). Release 4.0 draws 35.6 mW on the workload and 98.4 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.057% (0.68 mV) and 0.058% (0.69 mV) on the worse rail, and 0.205% on the placed database with the memory test (own check, run record "Release 4.0"). Release 5.0 draws 12.6 mW on the workload in sign-off's power check, which weighs the SRAMs' clock states as if their enables were independent, and 20.0 mW with the SRAM pins as the RTL drives them; it draws 5.06 mW enabled and waiting for a swath and 5.37 mW with CTRL.enable 0 after reset, against 27.07 and 15.13 mW (section Idle power of the design plan's release 5.0). It draws 88.0 mW during the memory test, 72.3 mW of it in the SRAMs, with a static drop of 0.082% (0.99 mV) on the workload and 0.084% (1.00 mV) during the memory test on the worse rail, and 0.323% on the placed database with the memory test (own check, run record "Release 5.0"). A chip that sizes its grid for the workload should take the figure with the pins as driven.
+These are release 2.0's figures at 117.5 MHz. Dynamic power grows with the clock, and release 3.0 at 133.3 MHz draws 36.0 mW on the workload and 99.0 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.060% and 0.055% of VDD (run record "Release 3.0"). Release 4.0 draws 35.6 mW on the workload and 98.4 mW during the memory test, 72.7 mW of it in the SRAMs, with a static drop of 0.057% (0.68 mV) and 0.058% (0.69 mV) on the worse rail, and 0.205% on the placed database with the memory test (own check, run record "Release 4.0"). Release 5.0 draws 12.6 mW on the workload in sign-off's power check, which weighs the SRAMs' clock states as if their enables were independent, and 20.0 mW with the SRAM pins as the RTL drives them; it draws 5.06 mW enabled and waiting for a swath and 5.37 mW with CTRL.enable 0 after reset, against 27.07 and 15.13 mW (section Idle power of the design plan's release 5.0). It draws 88.0 mW during the memory test, 72.3 mW of it in the SRAMs, with a static drop of 0.082% (0.99 mV) on the workload and 0.084% (1.00 mV) during the memory test on the worse rail, and 0.323% on the placed database with the memory test (own check, run record "Release 5.0"). A chip that sizes its grid for the workload should take the figure with the pins as driven. Release 5.1 draws 12.8 mW on the workload in sign-off's check and 20.2 mW with the pins as driven, 88.3 mW during the memory test, 72.3 mW of it in the SRAMs, with a static drop of 0.070% (0.84 mV) in both cases and 0.346% on the placed database with the memory test (own check, run record "Release 5.1"), and 5.30 mW enabled and waiting for a swath and 5.62 mW with CTRL.enable 0 after reset; its tighter clock tree costs about 0.2 mW against release 5.0. Over 20 output rows at the sustained row rate it draws 56.17 mW in sign-off's check and 75.48 mW with the SRAM pins as driven (release 5.0: 55.94 and 75.25 mW; release 4.0: 74.95 and 76.82 mW; run record "Power at the sustained row rate").
 
 Scan
 ----
@@ -585,3 +677,36 @@ These areas are kept free of fill:
 
 - The eight SRAMs (784.48 by 191.34 µm each) on Activ, GatPoly and Metal1 to Metal4, which the macro draws, together with the 6 µm halo along the edge that carries their Metal2 signal pins and faces the logic between the two macro rows. The kit's macro carries no exclusion layer, so the chip draws the nofill layers of Activ, GatPoly and Metal1 to Metal4 (datatype 23 in the layer table of the SG13G2 Layout Rules, section 2) over each macro. Metal5 and TopMetal1 fill may pass over the macros, as the block's own Metal5 straps and wires do.
 - The cascade pins on the east and west edges (Metal3, 0.72 by 0.20 µm, 19 on each edge at 8.4 µm pitch from 385.56 to 536.76 µm above the south edge). The chip is best filled flat after the eight copies are placed, so that the filler sees the pins of both abutted copies. Fill drawn inside the block's own cell instead must stay at least 0.42 µm inside the east and west edges, or it can come closer than that to the neighbour's pins and wires.
+
+Known weaknesses
+----------------
+
+What the runs found and did not close, for release 5.1 unless a release is named. The README keeps one line for each open item.
+
+* Mutants that no test at the ports can tell from the design survived release 2.x's draw within the bars (run record "Memory test: RTL, model and testbench", run record "Sign-off of the closure"). An inverted clock on one capture clock gate moves the capture to the falling edge of the same cycle, which zero-delay simulation cannot see, and the clock gate wrapper's assertions, which catch it, are not active in mutant runs. At 7.50 ns the mutant that opens the slave's request gate one ``hclk`` cycle late is caught by run ``workload``, since two core periods (15.0 ns) are now less than that cycle. Six mutants survive the draw of releases 3.0 and 4.0 (28 of 30 and 16 of 20 caught): the inverted clock above, the two registers without reset (``params_valid``, ``rows_load``), the stuck window test in the swath switch, the ``!core_rst_n`` term of the memory test controller's gate, and the reads of bank 1 into capture registers that the next row loads again, each argued equivalent at the ports in release 2.x's records. Release 5.0's RTL draws five of them again (29 of 30 and 16 of 20 caught: ``params_valid``, ``rows_load``, the window test, the controller's gate term and the bank 1 reads). A draw on its first gated RTL also left an inverted clock pin on a write-data gate beside a macro, which moved the load to the falling edge while the head held the same word; that gate is not in the released RTL.
+* STATUS.clamped's set term holds off the set-up of a swath's first center row, but a step and that set-up cannot meet in a reachable state, so no test sets the two in one cycle.
+* The core reset also opens 75 of the 145 clock gates, those of the registers that it clears, so that a simulation that starts with the core reset already low clears them. Sign-off's recovery and removal checks cover the release edge at those registers.
+* The reset windows of the AHB-Lite slave, the held response through a core reset and the whole-or-nothing write cut by a fabric reset rest on the structural argument in the interface document and the crossing bound (7.50 ns at the grade). Zero-delay simulation cannot split a sample, no simulation with timing was run, and the crossings check does not judge reset-domain crossings.
+* The testbench's assertions, and the row sequencer's, assume a simulation that starts from zero or from reset.
+* The timing models carry the crossing bound on ``rst_n`` as setup arcs, and against ``hclk`` that arc only approximates it (integration notes, Timing views). They do not carry the minimum pulse width of the flip-flops' asynchronous clear.
+* The kit's density rules fail on a block without fill (12 rules with 52 markers on release 5.0, see run record "Release 5.1" for release 5.1, and 60 on release 4.0, 13 with 88 on releases 2.x and 3.0, run records "Release 5.0" and "Release 4.0"), so the chip's fill must cover the block and the chip must extract the block's nets with it. The extra and density rules take over an hour and run through ``make full-drc``, outside ``make signoff``.
+* No ATPG pattern set is delivered. The bench bounds the memory test's busy and done at the register to the duration of one read, and checks its exact run timing at the SRAM pins.
+* The memory test's checkerboard follows this project's reading of the macro's datasheet, whose scrambling section gives the address bits of another size (design plan, section Memory test, Backgrounds).
+* The memory test's power and drop on the placed database are judged by the project's own check (``scripts/power_drop.tcl``), on ideal clocks and placement estimates (run record "Memory test power case"). Sign-off's power and ir checks were tried again on release 5.1's placed database with the installed version and stopped as before ("extraction found no routed net").
+* Rounding toward zero gives the correction a dead band set by GAIN, and the outer-tap gradient sign keeps a small noise bias between whole-row phases that pulls C toward a whole-row pitch on long featureless stretches (design plan, section Correction).
+* Sign-off's comparison of the synthesized netlist with the RTL is not a full proof for the lanes' back-copy pixel registers (458 of the compare points in releases 3.0 to 5.0), which rest on 20,000 random cycles in each of 64 runs. The crossing of ``rst_n`` in scan shift is listed with its reason and not verified.
+* The comparison of the bench's SRAM model with the kit's is functional and zero-delay (run record "SRAM model against the kit's model").
+* The arbiter's tie rule cannot be seen at the ports, and the plan's two-lane schedule is not built.
+* The read path keeps +0.230 ns at 7.50 ns in release 5.1 (release 5.0 +0.157 ns, release 4.0 +0.277 ns, release 3.0 +0.291 ns). It rests on each macro's clock leading its earliest capture register, 0.18 to 0.24 ns on sign-off's extraction, and on the tree builder's skew bound of 0.12 ns that keeps the registers inside 0.21 ns of each other; a tree with a wider spread put the earliest capture registers 0.05 ns after their macro and the path at +0.106 ns (run record "Clock window of release 5.1"). In the compact outline the path also rests on the capture registers' placement regions: without them the placer drew the registers up to 454 µm from their pins and the path fell to +0.070 ns (run record "Closure of the compact outline").
+* Sign-off's power check weighs the SRAM macro's clock states by the product of the enables' duties, as if A_MEN, A_WEN and A_REN were independent. With A_REN from the read enable it reads the eight macros at 1.2 mW where their pins as driven give 8.6 mW, so release 5.1's ``power_mw`` of 12.8 mW is 7.4 mW under the workload's draw with the pins as driven (20.2 mW). In release 4.0 the same weighting read the macros 0.8 mW low. The goal is also judged with the pins as driven (``make power-as-driven``, ``tb/pending``). Glitch power is not counted by either.
+* The workload's power falls so far because the workload spends most of its cycles filling the line buffer, where the gated lanes and the held select are still. Over 20 output rows at the sustained rate, a center row every 76 cycles, release 5.0 draws 75.25 mW with the SRAM pins as driven against release 4.0's 76.82 mW, and sign-off's check reads 55.94 against 74.95 mW mostly through its weighting of A_REN (run record "Power at the sustained row rate"). A chip that sizes its supply for streaming should take the sustained figure with the pins as driven.
+* Holding each bank's write data costs hold delay cells at the macros: 2,147 hold cells in release 5.1 (release 5.0: 2,084), about 1,200 of them on A_DIN, against 694 and 198 in release 4.0. Release 5.0's 2,084 drew 0.33 mW on the workload.
+* The clock window holds on sign-off's extraction with 0.029 ns to spare at the late end (2.521 ns against 2.55 ns) and 0.037 ns at the early end. The chip's fill adds capacitance to the block's nets, and the late end has 0.179 ns to the specification's 2.7 ns for it. Releases 4.0 and 5.0 were judged on the flow's extraction, which read every via at a tenth of its resistance; on sign-off's extraction their sinks lie between 2.328 and 2.683 ns and between 2.258 and 2.699 ns (run record "Extraction correlation of release 5.1").
+* The ECO stage's trims of the root chains and of the macros' clock branches are chosen on estimates and land up to 0.09 ns off once routed. It repeats them on the re-routed wires for up to four rounds; on the release's layout ``clk``'s middle ended 0.007 ns from its aim against a tolerance of 0.005 ns and three macros 0.020 to 0.047 ns later than their aims against 0.01 ns, with some trims alternating between two buffers from round to round. Every sink still lies inside the flow's aim of 2.175 to 2.525 ns.
+* The crossing bound from the fabric to the core keeps +0.332 ns (release 5.0: +0.930 ns) and sets the scan shift mode's worst setup: a path from the AHB-Lite slave's request index to the register file's response data through five buffers that repair strung on the select and two weak gates driving long wires. The ECO stage repairs setup only under 0.1 ns, so it was not reached.
+* The flow's fast-corner setup figure is not comparable with sign-off's: its worst path starts at ``test_mode``, which the flow times free and sign-off's functional mode holds at 0.
+* Release 5.0's tree built without ``sg13g2_buf_16`` saved 0.58 mW on the workload in three attempts, but each left the latest sink about 0.02 ns over the end margin, and release 5.0 kept the tree of its trial. That was judged on the flow's extraction and was not tried again on release 5.1's.
+* Global routing of release 5.1 leaves 156 gcell edges 174 tracks over the capacity that the layer adjustments leave for the detailed router, none over the layers' capacity, and the router routes them with 0 violations (release 5.0: 156 edges, 166 tracks; release 4.0: 51 edges).
+* Each tied input has its own tie cell, about 20,000 µm² more than merged ties, so that repair does not buffer a constant across the band.
+* The flow repeats exactly only at its thread count (``THREADS=8``); runs at 4 threads in the trial and closure placed the design differently (run record "Trial of the compact outline at 224 rows").
+* The wait-state simulation decides only between four wait states and more than four: the split between five and six is held by the range of 4 to 6 alone. It is zero-delay, with drawn delays on the two handshake bits only, and a synchronizer that resolves more than one edge late is not modelled (run record "Four wait states of the 133 MHz grade").

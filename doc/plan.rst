@@ -1160,3 +1160,51 @@ Risks of the release
      - about 1,200 of the release's 2,084 delay cells are on A_DIN, against 198 of 694 in release 4.0; all hold cells draw 0.33 mW
    * - power moves into the memory test case
      - that case runs with its own configuration and must stay at or under release 4.0's 98.4 mW
+
+Release 5.1: the clock window on sign-off's extraction
+------------------------------------------------------
+
+Release 5.1 is release 5.0 with its clock tree closed on the parasitics that the hand-off carries: the same RTL (freeze 4bb610a), function, registers, ID, ports, pin map, outline, limits, configuration and testbench, so it replaces release 5.0 in place. Sign-off extracts the routed layout afresh, and the hand-off's slow SPEF and Liberty models carry that extraction. On it release 5.0's ``clk`` sinks lay between 2.258 and 2.699 ns, 1 ps inside the specification's 2.7 ns, where the flow's own extraction, which the insertion check read, gave 2.174 to 2.536 ns.
+
+The window
+~~~~~~~~~~
+
+Every sink of ``clk`` and ``hclk``, the SRAM clock pins included, lies between 2.15 and 2.55 ns on sign-off's slow SPEF, so each clock's skew is at most 0.40 ns. The insertion check (``make clock-insertion``) now reads that file, the one that ``make extraction`` takes from sign-off and the views are written from, and fails on release 5.0's layout (2.699 ns). The flow aims at 2.175 to 2.525 ns on its own extraction, which leaves 20 ps for the difference between the two extractions and 5 ps for the root trim at each end.
+
+Cause of the difference
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The two extractions agreed on capacitance and not on resistance. Timed in one session, release 5.0's sinks arrived 0.074 to 0.188 ns later with sign-off's file than with the flow's, and the two timers agreed to 0.9 ps on either file, so the difference lay in the extraction. The flow sources the platform's wire values in every stage, and their via lines set Via1 to Via4 to 2 ohm a cut, TopVia1 to 0.4 and TopVia2 to 0.22 ohm, a tenth of the technology LEF's. The database kept those values, so the flow's extraction and its placement estimates read every via at a tenth of its resistance, where sign-off sets the LEF's values before it extracts. The clock nets of release 5.0 summed 159,270 ohm in the flow's file against 648,876 ohm in sign-off's. A clock branch crosses Metal1 to Metal4 at every buffer and sink, so the deeper and longer branches lost the most: the lanes, the capture registers, bank 1 and the coefficient table, 4,338 sinks past 2.525 ns on sign-off's reading (run record "Extraction correlation of release 5.1").
+
+The flow's extraction
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads each cut layer's resistance from the technology LEF and sets it again with ``set_layer_rc -via`` after the platform's wire values, in every stage, so the placement estimates, the tree builder, the repairs and the routed extraction all see the vias as sign-off does. Nothing else changed: the same rules file and ``extract_parasitics`` call, and the 1.12 and 0.88 capacitance scales of the slow and fast corners. On release 5.0's layout every ``clk`` and ``hclk`` sink then read within 12 ps of sign-off's extraction, and on the layouts of the trial within 15 ps. The flow's routed setup and hold lie within 11 ps of sign-off's (run record "Extraction correlation of release 5.1"). The fallback of reading sign-off's extraction inside the ECO stage was not needed.
+
+The tree
+~~~~~~~~
+
+With the vias counted, the tree builder balanced the branches that were late in release 5.0, and the tree was built again rather than pulled in branch by branch. Three settings follow from the vias and the narrower aim:
+
+- The root chain aims at 2.14 ns on placement estimates, since the routed middle of the spread now comes 0.21 ns after the estimate (0.1 ns before).
+- The tree builder's skew bound is 0.12 ns, against 0.25 ns. The aim leaves 0.35 ns, the macros stand at its early end and their capture registers about 0.2 ns later, so the other registers must fit in what is left. At 0.25 ns the registers spread over 0.32 ns on sign-off's extraction and the earliest capture registers came 0.05 ns after their macro; at 0.12 ns they spread over 0.21 ns.
+- The ECO stage repeats the macros' and the roots' trims on each re-routed layout, up to four rounds, and may swap a delay cell of a root chain for another, since a trim judged on estimates landed up to 0.085 ns off once routed.
+
+The macros keep release 5.0's positions, clock drivers on their capture gates' leaf and aims. No sink was moved by hand. A delay ahead of each capture gate, to move the capture registers later against their macro, was tried and taken out: its smallest step, about 0.1 ns, overshot the room of 23 of the 24 gates (run record "Clock window of release 5.1").
+
+On sign-off's extraction release 5.1's ``clk`` sinks lie between 2.187 and 2.521 ns and its ``hclk`` sinks between 2.311 and 2.367 ns. The macros' clocks are at 2.187 to 2.249 ns and their capture registers at 2.392 to 2.481 ns, each macro 0.18 to 0.24 ns before its earliest capture register, and the read path keeps +0.230 ns against release 5.0's +0.157 ns (run record "Release 5.1").
+
+Branches that moved
+~~~~~~~~~~~~~~~~~~~
+
+Against release 5.0 on sign-off's extraction, the branches that were late came in most, at their latest sink: the lanes from 2.699 to 2.480 ns, the capture registers from 2.691 to 2.481 ns, bank 1's other registers from 2.673 to 2.438 ns, the control unit from 2.671 to 2.456 ns, the pixel input from 2.670 to 2.506 ns and the coefficient table from 2.639 to 2.521 ns, now the block's latest sink. The SRAM clock pins moved from 2.258 to 2.430 ns to 2.187 to 2.249 ns, with the whole tree, since they stay at the window's early end. ``hclk``'s sinks moved from 2.340 to 2.356 ns to 2.311 to 2.367 ns.
+
+Hold
+~~~~
+
+An earlier A_CLK adds hold room at the macros' inputs. The paths at risk are those launched from branches that moved earlier and those into sinks that a later root trim delays. They are judged at the fast corner against release 5.0's +0.081 ns and repaired with delay cells only, counted against release 5.0's 2,084.
+
+Power at the sustained row rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's workload keeps the lanes busy in 9.4% of its cycles, since most of it fills the line buffer, so its 12.6 mW mostly measures the fill. During a swath a center row leaves every 76 cycles. ``make power-sustained`` runs sign-off's power check over 20 such rows of the workload run (74,109 to 85,509 ns, rows 2 to 21 of the first swath) and gives the figure with the SRAM pins as driven beside it (run record "Power at the sustained row rate"). It is reported, not a goal. At that rate the lanes are busy in 64 of 76 cycles, their gates are mostly open, and the SRAM reads dominate, so release 5.0 draws 75.25 mW with the pins as driven against release 4.0's 76.82 mW. Sign-off's check reads 55.94 against 74.95 mW: nearly all of that step is its weighting of A_REN, which release 5.0 drives from the read enable.

@@ -1,14 +1,50 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, and release 5.0 keeps all of release 4.0's and lowers its power.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, and release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction.
 
-Releases 2.0 to 4.0 still build from their commits. The sign-off's lock check, however, now looks for release 5.0's limits, which their commits do not hold, and for releases 2.0 and 2.1 compares their testbench with the locked copy of release 3.0's bench, which differs from theirs. Their run records stand as they were run.
+Releases 2.0 to 5.0 still build from their commits. The sign-off's lock check, however, looks for the locked files of the current tree: releases 2.0 to 4.0 lack release 5.0's limits, releases 2.0 and 2.1 also compare their testbench with the locked copy of release 3.0's bench, which differs from theirs, and release 5.0's lock check was not run again on its commit. Their run records stand as they were run.
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0 with its clock tree closed on the parasitics that the hand-off carries: the same RTL (freeze 4bb610a), function, registers, ID (0xC2C00404), ports, pin map, outline, limits, configuration and testbench, so it replaces release 5.0 in place (design plan, section Release 5.1: the clock window on sign-off's extraction). On sign-off's slow extraction release 5.0's ``clk`` sinks lay between 2.258 and 2.699 ns, where the flow's own extraction, which the insertion check read, gave 2.174 to 2.536 ns. The two differed in the vias: the platform's wire values set every via to a tenth of the technology LEF's resistance, and the flow's estimates and extraction kept that (run record "Extraction correlation of release 5.1"). With the LEF's values the flow reads every sink within 14 ps of sign-off's extraction, the tree builder balanced the branches that had been late, the tree's skew bound went from 0.25 to 0.12 ns to keep the macros' lead over their capture registers, and the ECO stage repeats its trims on the re-routed wires (run record "Clock window of release 5.1"). The insertion check now reads sign-off's extraction. Every ``clk`` sink lies between 2.187 and 2.521 ns and every ``hclk`` sink between 2.311 and 2.367 ns there; the read path is +0.230 ns and setup +0.236 ns. Release 5.1 is commit 4d11e8d, whose release run from a clean checkout gave SIGNOFF PASS (run record "Release 5.1"); the README gives its figures against release 5.0's.
 
 Release 5.0
 -----------
 
 Release 5.0 recovers power: release 4.0's function, registers, ID (0xC2C00404), ports, pin map, compact outline, clocks, modes and limits, with a power goal of at most 32.0 mW on the workload, signed off under ``signoff/colusa_c2c_low_power.toml`` (design plan, section Release 5.0: power recovery). The outline and pin map stay, so it replaces release 4.0 in place. The breakdown of release 4.0's 35.6 mW (run record "Power breakdown of release 4.0") found 1,409 registers on the free clock and the group select stepping in every cycle of a workload whose lanes work in 9.4% of its cycles. Clock gates on the lanes' pipelines and on the correlator's total and sum, the difference data, the bank addresses, the pixel data register and the west port registers, the group select held outside the lane window, A_REN from the read enable, the address registers gated and each bank's write data held at the source took the workload to 12.6 mW in sign-off's power check and 20.0 mW with the SRAM pins as driven (run record "Levers of release 5.0"). The RTL freeze is commit 4bb610a, and ``make lockstep`` compares the RTL with release 4.0's at every port in every cycle. The trial called for the macros' clocks to be aimed at their own capture registers, for the flow's routed timing to read the slow and fast corners with sign-off's wire capacitance, and for the cascade port registers to be placed along their edges (run records "Trial of release 5.0" and "Cascade port registers"). Release 5.0 is commit 324c441, whose release run from a clean checkout gave SIGNOFF PASS (run record "Release 5.0"); the README gives its figures against release 4.0's. Release 4.0 builds from commit f7a8a90, and its lock check can no longer pass there, since its tree lacks release 5.0's locked limits (not run on that commit).
+
+Release 5.0's figures, from its recording run on the layout of commit 566febc and the release run from a clean checkout of 324c441, which repeated its GDS byte for byte (run record "Release 5.0"), against the specification's bars, release 5.0's and release 4.0's figures:
+
+.. csv-table::
+   :header: "target", "specification 117.5 MHz", "release 5.0's bars", "release 5.0", "release 4.0", "source"
+
+   "power on the workload, typical corner", "not specified", "at most 32.0 mW", "12.6 mW; 20.0 mW with the SRAM pins as driven", "35.6 mW; 36.4 mW", "sign-off power, ``make power-as-driven``"
+   "idle power, typical corner", "not specified", "not specified", "5.06 mW enabled and waiting for a swath, 5.37 mW with CTRL.enable 0 after reset", "27.1 mW, 15.1 mW", "``make power-idle``"
+   "die area", "4:1 outline fixed at RTL freeze", "at most 2,867,740 µm², 4:1", "3386.88 × 846.72 µm, 2,867,739 µm²; 63.8% at the floorplan, 69.1% routed", "the same outline; 62.9%, 67.3%", "sign-off goals, ``scripts/check_floorplan.tcl``"
+   "core clock, setup at the slow corner (1.08 V, 125 C)", "8.51 ns, 250 ps uncertainty, 5% OCV", "7.50 ns, the same uncertainty and OCV", "+0.167 ns", "+0.279 ns", "sign-off slack"
+   "read path, SRAM to capture register", "within the core period", "within the core period", "+0.157 ns on sign-off's extraction", "+0.277 ns", "``scripts/path_report.tcl``"
+   "hold at the slow and fast corners", "50 ps uncertainty", "the same", "+0.263 ns, +0.081 ns; 2,084 hold cells, all delay cells", "+0.284 ns, +0.078 ns; 694", "sign-off slack"
+   "fabric clock and scan shift", "62.5 MHz, 480 ps uncertainty; 25 MHz in ``shift``", "the same", "every mode and corner met; ``shift`` setup +0.931 ns, hold +0.081 ns", "``shift`` +0.518 ns, +0.108 ns", "sign-off slack"
+   "bound on crossings and asynchronous inputs", "8.51 ns", "7.50 ns", "+0.930 ns fabric to core, +5.094 ns core to fabric", "+0.518 ns, +5.341 ns", "path report"
+   "port budgets (pixel 3.0 ns, difference 3.4 ns, cascade 3.0 ns, AHB-Lite 7.2 ns)", "as stated, ``east_*`` output delay 5.51 ns", "the same, ``east_*`` output delay 4.50 ns", "met; ``east_*`` +1.616 ns, differences +1.159 ns; skew at port registers 0.117 ns (``clk``)", "met; ``east_*`` +0.236 ns; 0.105 ns", "sign-off sdc, slack and clocks, path report"
+   "cascade port registers", "registered at the port", "within 100 µm of their pins", "at most 87.1 µm", "up to 3,009 µm", "``scripts/check_floorplan.tcl``"
+   "test ports in ``func``", "4.25 ns", "3.75 ns, ``scan_in[8]`` and ``scan_out[8]`` 4.25 ns", "``scan_out`` +1.730 ns", "+1.591 ns", "path report"
+   "A_BIST_EN at the SRAMs", "8.11 ns", "7.10 ns", "+5.373 ns", "+5.601 ns", "path report"
+   "clock insertion delay at the slow corner", "2.0 to 2.7 ns, skew 0.6 ns", "the same, 0.15 ns inside each end", "``clk`` 2.174 to 2.536 ns (0.362 ns), SRAM clock pins at the early end; 2.258 to 2.699 ns on sign-off's slow SPEF", "2.219 to 2.542 ns on the flow's nominal extraction; 2.328 to 2.683 ns on sign-off's slow SPEF", "``scripts/clock_insertion.tcl``"
+   "modes, full scan, clock gating throughout", "functional and scan shift", "the same", "both modes signed off; 9 chains of 5,794 flip-flops; 145 clock gates over 5,620 flip-flops", "5,273 flip-flops; 112 gates over 3,864", "sign-off slack, ``scripts/scan_shift``"
+   "pin edges, cascade pin offsets, layers, pin map", "as stated, the released pin map", "the compact map", "0 differences in 263 pins against the compact map; 168 of 168 read north pins reached", "the same", "``scripts/compare_pins.py``, ``scripts/port_access.py``"
+   "static IR drop per rail", "3%", "the same", "0.082% (0.99 mV) on the workload; memory test 0.084%; placed database with the memory test 0.323% (own check)", "0.057%, 0.058%; 0.205%", "sign-off ir, ``make mbist-power``, ``make power-mbist-placed``"
+   "memory test power, typical corner", "not specified", "at most release 4.0's 98.4 mW", "88.0 mW", "98.4 mW", "``make mbist-power``"
+   "Liberty models against flat extracted timing", "every port arc within 5% or 50 ps", "the same", "worst arc 0.011 ns off, 5,024 arcs in five models", "0.011 ns", "``scripts/check_liberty``"
+   "throughput", "76 cycles a row, 396 million pixels a second", "76 cycles a row, 449 million pixels a second", "76 cycles a row", "the same", "bench run ``workload``"
+   "ports against release 4.0's RTL", "not specified", "equal in every cycle", "equal at every port in 14 runs, 1,279,471 ``clk`` cycles", "not run", "``make lockstep``"
+   "size", "about 31,000 cells", "the same", "25,363 logic cells (26,561 after synthesis); 40,260 placed", "25,958; 39,587", "sign-off size"
+   "DRC, LVS, antennas, routing", "clean", "the same", "0 markers, LVS clean, 0 antenna and router violations; the kit's whole deck: main and extra rules clean, its density rules 12 rules with 52 markers, as a block without fill must", "the same; density 12 rules with 60 markers", "sign-off; ``make full-drc``"
+   "coverage; mutants", "90% of lines and branches; 85% of 30, 70% of 20 in control logic", "the same", "99.66% of lines, 99.06% of branches; 29 of 30, 16 of 20", "99.65%, 99.04%; 28 of 30, 16 of 20", "sign-off coverage and mutants"
+   "scan shift, four-state simulation", "every chain shifts, no control output unknown after reset", "the same", "9 chains, 5,794 flops; 0 unknown samples on 11 control outputs", "5,273 flops; the same", "``scripts/scan_shift``, ``scripts/four_state_sim``"
+
 
 Release 4.0
 -----------
