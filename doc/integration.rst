@@ -620,7 +620,7 @@ Metal fill
 
 The block is signed off without fill. Its GDS holds no filler shapes on any layer, and its parasitics, timing models and sign-off timing were extracted without fill. The chip's fill covers the block, so the chip's timing of the block's paths must be extracted with that fill in place, because fill adds coupling capacitance to nets that the block's own sign-off never saw.
 
-Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them. Release 4.0's kit deck run (run record "Release 4.0") found 12 density rules with 60 markers over its 3386.88 by 846.72 µm outline: the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c, and the local rules M2Fil.h to M5Fil.h in 16, 8, 12 and 16 windows. Release 5.0's run (run record "Release 5.0") found the same 12 rules with 52 markers, the local rules in 16, 4, 8 and 16 windows. The densities below were not measured again on either.
+Without fill the block misses the density rules of the kit's SG13G2 Layout Rules (sections 5.6, 5.16 to 5.18, 5.22 and 5.25). The densities below are over the block's outline of 3,402,697 µm², from the kit's density deck run on release 1.0's GDS (run record *Release 1.0*). Release 2.0 has the same grid and outline and more cells in the same rows, and its GDS has no result of the density deck: a run of the whole deck was stopped in the extra rules after 2 hours 12 minutes. The local rules use windows of 800 by 800 µm stepped by 400 µm, 18 of them over the block. Every such window lies wholly inside the outline, since the block is 922.32 µm high, so fill around the block can not raise them. Release 4.0's kit deck run (run record "Release 4.0") found 12 density rules with 60 markers over its 3386.88 by 846.72 µm outline: the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c, and the local rules M2Fil.h to M5Fil.h in 16, 8, 12 and 16 windows. Release 5.0's run (run record "Release 5.0") found the same 12 rules with 52 markers, the local rules in 16, 4, 8 and 16 windows, and release 5.1's (run record "Release 5.1") the same rules and windows. The densities below were not measured again on any of them.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +689,7 @@ What the runs found and did not close, for release 5.1 unless a release is named
 * The reset windows of the AHB-Lite slave, the held response through a core reset and the whole-or-nothing write cut by a fabric reset rest on the structural argument in the interface document and the crossing bound (7.50 ns at the grade). Zero-delay simulation cannot split a sample, no simulation with timing was run, and the crossings check does not judge reset-domain crossings.
 * The testbench's assertions, and the row sequencer's, assume a simulation that starts from zero or from reset.
 * The timing models carry the crossing bound on ``rst_n`` as setup arcs, and against ``hclk`` that arc only approximates it (integration notes, Timing views). They do not carry the minimum pulse width of the flip-flops' asynchronous clear.
-* The kit's density rules fail on a block without fill (12 rules with 52 markers on release 5.0, see run record "Release 5.1" for release 5.1, and 60 on release 4.0, 13 with 88 on releases 2.x and 3.0, run records "Release 5.0" and "Release 4.0"), so the chip's fill must cover the block and the chip must extract the block's nets with it. The extra and density rules take over an hour and run through ``make full-drc``, outside ``make signoff``.
+* The kit's density rules fail on a block without fill (12 rules with 52 markers on releases 5.0 and 5.1, and 60 on release 4.0, 13 with 88 on releases 2.x and 3.0, run records "Release 5.1", "Release 5.0" and "Release 4.0"), so the chip's fill must cover the block and the chip must extract the block's nets with it. The extra and density rules take over an hour and run through ``make full-drc``, outside ``make signoff``.
 * No ATPG pattern set is delivered. The bench bounds the memory test's busy and done at the register to the duration of one read, and checks its exact run timing at the SRAM pins.
 * The memory test's checkerboard follows this project's reading of the macro's datasheet, whose scrambling section gives the address bits of another size (design plan, section Memory test, Backgrounds).
 * The memory test's power and drop on the placed database are judged by the project's own check (``scripts/power_drop.tcl``), on ideal clocks and placement estimates (run record "Memory test power case"). Sign-off's power and ir checks were tried again on release 5.1's placed database with the installed version and stopped as before ("extraction found no routed net").

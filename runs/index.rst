@@ -480,6 +480,46 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 714,975 placed, 26,561 cells after synthesis
+   * - `extraction correlation of release 5.1 <48_extraction_correlation.rst>`_
+     - 4bb610a
+     - release 5.0's layout timed with the flow's and sign-off's slow SPEF in one session (sign-off 0.074 to 0.188 ns later at every ``clk`` sink, the timers within 0.9 ps), net by net: the flow's vias at a tenth of the LEF's resistance; extracted again with the LEF's, every sink within 12 ps; release 5.0's sign-off figures in this row
+     - +0.167
+     - 0.000
+     - +0.081
+     -
+     -
+     - 3386.88 × 846.72
+     -
+   * - `clock window of release 5.1 <49_clock_window_5_1.rst>`_
+     - 4bb610a
+     - four layouts through the flow (8 threads), the insertion check on sign-off's extraction, the path report and the floorplan check: vias at the LEF's resistance (2.300 to 2.615 ns), root target and repeated trims (2.194 to 2.513 ns, read path +0.106 ns), the macros' trims repeated (+0.190 ns), tree skew bound 0.12 ns (2.197 to 2.514 ns, +0.246 ns); layout d's sign-off slack in this row
+     - +0.249
+     - 0.000
+     - +0.090
+     - 0 (156 edges 174 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 26,561 cells after synthesis
+   * - `power at the sustained row rate <50_sustained_power.rst>`_
+     - f7a8a90, 4bb610a
+     - sign-off's power check over 20 output rows of the workload (74,109 to 85,509 ns) on the layouts of releases 4.0, 5.0 and 5.1: 74.95, 55.94 and 56.17 mW; with the SRAM pins as driven 76.82, 75.25 and 75.48 mW
+     -
+     -
+     -
+     -
+     -
+     - 3386.88 × 846.72
+     -
+   * - `release 5.1 <51_release_5_1.rst>`_
+     - 4bb610a
+     - CI and the recording run of fb7a730, the kit's whole deck, the sustained and idle power checks on its layout, and the release run from a clean clone of 4d11e8d: SIGNOFF PASS with the release bars; every sink within 2.15 to 2.55 ns on sign-off's extraction (2.187 to 2.521 ns)
+     - +0.236
+     - 0.000
+     - +0.090
+     - 0 (156 edges 174 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 715,988 placed, 26,561 cells after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
