@@ -25,9 +25,9 @@ include tools/tools.mk
 
 # The lockstep comparison with release 4.0's RTL reads that release from the history, which a
 # shallow checkout lacks, so it runs in make signoff and not here.
-ci: model-tests function sram-model-compare workload-kit-sram wait-states ci-flow
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
-	@echo "9 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
+	@echo "10 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -284,6 +284,7 @@ layout-picture: doc/figures/layout.png
 
 include scripts/checks.mk
 include scripts/sram_compare.mk
+include scripts/row.mk
 
 # wait states of quiet core-register accesses over AHB-Lite, clk against hclk at many offsets
 # and drifts; WAIT_STATES_PERIOD=8.51 runs the specification's clock, and WAIT_STATES_FAULT

@@ -1,7 +1,7 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report lockstep lockstep-fault
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report lockstep lockstep-fault row-geometry row-connectivity row-timing
 
 .PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report
 

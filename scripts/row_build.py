@@ -132,10 +132,10 @@ def width(name):
     return max(bits) - min(bits) + 1 if bits else 1
 
 
-shared = ("clk", "hclk")
-ports, lines = list(shared), []
+common_ports = ("clk", "hclk")
+ports, lines = list(common_ports), []
 for name in buses:
-    if name.startswith(("east_", "west_")) or name in shared:
+    if name.startswith(("east_", "west_")) or name in common_ports:
         continue
     for index in range(args.copies):
         direction = "input" if buses[name]["direction"] == "input" else "output"
@@ -153,9 +153,9 @@ for seam_index in range(args.copies - 1):
     for name in cascade:
         netlist.append(f"    wire {declaration('east_' + name)}seam{seam_index}_{name};")
 for index in range(args.copies):
-    connections = [f".{name}({name})" for name in shared]
+    connections = [f".{name}({name})" for name in common_ports]
     for name in buses:
-        if name.startswith(("east_", "west_")) or name in shared:
+        if name.startswith(("east_", "west_")) or name in common_ports:
             continue
         connections.append(f".{name}(copy{index}_{name})")
     for name in cascade:
