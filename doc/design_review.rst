@@ -9,7 +9,7 @@ The next five cases come from the review of the plan's section on release 2.0, t
 
 The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
-The five cases before the last ten come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the last four from the review of its section on release 5.1, the clock window on sign-off's extraction.
+The five cases before the last eleven come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the next four from the review of its section on release 5.1, the clock window on sign-off's extraction. The last case was found by the row of eight copies of release 5.1, simulated as the chip abuts them.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -229,3 +229,7 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - The plan names those paths as the hold risk, checked at the fast corner against release 5.0's +0.081 ns, and counts hold cells against release 5.0's 2,084.
      - sign-off hold at the fast corner and the hold cell count in the release record (run record "Release 5.1")
+   * - A core reset of one copy in the row left the counts of the copies east of it out of step for good, and nothing in the documents said so. The integration notes said the chain through the copy stopped only until the copy was programmed again. With copy 3 reset in the middle of the output rows and enabled again before the next swath, none of the next swath's 13 rows reached the east end with the right count, and copies 4 to 7 set STATUS.chain in every row. With copy 3 reset in the last output row of a swath, copies 4 to 7 each kept one count whose tag matched the next swath's first row, and that row's count left the east end 251 too high with STATUS clear in every copy. STATUS.chain was set one row later.
+     - serious
+     - The copies follow the count chain's rules exactly. A kept count carries only its two-bit row tag, and the specified late neighbour, whose counts arrive a row after the local ones, looks the same to a copy as a stale count, so the RTL cannot drop stale counts on its own without breaking that rule. The interface document now states what the chain shows after one copy's core reset and asks software to re-arm the copies east of it, by setting and clearing CTRL.chain_head, between two swaths. The integration notes name the re-arm and keep the advice to reset all eight cores together. The silent miscount without the re-arm stays a known weakness.
+     - ``sim/row reset``, the re-arm, 13 of 13 rows right, and ``sim/row reset_unarmed``, the chain's rules held cycle by cycle without the re-arm (``make row-sim``, in CI; run record "Row of eight")

@@ -429,7 +429,7 @@ Resets
 
 ``rst_n`` may fall at any time against either clock. Its release is timed as sign-off times it, within one core period of a ``clk`` edge (7.50 ns in release 3.0) including the delay inside the block, and the timing models carry that bound as setup arcs (Timing views). A release that misses the bound is still resolved by the synchronizers, at worst one cycle later, so the chip can drive the eight copies from one net. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
 
-A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, so a copy whose core alone was reset also stops the cascade through it until it is programmed again. The chip should therefore reset the cores of all eight copies together.
+A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, A copy whose core alone was reset takes the count chain east of it out of step, and software must re-arm the copies east of it between two swaths before the east end's counts are valid again (Colusa-C2C interface document, section Cascade, and section Row of eight below). The chip should therefore reset the cores of all eight copies together.
 
 A core reset also stops a memory test run, whose results then read as not run. A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high and leaves the core running, a memory test run included. An access that the core had already started is finished by the core, so a write in it is done whole or not at all. The first transfer after the reset is accepted in its first cycle, and an access to a core register then takes extra wait states until the core has seen the end of any earlier request.
 
@@ -451,7 +451,7 @@ Abutment
 
 The west inputs go straight into flip-flops and the east outputs come straight from flip-flops. The east outputs are timed to arrive within 3.0 ns of the clock with 10 fF of load (an output delay of 4.50 ns at 7.50 ns, 5.51 ns at 8.51 ns), and the west inputs to be captured with 3.0 ns of input delay, both counted from the mean clock arrival in the block. Two abutted copies whose clocks are balanced therefore meet setup within one core period with nothing between their pins.
 
-The clocks of two abutted copies come from different branches of the chip's tree, and no delay can be added between abutted pins. The chip must keep the ``clk`` pins of abutted copies within 0.5 ns of each other at all corners. Hold on the west inputs sets this limit. They are timed with a minimum input delay of -0.5 ns, so a copy's clock may arrive up to 0.5 ns after that of its west neighbour without the neighbour's next east output overrunning the copy's west port registers. The other direction, a west neighbour whose clock arrives late, costs setup on the west inputs, which keep far more slack than 0.5 ns.
+The clocks of two abutted copies come from different branches of the chip's tree, and no delay can be added between abutted pins. The block's constraints guarantee 0.5 ns either way at all corners. Hold on the west inputs sets that bound, since they are timed with a minimum input delay of -0.5 ns, so a copy's clock may arrive up to 0.5 ns after that of its west neighbour without the neighbour's next east output overrunning the copy's west port registers. The other direction, a west neighbour whose clock arrives late, costs setup on the west inputs, which keep far more slack than 0.5 ns. Timed with the arcs of both neighbours, release 5.1's seams tolerate more, from 3.555 ns early to 0.991 ns late (section Row of eight).
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +470,39 @@ The clocks of two abutted copies come from different branches of the chip's tree
      - run record "Release 3.0", path report and the same hold check on sign-off's fast extraction
 
 The westernmost copy is the chain head (CTRL.chain_head set). It ignores its west inputs, which can be tied low. The east outputs of the easternmost copy carry the row-sync bundle and the swath's total count of nonzero differences in each row.
+
+Row of eight
+------------
+
+``make row`` builds the row that the chip places from the hand-off of the build and checks it. Eight copies of the GDS stand at a pitch of the die width, 3386.88 µm, each west edge on its neighbour's east edge, with the pin shapes as the hand-off GDS carries them. The top netlist ``colusa_c2c_row`` holds eight instances, ``copy_0`` the westernmost and chain head with its west inputs tied low, each ``east_*`` bit wired to the next copy's ``west_*`` bit of the same name, and ``copy_7``'s east outputs left for the chip. ``clk`` and ``hclk`` are shared ports, every other port is the copy's own. Nothing of the row is committed. The seam checks run on release 5.1's layout (run record "Row of eight"), and ``make signoff`` runs the seam geometry, the seam connectivity and the seam timing among the project's own checks.
+
+The seam timing assumes that every ``clk`` pin of the row sees one common arrival and applies the specification's uncertainty (0.25 ns for setup, 0.05 ns for hold) at the release's 7.50 ns, with 5% OCV as sign-off applies it. The models' setup and hold arcs already carry the block's 5% derate on the capture copy's tree and west input path, and their clock-to-output arcs none, so a chip that applies its own 5% derate to the models, as it does to its cells, times the seams as flat timing of two copies does (within 4 ps). Without any derate at the top the models read 0.09 to 0.22 ns less slack than flat timing without derate. Every seam is the same path, an ``east_*`` flip-flop through an output buffer to the pin and from the neighbour's pin through an input buffer and three hold delay cells to its ``west_*`` port flip-flop, so the seven seams give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - seam geometry, all seven seams
+     - every one of the 19 pairs meets its partner on Metal3 across the full 0.2 µm width; the nearest other shapes lie 0.335 µm (Metal3), 0.375 µm (Metal2), 0.380 µm (Metal4) and 0.385 µm (Via2, Via3) from the seam, against spacings of 0.21 and 0.22 µm
+   * - seam connectivity, a window 150 µm either side of the seam
+     - 19 nets, one for each pair, none touching another pair or a supply
+   * - the kit's DRC deck, main rules, on windows 100 and 150 µm either side of the seam of two copies
+     - no marker within 125 µm of the seam; 6 M2.a markers where the 100 µm window cuts wires, gone in the 150 µm window; and 4,096 metal1_pin_Offgrid markers in each window, all inside the SRAMs and the same as the SRAM macro shows alone (1,024 a macro), whose inside the block's DRC takes as the kit's black box
+   * - seam slack with the models, 5% OCV, worst of the seven seams
+     - slow corner setup +3.555 ns, hold +2.398 ns; fast corner setup +5.708 ns, hold +0.991 ns (without derate +3.722, +2.549, +5.780 and +1.057 ns)
+   * - flat timing of seam 0, two copies' netlists with sign-off's extraction of each
+     - every path within 4 ps of the models, slow and fast, setup and hold
+   * - neighbour skew tolerated, the east copy's ``clk`` arrival minus its west neighbour's
+     - from -3.555 ns to +0.991 ns with 5% OCV (-3.722 to +1.057 ns without derate), set by setup at the slow corner and hold at the fast corner
+   * - chain through eight copies of the RTL, core resets released over four cycles so that all four bank-frame phases and all seven neighbour lags occur
+     - the east end's count and tag equal the whole 2,048-pixel row in 33 of 33 output rows, one every 76 cycles; each copy's differences equal the reference model's; no copy sets STATUS.chain
+   * - the same on eight copies of the final netlist, zero-delay
+     - 33 of 33 rows
+   * - one copy's core reset in the middle of the output rows, then the re-arm of the copies east of it
+     - the east end's counts are right in every row of the next swath (13 of 13); without the re-arm in none (0 of 13)
+
+The east end's ``east_row_sync`` pulse comes 14 cycles after the head's first beat of a row, two cycles for each copy. Its count comes 16 cycles after the head's, two cycles for each copy and two more where the first copy after the head holds the head's count until its own count of the row is final, at the largest frame lag. The count of a row therefore leaves the row 18 cycles after the head's last beat of the row, and the chip reads one count every 76 cycles at the workload's rate.
 
 Power
 -----
@@ -709,4 +742,7 @@ What the runs found and did not close, for release 5.1 unless a release is named
 * Global routing of release 5.1 leaves 156 gcell edges 174 tracks over the capacity that the layer adjustments leave for the detailed router, none over the layers' capacity, and the router routes them with 0 violations (release 5.0: 156 edges, 166 tracks; release 4.0: 51 edges).
 * Each tied input has its own tie cell, about 20,000 µm² more than merged ties, so that repair does not buffer a constant across the band.
 * The flow repeats exactly only at its thread count (``THREADS=8``); runs at 4 threads in the trial and closure placed the design differently (run record "Trial of the compact outline at 224 rows").
+* After a core reset of one copy in the row, the copies east of it keep counts that nothing flushes, and a kept count of an earlier swath can meet a west count of a later row with the same two-bit tag. Without the re-arm of the interface document the east end then sends one wrong count with STATUS clear in every copy: 893 for a row of 642 when copy 3 was reset in the last output row of a swath, with STATUS.chain set one row later (run record "Row of eight"). The RTL cannot tell such a count from a late neighbour's, which the count chain allows, so the re-arm, or a core reset of all eight copies together, is the chip's to do.
+* The SRAM macro's own layout has 1,024 Metal1 pin shapes 1 nm off the kit's 5 nm drawing grid, which the kit's main DRC rules flag (metal1_pin_Offgrid) once the macro's inside is read. The block's sign-off takes the kit's macros as black boxes, and the seam check counts these markers apart by comparing them with the macro alone. A chip-level DRC that reads the macros' insides will see 1,024 markers for each of the 64 macros of a row.
+* The seam checks stand on the two-copy seam, so connectivity and the kit's DRC are run over windows 150 µm either side of it, and flat timing covers seam 0. The other six seams are the same geometry and the same netlist, which the seam geometry check and the models time on all seven. The row simulation's lockstep run makes only the first copy after the head hold a west count, since two cycles a copy always make up a frame lag of at most three cycles further east.
 * The wait-state simulation decides only between four wait states and more than four: the split between five and six is held by the range of 4 to 6 alone. It is zero-delay, with drawn delays on the two handshake bits only, and a synchronizer that resolves more than one edge late is not modelled (run record "Four wait states of the 133 MHz grade").

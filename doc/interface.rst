@@ -184,6 +184,10 @@ A west count is judged in the cycle it reaches the west port register if a local
 
 Copies whose core resets are released in different cycles run their four-cycle bank frames out of step, so with the same input a neighbour's rows can end up to three cycles later than the head's. The head's count reaches the west port register of its neighbour two cycles after the head's own count became final. It is held there for up to two cycles until the neighbour's count of the same row is final, so in lockstep, whatever the frame phases, no instance sets STATUS.chain.
 
+A core reset of one copy alone takes that copy out of the chain. Its east outputs are low until it is enabled again, and once enabled it takes no pixel until the next swath starts, so it holds each west count for 16 cycles with no local count kept, passes it on unchanged and sets STATUS.chain. Copies west of it are not affected. Each copy east of it gets west counts that no longer belong to its own rows. It keeps local counts that nothing matches, drops the oldest when a third becomes final, judges later west counts against kept counts of other rows and sets STATUS.chain. A kept or held count carries only its two-bit row tag, so these copies do not come back into step by themselves, at a new swath either, and a kept count of an earlier swath can match a west count of a later row with the same tag without setting STATUS.chain. The east end's counts are therefore not valid from the core reset of one copy until the copies east of it are re-armed, even while STATUS.chain is clear.
+
+Software re-arms the chain between two swaths. It programs and enables the reset copy as after any core reset, sets and clears CTRL.chain_head in every copy east of it, which drops their kept counts and any held west count, and clears STATUS. From the first output row of the next swath on, the east end's counts are right again. The next swath's first output row starts only after its row 127 has been received, so software has about 128 row times after the last output row of the old swath. A chip that resets the cores of all eight copies together needs no re-arm.
+
 AHB-Lite slave
 --------------
 
