@@ -83,3 +83,18 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``scripts/check_floorplan.tcl``, cascade port registers, on a layout of release 5.1's trial
      - the routed database of layout b in the run record *Clock window of release 5.1*, before cascade registers were moved to their pins' rows
      - ``FAIL east_row_sync[0] is 100.8 um from its register``, 1 miss, exit 1
+   * - ``scripts/seam_geometry.py`` (``make row-geometry``)
+     - release 5.1's row built 5 nm off its pitch, and two copies with ``west_count[3]`` of the east copy moved 0.42 µm and 8.4 µm (``make row-faults``, run record *Row of eight*)
+     - ``FAIL seam_geometry`` with 140 problems at 7 seams (20 at the one seam of two copies), 1 and 2 problems, exit 1
+   * - ``scripts/seam_connectivity.py`` (``make row-connectivity``)
+     - the same three faulty rows of two copies
+     - ``FAIL seam_connectivity`` on each: the copies do not abut; ``east_count[3] and west_count[3] lie on 2 nets``; and also ``the net of east_count[4] and west_count[4] also carries east:west_count[3]``, exit 1
+   * - ``scripts/seam_drc.py`` (``make row-drc``)
+     - two copies 5 nm off their pitch, the 100 µm window
+     - ``FAIL seam_drc 38 M3.b in the 100 um window``, the 19 pin pairs 5 nm apart, exit 1
+   * - ``scripts/row_timing`` (``make row-timing``)
+     - a fast model with the hold arc of ``west_count_valid`` raised by 2 ns; the slow model given as the fast one; no row netlist; a timer that does not start
+     - ``FAIL row_timing`` with 16 misses (14 negative slacks, fast hold -0.943 ns, and 2 differences of -2.000 ns from flat timing); 76 differences from flat timing; ``no file``; ``did not finish``; exit 1 on each
+   * - ``sim/row`` (``make row-sim``)
+     - the RTL with ``sim/faults/west_count_not_held.patch``, which judges a west count in the cycle it arrives and never holds it; a missing netlist, a simulator that stops, a 3-second time-out, an unknown run and a missing patch
+     - ``FAIL row lockstep rtl west_count_not_held 101 errors, east end counts agree in 0 of 33 rows``, and ``FAIL`` with the reason on each of the others, exit 1

@@ -520,6 +520,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 715,988 placed, 26,561 cells after synthesis
+   * - `row of eight <52_row_of_eight.rst>`_
+     - 4bb610a
+     - eight copies of release 5.1's hand-off abutted: seam geometry, connectivity and the kit's main DRC rules over the seam, seam timing with the models and flat, the count chain through eight copies of the RTL and of the final netlist; a core reset of one copy leaves the chain east of it out of step (re-arm added to the interface document)
+     - +3.555 (seams, models, 5% OCV)
+     - 0.000
+     - +0.991 (seams, fast)
+     -
+     - 0 within 125 µm of the seam
+     - 8 × 3386.88 × 846.72
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
