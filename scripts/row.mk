@@ -63,6 +63,18 @@ row-faults: $(ROW_INPUTS)
 	    done; \
 	done; [ $$status -eq 0 ] && echo "PASS row-faults every seam check failed on every faulty row"; exit $$status
 
+# picture of the seam between copies 0 and 1 in the kit's layer colours, committed as
+# doc/figures/seam.png
+KIT_LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+doc/figures/seam.png: $(ROW)/seam.gds scripts/seam_picture.py
+	@mkdir -p $(@D) $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/seam_picture.py $(ROW)/seam.gds $(VIEWS)/$(DESIGN)_pins.csv \
+	    $(KIT_LAYER_PROPERTIES) $@ > $(LOGS)/seam_picture.log 2>&1 || { cat $(LOGS)/seam_picture.log; exit 1; }
+	@tail -1 $(LOGS)/seam_picture.log
+
+row-picture: doc/figures/seam.png
+
 row: row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
 
-.PHONY: row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
+.PHONY: row-picture row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
