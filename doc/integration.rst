@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 and 5.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
+Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 to 5.2 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, which main builds, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.2, which main builds and which is release 5.1's layout checked as a row of eight, release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 5.2's row figures come from run record "Row of eight" and its release run from run record "Release 5.2"; release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -47,6 +47,12 @@ Releases
      - 4d11e8d
      - 0xC2C00404
      - release 5.0's RTL with the clock tree closed on sign-off's extraction: every clock sink within 2.15 to 2.55 ns on the slow SPEF of the hand-off
+   * - 5.2
+     - 1e8825f
+     - 0xC2C00404
+     - release 5.1's layout checked as a row of eight copies (seams, seam timing, the count chain); the interface document's re-arm of the chain after one copy's core reset
+
+Release 5.2 replaces release 5.1 in place. Its hand-off is built again from release 5.1's RTL, constraints and flow, and its GDS is byte-identical to release 5.1's (run record "Release 5.2"), so a chip that took release 5.1's views changes only the software that re-arms the chain. The row of eight found one fault, which is in the documents and not in the block: after a core reset of one copy the copies east of it keep counts out of step, and the interface document now gives the re-arm that software makes between two swaths (section Row of eight, Known weaknesses).
 
 Release 5.1 replaces release 5.0 in place. It keeps release 5.0's RTL (freeze 4bb610a), function, register map and ID, ports, outline, pin map, supply straps and feed points, layers, clocks, modes, port budgets, constraints and testbench. New are every mask layer, the netlist, the timing models, the parasitics and the order of the scan chains, which hold the same 5,794 flip-flops in nine chains, and all must be taken together from release 5.1's hand-off. Its clock tree was built again with the vias at the technology LEF's resistance, which the flow had read at a tenth, so that every ``clk`` and ``hclk`` sink lies between 2.15 and 2.55 ns on the slow SPEF that the hand-off carries (section Clocks; design plan, section Release 5.1: the clock window on sign-off's extraction). Release 5.0's sinks lay between 2.258 and 2.699 ns on that file.
 
@@ -474,7 +480,7 @@ The westernmost copy is the chain head (CTRL.chain_head set). It ignores its wes
 Row of eight
 ------------
 
-``make row`` builds the row that the chip places from the hand-off of the build and checks it. Eight copies of the GDS stand at a pitch of the die width, 3386.88 µm, each west edge on its neighbour's east edge, with the pin shapes as the hand-off GDS carries them. The top netlist ``colusa_c2c_row`` holds eight instances, ``copy_0`` the westernmost and chain head with its west inputs tied low, each ``east_*`` bit wired to the next copy's ``west_*`` bit of the same name, and ``copy_7``'s east outputs left for the chip. ``clk`` and ``hclk`` are shared ports, every other port is the copy's own. Nothing of the row is committed. The seam checks run on release 5.1's layout (run record "Row of eight"), and ``make signoff`` runs the seam geometry, the seam connectivity and the seam timing among the project's own checks.
+``make row`` builds the row that the chip places from the hand-off of the build and checks it. Eight copies of the GDS stand at a pitch of the die width, 3386.88 µm, each west edge on its neighbour's east edge, with the pin shapes as the hand-off GDS carries them. The top netlist ``colusa_c2c_row`` holds eight instances, ``copy_0`` the westernmost and chain head with its west inputs tied low, each ``east_*`` bit wired to the next copy's ``west_*`` bit of the same name, and ``copy_7``'s east outputs left for the chip. ``clk`` and ``hclk`` are shared ports, every other port is the copy's own. Nothing of the row is committed. The seam checks ran on release 5.1's layout (run record "Row of eight") and again, with the same figures, on the build of release 5.2's release run, whose GDS is release 5.1's (run record "Release 5.2"), and ``make signoff`` runs the seam geometry, the seam connectivity and the seam timing among the project's own checks.
 
 The seam timing assumes that every ``clk`` pin of the row sees one common arrival and applies the specification's uncertainty (0.25 ns for setup, 0.05 ns for hold) at the release's 7.50 ns, with 5% OCV as sign-off applies it. The models' setup and hold arcs already carry the block's 5% derate on the capture copy's tree and west input path, and their clock-to-output arcs none, so a chip that applies its own 5% derate to the models, as it does to its cells, times the seams as flat timing of two copies does (within 4 ps). Without any derate at the top the models read 0.09 to 0.22 ns less slack than flat timing without derate. Every seam is the same path, an ``east_*`` flip-flop through an output buffer to the pin and from the neighbour's pin through an input buffer and three hold delay cells to its ``west_*`` port flip-flop, so the seven seams give the same figures.
 
@@ -503,6 +509,12 @@ The seam timing assumes that every ``clk`` pin of the row sees one common arriva
      - the east end's counts are right in every row of the next swath (13 of 13); without the re-arm in none (0 of 13)
 
 The east end's ``east_row_sync`` pulse comes 14 cycles after the head's first beat of a row, two cycles for each copy. Its count comes 16 cycles after the head's, two cycles for each copy and two more where the first copy after the head holds the head's count until its own count of the row is final, at the largest frame lag. The count of a row therefore leaves the row 18 cycles after the head's last beat of the row, and the chip reads one count every 76 cycles at the workload's rate.
+
+.. image:: figures/seam.png
+   :width: 300
+   :alt: the seam between two abutted copies: the west copy's Metal3 wires end in east pins on the seam line and the east copy's west pins continue them
+
+The picture shows the seam between copies 0 and 1 over the four ``row_sync`` pins, 12 µm either side of the seam line (white), with Metal1 to Metal4 and their vias in the kit's layer colours: each Metal3 wire of the west copy ends in its 0.72 by 0.20 µm east pin on the seam, where the east copy's west pin continues it. It is ``make row-picture`` on the row built from a copy of release 5.2's release build (run record "Release 5.2").
 
 Power
 -----

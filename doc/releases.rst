@@ -1,9 +1,14 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, and release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, and release 5.2 is release 5.1's layout checked as a row of eight.
 
 Releases 2.0 to 5.0 still build from their commits. The sign-off's lock check, however, looks for the locked files of the current tree: releases 2.0 to 4.0 lack release 5.0's limits, releases 2.0 and 2.1 also compare their testbench with the locked copy of release 3.0's bench, which differs from theirs, and release 5.0's lock check was not run again on its commit. Their run records stand as they were run.
+
+Release 5.2
+-----------
+
+Release 5.2 is release 5.1's layout with the row's checks: the same RTL (freeze 4bb610a), function, registers, ID (0xC2C00404), ports, pin map, outline, limits, configuration, testbench and layout, so it replaces release 5.1 in place. Eight copies were put side by side from the hand-off views and checked at the seams and through the count chain (run record "Row of eight"). Every pin pair meets its partner across its full width with nothing else within spacing of the seam, each pair is one net across the seam, and the kit's main DRC rules find no marker within 125 µm of it. With the models and 5% OCV the seams keep +3.555 ns of setup at the slow corner and +0.991 ns of hold at the fast corner, so the east copy's ``clk`` may arrive up to 0.991 ns after its west neighbour's or 3.555 ns before it, and flat timing of two copies agrees within 4 ps. The chain carries the whole row's count to the east end in every row, 16 cycles after the head's, on the RTL and on the final netlist. The row simulation found that a core reset of one copy leaves the copies east of it out of step, which no document said. The interface document now gives the re-arm that software makes between two swaths, and the silent miscount without it stays a known weakness (design review, last row). ``make row`` builds and checks the row, ``make signoff`` runs the seam geometry, connectivity and timing among the project's own checks, and CI runs the row simulation on the RTL. Release 5.2 is commit 1e8825f, whose release run from a clean checkout gave SIGNOFF PASS with every own script, the row's three among them, in 27 minutes, with a GDS byte-identical to release 5.1's (run record "Release 5.2").
 
 Release 5.1
 -----------

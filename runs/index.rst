@@ -530,6 +530,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0 within 125 µm of the seam
      - 8 × 3386.88 × 846.72
      -
+   * - `release 5.2 <53_release_5_2.rst>`_
+     - 4bb610a
+     - CI and the release run from a clean clone of 1e8825f: SIGNOFF PASS with the release bars, every own script passed with the row's seam geometry, connectivity and timing; GDS byte-identical to release 5.1's; ``make row`` on its build; the two ``tool:`` rows tried again
+     - +0.236
+     - 0.000
+     - +0.090
+     - 0 (156 edges 174 tracks over the adjusted capacity)
+     - 0
+     - 3386.88 × 846.72
+     - 715,988 placed, 26,561 cells after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
