@@ -36,6 +36,11 @@ Runs
      - 1e8825f
      - ``make row THREADS=8`` on run 2's build, 7 min 51 s, exit 0
      - every row check passed; every seam check failed on each faulty row
+   * - 5
+     - 9c672b5
+     - CI, ``.ci/run`` with an empty HOME, 4 min 23 s
+     - ``10 passed, 0 failed``; the commit adds this record and the seam picture's script to
+       1e8825f
 
 Run 1 ran beside a first release run of 1e8825f, which a restart of the machine stopped in its
 sign-off stage and which left no result. Runs 2 to 4 ran after the restart, run 2 with an empty
