@@ -39,8 +39,8 @@ Runs
    * - 5
      - 9c672b5
      - CI, ``.ci/run`` with an empty HOME, 4 min 23 s
-     - ``10 passed, 0 failed``; the commit adds this record and the seam picture's script to
-       1e8825f
+     - ``10 passed, 0 failed``; the commits from 1e8825f to 9c672b5 add the run records, this
+       one among them, the documents of the release and the seam picture's script and target
 
 Run 1 ran beside a first release run of 1e8825f, which a restart of the machine stopped in its
 sign-off stage and which left no result. Runs 2 to 4 ran after the restart, run 2 with an empty
