@@ -726,7 +726,7 @@ These areas are kept free of fill:
 Known weaknesses
 ----------------
 
-What the runs found and did not close, for release 5.1 unless a release is named. The README keeps one line for each open item.
+What the runs found and did not close, for release 5.2, which is release 5.1's layout, unless a release is named. The README keeps one line for each open item.
 
 * Mutants that no test at the ports can tell from the design survived release 2.x's draw within the bars (run record "Memory test: RTL, model and testbench", run record "Sign-off of the closure"). An inverted clock on one capture clock gate moves the capture to the falling edge of the same cycle, which zero-delay simulation cannot see, and the clock gate wrapper's assertions, which catch it, are not active in mutant runs. At 7.50 ns the mutant that opens the slave's request gate one ``hclk`` cycle late is caught by run ``workload``, since two core periods (15.0 ns) are now less than that cycle. Six mutants survive the draw of releases 3.0 and 4.0 (28 of 30 and 16 of 20 caught): the inverted clock above, the two registers without reset (``params_valid``, ``rows_load``), the stuck window test in the swath switch, the ``!core_rst_n`` term of the memory test controller's gate, and the reads of bank 1 into capture registers that the next row loads again, each argued equivalent at the ports in release 2.x's records. Release 5.0's RTL draws five of them again (29 of 30 and 16 of 20 caught: ``params_valid``, ``rows_load``, the window test, the controller's gate term and the bank 1 reads). A draw on its first gated RTL also left an inverted clock pin on a write-data gate beside a macro, which moved the load to the falling edge while the head held the same word; that gate is not in the released RTL.
 * STATUS.clamped's set term holds off the set-up of a swath's first center row, but a step and that set-up cannot meet in a reachable state, so no test sets the two in one cycle.
