@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: tools/equivalence.sh NETLIST WORK_FOLDER
+# EQUIVALENCE_DESIGN names the design description whose RTL is the reference (design.json).
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -8,7 +9,7 @@ kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
 cells=$kit/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 stages=$(realpath "$(dirname "$netlist")")/1_synth_stages
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t sources < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("EQUIVALENCE_DESIGN", "design.json")))["files"]))')
 
 # the checker refuses links and inputs beside its job, so the inputs go one folder down
 rm -rf "$work"
