@@ -63,6 +63,11 @@ synth: $(BUILD)/1_synth.v
 
 .PHONY: cts route final gds extraction views layout-picture
 
+# The stages up to the routed database are release 5.2's alone. ECO 3 (eco/eco.mk) runs the
+# stages from the finishing stage on in a second make, in its own build folder, on the
+# database that its ECO stage writes.
+ifeq ($(BUILD),build/$(DESIGN))
+
 # floorplan: outline, scan flip-flops, macros, pins and power grid
 $(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
@@ -183,6 +188,8 @@ eco: $(BUILD)/5_2_eco.odb
 
 .PHONY: eco
 
+endif
+
 # fill, final database, DEF, netlist and parasitics
 $(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
 	@$(STAMP)
@@ -285,6 +292,7 @@ layout-picture: doc/figures/layout.png
 include scripts/checks.mk
 include scripts/sram_compare.mk
 include scripts/row.mk
+include eco/eco.mk
 
 # wait states of quiet core-register accesses over AHB-Lite, clk against hclk at many offsets
 # and drifts; WAIT_STATES_PERIOD=8.51 runs the specification's clock, and WAIT_STATES_FAULT
@@ -313,7 +321,16 @@ lockstep-fault:
 	$(call RUN_CHECK,lockstep_$(LOCKSTEP_FAULT),$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/$(LOCKSTEP_FAULT) \
 	    scripts/lockstep --fault tests/lockstep/faults/$(LOCKSTEP_FAULT).patch "stimulus seed=1")
 
-.PHONY: lockstep lockstep-fault
+# release 5.3's patched RTL in lockstep with release 5.2's RTL of the working tree, in every run
+# of the patched copy's bench and of the stimulus bench; a run may differ only by the ID read and
+# by a swath start that finds a kept or held count, and such a run is named
+LOCKSTEP_ECO_DESIGN ?= $(ECO_SOURCES)/design.json
+
+lockstep-eco: $(LOCKSTEP_ECO_DESIGN)
+	$(call RUN_CHECK,lockstep_eco,RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) LOCKSTEP_WORK=$(BUILD)/lockstep/eco \
+	    scripts/lockstep --eco $(LOCKSTEP_ECO_DESIGN))
+
+.PHONY: lockstep lockstep-fault lockstep-eco
 
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
@@ -323,10 +340,11 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 
 # second power case: power and static IR drop with the memory test's activity, judged at the
 # same 3% per rail (on the placed database, power-mbist-placed in scripts/checks.mk)
-MBIST_POWER_OUT = build/signoff/mbist_power
+MBIST_POWER_OUT ?= build/signoff/mbist_power
+MBIST_CONFIG ?= signoff/$(DESIGN)_$(OUTLINE)_mbist.toml
 
 mbist-power: $(BUILD)/6_final.def
-	signoff run signoff/$(DESIGN)_$(OUTLINE)_mbist.toml --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
+	signoff run $(MBIST_CONFIG) --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
 
 .PHONY: mbist-power
@@ -385,7 +403,8 @@ full-drc: $(BUILD)/6_final.gds
 # the whole sign-off: the block rebuilt from the RTL to GDS and views, the sign-off command under
 # the compact configuration, the memory test's power cases and the own scripts
 SIGNOFF_FLAGS ?=
-POWER_CASES = mbist-power power-mbist-placed
+# ECO 3 changes no placed cell, so its placed database and that case are release 5.2's.
+POWER_CASES = $(if $(filter build/$(DESIGN),$(BUILD)),mbist-power power-mbist-placed,mbist-power)
 
 signoff: handoff power-sources
 	@$(MAKE) --no-print-directory signoff-run

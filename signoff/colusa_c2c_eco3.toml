@@ -1,0 +1,93 @@
+# ECO 3, release 5.3: the count chain's drop at a swath's start and ID revision 5 on release 5.2's
+# final database, metal-only, with the same locked limits
+include = ["signoff/colusa_c2c_low_power.limits.toml", "signoff/power_sources.toml"]
+design = "build/colusa_c2c_eco3/src/design.json"
+
+[files]
+synth = "build/colusa_c2c_eco3/1_synth.v"
+def = "build/colusa_c2c_eco3/6_final.def"
+gds = "build/colusa_c2c_eco3/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_133.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_133.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/colusa_c2c_eco3/src/tb/sram_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that a register slave without bursts, protection or locking has no use for; NONSEQ and SEQ are taken alike, so HTRANS[0] is not read"
+
+[decks]
+extra_rules = false
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.request_blocked", "u_control.u_regfile.acknowledge"]
+gated_by = ["u_control.u_ahb_slave.request_blocked"]
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked, which falls only at a clock edge that also clears the request register and rises only asynchronously, so the gate can make no rising glitch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.request_index", "u_control.u_ahb_slave.request_write", "u_control.u_ahb_slave.request_data"]
+reason = "held in the fabric domain while the request is high; the core uses them only once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in the core domain while the acknowledge is high; the slave uses them only once its synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode bypasses both reset synchronizers, so the tester drives the reset directly"
+
+# release 5.2's final layout is the start; ECO 3 is metal-only and uses its spare cells
+[frozen]
+start = "build/colusa_c2c/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# the ECO's own targets, from its plan (run record "ECO 3 plan")
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 42 nets whose pins change: 17 new outputs of the used spares, 12 tie nets of those spares, and
+# 13 release nets that gain or lose a load (the three register outputs, their sources and the ID
+# read's terms)
+[[goal]]
+figure = "nets_rerouted"
+max = 42
