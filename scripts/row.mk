@@ -47,6 +47,26 @@ row-sim-netlist: $(BUILD)/6_final.v
 	$(call RUN_CHECK,row_lockstep_netlist,THREADS=$(THREADS) \
 	    sim/row lockstep netlist $(BUILD)/6_final.v)
 
+# Release 5.3 (ECO 3): the RTL of the design description ROW_DESIGN, by default the ECO's
+# patched copy, and a netlist, zero-delay, in the runs that judge the east end row by row and in
+# the re-armed reset run, which is still allowed. Every copy must read the ECO's ID.
+ROW_ECO_DESIGN = $(or $(ROW_DESIGN),$(ECO_SOURCES)/design.json)
+ROW_ECO_ID ?= c2c00504
+ROW_ECO_RUNS ?= swaths reset_no_rearm reset_last_row late_enable reset
+ROW_ECO_NETLIST ?= $(BUILD)/6_final.v
+
+row-sim-eco:
+	@mkdir -p $(LOGS); status=0; for run in $(ROW_ECO_RUNS); do \
+	    ROW_DESIGN=$(ROW_ECO_DESIGN) ROW_ID=$(ROW_ECO_ID) ROW_WORK=$(BUILD)/row_sim_eco/$$run RTL_SIMULATOR=$(RTL_SIMULATION) \
+	        THREADS=$(THREADS) sim/row $$run > $(LOGS)/row_eco_$$run.log 2>&1 || status=1; \
+	    tail -1 $(LOGS)/row_eco_$$run.log; done; exit $$status
+
+row-sim-eco-netlist: $(ROW_ECO_NETLIST)
+	@mkdir -p $(LOGS); status=0; for run in $(ROW_ECO_RUNS); do \
+	    ROW_ID=$(ROW_ECO_ID) ROW_WORK=$(BUILD)/row_sim_eco_netlist/$$run THREADS=$(THREADS) \
+	        sim/row $$run netlist $(ROW_ECO_NETLIST) > $(LOGS)/row_eco_netlist_$$run.log 2>&1 || status=1; \
+	    tail -1 $(LOGS)/row_eco_netlist_$$run.log; done; exit $$status
+
 # Faulty rows on which the seam checks must fail: one a manufacturing grid off its pitch, and
 # copies with one west pin moved off its partner or onto its neighbour's place.
 ROW_FAULTS = shift:--shift-dbu=5 moved:--move-pin=west_count[3]:0.42 short:--move-pin=west_count[3]:8.4
@@ -77,4 +97,5 @@ row-picture: doc/figures/seam.png
 
 row: row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
 
-.PHONY: row-picture row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
+.PHONY: row-picture row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults \
+    row-sim-eco row-sim-eco-netlist

@@ -25,9 +25,16 @@ RESET_ROW = 8
 RESET_AFTER_FIRST_BEAT = 30
 RESET_PULSE = 5
 
+# the copy enabled in the output rows of the first swath, and the input row after which it is
+# enabled
+LATE_COPY = 4
+LATE_INPUT_ROW = 140
+
 RUNS = {
     "lockstep": (160, 0),
+    "swaths": (160, 140),
     "reset": (150, 140),
+    "late": (150, 140),
 }
 
 
@@ -76,6 +83,7 @@ def main():
     if rows_a < 1 or (rows_b and rows_b < 1):
         parser.error("a swath needs at least one row")
     reset = arguments.run == "reset"
+    late = arguments.run == "late"
 
     swaths = [swath_image(rows_a, 21)]
     if rows_b:
@@ -95,6 +103,8 @@ def main():
                 mask |= 1 << copy
         clamped.append(mask)
 
+    if late and not rows_b:
+        parser.error("the late copy needs a second swath")
     if reset and not 0 <= arguments.reset_row < output_rows[0]:
         parser.error(f"the first swath gives {output_rows[0]} output rows, the reset falls in row {arguments.reset_row}")
 
@@ -103,6 +113,7 @@ def main():
         rows_a, rows_b, output_rows[0], output_rows[1] if rows_b else 0,
         RESET_COPY if reset else NO_COPY, arguments.reset_row, RESET_AFTER_FIRST_BEAT, RESET_PULSE,
         clamped[0], clamped[1] if rows_b else 0,
+        LATE_COPY if late else NO_COPY, LATE_INPUT_ROW,
     ]
 
     pixel_words = []
@@ -143,6 +154,8 @@ def main():
     if reset:
         print(f"row_cases: copy {RESET_COPY} reset in output row {arguments.reset_row} of swath A, "
               f"{RESET_AFTER_FIRST_BEAT} cycles after its first beat, for {RESET_PULSE} cycles")
+    if late:
+        print(f"row_cases: copy {LATE_COPY} enabled after input row {LATE_INPUT_ROW} of swath A")
 
 
 if __name__ == "__main__":

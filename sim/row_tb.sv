@@ -17,6 +17,7 @@ module row_tb;
   localparam real HCLK_OFFSET_NS = 3.0;
   localparam int NO_COPY = -1;
 
+  localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_PITCH = 12'h008;
   localparam logic [11:0] ADDR_GAIN = 12'h00C;
@@ -154,6 +155,11 @@ module row_tb;
   int reset_pulse;
   logic [31:0] clamped_mask [2];
   bit resync;
+  int late_copy;
+  int late_input_row;
+  int out_copy;
+  bit row_rule;
+  bit chain_drops;
 
   // clocks
   initial begin
@@ -302,7 +308,8 @@ module row_tb;
 
     // the receiver starts the new swath once a copy that was reset runs again
     if (swaths == 2 && row == swath_rows[0] && word == 0) begin
-      if (reset_copy != NO_COPY && !(reset_fall_at >= 0 && model_armed[reset_copy])) begin
+      if ((reset_copy != NO_COPY && !(reset_fall_at >= 0 && model_armed[reset_copy]))
+          || (late_copy != NO_COPY && !model_armed[late_copy])) begin
         pause_cycles++;
         return;
       end
@@ -483,6 +490,9 @@ module row_tb;
   int mismatches [COPIES];
   int overflows [COPIES];
   int output_errors [COPIES];
+  int drops [COPIES];
+  longint chain_first_at [COPIES];
+  bit quiet_before [COPIES];
   bit trace_on;
 
   function automatic void model_reset(int k);
@@ -500,6 +510,8 @@ module row_tb;
     predicted_tag[k] = 0;
     predicted_count[k] = 0;
     chain_events[k] = 0;
+    chain_first_at[k] = -1;
+    quiet_before[k] = 1'b1;
   endfunction
 
   function automatic void trace(int k, string text);
@@ -555,6 +567,21 @@ module row_tb;
     if (east_count_valid[k] === 1'b1)
       trace(k, $sformatf("east count tag %0d count %0d", east_count_tag[k], east_count[k]));
 
+    // Release 5.3 drops the kept and held counts at a swath's start. The copy's first beat is
+    // seen at its ports one cycle after the cycle of that drop, so the model drops one cycle
+    // late, which gives the same state unless that cycle had an arrival, a judgement or a final
+    // count. Such a cycle is reported, since the model cannot follow it.
+    if (chain_drops && ((first_beat_now[k] && first_beat_swath[k]) || (model_armed[k] && port_sync[k][1:0] == 2'b11))) begin
+      if (first_beat_now[k] && first_beat_swath[k] && !quiet_before[k] && (kept[k] != 0 || held_valid[k]))
+        error($sformatf("copy %0d: the swath's first beat follows a cycle with a west count, a judgement or a final count", k));
+      if (kept[k] != 0 || held_valid[k]) begin
+        drops[k]++;
+        trace(k, $sformatf("swath start: %0d kept counts and %0d held count dropped", kept[k], held_valid[k]));
+      end
+      kept[k] = 0;
+      held_valid[k] = 1'b0;
+    end
+
     arrival = model_armed[k] && port_valid[k];
     candidate_tag = held_valid[k] ? held_tag[k] : port_tag[k];
     candidate_count = held_valid[k] ? held_count[k] : port_count[k];
@@ -590,7 +617,10 @@ module row_tb;
     end
     if ((judge && !matched) || overflow) begin
       chain_events[k]++;
+      if (chain_first_at[k] < 0)
+        chain_first_at[k] = cycle;
     end
+    quiet_before[k] = !(arrival || judge || final_now[k]);
 
     // east outputs of the next cycle
     predicted_sync[k] = model_armed[k] ? port_sync[k] : 4'h0;
@@ -645,6 +675,7 @@ module row_tb;
   longint east_count_at [MAX_OUTPUT_ROWS];
   int east_count_seen [MAX_OUTPUT_ROWS];
   int east_sync_seen [MAX_OUTPUT_ROWS];
+  bit east_flagged [MAX_OUTPUT_ROWS];
   int latency_min;
   int latency_max;
   int sync_latency_min;
@@ -709,6 +740,7 @@ module row_tb;
       east_pulses[index]++;
       east_count_at[index] = cycle;
       east_count_seen[index] = int'(east_count[COPIES - 1]);
+      east_flagged[index] = chain_set_before(cycle);
       last_east_at = cycle;
       trace(COPIES - 1, $sformatf("east end: swath %0d row %0d tag %0d count %0d, the whole row has %0d", swath, row,
                                   east_count_tag[COPIES - 1], east_count[COPIES - 1], row_total(swath, row)));
@@ -730,9 +762,19 @@ module row_tb;
     end
   endfunction
 
-  // rows of the first swath whose chain the reset cut
+  // rows of the first swath whose chain the reset cut, or in which the late copy idles
   function automatic bit disturbed(int index);
+    if (late_copy != NO_COPY)
+      return head_swath[index] == 0;
     return reset_fall_at >= 0 && head_swath[index] == 0 && head_count_at[index] > reset_fall_at;
+  endfunction
+
+  // STATUS.chain of some copy, by the cascade rules, set before this cycle
+  function automatic bit chain_set_before(longint at);
+    for (int k = 0; k < COPIES; k++)
+      if (chain_first_at[k] >= 0 && chain_first_at[k] < at)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // reset of one copy in the second run
@@ -832,7 +874,7 @@ module row_tb;
       value = status_value[k];
       expected = (chain_events[k] != 0 ? STATUS_CHAIN : 32'h0);
       if (between_swaths) begin
-        if (k != reset_copy && clamped_mask[0][k])
+        if (k != out_copy && clamped_mask[0][k])
           expected |= STATUS_CLAMPED;
       end else begin
         if (clamped_mask[swaths - 1][k])
@@ -851,6 +893,7 @@ module row_tb;
     for (int k = 0; k < COPIES; k++) begin
       bus_write(k, ADDR_STATUS, 32'hF);
       chain_events[k] = 0;
+      chain_first_at[k] = -1;
     end
   endtask
 
@@ -864,6 +907,8 @@ module row_tb;
       $fatal(1, "row: the run did not finish");
     end
   end
+
+  logic [31:0] id_expected;
 
   initial begin
     logic [31:0] value;
@@ -882,11 +927,12 @@ module row_tb;
     if (!$value$plusargs("view=%s", view_name))
       view_name = "rtl";
     resync = $test$plusargs("resync");
+    row_rule = $test$plusargs("row_rule");
     $readmemh({case_folder, "/config.hex"}, config_words);
     $readmemh({case_folder, "/pixels.hex"}, pixel_words);
     $readmemh({case_folder, "/diffs.hex"}, diff_beats);
     $readmemh({case_folder, "/counts.hex"}, row_counts);
-    if ($isunknown(config_words[13]) || config_words[0] != COPIES)
+    if ($isunknown(config_words[15]) || config_words[0] != COPIES)
       $fatal(1, "row: %s/config.hex is not a case of %0d copies", case_folder, COPIES);
     pitch = int'(config_words[1]);
     gain = int'(config_words[2]);
@@ -901,6 +947,9 @@ module row_tb;
     reset_pulse = int'(config_words[11]);
     clamped_mask[0] = config_words[12];
     clamped_mask[1] = config_words[13];
+    late_copy = config_words[14] == 32'hFFFF_FFFF ? NO_COPY : int'(config_words[14]);
+    late_input_row = int'(config_words[15]);
+    out_copy = reset_copy != NO_COPY ? reset_copy : late_copy;
     swaths = swath_rows[1] == 0 ? 1 : 2;
     total_rows = swath_rows[0] + swath_rows[1];
     total_output_rows = output_rows[0] + output_rows[1];
@@ -971,6 +1020,11 @@ module row_tb;
       rows_checked[k] = 0;
       final_next[k] = 1'b0;
       first_beat_now[k] = 1'b0;
+      drops[k] = 0;
+    end
+    if (late_copy != NO_COPY) begin
+      muted[late_copy] = 1'b1;
+      out_swath[late_copy] = 1;
     end
     cycle_limit = (total_rows + 20) * ROW_CYCLES + 4000;
     trace_always = $test$plusargs("trace");
@@ -986,7 +1040,8 @@ module row_tb;
 
     // configuration, the chain head on copy 0 only
     for (int k = 0; k < COPIES; k++)
-      program_copy(k);
+      if (k != late_copy)
+        program_copy(k);
     while (cycle % 4 != 0)
       @(negedge clk);
     repeat (8)
@@ -994,6 +1049,22 @@ module row_tb;
     send_at = cycle;
     sending = 1'b1;
     $display("row: every copy enabled, pixels from cycle %0d", cycle);
+
+    // ID gives the release, and with it the chain's rules that the model follows. It is read
+    // in the fill, so that the configuration and the pixels keep their cycles.
+    bus_read(0, ADDR_ID, value);
+    for (int k = 1; k < COPIES; k++) begin
+      logic [31:0] other;
+      bus_read(k, ADDR_ID, other);
+      if (other !== value)
+        error($sformatf("copy %0d: ID %h, copy 0 reads %h", k, other, value));
+    end
+    if ($value$plusargs("id=%h", id_expected) && value !== id_expected)
+      error($sformatf("ID %h, the run is for %h", value, id_expected));
+    if (value[31:16] !== 16'hC2C0 || $isunknown(value))
+      $fatal(1, "row: ID %h is not this block's", value);
+    chain_drops = value[15:8] >= 8'd5;
+    $display("row: ID %h, the chain of release %s", value, chain_drops ? "5.3, with the drop at a swath's start" : "5.2");
 
     // second run: the reset copy programmed again and enabled once its west neighbour has
     // sent a row sync, so that no west count can meet the cycle in which it is armed
@@ -1012,20 +1083,39 @@ module row_tb;
       bus_write(reset_copy, ADDR_CTRL, ctrl_value[reset_copy]);
       model_armed[reset_copy] = 1'b1;
       $display("row: copy %0d: enabled again by cycle %0d", reset_copy, cycle);
+    end
 
+    // a copy enabled in the output rows of the first swath, which it idles through, armed as
+    // the reset copy is
+    if (late_copy != NO_COPY) begin
+      while (send_word < late_input_row * WORDS)
+        @(negedge clk);
+      bus_write(late_copy, ADDR_PITCH, 32'(pitch));
+      bus_write(late_copy, ADDR_GAIN, 32'(gain));
+      for (int wait_cycles = 0; wait_cycles < 2 * ROW_CYCLES && east_row_sync[late_copy - 1][0] !== 1'b1; wait_cycles++)
+        @(negedge clk);
+      @(negedge clk);
+      ctrl_value[late_copy] = CTRL_ENABLE | (tracking ? CTRL_TRACKING : 32'h0);
+      enable_issued[late_copy] = 1'b1;
+      bus_write(late_copy, ADDR_CTRL, ctrl_value[late_copy]);
+      model_armed[late_copy] = 1'b1;
+      $display("row: copy %0d: enabled after input row %0d of swath A, by cycle %0d", late_copy, late_input_row, cycle);
+    end
+
+    if (out_copy != NO_COPY) begin
       // between the swaths no row is out, so STATUS is read and cleared where no flag can move
       while (send_word < (swath_rows[0] + 60) * WORDS)
         @(negedge clk);
       read_status("before the second swath", 1'b1, 1'b1);
       if (resync) begin
         // chain head set and cleared again drops the kept and held counts
-        for (int k = reset_copy + 1; k < COPIES; k++) begin
+        for (int k = out_copy + 1; k < COPIES; k++) begin
           bus_write(k, ADDR_CTRL, ctrl_value[k] | CTRL_HEAD);
           bus_write(k, ADDR_CTRL, ctrl_value[k]);
           kept[k] = 0;
           held_valid[k] = 1'b0;
         end
-        $display("row: chain head set and cleared on copies %0d to %0d by cycle %0d", reset_copy + 1, COPIES - 1, cycle);
+        $display("row: chain head set and cleared on copies %0d to %0d by cycle %0d", out_copy + 1, COPIES - 1, cycle);
       end
       clear_status();
       $display("row: STATUS cleared on every copy by cycle %0d", cycle);
@@ -1041,7 +1131,7 @@ module row_tb;
     trace_on = 1'b0;
 
     // registers at the end
-    read_status("at the end", 1'b0, reset_copy != NO_COPY);
+    read_status("at the end", 1'b0, out_copy != NO_COPY);
     expected_rows = output_rows[swaths - 1];
     for (int k = 0; k < COPIES; k++) begin
       bus_read(k, ADDR_ROWCOUNT, value);
@@ -1062,7 +1152,12 @@ module row_tb;
       row = head_row[index];
       if (disturbed(index)) begin
         $display("row: east end swath A row %0d: %s", row, east_pulses[index] == 0 ? "no count" :
-                 $sformatf("count %0d, the whole row has %0d", east_count_seen[index], row_total(swath, row)));
+                 $sformatf("count %0d, the whole row has %0d%s", east_count_seen[index], row_total(swath, row),
+                           east_flagged[index] ? ", STATUS.chain set before it left" : ""));
+        // a count lost to the reset is missing, and a wrong one must follow a STATUS.chain
+        if (row_rule && east_pulses[index] != 0 && east_count_seen[index] != row_total(swath, row) && !east_flagged[index])
+          error($sformatf("east end: swath A row %0d, cycle %0d: count %0d, the whole row has %0d, and STATUS.chain is clear in every copy",
+                          row, east_count_at[index], east_count_seen[index], row_total(swath, row)));
         continue;
       end
       checked[swath]++;
@@ -1071,16 +1166,17 @@ module row_tb;
       end else if (east_count_seen[index] != row_total(swath, row)) begin
         // without the re-arm the copies east of the reset one stay out of step, as the interface
         // document says, so their counts of the new swath are reported and not judged
-        if (reset_copy != NO_COPY && !resync && swath == 1)
+        if (reset_copy != NO_COPY && !resync && !row_rule && swath == 1)
           $display("row: east end swath B row %0d, cycle %0d: count %0d, the whole row has %0d", row,
                    east_count_at[index], east_count_seen[index], row_total(swath, row));
         else
-          error($sformatf("east end: swath %0d row %0d, cycle %0d: count %0d, the whole row has %0d", swath, row,
-                          east_count_at[index], east_count_seen[index], row_total(swath, row)));
+          error($sformatf("east end: swath %0d row %0d, cycle %0d: count %0d, the whole row has %0d, STATUS.chain %s", swath,
+                          row, east_count_at[index], east_count_seen[index], row_total(swath, row),
+                          east_flagged[index] ? "set before it left" : "clear in every copy"));
       end else begin
         agree[swath]++;
       end
-      if (reset_copy == NO_COPY && east_sync_seen[index] != 1)
+      if (reset_copy == NO_COPY && !disturbed(index) && east_sync_seen[index] != 1)
         error($sformatf("east end: %0d row syncs for swath %0d row %0d", east_sync_seen[index], swath, row));
     end
     if (head_rows != total_output_rows)
@@ -1091,28 +1187,36 @@ module row_tb;
     lags = 0;
     text = "";
     for (int k = 0; k < COPIES; k++) begin
+      if (first_beat_at[k][0] < 0) begin
+        text = {text, " -"};
+        continue;
+      end
       phases |= 1 << int'(first_beat_at[k][0] % 4);
       text = {text, $sformatf(" %0d", first_beat_at[k][0] - first_beat_at[0][0])};
     end
     $display("row: first beat of swath A row 0, cycles after the head's:%s", text);
     text = "";
     for (int k = 1; k < COPIES; k++) begin
+      if (first_beat_at[k][0] < 0 || first_beat_at[k - 1][0] < 0) begin
+        text = {text, " -"};
+        continue;
+      end
       lag = int'(first_beat_at[k][0] - first_beat_at[k - 1][0]);
       lags |= 1 << (lag + 3);
       text = {text, lag > 0 ? $sformatf(" +%0d", lag) : $sformatf(" %0d", lag)};
     end
     $display("row: lag behind the west neighbour, copies 1 to %0d:%s", COPIES - 1, text);
     $display("row: frame phases %0d of 4, neighbour lags %0d of 7", $countones(phases), $countones(lags));
-    if (reset_copy == NO_COPY && ($countones(phases) != 4 || $countones(lags) != 7))
+    if (out_copy == NO_COPY && ($countones(phases) != 4 || $countones(lags) != 7))
       error("the release offsets do not give every frame phase and every neighbour lag");
-    if (reset_copy != NO_COPY && swaths == 2)
-      $display("row: copy %0d: first beat of swath B row 0 %0d cycles after the head's", reset_copy,
-               first_beat_at[reset_copy][output_rows[0]] - first_beat_at[0][output_rows[0]]);
+    if (out_copy != NO_COPY && swaths == 2)
+      $display("row: copy %0d: first beat of swath B row 0 %0d cycles after the head's", out_copy,
+               first_beat_at[out_copy][output_rows[0]] - first_beat_at[0][output_rows[0]]);
 
     for (int k = 0; k < COPIES; k++)
-      $display("row: copy %0d: %0d output rows checked, %0d beat errors, %0d east output errors; west counts judged at once %0d, after a hold %0d, after 16 cycles %0d; mismatches %0d, overflows %0d",
+      $display("row: copy %0d: %0d output rows checked, %0d beat errors, %0d east output errors; west counts judged at once %0d, after a hold %0d, after 16 cycles %0d; mismatches %0d, overflows %0d, drops at a swath start %0d",
                k, rows_checked[k], beat_errors[k], output_errors[k], judged_at_once[k], judged_after_hold[k],
-               judged_by_age[k], mismatches[k], overflows[k]);
+               judged_by_age[k], mismatches[k], overflows[k], drops[k]);
     $display("row: rows started at most %0d cycles after their input", start_latency_max);
     $display("row: row sync at the east end %0d to %0d cycles after the head's first beat", sync_latency_min, sync_latency_max);
     $display("row: chain latency %0d to %0d cycles from the head's count to the east end's", latency_min, latency_max);
