@@ -400,14 +400,16 @@ full-drc: $(BUILD)/6_final.gds
 
 .PHONY: full-drc
 
-# the whole sign-off: the block rebuilt from the RTL to GDS and views, the sign-off command under
-# the compact configuration, the memory test's power cases and the own scripts
+# the whole sign-off: release 5.2 rebuilt from the RTL to GDS and views, the sign-off command
+# under its configuration, the memory test's power cases and the own scripts, then the same for
+# ECO 3 on release 5.2's final database (eco/eco.mk)
 SIGNOFF_FLAGS ?=
 # ECO 3 changes no placed cell, so its placed database and that case are release 5.2's.
 POWER_CASES = $(if $(filter build/$(DESIGN),$(BUILD)),mbist-power power-mbist-placed,mbist-power)
 
 signoff: handoff power-sources
-	@$(MAKE) --no-print-directory signoff-run
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \

@@ -45,15 +45,18 @@ eco-function: $(ECO_SOURCES)/design.json
 $(ECO_BUILD)/1_synth.v: $(ECO_SOURCES)/design.json FORCE
 	@$(ECO_MAKE) $@
 
+include eco/bench.mk
+
 eco-synth: $(ECO_BUILD)/1_synth.v
 
 # the gate-level patch, mapped onto release 5.2's spare cells
-# The drop joins the outputs of the kept-count counter and the held flag at their loads off the
-# scan path, through the gates that eco/drop_gates.txt writes for timing. The derivation moves
-# the loads that the patched netlist reads through the drop, proves every point in their fan-out,
-# and derives the rest of the patch (ID) from the two syntheses.
+# The drop joins the cascade's terms where each acts last, through the gates that
+# eco/drop_gates.txt writes for timing. The derivation joins them to the release netlist, proves
+# every compare point in their fan-out equal to the patched RTL's synthesis, and derives the rest
+# of the patch (ID) from the two syntheses. ECO_INTERCEPT can name registers whose output loads
+# the derivation searches instead; this ECO needs none.
 ECO_LIBERTY = $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_INTERCEPT = u_cascade.kept[0] u_cascade.kept[1] u_cascade.held_valid
+ECO_INTERCEPT =
 ECO_GATES = eco/drop_gates.txt
 
 $(ECO_BUILD)/patch.sha256: $(ECO_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/6_final.v $(BUILD)/6_final.def \

@@ -91,3 +91,36 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 42
+
+# mutants of the drop, planted in the patched copy of the sources; each must fail the bench's
+# swath-start run (run record "Function checks of ECO 3"). The seventh, the newest count's gate
+# on release 5.2's term, changes nothing at the ports and is not listed.
+[[fault]]
+name = "eco3_drop_from_input_swath_start"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/drop_from_input_swath_start.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "eco3_no_drop_on_west_row_sync"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/no_drop_on_west_row_sync.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "eco3_held_gate_undropped"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/held_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "eco3_age_gate_undropped"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/age_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "eco3_oldest_gate_undropped"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/oldest_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "eco3_east_gate_undropped"
+build = "patch -p1 -s -d build/colusa_c2c_eco3/src -i ../../../eco/faults/east_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
