@@ -25,9 +25,9 @@ include tools/tools.mk
 
 # The lockstep comparison with release 4.0's RTL reads that release from the history, which a
 # shallow checkout lacks, so it runs in make signoff and not here.
-ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns"
-	@echo "10 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow eco-model-tests eco-function eco-faults row-sim-eco
+	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns; for release 5.3, the patched model's tests, function checks, mutants of the drop and the row of eight copies of the patched RTL"
+	@echo "14 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3

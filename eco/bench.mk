@@ -3,6 +3,12 @@
 # swath-start run must fail on it. The copy without a fault must pass the same run, so that a
 # bench that fails on everything catches nothing.
 ECO_FAULTS := $(sort $(basename $(notdir $(wildcard eco/faults/*.patch))))
+# The newest count's gate with release 5.2's term cannot be seen at the ports: the newest count
+# is read only while two counts are kept, and it is always written again before that. The
+# equivalence check proved the mutant's cascade equal to the design's from a core reset (run
+# record "Function checks of ECO 3"). It is listed as a survivor, and the check fails if it is
+# caught, since the listing would then be wrong.
+ECO_FAULTS_SURVIVING = newest_gate_undropped
 ECO_FAULT_WORK = $(patsubst %/src,%/faults,$(ECO_SOURCES))
 ECO_FAULT_RUN = +test=swath_drop
 ECO_FAULT_READ = import json, os, sys; design = json.load(open(sys.argv[1])); \
@@ -29,11 +35,13 @@ eco-faults: $(ECO_SOURCES)/design.json
 	        if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log; then echo "eco-faults: no fault, $(ECO_FAULT_RUN) passed"; \
 	        else echo "FAIL eco-faults the copy without a fault failed $(ECO_FAULT_RUN), see $$log"; status=1; fi; \
 	    elif grep -q '^BENCH FAIL' $$log; then \
-	        echo "eco-faults: $$fault caught, $$(grep -m1 '^ERROR' $$log)"; \
+	        case " $(ECO_FAULTS_SURVIVING) " in *" $$fault "*) echo "FAIL eco-faults $$fault, listed as a survivor, was caught"; status=1 ;; \
+	        *) echo "eco-faults: $$fault caught, $$(grep -m1 '^ERROR' $$log)" ;; esac; \
 	    elif [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
-	        echo "FAIL eco-faults $$fault survived $(ECO_FAULT_RUN)"; status=1; \
+	        case " $(ECO_FAULTS_SURVIVING) " in *" $$fault "*) echo "eco-faults: $$fault survived $(ECO_FAULT_RUN), as listed" ;; \
+	        *) echo "FAIL eco-faults $$fault survived $(ECO_FAULT_RUN)"; status=1 ;; esac; \
 	    else \
 	        echo "FAIL eco-faults $$fault: the run ended without a verdict (exit $$result), see $$log"; status=1; \
 	    fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "PASS eco-faults $(words $(ECO_FAULTS)) faults, each caught by $(ECO_FAULT_RUN)"; exit $$status
+	[ $$status -eq 0 ] && echo "PASS eco-faults $(words $(filter-out $(ECO_FAULTS_SURVIVING),$(ECO_FAULTS))) of $(words $(ECO_FAULTS)) faults caught by $(ECO_FAULT_RUN), $(words $(ECO_FAULTS_SURVIVING)) surviving as listed"; exit $$status

@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_
 # The second make runs release 5.2's rules in the ECO's folder, without these.
 ifeq ($(BUILD),build/$(DESIGN))
 
-.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks
+.PHONY: eco-sources eco-synth eco-patch eco-plan eco-layout eco-handoff eco-function eco-model-tests eco-signoff eco-own-checks eco-gds-layers
 
 # patched copy of the sources
 ECO_COPIED := $(RTL_FILES) $(wildcard tb/* model/*.py tests/*.py tests/cases/*) doc/interface.rst
@@ -105,10 +105,19 @@ handoff: eco-handoff
 eco-own-checks: eco-handoff
 	$(ECO_MAKE) own-checks
 
+# the ECO's GDS against release 5.2's, layer by layer: only the routing layers below TopVia1 may
+# change
+ECO_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+eco-gds-layers: eco-layout
+	$(call RUN_CHECK,gds_layers_eco3,$(PYTHON) scripts/gds_layers.py $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds \
+	    $(KIT_VIEWS)/sg13g2.map --may-change $(ECO_LAYERS))
+
 # sign-off of the ECO with its own configuration, its memory test power case and the own
-# scripts on its layout
+# scripts on its layout, and the layer comparison
 eco-signoff: eco-handoff
-	$(ECO_MAKE) signoff-run
+	@status=0; $(ECO_MAKE) signoff-run || status=1; \
+	    $(MAKE) --no-print-directory eco-gds-layers || status=1; exit $$status
 
 # the row of eight on the ECO's hand-off views
 eco-row: eco-handoff
@@ -134,4 +143,19 @@ eco-row-sim-netlist: eco-layout
 	$(ECO_MAKE) row-sim-eco-netlist
 
 .PHONY: eco-row-sim-netlist
+endif
+
+# every net that the ECO routed again, with its worst setup slack at the slow corner and hold
+# slack at the fast corner on sign-off's extraction, each corner in a session of its own
+ifeq ($(BUILD),build/$(DESIGN))
+eco-net-slack: eco-handoff
+	grep '^rerouted ' $(ECO_BUILD)/reports/eco_patch.txt | cut -d' ' -f2 > $(ECO_BUILD)/reports/eco_nets.txt
+	for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_BUILD) SLACK_CORNER=$$corner SLACK_NETS=$(ECO_BUILD)/reports/eco_nets.txt \
+	    SLACK_OUT=$(ECO_BUILD)/reports/eco_net_slack_$$corner.txt SLACK_SDC=$(FUNC_SDC) \
+	    $(LAYOUT) eco/net_slack.tcl > $(ECO_BUILD)/logs/eco_net_slack_$$corner.log 2>&1 || { tail -3 $(ECO_BUILD)/logs/eco_net_slack_$$corner.log; exit 1; }; \
+	done
+	@for corner in slow fast; do sort -k3 -g $(ECO_BUILD)/reports/eco_net_slack_$$corner.txt | grep '^net' | head -1; done
+
+.PHONY: eco-net-slack
 endif

@@ -81,6 +81,23 @@ colusa_c2c_eco2,setup_slack_ns,0.994101
 colusa_c2c_eco2,synth_cells,26006
 colusa_c2c_eco2,timed_endpoints,27196
 colusa_c2c_eco2,wire_length_um,3.02329e+06
+colusa_c2c_eco3,bench_mbist_cycles,12307
+colusa_c2c_eco3,bench_mbist_end_ns,92869
+colusa_c2c_eco3,bench_mbist_start_ns,309
+colusa_c2c_eco3,bench_row_cycles,76
+colusa_c2c_eco3,cell_area_um2,715988
+colusa_c2c_eco3,core_area_um2,2.77431e+06
+colusa_c2c_eco3,die_area_um2,2.86774e+06
+colusa_c2c_eco3,excepted_endpoints,13390
+colusa_c2c_eco3,exceptions,29
+colusa_c2c_eco3,hold_slack_ns,0.090182
+colusa_c2c_eco3,max_delays_ns,14.6
+colusa_c2c_eco3,period_ns,7.5
+colusa_c2c_eco3,power_mw,12.7894
+colusa_c2c_eco3,setup_slack_ns,0.202327
+colusa_c2c_eco3,synth_cells,27748
+colusa_c2c_eco3,timed_endpoints,29364
+colusa_c2c_eco3,wire_length_um,3.50086e+06
 colusa_c2c_low_power,bench_mbist_cycles,12307
 colusa_c2c_low_power,bench_mbist_end_ns,92869
 colusa_c2c_low_power,bench_mbist_start_ns,309

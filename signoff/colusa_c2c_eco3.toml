@@ -85,12 +85,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 42 nets whose pins change: 17 new outputs of the used spares, 12 tie nets of those spares, and
-# 13 release nets that gain or lose a load (the three register outputs, their sources and the ID
-# read's terms)
+# 64 nets whose pins change: 24 outputs of the used spares, 16 tie nets that their inputs leave
+# and 24 release nets that gain or lose loads; and 4 neighbours (_1115_, _5285_, net14368,
+# u_line_buffer._0017_) whose wires the router moved to reach the used spares' pins, with their
+# pins and cells unchanged (run record "ECO 3 sign-off")
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 68
 
 # mutants of the drop, planted in the patched copy of the sources; each must fail the bench's
 # swath-start run (run record "Function checks of ECO 3"). The seventh, the newest count's gate
