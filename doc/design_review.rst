@@ -9,7 +9,7 @@ The next five cases come from the review of the plan's section on release 2.0, t
 
 The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
-The five cases before the last eleven come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the next four from the review of its section on release 5.1, the clock window on sign-off's extraction. The last case was found by the row of eight copies of release 5.1, simulated as the chip abuts them.
+The five cases before the last sixteen come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the next four from the review of its section on release 5.1, the clock window on sign-off's extraction. The next case was found by the row of eight copies of release 5.1, simulated as the chip abuts them. The last five come from the review of the plan's section on release 5.3, ECO 3, against the requirements, the whole plan, release 5.2's cascade RTL, interface document, testbench chain model and row simulation, ECO 2's plan and run records and the record of the row of eight, for failures at limits, errors and mode changes. That review traced the chain's rules cycle by cycle through a stop of the copies one at a time, an idle copy, a late neighbour across a swath boundary and the coincidence cycles, and ECO 2's derivation on the planned change.
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -233,3 +233,23 @@ The last column names the bench run, assertion, check or run record that covers 
      - serious
      - The copies follow the count chain's rules exactly. A kept count carries only its two-bit row tag, and the specified late neighbour, whose counts arrive a row after the local ones, looks the same to a copy as a stale count, so the RTL cannot drop stale counts on its own without breaking that rule. The interface document now states what the chain shows after one copy's core reset and asks software to re-arm the copies east of it, by setting and clearing CTRL.chain_head, between two swaths. The integration notes name the re-arm and keep the advice to reset all eight cores together. The silent miscount without the re-arm stays a known weakness.
      - ``sim/row reset``, the re-arm, 13 of 13 rows right, and ``sim/row reset_unarmed``, the chain's rules held cycle by cycle without the re-arm (``make row-sim``, in CI; run record "Row of eight")
+   * - The plan first judged a west count against the newer kept count as well. That changes the next state of the east count register and of the oldest count, so no net of the patched adder equals one of release 5.2's, and ECO 2's derivation would copy the 12-bit adder and its output muxes, about 50 cells over most of the 53 spare groups, each of which has one MUX2 and one XOR2.
+     - serious
+     - The rule is dropped. While a reset copy is out it passes west counts without its own stripe, so the rule makes no east-end count right, and the drop at a swath's start restores step. The change is the drop alone, and the ECO's plan lists the changed next states and the spares by kind and group before the sign-off runs. The east count's data select and the candidate mux keep release 5.2's terms, so the adder is not touched.
+     - the ECO's plan against the patch that the derivation gives, 26 changed points and 24 spares (run record "ECO 3 plan"); the frozen table and the ECO's goals in sign-off (run record "ECO 3 sign-off")
+   * - The rule's select came from two tag compares behind the candidate mux and had to reach nine MUX2 selects in nine groups from one weakest-drive spare, then the adder and about 3.2 mm to the east count register at 7.50 ns. The only slack on record for that path was +1.221 ns from a trial on release 4.0's RTL.
+     - serious
+     - Removed with the rule. The drop reaches only the kept counter, the held flag, the hold and the judgement where they act, and release 5.2's slack on the paths it joins is read in the ECO's plan. The drop's own sources arrive late at the east edge, so each term is joined where it acts last (three earlier forms that joined the registers' outputs missed setup by 1.88 to 3.92 ns), and every ECO net is listed with its slack.
+     - sign-off setup and hold on the ECO's layout, with every ECO net's setup slack at the slow corner and hold slack at the fast corner on sign-off's extraction (``make eco-net-slack``, run record "ECO 3 sign-off")
+   * - The bench's late neighbour sent the last count of a swath at the end of the next local row, which is the next swath's first output row, about 128 rows late. A drop at a swath's start removes the kept count it belongs to, and when the old swath's last row has tag 0 that stale west count is summed into the new row 0. The patched bench would predict it and pass, the lockstep comparison with release 5.2 would fail on a correct design, and a drop wrongly taken from the input's swath start would pass every named check.
+     - serious
+     - The interface document states the limit that a swath's last west count reaches the west port register before the next swath's first output row. The bench's late neighbour sends each count one row time late, a part of run ``swath_drop`` puts a swath's last count one row late, and a mutant takes the drop from the input's swath start.
+     - ``+test=chain,clamped,swath_drop``, the late neighbour's last count; the fault ``eco3_drop_from_input_swath_start`` in sign-off's faults check; ``sim/row swaths``, the second swath with no STATUS.chain (run records "Function checks of ECO 3" and "Row and lockstep of ECO 3")
+   * - A copy enabled after a swath's input began idles through that swath. Keyed to its own first beat it never drops, stays armed, and judges the new swath's west counts at once against a stale kept count: with tag 0, row 0 is summed with it and no copy sets STATUS.chain. A flag on the drop would also set STATUS.chain in an in-step swath after software stops the copies one at a time.
+     - serious
+     - An armed copy that is not the chain head also drops when its west port register holds a row-sync with row start and swath start. A drop sets no flag, and the interface document says that a count lost to a reset or a stop is missing at the east end, not wrong.
+     - ``+test=chain,clamped,swath_drop``, the armed copy that idles through a swath with a kept count of tag 0; the fault ``eco3_no_drop_on_west_row_sync``; ``sim/row late_enable`` on the RTL and the ECO's final netlist
+   * - A drop can fall in the cycle of a west count's arrival, of a held count's sixteenth cycle, or of a local count becoming final. Without the hold term and the gates of the held count and its age, an arrival is judged against the count just dropped or keeps a stale age.
+     - minor
+     - The drop applies to the counts kept or held before its cycle, and an arrival or a final count in that cycle is handled after it: the arrival is held with its age cleared, the final count is kept as the only one.
+     - ``+test=chain,clamped,swath_drop``, its three coincidence parts; the faults on the held, age, oldest and east gates; the newest gate's mutant survives, since the newest count is always written again before it is read (run record "Function checks of ECO 3")

@@ -188,6 +188,35 @@ A core reset of one copy alone takes that copy out of the chain. Its east output
 
 Software re-arms the chain between two swaths. It programs and enables the reset copy as after any core reset, sets and clears CTRL.chain_head in every copy east of it, which drops their kept counts and any held west count, and clears STATUS. From the first output row of the next swath on, the east end's counts are right again. The next swath's first output row starts only after its row 127 has been received, so software has about 128 row times after the last output row of the old swath. A chip that resets the cores of all eight copies together needs no re-arm.
 
+Release 5.3 (ECO 3) drops stale counts at a swath's start, so the chain comes back into step by itself. An instance with CTRL.chain_head clear drops every kept local count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers an instance that was enabled after a swath's input began and idles through that swath. A drop sets no flag. It applies to the counts kept or held before its cycle, and a west count that reaches the west port register in that cycle, or a local count that becomes final in it, is handled after the drop as in any other cycle. Judging within a swath is as in release 5.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 5.2
+     - release 5.3
+   * - counts kept or held at a swath's start
+     - kept, and judged against the new swath's west counts by their two-bit tags
+     - dropped, with no flag
+   * - after a core reset of one copy, within the swath
+     - STATUS.chain on each count that the reset copy passes and on each mismatch east of it
+     - the same
+   * - after a core reset of one copy, later swaths
+     - out of step until software re-arms the copies east of it; a stale kept count can match a later row's tag with STATUS.chain clear
+     - the east end's counts are right from the first output row of the first swath that the reset copy runs again, with no re-arm
+   * - re-arm between swaths
+     - needed after a core reset of one copy
+     - allowed, no longer needed
+   * - a count lost to a reset or to a stop of the copies one at a time
+     - can leave the chain out of step
+     - missing at the east end, never wrong
+   * - ID
+     - 0xC2C00404
+     - 0xC2C00504
+
+The drop rests on one limit, which the chip must meet: a swath's last west count reaches the west port register before the next swath's first output row starts. A neighbour's count comes at most a few cycles after the local count of its row, and the next swath's first output row starts about 128 row times after the last output row of the old swath, so the limit holds with a wide margin in any row whose copies run their swaths together. A west count that arrives later belongs to the old swath but finds the new swath's kept counts, and that case is outside the chain's rules.
+
 AHB-Lite slave
 --------------
 
@@ -242,8 +271,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 and 3.0
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 and 3.0), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 to 5.2, 0xC2C00504 in release 5.3
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 to 5.2, 5 in release 5.3), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write

@@ -1208,3 +1208,20 @@ Power at the sustained row rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 5.0's workload keeps the lanes busy in 9.4% of its cycles, since most of it fills the line buffer, so its 12.6 mW mostly measures the fill. During a swath a center row leaves every 76 cycles. ``make power-sustained`` runs sign-off's power check over 20 such rows of the workload run (74,109 to 85,509 ns, rows 2 to 21 of the first swath) and gives the figure with the SRAM pins as driven beside it (run record "Power at the sustained row rate"). It is reported, not a goal. At that rate the lanes are busy in 64 of 76 cycles, their gates are mostly open, and the SRAM reads dominate, so release 5.0 draws 75.25 mW with the pins as driven against release 4.0's 76.82 mW. Sign-off's check reads 55.94 against 74.95 mW: nearly all of that step is its weighting of A_REN, which release 5.0 drives from the read enable.
+
+Release 5.3: ECO 3, the count chain back in step at each swath
+--------------------------------------------------------------
+
+The row of eight found that after a core reset of one copy the copies east of it stay out of step, and that a kept count of an earlier swath can meet a later swath's first row by its two-bit tag, so that the east end sends a wrong count while every STATUS.chain is clear. Within a swath a copy cannot tell a stale kept count from a late neighbour's, but at a swath's start it can: the first output row of a swath starts about 128 row times after the last output row of the swath before, and a neighbour's count is at most one row late, so every count kept or held then belongs to an earlier swath.
+
+Function
+~~~~~~~~
+
+A copy that is not the chain head drops every kept count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers a copy that idles through a swath because it was enabled after the swath's input began. A drop sets no flag, since a copy stopped or reset leaves counts that are legitimately unmatched. The drop applies to the counts kept or held before its cycle, and a west count that arrives and a local count that becomes final in that cycle are handled after it. Judging within a swath is unchanged. ID reads revision 5, 0xC2C00504. The interface document, section Cascade, gives the chain of release 5.3 beside release 5.2's and the limit that the drop rests on.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 5.2's layout may already be in the chip's base layers, so ECO 3 is a metal-only change of release 5.2's final routed layout with its spare cells, as ECO 2 was made on release 2.0. Main keeps release 5.2's RTL, model and testbench, and ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` change a copy of them. No state is added. Release 5.2's terms stay, and the drop overrides them where they act: the kept counter loads the count that becomes final in the drop's cycle or none, the held flag and the hold take the arriving count, the oldest count takes the final count, and the judgement opens neither the east count nor STATUS.chain, nor the gates of the newest and oldest counts. The east count's data select and the candidate mux keep release 5.2's terms, since a count is never judged in a drop's cycle, which keeps the count adder out of the change.
+
+On release 5.2's layout the drop's sources reach the east edge late: the west port register's bits about 6.4 ns after the clock edge at the slow corner through the release's own buffers, while the kept count's paths take 2.34 ns to their registers and the judgement must settle by 7.40 ns. A join at the registers' outputs therefore misses setup, and the drop is joined to each term of the cascade where it acts last, where 0.8 ns or more remains. Its gates are given in ``eco/drop_gates.txt`` with their spares, placed for timing, and the derivation of ECO 2, extended, joins them to the release netlist, proves every compare point in their fan-out against the patched RTL's synthesis and derives the ID's change. Run record "ECO 3 plan" gives the spares and nets, and run record "ECO 3 sign-off" what each layout gave.

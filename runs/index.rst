@@ -540,6 +540,46 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 715,988 placed, 26,561 cells after synthesis
+   * - `ECO 3 plan <54_eco3_plan.rst>`_
+     - 4bb610a, ``eco/rtl.patch``
+     - the drop's changed next states (26 of 20,191 compare points), its gates on 24 spares in 11 groups, 64 nets to route again, release 5.2's slack on the paths that the drop joins
+     - +1.850 (release 5.2, west port register to the cascade)
+     -
+     - +0.090 (release 5.2)
+     -
+     -
+     - 3386.88 × 846.72
+     - 715,988 placed
+   * - `function checks of ECO 3 <55_eco3_function.rst>`_
+     - 4bb610a, ``eco/rtl.patch``
+     - the patched bench with run ``swath_drop``, sign-off's function checks of the patched copy, the drop's seven mutants (six caught, one unobservable), the bench on release 5.2's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `row and lockstep of ECO 3 <56_eco3_row.rst>`_
+     - 4bb610a, ``eco/rtl.patch``
+     - the reference model's chain, the row of eight on the patched RTL (two swaths, a core reset with no re-arm, a reset in a swath's last row, a copy enabled late), the lockstep comparison with release 5.2's RTL
+     -
+     -
+     -
+     -
+     -
+     - 8 × 3386.88 × 846.72
+     -
+   * - `ECO 3 sign-off <57_eco3_signoff.rst>`_
+     - 4bb610a, ``eco/rtl.patch``
+     - nine layout runs of the ECO on release 5.2's final database (setup -3.915 to +0.142 ns in the flow), sign-off of the last with every check passed but the nets goal, revised to the 64 nets of the plan and 4 that the router moved; every ECO net's slack; the layer comparison
+     - +0.202
+     - 0.000
+     - +0.090
+     - 0 (release 5.2's global route)
+     - 0
+     - 3386.88 × 846.72
+     - 715,988 placed, 27,748 cells after synthesis of the patched RTL
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
