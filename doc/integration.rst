@@ -3,7 +3,7 @@ Integration notes
 
 Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 to 5.2 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.2, which main builds and which is release 5.1's layout checked as a row of eight, release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 5.2's row figures come from run record "Row of eight" and its release run from run record "Release 5.2"; release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 5.3, release 5.2's layout with ECO 3, which main builds beside release 5.2, release 5.2, which is release 5.1's layout checked as a row of eight, release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 5.3's figures come from run records "ECO 3 sign-off", "Row and lockstep of ECO 3" and "Release 5.3". Release 5.2's row figures come from run record "Row of eight" and its release run from run record "Release 5.2"; release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -51,6 +51,12 @@ Releases
      - 1e8825f
      - 0xC2C00404
      - release 5.1's layout checked as a row of eight copies (seams, seam timing, the count chain); the interface document's re-arm of the chain after one copy's core reset
+   * - 5.3
+     - 070f386
+     - 0xC2C00504
+     - ECO 3 on release 5.2's layout, metal-only on its spare cells: the count chain drops stale counts at a swath's start and comes back into step by itself after one copy's core reset
+
+A chip whose base layers were made with release 5.2's masks takes release 5.3 with new masks of Metal1 to Metal5 and Via1 to Via4. The comparison of the two GDS files (``make eco-gds-layers``) finds every cell in its place and every other layer unchanged, TopVia1 to TopMetal2, the pins and the grid above Metal5 among them, and Metal1 changes only in the landings of moved Via1 cuts. The chip takes release 5.3's netlist, timing models, parasitics and SDCs with them (section Hand-off views), and its software may leave out the re-arm between swaths. Release 5.3 keeps release 5.2's ports, pins and pin map, outline, registers other than ID, clock tree, scan chains, grid and every cell's place, so it replaces release 5.2 in place.
 
 Release 5.2 replaces release 5.1 in place. Its hand-off is built again from release 5.1's RTL, constraints and flow, and its GDS is byte-identical to release 5.1's (run record "Release 5.2"), so a chip that took release 5.1's views changes only the software that re-arms the chain. The row of eight found one fault, which is in the documents and not in the block: after a core reset of one copy the copies east of it keep counts out of step, and the interface document now gives the re-arm that software makes between two swaths (section Row of eight, Known weaknesses).
 
@@ -148,7 +154,7 @@ Release 1.1 was release 1.0 with ECO 1, a change of two register values made on 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 5.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``.
+``make handoff`` builds every view of release 5.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``. The same make builds the views of release 5.3 into ``build/colusa_c2c_eco3`` (``views/`` and ``6_final.gds`` there), with the same file names, from ECO 3's layout; they are the views that a chip with release 5.3 takes.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +441,7 @@ Resets
 
 ``rst_n`` may fall at any time against either clock. Its release is timed as sign-off times it, within one core period of a ``clk`` edge (7.50 ns in release 3.0) including the delay inside the block, and the timing models carry that bound as setup arcs (Timing views). A release that misses the bound is still resolved by the synchronizers, at worst one cycle later, so the chip can drive the eight copies from one net. Copies whose synchronizers release in different cycles run their bank frames up to three cycles apart, which the count chain allows (Colusa-C2C interface document, section Cascade). ``ahb_hresetn`` must rise on ``hclk`` within the 7.2 ns input budget of the AHB-Lite ports, as AHB-Lite requires, because the block times its release by recovery and removal checks and does not synchronize it.
 
-A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, A copy whose core alone was reset takes the count chain east of it out of step, and software must re-arm the copies east of it between two swaths before the east end's counts are valid again (Colusa-C2C interface document, section Cascade, and section Row of eight below). The chip should therefore reset the cores of all eight copies together.
+A core reset alone returns the control state of the ``clk`` domain and the configuration registers (CTRL, PITCH, GAIN and the coefficient table) to their reset values. The line buffer keeps its contents, but no row written before the reset is read after it. ``pix_ready``, ``diff_valid``, ``east_row_sync`` and ``east_count_valid`` are low from the assertion of ``rst_n`` until software sets CTRL.enable again, A copy whose core alone was reset takes the count chain east of it out of step. In release 5.2 software must re-arm the copies east of it between two swaths before the east end's counts are valid again (Colusa-C2C interface document, section Cascade, and section Row of eight below), and the chip should therefore reset the cores of all eight copies together. In release 5.3 the copies drop the stale counts at the next swath's start, and the east end's counts are right from the first output row of the first swath that the reset copy runs again.
 
 A core reset also stops a memory test run, whose results then read as not run. A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high and leaves the core running, a memory test run included. An access that the core had already started is finished by the core, so a write in it is done whole or not at all. The first transfer after the reset is accepted in its first cycle, and an access to a core register then takes extra wait states until the core has seen the end of any earlier request.
 
@@ -507,6 +513,14 @@ The seam timing assumes that every ``clk`` pin of the row sees one common arriva
      - 33 of 33 rows
    * - one copy's core reset in the middle of the output rows, then the re-arm of the copies east of it
      - the east end's counts are right in every row of the next swath (13 of 13); without the re-arm in none (0 of 13)
+   * - release 5.3, RTL and ECO 3's final netlist: two swaths in lockstep
+     - 33 of 33 rows and 13 of 13 rows of the second swath right, no STATUS.chain
+   * - release 5.3: one copy's core reset in the middle of the output rows, no re-arm
+     - before the reset every row right; within that swath no wrong count leaves the east end without STATUS.chain set in some copy; every row of the next swath right (13 of 13)
+   * - release 5.3: the same with the reset in a swath's last output row (release 5.2's silent miscount)
+     - every row of the next swath right (13 of 13), its first row of tag 0 included
+   * - release 5.3: one copy enabled after a swath's input began
+     - that copy idles through the swath; every row of the next swath right (13 of 13)
 
 The east end's ``east_row_sync`` pulse comes 14 cycles after the head's first beat of a row, two cycles for each copy. Its count comes 16 cycles after the head's, two cycles for each copy and two more where the first copy after the head holds the head's count until its own count of the row is final, at the largest frame lag. The count of a row therefore leaves the row 18 cycles after the head's last beat of the row, and the chip reads one count every 76 cycles at the workload's rate.
 
@@ -726,7 +740,7 @@ These areas are kept free of fill:
 Known weaknesses
 ----------------
 
-What the runs found and did not close, for release 5.2, which is release 5.1's layout, unless a release is named. The README keeps one line for each open item.
+What the runs found and did not close, for release 5.3, which is release 5.2's layout with ECO 3, and for release 5.2, release 5.1's layout, unless a release is named. The README keeps one line for each open item.
 
 * Mutants that no test at the ports can tell from the design survived release 2.x's draw within the bars (run record "Memory test: RTL, model and testbench", run record "Sign-off of the closure"). An inverted clock on one capture clock gate moves the capture to the falling edge of the same cycle, which zero-delay simulation cannot see, and the clock gate wrapper's assertions, which catch it, are not active in mutant runs. At 7.50 ns the mutant that opens the slave's request gate one ``hclk`` cycle late is caught by run ``workload``, since two core periods (15.0 ns) are now less than that cycle. Six mutants survive the draw of releases 3.0 and 4.0 (28 of 30 and 16 of 20 caught): the inverted clock above, the two registers without reset (``params_valid``, ``rows_load``), the stuck window test in the swath switch, the ``!core_rst_n`` term of the memory test controller's gate, and the reads of bank 1 into capture registers that the next row loads again, each argued equivalent at the ports in release 2.x's records. Release 5.0's RTL draws five of them again (29 of 30 and 16 of 20 caught: ``params_valid``, ``rows_load``, the window test, the controller's gate term and the bank 1 reads). A draw on its first gated RTL also left an inverted clock pin on a write-data gate beside a macro, which moved the load to the falling edge while the head held the same word; that gate is not in the released RTL.
 * STATUS.clamped's set term holds off the set-up of a swath's first center row, but a step and that set-up cannot meet in a reachable state, so no test sets the two in one cycle.
@@ -754,7 +768,11 @@ What the runs found and did not close, for release 5.2, which is release 5.1's l
 * Global routing of release 5.1 leaves 156 gcell edges 174 tracks over the capacity that the layer adjustments leave for the detailed router, none over the layers' capacity, and the router routes them with 0 violations (release 5.0: 156 edges, 166 tracks; release 4.0: 51 edges).
 * Each tied input has its own tie cell, about 20,000 µm² more than merged ties, so that repair does not buffer a constant across the band.
 * The flow repeats exactly only at its thread count (``THREADS=8``); runs at 4 threads in the trial and closure placed the design differently (run record "Trial of the compact outline at 224 rows").
-* After a core reset of one copy in the row, the copies east of it keep counts that nothing flushes, and a kept count of an earlier swath can meet a west count of a later row with the same two-bit tag. Without the re-arm of the interface document the east end then sends one wrong count with STATUS clear in every copy: 893 for a row of 642 when copy 3 was reset in the last output row of a swath, with STATUS.chain set one row later (run record "Row of eight"). The RTL cannot tell such a count from a late neighbour's, which the count chain allows, so the re-arm, or a core reset of all eight copies together, is the chip's to do.
+* In release 5.2, after a core reset of one copy in the row, the copies east of it keep counts that nothing flushes, and a kept count of an earlier swath can meet a west count of a later row with the same two-bit tag. Without the re-arm of the interface document the east end then sends one wrong count with STATUS clear in every copy: 893 for a row of 642 when copy 3 was reset in the last output row of a swath, with STATUS.chain set one row later (run record "Row of eight"). A chip with release 5.2 must re-arm or reset all eight cores together. Release 5.3 drops those counts at the next swath's start; within the swath of the reset the chain still passes counts of other rows, each with STATUS.chain set in some copy.
+* Release 5.3's drop rests on the limit that a swath's last west count reaches the west port register before the next swath's first output row. A west count that comes later finds the new swath's kept counts and is judged against them, which is outside the chain's rules; the row meets the limit with about 128 row times to spare.
+* Release 5.3's drop is joined to the cascade's terms by 24 spare gates given in ``eco/drop_gates.txt`` and placed for timing. Its worst ECO net keeps +0.204 ns of setup at the slow corner on sign-off's extraction, on a path from the west port register through the release's own buffers across the band (run record "ECO 3 sign-off").
+* The mutant of release 5.3 that gives the newest count's gate release 5.2's term cannot be seen at the ports, since the newest count is written again before it is read, and it survives the bench; it is not among sign-off's faults.
+* The lockstep comparison of release 5.3's RTL with release 5.2's skips the east count ports while the two chains hold different counts after a swath start, and then tolerates a bit 1 difference in every register read, so faults in the chain are hidden for that time (run record "Row and lockstep of ECO 3"). The row bench's own model of the chain takes the drop one cycle late and reports the one case it cannot follow, which did not occur.
 * The SRAM macro's own layout has 1,024 Metal1 pin shapes 1 nm off the kit's 5 nm drawing grid, which the kit's main DRC rules flag (metal1_pin_Offgrid) once the macro's inside is read. The block's sign-off takes the kit's macros as black boxes, and the seam check counts these markers apart by comparing them with the macro alone. A chip-level DRC that reads the macros' insides will see 1,024 markers for each of the 64 macros of a row.
 * The seam checks stand on the two-copy seam, so connectivity and the kit's DRC are run over windows 150 µm either side of it, and flat timing covers seam 0. The other six seams are the same geometry and the same netlist, which the seam geometry check and the models time on all seven. The row simulation's lockstep run makes only the first copy after the head hold a west count, since two cycles a copy always make up a frame lag of at most three cycles further east.
 * The wait-state simulation decides only between four wait states and more than four: the split between five and six is held by the range of 4 to 6 alone. It is zero-delay, with drawn delays on the two handshake bits only, and a synchronizer that resolves more than one edge late is not modelled (run record "Four wait states of the 133 MHz grade").

@@ -1,9 +1,14 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, and release 5.2 is release 5.1's layout checked as a row of eight.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, release 5.2 is release 5.1's layout checked as a row of eight, and release 5.3 is ECO 3, a metal-only change of release 5.2's layout on its spare cells.
 
 Releases 2.0 to 5.0 still build from their commits. The sign-off's lock check, however, looks for the locked files of the current tree: releases 2.0 to 4.0 lack release 5.0's limits, releases 2.0 and 2.1 also compare their testbench with the locked copy of release 3.0's bench, which differs from theirs, and release 5.0's lock check was not run again on its commit. Their run records stand as they were run.
+
+Release 5.3
+-----------
+
+Release 5.3 is release 5.2's layout with ECO 3 (design plan, section Release 5.3: ECO 3, the count chain back in step at each swath). A copy that is not the chain head drops its kept counts and any held west count at a swath's start, on its own first beat of the swath's first output row and, while armed, when its west port register holds a row-sync with row start and swath start. After one copy's core reset the east end's counts are right again from the first output row of the first swath that the reset copy runs, with no re-arm, and a kept count of an earlier swath never meets a later row (interface document, section Cascade). ID reads 0xC2C00504. The change is made on release 5.2's final routed database with 24 of its spare cells and 64 nets routed again; no cell is added, removed, moved or resized (run records "ECO 3 plan" and "ECO 3 sign-off"). The drop's sources reach the east edge late on that layout, so its gates are given in ``eco/drop_gates.txt``, placed for timing, and join each term of the cascade where it acts last. Three earlier forms that joined the kept counter's and the held flag's outputs missed setup by 1.88 to 3.92 ns. Main keeps release 5.2's RTL, model and testbench, ``eco/`` holds the patches and the ECO's flow, and ``make signoff`` signs off release 5.2 and then release 5.3 from the same commit. Release 5.3 is commit 070f386 (run record "Release 5.3").
 
 Release 5.2
 -----------

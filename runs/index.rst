@@ -580,6 +580,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 715,988 placed, 27,748 cells after synthesis of the patched RTL
+   * - `release 5.3 <58_release_5_3.rst>`_
+     - 4bb610a, ``eco/rtl.patch``
+     - CI and the release run from a clean clone of 070f386: SIGNOFF PASS with the release bars for release 5.2 and for release 5.3 (ECO 3), every own script on both, the layer comparison; ``make eco-row`` on release 5.3's views
+     - +0.202
+     - 0.000
+     - +0.090
+     - 0 (release 5.2's global route)
+     - 0
+     - 3386.88 × 846.72
+     - 715,988 placed, 27,748 cells after synthesis of the patched RTL
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
