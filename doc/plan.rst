@@ -1224,4 +1224,4 @@ How it is built
 
 Release 5.2's layout may already be in the chip's base layers, so ECO 3 is a metal-only change of release 5.2's final routed layout with its spare cells, as ECO 2 was made on release 2.0. Main keeps release 5.2's RTL, model and testbench, and ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` change a copy of them. No state is added. Release 5.2's terms stay, and the drop overrides them where they act: the kept counter loads the count that becomes final in the drop's cycle or none, the held flag and the hold take the arriving count, the oldest count takes the final count, and the judgement opens neither the east count nor STATUS.chain, nor the gates of the newest and oldest counts. The east count's data select and the candidate mux keep release 5.2's terms, since a count is never judged in a drop's cycle, which keeps the count adder out of the change.
 
-On release 5.2's layout the drop's sources reach the east edge late: the west port register's bits about 6.4 ns after the clock edge at the slow corner through the release's own buffers, while the kept count's paths take 2.34 ns to their registers and the judgement must settle by 7.40 ns. A join at the registers' outputs therefore misses setup, and the drop is joined to each term of the cascade where it acts last, where 0.8 ns or more remains. Its gates are given in ``eco/drop_gates.txt`` with their spares, placed for timing, and the derivation of ECO 2, extended, joins them to the release netlist, proves every compare point in their fan-out against the patched RTL's synthesis and derives the ID's change. Run record "ECO 3 plan" gives the spares and nets, and run record "ECO 3 sign-off" what each layout gave.
+On release 5.2's layout the drop's sources reach the east edge late: the west port register's bits about 6.4 ns after the clock edge at the slow corner through the release's own buffers, while the kept count's paths take 2.34 ns to their registers and the judgement must settle by 7.40 ns. A join at the registers' outputs therefore misses setup, and the drop is joined to each term of the cascade where it acts last, nearer the registers, where release 5.2's paths leave it more time than at the registers' outputs. Its gates are given in ``eco/drop_gates.txt`` with their spares, placed for timing, and the derivation of ECO 2, extended, joins them to the release netlist, proves every compare point in their fan-out against the patched RTL's synthesis and derives the ID's change. Run record "ECO 3 plan" gives the spares and nets, and run record "ECO 3 sign-off" what each layout gave.

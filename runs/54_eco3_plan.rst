@@ -171,7 +171,7 @@ bits to the east edge about 6.4 ns after the clock edge at the slow corner (``re
 output at 5.88 ns, 1.59 mm from the east edge), while the paths from ``kept`` to its registers
 take 2.34 ns and the judgement (``_5570_``) must settle by 7.40 ns. A join at the registers'
 outputs therefore has no slack on this layout, and the present form joins each term where it
-acts last, where 0.8 ns or more remains.
+acts last, nearer the registers, where release 5.2's paths leave it more time than at the registers' outputs.
 
 Earlier forms
 -------------
