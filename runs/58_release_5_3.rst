@@ -84,6 +84,17 @@ corner with 5% OCV (release 5.2: +3.555 and +0.991 ns). The row simulation ran o
 RTL, where release 5.2's run without the re-arm now ends with every row of the new swath right
 (13 of 13), and its lockstep run on the ECO's final netlist gave 33 of 33 rows.
 
+The ``tool:`` rows
+------------------
+
+Both ``tool:`` rows of ``tb/pending`` were tried again with the installed sign-off command,
+signoff 1.6d. A copy of ``signoff/colusa_c2c_compact_mbist.toml`` naming run 2's
+``build/colusa_c2c/3_place.def`` ran ``--only power,ir`` at 4 threads and stopped as before,
+``error run: extraction found no routed net`` (SIGNOFF FAIL); run 2's ``make
+power-mbist-placed`` judged the case (0.346% of VDD, 81.10 mW). Run 2's power checks again
+count the eight macros at 1.225 mW where their pins as driven give 8.637 mW, on both layouts.
+Both rows stay, with their reasons unchanged.
+
 Not run
 -------
 
