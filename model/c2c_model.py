@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from fractions import Fraction
 
 import numpy as np
@@ -292,3 +292,120 @@ def receive(items):
     if rows is not None:
         swaths.append(finished_swath(rows))
     return Reception(swaths, framing)
+
+
+# count chain
+COUNT_MODULUS = 4096
+HOLD_CYCLES = 16
+KEPT_LIMIT = 2
+
+
+@dataclass(frozen=True)
+class RowSync:
+    tag: int
+    swath_start: bool
+
+
+@dataclass
+class ChainCopy:
+    head: bool = False
+    armed: bool = True
+    kept: list = field(default_factory=list)
+    held: tuple | None = None
+    held_age: int = 0
+    status: int = 0
+
+    def reset(self):
+        self.armed = False
+        self.kept = []
+        self.held = None
+        self.held_age = 0
+        self.status = 0
+
+
+def swath_drop(copy, first_beat_of_swath, west_sync):
+    west_swath_start = west_sync is not None and west_sync.swath_start
+    return first_beat_of_swath or (copy.armed and west_swath_start)
+
+
+# east count of a judged west count, and whether it sets STATUS.chain
+def judge_west(copy, candidate):
+    tag, count = candidate
+    if copy.kept and copy.kept[0][0] == tag:
+        _, local = copy.kept.pop(0)
+        return (tag, (count + local) % COUNT_MODULUS), False
+    return (tag, count), True
+
+
+# One core cycle of a copy. west and west_sync are what its west port register holds, final a
+# local (tag, count) that becomes final in the cycle. It returns the (tag, count) that the east
+# port sends from the next cycle, or None.
+def chain_cycle(copy, west=None, final=None, first_beat_of_swath=False, west_sync=None):
+    if copy.head:
+        return final
+
+    # the drop comes before everything else in its cycle and sets no flag
+    if swath_drop(copy, first_beat_of_swath, west_sync):
+        copy.kept = []
+        copy.held = None
+
+    # a held count is judged first, and an arrival in the same cycle takes its place
+    arrival = west if copy.armed else None
+    east = None
+    chain = False
+    if copy.held is not None and (copy.kept or arrival is not None or copy.held_age == HOLD_CYCLES - 1):
+        east, chain = judge_west(copy, copy.held)
+        copy.held = None
+    if arrival is not None:
+        if east is None and copy.kept:
+            east, chain = judge_west(copy, arrival)
+        else:
+            copy.held = arrival
+            copy.held_age = 0
+    elif copy.held is not None:
+        copy.held_age += 1
+
+    if final is not None:
+        if len(copy.kept) == KEPT_LIMIT:
+            copy.kept.pop(0)
+            chain = True
+        copy.kept.append(final)
+    if chain:
+        copy.status = status_after(copy.status, sets=STATUS_CHAIN)
+    return east
+
+
+# Copies side by side, copy 0 the head. What a copy sends from its east port reaches the west
+# port register of its neighbour one cycle later.
+class ChainRow:
+
+    def __init__(self, copies):
+        self.copies = [ChainCopy(head=index == 0) for index in range(copies)]
+        self.east = [(None, None)] * copies
+        self.ports = [(None, None)] * copies
+
+    def reset(self, index):
+        self.copies[index].reset()
+        self.east[index] = (None, None)
+        self.ports[index] = (None, None)
+
+    # finals and first_beats map a copy to its count that becomes final and to the RowSync of
+    # its own first beat in the cycle
+    def cycle(self, finals=None, first_beats=None):
+        finals = finals or {}
+        first_beats = first_beats or {}
+        sent = []
+        for index, copy in enumerate(self.copies):
+            west, west_sync = self.ports[index]
+            first_beat = first_beats.get(index)
+            if copy.head:
+                count = chain_cycle(copy, final=finals.get(index))
+                sync = first_beat
+            else:
+                own_swath_start = first_beat is not None and first_beat.swath_start
+                count = chain_cycle(copy, west, finals.get(index), own_swath_start, west_sync)
+                sync = west_sync if copy.armed else None
+            sent.append((count, sync))
+        self.ports = [(None, None)] + self.east[:-1]
+        self.east = sent
+        return sent[-1][0]
