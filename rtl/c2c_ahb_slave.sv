@@ -26,7 +26,7 @@ module c2c_ahb_slave #(
 );
 
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
-  localparam logic [31:0] IDENTITY = {16'hC2C0, 8'h04, LANE_COUNT};
+  localparam logic [31:0] IDENTITY = {16'hC2C0, 8'h06, LANE_COUNT};
 
   // bit 2 drives hreadyout and bit 1 drives hresp
   typedef enum logic [2:0] {
@@ -41,7 +41,9 @@ module c2c_ahb_slave #(
   state_t state_next;
   logic [2:0] holdoff;
   logic request;
+  logic request_next;
   logic request_blocked;
+  logic request_line_clear_n;
   logic [5:0] phase_index;
   logic phase_write;
 
@@ -181,21 +183,27 @@ module c2c_ahb_slave #(
   end
 
   // four-phase request
+  always_comb begin
+    request_next = request;
+    if (!core_ready)
+      request_next = 1'b0;
+    else if (finished)
+      request_next = 1'b0;
+    else if ((state == CAPTURE || state == WAIT) && holdoff == 3'd0 && !acknowledge)
+      request_next = 1'b1;
+  end
+
   always_ff @(posedge hclk or negedge ahb_hresetn) begin
     if (!ahb_hresetn)
       request <= 1'b0;
-    else if (!core_ready)
-      request <= 1'b0;
-    else if (finished)
-      request <= 1'b0;
-    else if ((state == CAPTURE || state == WAIT) && holdoff == 3'd0 && !acknowledge)
-      request <= 1'b1;
+    else
+      request <= request_next;
   end
 
   // A core reset blocks the line to the core at once, and the block lasts until the slave
   // has seen the reset and dropped the request. A request raised in the cycles before the
   // slave sees a short core reset therefore never reaches a core that has already left it.
-  // core_active serves only as the set here, and the line goes only to the synchronizer.
+  // core_active serves only as the set here.
   always_ff @(posedge hclk or negedge core_active) begin
     if (!core_active)
       request_blocked <= 1'b1;
@@ -203,6 +211,18 @@ module c2c_ahb_slave #(
       request_blocked <= 1'b0;
   end
 
-  assign request_line = request & ~request_blocked;
+  // The line into the core's request synchronizer comes straight from one flip-flop, so it
+  // changes once at an hclk edge or falls at a reset, and never glitches. It follows the
+  // request while the request is not blocked: at an edge at which core_ready is low the
+  // request falls, so the line is low whether the block is released then or not. Either reset
+  // clears it at once, as it clears the request or sets the block.
+  assign request_line_clear_n = core_active & ahb_hresetn;
+
+  always_ff @(posedge hclk or negedge request_line_clear_n) begin
+    if (!request_line_clear_n)
+      request_line <= 1'b0;
+    else
+      request_line <= request_next && !request_blocked;
+  end
 
 endmodule
