@@ -16,7 +16,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, in functional operation up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 and 4.0, 25 MHz in scan shift
+     - core clock, in functional operation from 96.9 MHz (10.32 ns) up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 to 5.3, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``
@@ -46,7 +46,7 @@ The windows below count rising edges of ``hclk`` from the edge of ``rst_n``. Edg
      - outcome
    * - falls
      - waiting for the core, its acknowledge in time
-     - Completes with the core's answer at edge 1, 2 or 3. If that answer is an ERROR for a rejected write, the access completes at edge 2, 3 or 4.
+     - Completes with the core's answer at edge 1, 2 or 3. If that answer is an ERROR for a rejected write, the access completes at edge 2, 3 or 4, or at edge 1 if the master sampled the first ERROR cycle at edge 0.
    * - falls
      - waiting for the core, its acknowledge not in time
      - Ends with ERROR at edge 5.
@@ -63,7 +63,7 @@ The windows below count rising edges of ``hclk`` from the edge of ``rst_n``. Edg
      - address phase sampled at edge 5 or later
      - Completes normally. The request line to the core rises no earlier than edge 10, six cycles after ``core_ready`` rises, so the first access takes extra wait states.
 
-An access waits for the core when its address phase was sampled at edge 0 or earlier and it completes after edge 0. Its acknowledge is in time when the first stage of the acknowledge synchronizer samples the core's acknowledge of that access high at edge 0. The core's acknowledge falls with ``rst_n``, so that stage samples it low from edge 1, and the slave can act on it no later than edge 2. An address phase sampled at edge 1 or 2 after the fall follows its row of the table even when a short pulse of ``rst_n`` has already ended. When ``rst_n`` changes within the setup or recovery window of edge 1, the synchronizers can take the change one edge later, and every edge number above, edge 0 and edge 10 included, then moves one edge later. An address phase sampled at edge 5 after the rise can therefore get either response.
+An access waits for the core when its address phase was sampled at edge 0 or earlier and it completes after edge 0. Its acknowledge is in time when the slave acted on it at the edge before edge 0, or when the first stage of the acknowledge synchronizer samples the core's acknowledge of that access high at edge 0. The core's acknowledge falls with ``rst_n``, so that stage samples it low from edge 1, and the slave can act on it no later than edge 2. An address phase sampled at edge 1 or 2 after the fall follows its row of the table even when a short pulse of ``rst_n`` has already ended. When ``rst_n`` changes within the setup or recovery window of edge 1, the synchronizers can take the change one edge later, and every edge number above, edge 0 and edge 10 included, then moves one edge later. An address phase sampled at edge 5 after the rise can therefore get either response.
 
 A read that completes with the core's answer after ``rst_n`` falls returns the value that the core gave before the reset. A write that completes with OKAY in the same way was done by the core before the reset, and the reset then returns the register to its reset value, so software sees OKAY for a write that leaves no lasting effect. After its reset the core takes a request only once it has seen the request line low, so a request that is still high when the core reset ends is not done a second time.
 
@@ -77,7 +77,7 @@ No signal that changes asynchronously to ``hclk`` reaches the slave's synchronou
 
 The core's response registers load only at the ``clk`` edge at which the core takes a request, and the core's acknowledge rises at the same edge. The core takes a request only in the first cycle in which it sees it high, which is decided by the request synchronizer, without reset, and the previous sample of the request. It takes no other request until the slave has seen the synchronized acknowledge and dropped its request, so the response is steady whenever the slave's synchronized acknowledge is high. A core reset clears the core's own acknowledge at once, but the synchronized copy can still be high when the slave samples it at edge 1 or 2. The response stays during that time only because its registers have no reset and their clock gate is closed, since the reset sets the previous sample of the request and no request can then be taken. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so the synchronizers of the slave and the held response, and not a test, rule out the split sample.
 
-A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. A memory test run in progress goes on. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than three core cycles after the request line falls, the bound of one core period on the crossing path included (25.53 ns at 117.5 MHz, 22.5 ns at 133.3 MHz). The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
+A fabric reset alone returns the AHB-Lite slave to idle with ``ahb_hreadyout`` high. A memory test run in progress goes on. An access that the core had already started is finished by the core, so a write is either done whole or not at all. The registers that hold a crossing access's register index, direction and write data have no reset. They are loaded only in the first data-phase cycle of an access, which is at least two ``hclk`` cycles (32 ns) after a fabric reset ends, and the core samples an old request no later than 29.15 ns after the request line falls (the 8.51 ns crossing bound and two core periods at 96.9 MHz). The held values therefore never change while the core samples them. The first transfer after the reset is accepted in the first cycle, and a core register access then takes extra wait states until the request line has been low for six ``hclk`` cycles, so that the core has seen the end of any old request.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_ready`` stays low during a core reset and afterwards until CTRL.enable is set. AHB-Lite accesses during a fabric reset are not possible, and those to core registers during a core reset get ERROR as above.
 
@@ -106,7 +106,7 @@ Pixel input
      - in
      - last word of a row
 
-A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles and ``pix_ready`` stays high.
+A word is transferred in each ``clk`` cycle in which ``pix_valid`` and ``pix_ready`` are both high. A row is 32 words (256 pixels), and word k of a row carries pixels 8k to 8k+7. The receiver sends at most one word every two cycles. At that rate, with its twelve-cycle gap after each row, a row arrives every 76 cycles. ``pix_ready`` is then high in every cycle in which the next word can be sent, and can be low in the cycle right after a transfer.
 
 Rows are counted by the block itself. While CTRL.enable is 0, ``pix_ready`` is low, and a word offered then sets STATUS.overrun like any word offered while ``pix_ready`` is low. When CTRL.enable is set, ``pix_ready`` rises and the block waits for a swath. A word transferred without ``pix_sof`` in that state is dropped and sets STATUS.framing. A receiver that still offers the words of an interrupted swath therefore stalls only while the block is disabled, and its words are then taken and dropped until the next word with ``pix_sof``. A word with ``pix_sof`` starts a swath and is word 0 of its row 0. Within a swath the block counts 32 words a row. ``pix_eol`` is expected exactly on word 31, and a mismatch sets STATUS.framing without changing the count. A word with ``pix_sof`` at word 0 of a row ends the old swath and starts a new one, whose row 0 is that row. ``pix_sof`` on any other word sets STATUS.framing and is otherwise ignored.
 
@@ -134,7 +134,7 @@ Differences
      - out
      - last beat of each output row
 
-There is no ready. An output row is 64 beats on 64 consecutive cycles, and beat k carries columns 4k to 4k+3 in lanes 0 to 3. Output rows are at least 12 cycles apart. The output row for center row c starts within 40 cycles after the last word of row c+63 is transferred, or after the previous output row has ended plus 12 cycles, whichever is later. The first center row of a swath is its row 64, and center row c exists only when rows c-64 to c+63 belong to its swath, so a swath of N rows gives N-127 output rows. ``diff_sof`` and ``diff_eol`` are high only with ``diff_valid``. Between beats ``diff_data`` holds the last beat's value, and it is zero after a core reset. Every difference output comes straight from a flip-flop.
+There is no ready. An output row is 64 beats on 64 consecutive cycles, and beat k carries columns 4k to 4k+3 in lanes 0 to 3. Output rows are at least 12 idle cycles apart. The output row for center row c starts no later than 40 cycles after the last word of row c+63 is transferred or 13 cycles after the previous output row's last beat, whichever is later. The first center row of a swath is its row 64, and center row c exists only when rows c-64 to c+63 belong to its swath, so a swath of N rows gives N-127 output rows. ``diff_sof`` and ``diff_eol`` are high only with ``diff_valid``. Between beats ``diff_data`` holds the last beat's value, and it is zero after a core reset. Every difference output comes straight from a flip-flop.
 
 Cascade
 -------
@@ -178,9 +178,9 @@ The instance with CTRL.chain_head set ignores its west inputs. On the first beat
 
 The head's ``east_row_sync`` pulse is in the same cycle as the row's first beat at the difference ports, and its ``east_count_valid`` pulse comes two cycles after the row's last beat.
 
-An instance with CTRL.chain_head clear passes the row-sync bundle from its west port register to its east port register, two cycles later. It keeps the final local counts of its last two output rows with their tags, and it can hold one west count that arrived while no local count was kept. A local count is kept from the cycle after it becomes final.
+An instance is armed from the cycle after the first cycle in which CTRL.enable is 1 after a core reset until its next core reset. Clearing CTRL.enable does not disarm it. An instance with CTRL.chain_head clear passes the row-sync bundle from its west port register to its east port register, two cycles later, and takes west counts, only while it is armed. A west count that reaches its west port register before then is ignored. It keeps the final local counts of its last two output rows with their tags, and it can hold one west count that arrived while no local count was kept. A local count is kept from the cycle after it becomes final.
 
-A west count is judged in the cycle it reaches the west port register if a local count is kept then, and otherwise it is held and judged in the first later cycle in which a local count is kept. A held count is also judged when the next west count arrives, which is then held in its place, or when it has been held for 16 cycles. When a west count is judged and the oldest kept count has the same tag, the instance sends the sum of the west count and that local count, modulo 4096, with that tag, and drops the kept count. When it is judged with no kept count, or with a different tag, the instance sets STATUS.chain and sends the west count and tag unchanged. When a third local count becomes final while two are kept, the oldest is dropped and STATUS.chain is set. The answer leaves the east port one cycle after the judgement, so two cycles after the count is at the west port when it is judged at once, and at most 18 cycles after when it is held.
+A west count is judged in the cycle it reaches the west port register if a local count is kept then and no count is held, and otherwise it is held. A held count is judged in the first later cycle in which a local count is kept, when it has been held for 16 cycles, or when the next west count arrives, which is then held in its place even if a local count is kept in that cycle. When a west count is judged and the oldest kept count has the same tag, the instance sends the sum of the west count and that local count, modulo 4096, with that tag, and drops the kept count. When it is judged with no kept count, or with a different tag, the instance sets STATUS.chain and sends the west count and tag unchanged. When a third local count becomes final while two are kept, the oldest is dropped and STATUS.chain is set. A west count judged in that cycle is judged first, so this happens only if two counts are still kept after the judgement. The answer leaves the east port one cycle after the judgement, so two cycles after the count is at the west port when it is judged at once, and at most 18 cycles after when it is held.
 
 Copies whose core resets are released in different cycles run their four-cycle bank frames out of step, so with the same input a neighbour's rows can end up to three cycles later than the head's. The head's count reaches the west port register of its neighbour two cycles after the head's own count became final. It is held there for up to two cycles until the neighbour's count of the same row is final, so in lockstep, whatever the frame phases, no instance sets STATUS.chain.
 
@@ -235,16 +235,16 @@ AHB-Lite slave
 
 The slave takes an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored, so bursts are taken as single words.
 
-Only 32-bit accesses (``ahb_hsize`` = 2) to a mapped word address are legal. Any other size, an address that is not a multiple of four, or an unmapped address gets an ERROR response without touching any register. An ERROR response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A read that ends in ERROR returns zero data.
+Only 32-bit accesses (``ahb_hsize`` = 2) to a mapped word address are legal. Any other size, an address that is not a multiple of four, or an unmapped address gets an ERROR response with no wait state before it, without touching any register. An ERROR response is the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A read that ends in ERROR returns zero data.
 
-ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. With every crossing path within its bound of one core period, such an access takes the wait states below, whichever way the synchronizers resolve.
+ID is answered in the fabric domain with no wait state. Every other register lies in the ``clk`` domain. Such an access crosses as a four-phase request and acknowledge, with the address, the write data and the read data held in registers while the other side samples them, and ``ahb_hreadyout`` is low until the acknowledge returns. With every crossing path within 8.51 ns, such an access takes the wait states below, whichever way the synchronizers resolve.
 
 .. list-table::
    :header-rows: 1
 
    * - access to a core register
-     - wait states, ``clk`` at 117.5 MHz
-     - wait states, ``clk`` at 133.3 MHz
+     - wait states, ``clk`` from 96.9 to 125 MHz
+     - wait states, ``clk`` above 125 MHz, up to 133.3 MHz
    * - first access after a fabric reset or a core reset
      - 10 at most
      - 10 at most
@@ -255,7 +255,7 @@ ID is answered in the fabric domain with no wait state. Every other register lie
      - 5 or 6
      - 4 to 6
 
-At 133.3 MHz two core periods (15.0 ns) and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. It does so when the ``clk`` edge that takes the request, the two core periods after that edge and the acknowledge's crossing all fit in the ``hclk`` period that starts at the first data-phase edge, which raises the request. With short crossing paths, this is a ``clk`` edge less than 1.0 ns after that ``hclk`` edge. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation (``make wait-states``) requires four wait states in every such access that has this timing and five or six in every other, so at 117.5 MHz it requires that four never occur. At 7.50 ns it measured 4 to 6 wait states on 4,160 such accesses at 160 phases of the two clocks and four drifts of ``clk``, four in all 287 accesses that had the timing (run record "Four wait states of the 133 MHz grade"). The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
+Above 125 MHz two core periods and both crossing paths can fit in one ``hclk`` period, so an access of the last row can end after four wait states. It does so when the ``clk`` edge that takes the request, the two core periods after that edge and the acknowledge's crossing all fit in the ``hclk`` period that starts at the first data-phase edge, which raises the request. At 133.3 MHz with short crossing paths, this is a ``clk`` edge less than 1.0 ns after that ``hclk`` edge. This is the one behaviour at the ports that release 3.0's grade changes. The wait-state simulation (``make wait-states``) requires four wait states in every such access that has this timing and five or six in every other, so at 117.5 MHz it requires that four never occur. At 7.50 ns it measured 4 to 6 wait states on 4,160 such accesses at 160 phases of the two clocks and four drifts of ``clk``, four in all 287 accesses that had the timing (run record "Four wait states of the 133 MHz grade"). At 10.32 ns, with crossing delays up to 8.51 ns, it measured 5 or 6 wait states on 4,160 such accesses (run record "Wait states at the lowest core clock"). The first access after a reset waits until the request line has been low for six cycles. An access in the windows of a core reset completes as given under Clocks and resets.
 
 Registers
 ---------
@@ -307,7 +307,7 @@ Registers
      - ROWCOUNT
      - read
      - 0
-     - bits 15 to 0, output rows finished in the current swath, saturating
+     - bits 15 to 0, output rows finished in the current swath, saturating. It is cleared on the first beat of the swath's first output row.
    * - 0x020
      - NONZERO
      - read
@@ -445,8 +445,10 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - The value takes effect at the next swath. PITCH and GAIN are captured in the core cycle after the swath's first word (with ``pix_sof``) is transferred. A write that completes on the bus before that transfer is used for the swath, and a write whose address phase starts after it is used from the next swath. For a write in between, either can occur.
    * - COEF written while a row starts
      - Not possible: COEF writes get ERROR while CTRL.enable is 1. After CTRL.enable is cleared, the output row in progress keeps the coefficients that it looked up at its start, so a COEF write changes only later swaths.
+   * - CTRL.tracking written while a row is processed
+     - The row's correction step uses CTRL.tracking as it is in the core cycle of the step, the cycle after the row's last beat at the difference ports.
    * - CTRL.enable cleared during a row
-     - The output row in progress finishes, ``pix_ready`` falls in the next cycle, the partly received row is dropped, and the block idles until a word with ``pix_sof`` arrives after CTRL.enable is set again.
+     - The output row whose reads began no later than the first core cycle in which CTRL.enable is 0 finishes, and no later row starts. A row's reads begin nine cycles before its first beat at the difference ports. ``pix_ready`` is low from the cycle after that first cycle, the partly received row is dropped, and the block idles until a word with ``pix_sof`` arrives after CTRL.enable is set again.
    * - STATUS read while a flag is set
      - The read returns the flags as they were in the core cycle that sampled the read. A flag that is set in the same cycle as a write that clears it stays set.
    * - correction step cut by the limit and a write that clears STATUS.clamped, in one core cycle (from release 2.1)

@@ -241,6 +241,14 @@ The two clocks meet at the crossings below.
 
 The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns, or 7.50 ns at the grade) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
+These handshake arguments count core cycles against fixed times, so they also set the lowest ``clk`` of functional operation. The crossing bound is a fixed ``set_max_delay`` and does not grow when ``clk`` runs slower. The derivation uses the specification's 8.51 ns rather than the 7.50 ns to which releases 3.0 to 5.3 are built, because every release meets 8.51 ns and the handshake is the same in all of them, so one figure holds for every release. With a core period T, the conditions are these:
+
+- After a fabric reset the fall of the request line crosses to the core, the core drops its acknowledge within three of its edges, the fall of the acknowledge crosses back, and the slave's synchronizer takes up to three ``hclk`` periods with a late first stage. Their sum, 2 × 8.51 + 3T + 48 ns, must be less than the 96 ns after which the request line can rise, which needs T < 10.327 ns.
+- After a fabric reset the core samples an old request no later than 8.51 ns + 2T after the request line falls, which must come before the held registers can load again, at least 32 ns after the reset ends. This needs T ≤ 11.745 ns.
+- The acknowledge of a quiet access reaches the slave's synchronizer less than 2 × 8.51 + 3T ns after the request rises. If that is within three ``hclk`` periods (48 ns), the access takes at most six wait states, which again needs T < 10.327 ns.
+
+The lowest ``clk`` is therefore 96.9 MHz (10.32 ns). There the acknowledge's second stage is low no later than 95.98 ns after the fabric reset is asserted, an old request is sampled no later than 29.15 ns after the line falls, and the wait states of the interface document hold. The wait-state simulation at 10.32 ns with crossing delays up to 8.51 ns gave 5 or 6 wait states on every one of 4,160 quiet accesses, and at 10.6 ns it gave 7 and 8 (run record "Wait states at the lowest core clock").
+
 Floorplan
 ---------
 

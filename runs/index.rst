@@ -590,6 +590,16 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      - 0
      - 3386.88 × 846.72
      - 715,988 placed, 27,748 cells after synthesis of the patched RTL
+   * - `wait states at the lowest core clock <59_wait_states_lowest_clock.rst>`_
+     - 4bb610a
+     - wait states of quiet accesses on the RTL with crossing delays up to 8.51 ns: 5 or 6 in all 4,160 accesses at 10.32 ns (seeds 1 to 3), 7 and 8 at 10.6 ns; 4 to 6 at 7.50 ns and 5 or 6 at 8.0 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
