@@ -32,40 +32,23 @@ row-drc: $(ROW)/seam.gds
 row-timing: $(ROW)/row.v $(VIEW_FILES) $(BUILD)/6_final.v $(CORNER_SPEFS)
 	$(call RUN_CHECK,row_timing,BUILD_DIR=$(BUILD) ROW_DIR=$(ROW) scripts/row_timing)
 
-# eight copies of the RTL on one swath of the reference model: in lockstep with their core resets
-# released in different cycles, and with one copy reset in mid-traffic, with and without the
-# re-arm of the copies east of it
-ROW_RUNS = lockstep reset reset_unarmed
+# Eight copies of the RTL of design.json, or of a netlist, zero-delay, on swaths of the reference
+# model. Every copy must read the ID ROW_ID.
+ROW_ID ?= c2c00604
+ROW_RUNS ?= lockstep swaths reset reset_no_rearm reset_last_row late_enable
+ROW_NETLIST ?= $(BUILD)/6_final.v
 
 row-sim:
 	@mkdir -p $(LOGS); status=0; for run in $(ROW_RUNS); do \
-	    RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) sim/row $$run > $(LOGS)/row_$$run.log 2>&1 || status=1; \
+	    ROW_ID=$(ROW_ID) ROW_WORK=$(BUILD)/row_sim/$$run RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) \
+	        sim/row $$run > $(LOGS)/row_$$run.log 2>&1 || status=1; \
 	    tail -1 $(LOGS)/row_$$run.log; done; exit $$status
 
-# the lockstep run on eight copies of the final netlist, zero-delay
-row-sim-netlist: $(BUILD)/6_final.v
-	$(call RUN_CHECK,row_lockstep_netlist,THREADS=$(THREADS) \
-	    sim/row lockstep netlist $(BUILD)/6_final.v)
-
-# Release 5.3 (ECO 3): the RTL of the design description ROW_DESIGN, by default the ECO's
-# patched copy, and a netlist, zero-delay, in the runs that judge the east end row by row and in
-# the re-armed reset run, which is still allowed. Every copy must read the ECO's ID.
-ROW_ECO_DESIGN = $(or $(ROW_DESIGN),$(ECO_SOURCES)/design.json)
-ROW_ECO_ID ?= c2c00504
-ROW_ECO_RUNS ?= swaths reset_no_rearm reset_last_row late_enable reset
-ROW_ECO_NETLIST ?= $(BUILD)/6_final.v
-
-row-sim-eco:
-	@mkdir -p $(LOGS); status=0; for run in $(ROW_ECO_RUNS); do \
-	    ROW_DESIGN=$(ROW_ECO_DESIGN) ROW_ID=$(ROW_ECO_ID) ROW_WORK=$(BUILD)/row_sim_eco/$$run RTL_SIMULATOR=$(RTL_SIMULATION) \
-	        THREADS=$(THREADS) sim/row $$run > $(LOGS)/row_eco_$$run.log 2>&1 || status=1; \
-	    tail -1 $(LOGS)/row_eco_$$run.log; done; exit $$status
-
-row-sim-eco-netlist: $(ROW_ECO_NETLIST)
-	@mkdir -p $(LOGS); status=0; for run in $(ROW_ECO_RUNS); do \
-	    ROW_ID=$(ROW_ECO_ID) ROW_WORK=$(BUILD)/row_sim_eco_netlist/$$run THREADS=$(THREADS) \
-	        sim/row $$run netlist $(ROW_ECO_NETLIST) > $(LOGS)/row_eco_netlist_$$run.log 2>&1 || status=1; \
-	    tail -1 $(LOGS)/row_eco_netlist_$$run.log; done; exit $$status
+row-sim-netlist: $(ROW_NETLIST)
+	@mkdir -p $(LOGS); status=0; for run in $(ROW_RUNS); do \
+	    ROW_ID=$(ROW_ID) ROW_WORK=$(BUILD)/row_sim_netlist/$$run THREADS=$(THREADS) \
+	        sim/row $$run netlist $(ROW_NETLIST) > $(LOGS)/row_netlist_$$run.log 2>&1 || status=1; \
+	    tail -1 $(LOGS)/row_netlist_$$run.log; done; exit $$status
 
 # Faulty rows on which the seam checks must fail: one a manufacturing grid off its pitch, and
 # copies with one west pin moved off its partner or onto its neighbour's place.
@@ -97,5 +80,4 @@ row-picture: doc/figures/seam.png
 
 row: row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults
 
-.PHONY: row-picture row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults \
-    row-sim-eco row-sim-eco-netlist
+.PHONY: row-picture row row-geometry row-connectivity row-drc row-timing row-sim row-sim-netlist row-faults

@@ -158,7 +158,6 @@ module row_tb;
   int late_copy;
   int late_input_row;
   int out_copy;
-  bit row_rule;
   bit chain_drops;
 
   // clocks
@@ -492,7 +491,6 @@ module row_tb;
   int output_errors [COPIES];
   int drops [COPIES];
   longint chain_first_at [COPIES];
-  bit quiet_before [COPIES];
   bit trace_on;
 
   function automatic void model_reset(int k);
@@ -511,7 +509,6 @@ module row_tb;
     predicted_count[k] = 0;
     chain_events[k] = 0;
     chain_first_at[k] = -1;
-    quiet_before[k] = 1'b1;
   endfunction
 
   function automatic void trace(int k, string text);
@@ -567,13 +564,9 @@ module row_tb;
     if (east_count_valid[k] === 1'b1)
       trace(k, $sformatf("east count tag %0d count %0d", east_count_tag[k], east_count[k]));
 
-    // Release 5.3 drops the kept and held counts at a swath's start. The copy's first beat is
-    // seen at its ports one cycle after the cycle of that drop, so the model drops one cycle
-    // late, which gives the same state unless that cycle had an arrival, a judgement or a final
-    // count. Such a cycle is reported, since the model cannot follow it.
+    // drop at a swath's start, in the cycle of the first beat at the difference ports, before
+    // the cycle's own arrival, judgement and final count
     if (chain_drops && ((first_beat_now[k] && first_beat_swath[k]) || (model_armed[k] && port_sync[k][1:0] == 2'b11))) begin
-      if (first_beat_now[k] && first_beat_swath[k] && !quiet_before[k] && (kept[k] != 0 || held_valid[k]))
-        error($sformatf("copy %0d: the swath's first beat follows a cycle with a west count, a judgement or a final count", k));
       if (kept[k] != 0 || held_valid[k]) begin
         drops[k]++;
         trace(k, $sformatf("swath start: %0d kept counts and %0d held count dropped", kept[k], held_valid[k]));
@@ -620,7 +613,6 @@ module row_tb;
       if (chain_first_at[k] < 0)
         chain_first_at[k] = cycle;
     end
-    quiet_before[k] = !(arrival || judge || final_now[k]);
 
     // east outputs of the next cycle
     predicted_sync[k] = model_armed[k] ? port_sync[k] : 4'h0;
@@ -927,7 +919,6 @@ module row_tb;
     if (!$value$plusargs("view=%s", view_name))
       view_name = "rtl";
     resync = $test$plusargs("resync");
-    row_rule = $test$plusargs("row_rule");
     $readmemh({case_folder, "/config.hex"}, config_words);
     $readmemh({case_folder, "/pixels.hex"}, pixel_words);
     $readmemh({case_folder, "/diffs.hex"}, diff_beats);
@@ -1064,7 +1055,7 @@ module row_tb;
     if (value[31:16] !== 16'hC2C0 || $isunknown(value))
       $fatal(1, "row: ID %h is not this block's", value);
     chain_drops = value[15:8] >= 8'd5;
-    $display("row: ID %h, the chain of release %s", value, chain_drops ? "5.3, with the drop at a swath's start" : "5.2");
+    $display("row: ID %h, the chain %s", value, chain_drops ? "with the drop at a swath's start" : "without a drop");
 
     // second run: the reset copy programmed again and enabled once its west neighbour has
     // sent a row sync, so that no west count can meet the cycle in which it is armed
@@ -1155,7 +1146,7 @@ module row_tb;
                  $sformatf("count %0d, the whole row has %0d%s", east_count_seen[index], row_total(swath, row),
                            east_flagged[index] ? ", STATUS.chain set before it left" : ""));
         // a count lost to the reset is missing, and a wrong one must follow a STATUS.chain
-        if (row_rule && east_pulses[index] != 0 && east_count_seen[index] != row_total(swath, row) && !east_flagged[index])
+        if (east_pulses[index] != 0 && east_count_seen[index] != row_total(swath, row) && !east_flagged[index])
           error($sformatf("east end: swath A row %0d, cycle %0d: count %0d, the whole row has %0d, and STATUS.chain is clear in every copy",
                           row, east_count_at[index], east_count_seen[index], row_total(swath, row)));
         continue;
@@ -1164,15 +1155,9 @@ module row_tb;
       if (east_pulses[index] == 0) begin
         error($sformatf("east end: no count for swath %0d row %0d", swath, row));
       end else if (east_count_seen[index] != row_total(swath, row)) begin
-        // without the re-arm the copies east of the reset one stay out of step, as the interface
-        // document says, so their counts of the new swath are reported and not judged
-        if (reset_copy != NO_COPY && !resync && !row_rule && swath == 1)
-          $display("row: east end swath B row %0d, cycle %0d: count %0d, the whole row has %0d", row,
-                   east_count_at[index], east_count_seen[index], row_total(swath, row));
-        else
-          error($sformatf("east end: swath %0d row %0d, cycle %0d: count %0d, the whole row has %0d, STATUS.chain %s", swath,
-                          row, east_count_at[index], east_count_seen[index], row_total(swath, row),
-                          east_flagged[index] ? "set before it left" : "clear in every copy"));
+        error($sformatf("east end: swath %0d row %0d, cycle %0d: count %0d, the whole row has %0d, STATUS.chain %s", swath,
+                        row, east_count_at[index], east_count_seen[index], row_total(swath, row),
+                        east_flagged[index] ? "set before it left" : "clear in every copy"));
       end else begin
         agree[swath]++;
       end
