@@ -3,7 +3,7 @@ BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 8
-# Release 5.0 is built in the compact outline at the 133 MHz grade and signed off under
+# The block is built in the compact outline at the 133 MHz grade and signed off under
 # signoff/colusa_c2c_low_power.toml, which adds the workload power goal. The compact outline's
 # configuration, the grade's (signoff/colusa_c2c_133.toml) and the specification's
 # (signoff/colusa_c2c.toml) read the same layout.
@@ -23,21 +23,37 @@ include tools/tools.mk
 .PHONY: ci ci-flow synth floorplan place checks equivalence early picture FORCE
 .DELETE_ON_ERROR:
 
-# The lockstep comparison with release 4.0's RTL reads that release from the history, which a
-# shallow checkout lacks, so it runs in make signoff and not here.
-ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow eco-model-tests eco-function eco-faults row-sim-eco
-	@echo "ci: model tests, function checks, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns; for release 5.3, the patched model's tests, function checks, mutants of the drop and the row of eight copies of the patched RTL"
-	@echo "14 passed, 0 failed"
+# The lockstep comparison reads release 5.2's RTL from the history, which a shallow checkout
+# lacks, so it runs in make signoff and not here.
+ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow drop-faults request-line request-line-fault sync-inputs
+	@echo "ci: model tests, function checks with the drop's runs, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns, mutants of the drop, the request line at every clk phase with a late request register and on its faulty copy, and the synchronizers' inputs in the synthesized netlist"
+	@echo "13 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-tests function
+.PHONY: model-tests function bench
 model-tests:
 	$(PYTHON) -m pytest -q tests
 
-function:
+# The testbench in tb/ is the frozen one, kept as it is. The bench of this release is a copy of
+# tb/ with sim/bench.patch applied, in build/bench, which design.json names.
+BENCH_COPY = build/bench
+BENCH = $(BENCH_COPY)/tb/colusa_c2c_tb.sv
+
+$(BENCH_COPY)/bench.sha256: sim/bench.patch $(wildcard tb/*) FORCE
+	@mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(BENCH): $(BENCH_COPY)/bench.sha256
+	rm -rf $(BENCH_COPY)/tb
+	mkdir -p $(BENCH_COPY)/tb
+	cp tb/* $(BENCH_COPY)/tb/
+	patch --quiet --batch -p1 -d $(BENCH_COPY) < sim/bench.patch
+
+bench: $(BENCH)
+
+function: $(BENCH)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(FUNCTION_OUT)
 
 # A stage runs again only when the content of one of its inputs has changed. Its stamp
@@ -63,10 +79,6 @@ synth: $(BUILD)/1_synth.v
 
 .PHONY: cts route final gds extraction views layout-picture
 
-# The stages up to the routed database are release 5.2's alone. ECO 3 (eco/eco.mk) runs the
-# stages from the finishing stage on in a second make, in its own build folder, on the
-# database that its ECO stage writes.
-ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan: outline, scan flip-flops, macros, pins and power grid
 $(BUILD)/2_1_floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -188,7 +200,6 @@ eco: $(BUILD)/5_2_eco.odb
 
 .PHONY: eco
 
-endif
 
 # fill, final database, DEF, netlist and parasitics
 $(BUILD)/6_final.sha256: $(BUILD)/5_2_eco.odb flow/finish.tcl $(FLOW_COMMON) FORCE
@@ -292,7 +303,8 @@ layout-picture: doc/figures/layout.png
 include scripts/checks.mk
 include scripts/sram_compare.mk
 include scripts/row.mk
-include eco/eco.mk
+include sim/drop_faults.mk
+include sim/request_line.mk
 
 # wait states of quiet core-register accesses over AHB-Lite, clk against hclk at many offsets
 # and drifts; WAIT_STATES_PERIOD=8.51 runs the specification's clock, and WAIT_STATES_FAULT
@@ -307,30 +319,25 @@ wait-states:
 
 .PHONY: wait-states
 
-# the RTL in lockstep with release 4.0's RTL from its commit, every output port compared at each
+# the RTL in lockstep with release 5.2's RTL from its commit, every output port compared at each
 # edge of clk and hclk in every run of the testbench and of the stimulus bench in tests/lockstep.
-# lockstep-fault passes only when the comparison fails on a faulty copy from tests/lockstep/faults.
-LOCKSTEP_REFERENCE = f7a8a90
-LOCKSTEP_FAULT ?= west_port_head_clear
+# A run may differ only by the ID read and by a swath start that finds a kept or held count, and
+# such a run is named. lockstep-fault passes only when the comparison finds each faulty copy of
+# tests/lockstep/faults, in a run that reaches the fault.
+LOCKSTEP_REFERENCE = 070f386
 LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(LOCKSTEP_REFERENCE) RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS)
+LOCKSTEP_CHAIN_RUN = test=chain,clamped,swath_drop
 
-lockstep:
+lockstep: $(BENCH)
 	$(call RUN_CHECK,lockstep,$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/rtl scripts/lockstep)
 
-lockstep-fault:
-	$(call RUN_CHECK,lockstep_$(LOCKSTEP_FAULT),$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/$(LOCKSTEP_FAULT) \
-	    scripts/lockstep --fault tests/lockstep/faults/$(LOCKSTEP_FAULT).patch "stimulus seed=1")
+lockstep-fault: $(BENCH)
+	$(call RUN_CHECK,lockstep_west_port_head_clear,$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/west_port_head_clear \
+	    scripts/lockstep --fault tests/lockstep/faults/west_port_head_clear.patch "stimulus seed=1")
+	$(call RUN_CHECK,lockstep_drop_before_first_beat,$(LOCKSTEP_ENV) LOCKSTEP_WORK=$(BUILD)/lockstep/drop_before_first_beat \
+	    scripts/lockstep --fault tests/lockstep/faults/drop_before_first_beat.patch "$(LOCKSTEP_CHAIN_RUN)")
 
-# release 5.3's patched RTL in lockstep with release 5.2's RTL of the working tree, in every run
-# of the patched copy's bench and of the stimulus bench; a run may differ only by the ID read and
-# by a swath start that finds a kept or held count, and such a run is named
-LOCKSTEP_ECO_DESIGN ?= $(ECO_SOURCES)/design.json
-
-lockstep-eco: $(LOCKSTEP_ECO_DESIGN)
-	$(call RUN_CHECK,lockstep_eco,RTL_SIMULATOR=$(RTL_SIMULATION) THREADS=$(THREADS) LOCKSTEP_WORK=$(BUILD)/lockstep/eco \
-	    scripts/lockstep --eco $(LOCKSTEP_ECO_DESIGN))
-
-.PHONY: lockstep lockstep-fault lockstep-eco
+.PHONY: lockstep lockstep-fault
 
 # supply feed points for the drop analysis, from the final grid
 power-sources: $(BUILD)/6_final.def scripts/power_sources.py
@@ -400,16 +407,13 @@ full-drc: $(BUILD)/6_final.gds
 
 .PHONY: full-drc
 
-# the whole sign-off: release 5.2 rebuilt from the RTL to GDS and views, the sign-off command
-# under its configuration, the memory test's power cases and the own scripts, then the same for
-# ECO 3 on release 5.2's final database (eco/eco.mk)
+# the whole sign-off: the block rebuilt from the RTL to GDS and views, the sign-off command under
+# its configuration, the memory test's power cases and the own scripts
 SIGNOFF_FLAGS ?=
-# ECO 3 changes no placed cell, so its placed database and that case are release 5.2's.
-POWER_CASES = $(if $(filter build/$(DESIGN),$(BUILD)),mbist-power power-mbist-placed,mbist-power)
+POWER_CASES = mbist-power power-mbist-placed
 
 signoff: handoff power-sources
-	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \

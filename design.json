@@ -52,7 +52,7 @@
   "bench": {
     "top": "colusa_c2c_tb",
     "files": [
-      "tb/colusa_c2c_tb.sv"
+      "build/bench/tb/colusa_c2c_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,7 +65,7 @@
       "+test=pitch_limits,ahb",
       "+test=swath_switch",
       "+test=convergence,cases",
-      "+test=chain,clamped",
+      "+test=chain,clamped,swath_drop",
       "+test=framing",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -1,10 +1,7 @@
 # own sign-off scripts
 # Each script prints one last line, PASS or FAIL with its figure, and exits non-zero on a
 # miss. own-checks runs all of them and fails afterwards if any one failed.
-# ECO 3's layout compares its patched RTL with release 5.2's in lockstep in place of the
-# comparison with release 4.0.
-LOCKSTEP_CHECKS = $(if $(filter build/$(DESIGN),$(BUILD)),lockstep lockstep-fault,lockstep-eco)
-OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report $(LOCKSTEP_CHECKS) row-geometry row-connectivity row-timing
+OWN_CHECKS = four-state scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report sync-inputs-final lockstep lockstep-fault row-geometry row-connectivity row-timing
 
 .PHONY: own-checks four-state four-state-synth scan-shift clock-insertion liberty-check budgets power-as-driven pin-compare port-access floorplan-routed path-report
 

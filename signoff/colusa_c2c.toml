@@ -34,9 +34,8 @@ extra_rules = false
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.request_blocked", "u_control.u_regfile.acknowledge"]
-gated_by = ["u_control.u_ahb_slave.request_blocked"]
-reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked, which falls only at a clock edge that also clears the request register and rises only asynchronously, so the gate can make no rising glitch"
+from = ["u_control.u_ahb_slave.request_line", "u_control.u_regfile.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each from one flip-flop into a two-flop synchronizer; the request line's flip-flop loads the next request at hclk edges while request_blocked is clear, and a core or fabric reset clears it at once, so the synchronizer's input changes only at an hclk edge or falls at a reset, and cannot glitch"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,7 +38,7 @@ extra_rules = false
 scheme = "synchroniser"
 from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.request_blocked", "u_control.u_regfile.acknowledge"]
 gated_by = ["u_control.u_ahb_slave.request_blocked"]
-reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked, which falls only at a clock edge that also clears the request register and rises only asynchronously, so the gate can make no rising glitch"
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked. request_blocked and the request register can fall at the same hclk edge, and where request_blocked reaches the gate first the gate pulses high for the difference, which a core clock edge can sample; release 6.0 drives the line from one flip-flop"
 
 [[crossing]]
 scheme = "qualified"

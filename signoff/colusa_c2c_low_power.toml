@@ -34,9 +34,8 @@ extra_rules = false
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb_slave.request", "u_control.u_ahb_slave.request_blocked", "u_control.u_regfile.acknowledge"]
-gated_by = ["u_control.u_ahb_slave.request_blocked"]
-reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each through a two-flop synchronizer; a core reset clears the request line at once through request_blocked, which falls only at a clock edge that also clears the request register and rises only asynchronously, so the gate can make no rising glitch"
+from = ["u_control.u_ahb_slave.request_line", "u_control.u_regfile.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between the fabric and core clocks, each from one flip-flop into a two-flop synchronizer; the request line's flip-flop loads the next request at hclk edges while request_blocked is clear, and a core or fabric reset clears it at once, so the synchronizer's input changes only at an hclk edge or falls at a reset, and cannot glitch"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,3 +58,48 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test test_mode bypasses both reset synchronizers, so the tester drives the reset directly"
+
+# mutants of the count chain's drop, each caught by the bench's swath-start run (make
+# drop-faults); the newest count's gate without the drop is unobservable and not listed
+[[fault]]
+name = "drop_at_stage_d"
+patch = "sim/drop_faults/drop_at_stage_d.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "drop_from_input_swath_start"
+patch = "sim/drop_faults/drop_from_input_swath_start.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "no_drop_on_west_row_sync"
+patch = "sim/drop_faults/no_drop_on_west_row_sync.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "held_gate_undropped"
+patch = "sim/drop_faults/held_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "age_gate_undropped"
+patch = "sim/drop_faults/age_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "oldest_gate_undropped"
+patch = "sim/drop_faults/oldest_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+[[fault]]
+name = "east_gate_undropped"
+patch = "sim/drop_faults/east_gate_undropped.patch"
+fails = "bench:run/test=chain,clamped,swath_drop"
+
+# the request line from a gate of the request and its block, which the simulation at every clk
+# phase with a late request register catches (make request-line)
+[[fault]]
+name = "request_line_gate"
+patch = "sim/faults/request_line_gate.patch"
+command = "make request-line THREADS=2"
+says = "FAIL request_line"
