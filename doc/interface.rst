@@ -16,7 +16,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, in functional operation from 96.9 MHz (10.32 ns) up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 to 5.3, 25 MHz in scan shift
+     - core clock, in functional operation from 96.9 MHz (10.32 ns) up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 to 6.0, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``
@@ -67,13 +67,13 @@ An access waits for the core when its address phase was sampled at edge 0 or ear
 
 A read that completes with the core's answer after ``rst_n`` falls returns the value that the core gave before the reset. A write that completes with OKAY in the same way was done by the core before the reset, and the reset then returns the register to its reset value, so software sees OKAY for a write that leaves no lasting effect. After its reset the core takes a request only once it has seen the request line low, so a request that is still high when the core reset ends is not done a second time.
 
-A core reset also clears the request line to the core at once. The flip-flop that blocks the line is set asynchronously by ``core_active`` and is released only at an edge at which ``core_ready`` is low, where the slave also drops its request. A request that the slave raises at edge 1 or 2 after the fall, before it sees the reset, therefore never reaches the core, even one that has already left a short reset. A write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value.
+A core reset also clears the request line to the core at once. The line comes from one flip-flop, which a core reset or a fabric reset clears asynchronously and which at each ``hclk`` edge otherwise takes the slave's next request while the request is not blocked. The flip-flop that blocks it is set asynchronously by ``core_active`` and is released only at an edge at which ``core_ready`` is low, where the slave also drops its request, so the line stays low at that edge whether ``core_ready`` is low at one edge or at several. A request that the slave raises at edge 1 or 2 after the fall, before it sees the reset, therefore never reaches the core, even one that has already left a short reset. The line into the core's synchronizer changes only at an ``hclk`` edge or falls at a reset, so it cannot pulse. In release 5.3 and earlier the line was a gate of the request and the block, which both fall at the edge that releases the block, and where the block reached the gate first the line pulsed high for the difference of the two paths, so a core clock edge within the pulse could take a write of an access that ended with ERROR. A write in an access that ends with ERROR is either not done at all or done whole before the core reset, which then returns the register to its reset value.
 
 ``rst_n`` needs no minimum pulse width beyond that of the flip-flops' asynchronous clear in the cell library. Any pulse clears ``core_active``, which then stays low until the second ``hclk`` edge after ``rst_n`` rises, so ``core_ready`` is low for at least one cycle and the slave sees every core reset. The core reset synchronizer on ``clk`` likewise holds the core in reset until the second ``clk`` edge after the rise, and the request line is cleared at the fall. The testbench applied pulses of 1.3 to 80 ns, in zero-delay simulation only (run record "Testbench on the restated reset windows").
 
 In scan test ``test_mode`` bypasses both reset synchronizers, so the slave sees ``rst_n`` rise two edges earlier. The functional windows above assume ``test_mode`` at 0.
 
-No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response registers. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. The one direct use of the core reset synchronizer's output is the asynchronous set of the flip-flop that blocks the request line, whose output goes only to the request synchronizer in the core.
+No signal that changes asynchronously to ``hclk`` reaches the slave's synchronous logic except through a synchronizer. The state, read data, request and holdoff registers of the slave are reset by ``ahb_hresetn`` alone, and their next-state logic reads only AHB-Lite inputs timed to ``hclk``, registers of the slave, the second stages of the synchronizers of the core reset state and of the acknowledge, and the core's response registers. The asynchronous fall of ``rst_n`` therefore reaches the slave only at the first stage of its synchronizer, which has a cycle to settle, and every flip-flop of the slave samples the same value of the second stage, so the three state bits cannot mix two states into a one-cycle ERROR. The direct uses of the core reset synchronizer's output are the asynchronous set of the flip-flop that blocks the request line and the asynchronous clear of the request line's flip-flop, whose output goes only to the request synchronizer in the core.
 
 The core's response registers load only at the ``clk`` edge at which the core takes a request, and the core's acknowledge rises at the same edge. The core takes a request only in the first cycle in which it sees it high, which is decided by the request synchronizer, without reset, and the previous sample of the request. It takes no other request until the slave has seen the synchronized acknowledge and dropped its request, so the response is steady whenever the slave's synchronized acknowledge is high. A core reset clears the core's own acknowledge at once, but the synchronized copy can still be high when the slave samples it at edge 1 or 2. The response stays during that time only because its registers have no reset and their clock gate is closed, since the reset sets the previous sample of the request and no request can then be taken. Zero-delay simulation cannot show a flip-flop sampling an asynchronous edge differently from its neighbour, so the synchronizers of the slave and the held response, and not a test, rule out the split sample.
 
@@ -184,11 +184,11 @@ A west count is judged in the cycle it reaches the west port register if a local
 
 Copies whose core resets are released in different cycles run their four-cycle bank frames out of step, so with the same input a neighbour's rows can end up to three cycles later than the head's. The head's count reaches the west port register of its neighbour two cycles after the head's own count became final. It is held there for up to two cycles until the neighbour's count of the same row is final, so in lockstep, whatever the frame phases, no instance sets STATUS.chain.
 
-A core reset of one copy alone takes that copy out of the chain. Its east outputs are low until it is enabled again, and once enabled it takes no pixel until the next swath starts, so it holds each west count for 16 cycles with no local count kept, passes it on unchanged and sets STATUS.chain. Copies west of it are not affected. Each copy east of it gets west counts that no longer belong to its own rows. It keeps local counts that nothing matches, drops the oldest when a third becomes final, judges later west counts against kept counts of other rows and sets STATUS.chain. A kept or held count carries only its two-bit row tag, so these copies do not come back into step by themselves, at a new swath either, and a kept count of an earlier swath can match a west count of a later row with the same tag without setting STATUS.chain. The east end's counts are therefore not valid from the core reset of one copy until the copies east of it are re-armed, even while STATUS.chain is clear.
+A core reset of one copy alone takes that copy out of the chain. Its east outputs are low until it is enabled again, and once enabled it takes no pixel until the next swath starts, so it holds each west count for 16 cycles with no local count kept, passes it on unchanged and sets STATUS.chain. Copies west of it are not affected. For the rest of that swath each copy east of it gets west counts that no longer belong to its own rows. It keeps local counts that nothing matches, drops the oldest when a third becomes final, judges later west counts against kept counts of other rows and sets STATUS.chain. At the next swath's start every copy east of it drops what it kept or held, as given below, so the east end's counts are right again from that swath's first output row with no action by software.
 
-Software re-arms the chain between two swaths. It programs and enables the reset copy as after any core reset, sets and clears CTRL.chain_head in every copy east of it, which drops their kept counts and any held west count, and clears STATUS. From the first output row of the next swath on, the east end's counts are right again. The next swath's first output row starts only after its row 127 has been received, so software has about 128 row times after the last output row of the old swath. A chip that resets the cores of all eight copies together needs no re-arm.
+Software may still re-arm the chain between two swaths, which release 5.2 requires after a core reset of one copy. It programs and enables the reset copy as after any core reset, sets and clears CTRL.chain_head in every copy east of it, which drops their kept counts and any held west count, and clears STATUS. The next swath's first output row starts only after its row 127 has been received, so software has about 128 row times after the last output row of the old swath. A chip that resets the cores of all eight copies together needs neither.
 
-Release 5.3 (ECO 3) drops stale counts at a swath's start, so the chain comes back into step by itself. An instance with CTRL.chain_head clear drops every kept local count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers an instance that was enabled after a swath's input began and idles through that swath. A drop sets no flag. It applies to the counts kept or held before its cycle, and a west count that reaches the west port register in that cycle, or a local count that becomes final in it, is handled after the drop as in any other cycle. Judging within a swath is as in release 5.2.
+Releases 5.3 and 6.0 drop stale counts at a swath's start, so the chain comes back into step by itself. An instance with CTRL.chain_head clear drops every kept local count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers an instance that was enabled after a swath's input began and idles through that swath. A drop sets no flag. It applies to the counts kept or held before its cycle, and a west count that reaches the west port register in that cycle, or a local count that becomes final in it, is handled after the drop as in any other cycle. Judging within a swath is as in release 5.2. Release 5.3 takes the drop at its own first beat one cycle early, in the cycle before the beat is at the difference ports, so a west count held or judged in that cycle is sent unchanged 16 cycles later with STATUS.chain set, or lost.
 
 .. list-table::
    :header-rows: 1
@@ -196,24 +196,31 @@ Release 5.3 (ECO 3) drops stale counts at a swath's start, so the chain comes ba
    * - case
      - release 5.2
      - release 5.3
+     - release 6.0
    * - counts kept or held at a swath's start
      - kept, and judged against the new swath's west counts by their two-bit tags
-     - dropped, with no flag
+     - dropped, with no flag, one cycle before the copy's own first beat
+     - dropped, with no flag, on the copy's own first beat
    * - after a core reset of one copy, within the swath
      - STATUS.chain on each count that the reset copy passes and on each mismatch east of it
+     - the same
      - the same
    * - after a core reset of one copy, later swaths
      - out of step until software re-arms the copies east of it; a stale kept count can match a later row's tag with STATUS.chain clear
      - the east end's counts are right from the first output row of the first swath that the reset copy runs again, with no re-arm
+     - the same as release 5.3
    * - re-arm between swaths
      - needed after a core reset of one copy
+     - allowed, no longer needed
      - allowed, no longer needed
    * - a count lost to a reset or to a stop of the copies one at a time
      - can leave the chain out of step
      - missing at the east end, never wrong
+     - missing at the east end, never wrong
    * - ID
      - 0xC2C00404
      - 0xC2C00504
+     - 0xC2C00604
 
 The drop rests on one limit, which the chip must meet: a swath's last west count reaches the west port register before the next swath's first output row starts. A neighbour's count comes at most a few cycles after the local count of its row, and the next swath's first output row starts about 128 row times after the last output row of the old swath, so the limit holds with a wide margin in any row whose copies run their swaths together. A west count that arrives later belongs to the old swath but finds the new swath's kept counts, and that case is outside the chain's rules.
 
@@ -271,8 +278,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 to 5.2, 0xC2C00504 in release 5.3
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 to 5.2, 5 in release 5.3), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 to 5.2, 0xC2C00504 in release 5.3, 0xC2C00604 in release 6.0
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 to 5.2, 5 in release 5.3, 6 in release 6.0), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write

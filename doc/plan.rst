@@ -201,7 +201,7 @@ Release 3.0 is signed off with ``clk`` at 7.50 ns (section 133 MHz grade). Hold 
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer on ``clk``, which ``test_mode`` bypasses so that scan test controls the reset directly. ``ahb_hresetn`` is used directly, because AHB-Lite deasserts it synchronously to ``hclk`` and a master may start a transfer in the first cycle after it. Its release is timed by recovery and removal checks within the AHB budget.
 
-The fabric side sees the core reset through a second ``c2c_reset_sync`` on ``hclk``. Its output ``core_active`` falls asynchronously with ``rst_n`` and rises at the second ``hclk`` edge after ``rst_n`` rises. It is therefore low for at least one full ``hclk`` period however short the ``rst_n`` pulse. The slave's transfer state, responses, hold-off count and request register decide only from ``core_ready``, a two-flop copy of ``core_active`` without reset. No asynchronous edge reaches the three state bits, which could otherwise sample it differently and give an ERROR response of one cycle. The one direct use of ``core_active`` is the asynchronous set of ``request_blocked``, which clears the request line to the core at once. It is released once the slave has seen the reset through ``core_ready`` and dropped its request. A request raised just before the slave sees a short core reset never reaches a core that has already left it. The outcome of an access in each window of a reset is given in the Colusa-C2C interface document, section Clocks and resets.
+The fabric side sees the core reset through a second ``c2c_reset_sync`` on ``hclk``. Its output ``core_active`` falls asynchronously with ``rst_n`` and rises at the second ``hclk`` edge after ``rst_n`` rises. It is therefore low for at least one full ``hclk`` period however short the ``rst_n`` pulse. The slave's transfer state, responses, hold-off count and request register decide only from ``core_ready``, a two-flop copy of ``core_active`` without reset. No asynchronous edge reaches the three state bits, which could otherwise sample it differently and give an ERROR response of one cycle. ``core_active`` is used directly only as the asynchronous set of ``request_blocked`` and, with ``ahb_hresetn``, as the asynchronous clear of ``request_line``, the flip-flop that drives the request line to the core, so a core reset clears the line at once. ``request_blocked`` is released once the slave has seen the reset through ``core_ready`` and dropped its request. At each ``hclk`` edge ``request_line`` takes the request's next state while ``request_blocked`` is clear, so the line is low at the edge that releases the block, and the synchronizer's input changes only at an ``hclk`` edge or falls at a reset. A gate of the request and ``request_blocked`` in its place, as in release 5.3 and earlier, can pulse at that edge, since both fall there. A request raised just before the slave sees a short core reset never reaches a core that has already left it. The outcome of an access in each window of a reset is given in the Colusa-C2C interface document, section Clocks and resets.
 
 After a fabric reset, and in every cycle in which ``core_ready`` is low, the hold-off count is loaded with 5. It counts down once a cycle, and the request line can rise only at the edge after it reaches 0. The line therefore stays low for six ``hclk`` cycles (96 ns) after ``ahb_hresetn`` is released or ``core_ready`` rises, and it is raised only while the synchronized acknowledge is low. The worst case is a fabric reset while the core holds the acknowledge of an access that it has taken. The reset clears the request line, and the core drops its acknowledge no later than 34.04 ns after the line falls (the 8.51 ns bound on the line and three ``clk`` edges). The fall reaches the slave's acknowledge synchronizer 8.51 ns later, and its second stage is low no later than 74.55 ns after the reset is asserted, or 90.55 ns if the first stage resolves a cycle late. Both are earlier than the 96 ns after the release at which the request line can rise.
 
@@ -235,13 +235,13 @@ The two clocks meet at the crossings below.
      - asserted asynchronously, released on ``hclk``, then synchronized again
      - the slave must refuse core register accesses from the start of a core reset, see every core reset however short, and decide only from a synchronized level
    * - request block
-     - ``core_active`` through ``request_blocked`` to the request synchronizer
-     - asynchronous set, released on ``hclk``
+     - ``core_active`` to the set of ``request_blocked``, and with ``ahb_hresetn`` to the clear of ``request_line``
+     - asynchronous set and clear, released on ``hclk``
      - a core reset must clear the request line at once
 
 The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns, or 7.50 ns at the grade) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
-These handshake arguments count core cycles against fixed times, so they also set the lowest ``clk`` of functional operation. The crossing bound is a fixed ``set_max_delay`` and does not grow when ``clk`` runs slower. The derivation uses the specification's 8.51 ns rather than the 7.50 ns to which releases 3.0 to 5.3 are built, because every release meets 8.51 ns and the handshake is the same in all of them, so one figure holds for every release. With a core period T, the conditions are these:
+These handshake arguments count core cycles against fixed times, so they also set the lowest ``clk`` of functional operation. The crossing bound is a fixed ``set_max_delay`` and does not grow when ``clk`` runs slower. The derivation uses the specification's 8.51 ns rather than the 7.50 ns to which releases 3.0 to 6.0 are built, because every release meets 8.51 ns and the handshake is the same in all of them, so one figure holds for every release. With a core period T, the conditions are these:
 
 - After a fabric reset the fall of the request line crosses to the core, the core drops its acknowledge within three of its edges, the fall of the acknowledge crosses back, and the slave's synchronizer takes up to three ``hclk`` periods with a late first stage. Their sum, 2 × 8.51 + 3T + 48 ns, must be less than the 96 ns after which the request line can rise, which needs T < 10.327 ns.
 - After a fabric reset the core samples an old request no later than 8.51 ns + 2T after the request line falls, which must come before the held registers can load again, at least 32 ns after the reset ends. This needs T ≤ 11.745 ns.
@@ -509,7 +509,7 @@ The other registers stay on the free clock.
      - STATUS
      - its sticky flags take their set inputs every cycle
    * - ``c2c_ahb_slave``
-     - transfer state, ``ahb_hrdata``, hold-off count, request, ``request_blocked``
+     - transfer state, ``ahb_hrdata``, hold-off count, request, ``request_blocked``, ``request_line``
      - loaded every cycle (``ahb_hrdata`` is cleared between reads)
    * - ``c2c_sync``, ``c2c_level_sync``, ``c2c_reset_sync``
      - synchronizer stages
@@ -1217,19 +1217,19 @@ Power at the sustained row rate
 
 Release 5.0's workload keeps the lanes busy in 9.4% of its cycles, since most of it fills the line buffer, so its 12.6 mW mostly measures the fill. During a swath a center row leaves every 76 cycles. ``make power-sustained`` runs sign-off's power check over 20 such rows of the workload run (74,109 to 85,509 ns, rows 2 to 21 of the first swath) and gives the figure with the SRAM pins as driven beside it (run record "Power at the sustained row rate"). It is reported, not a goal. At that rate the lanes are busy in 64 of 76 cycles, their gates are mostly open, and the SRAM reads dominate, so release 5.0 draws 75.25 mW with the pins as driven against release 4.0's 76.82 mW. Sign-off's check reads 55.94 against 74.95 mW: nearly all of that step is its weighting of A_REN, which release 5.0 drives from the read enable.
 
-Release 5.3: ECO 3, the count chain back in step at each swath
---------------------------------------------------------------
+Count chain at a swath's start
+------------------------------
 
 The row of eight found that after a core reset of one copy the copies east of it stay out of step, and that a kept count of an earlier swath can meet a later swath's first row by its two-bit tag, so that the east end sends a wrong count while every STATUS.chain is clear. Within a swath a copy cannot tell a stale kept count from a late neighbour's, but at a swath's start it can: the first output row of a swath starts about 128 row times after the last output row of the swath before, and a neighbour's count is at most one row late, so every count kept or held then belongs to an earlier swath.
 
 Function
 ~~~~~~~~
 
-A copy that is not the chain head drops every kept count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers a copy that idles through a swath because it was enabled after the swath's input began. A drop sets no flag, since a copy stopped or reset leaves counts that are legitimately unmatched. The drop applies to the counts kept or held before its cycle, and a west count that arrives and a local count that becomes final in that cycle are handled after it. Judging within a swath is unchanged. ID reads revision 5, 0xC2C00504. The interface document, section Cascade, gives the chain of release 5.3 beside release 5.2's and the limit that the drop rests on.
+A copy that is not the chain head drops every kept count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers a copy that idles through a swath because it was enabled after the swath's input began. A drop sets no flag, since a copy stopped or reset leaves counts that are legitimately unmatched. The drop applies to the counts kept or held before its cycle, and a west count that arrives and a local count that becomes final in that cycle are handled after it. Judging within a swath is unchanged. The interface document, section Cascade, gives the chain beside release 5.2's and the limit that the drop rests on.
 
 How it is built
 ~~~~~~~~~~~~~~~
 
-Release 5.2's layout may already be in the chip's base layers, so ECO 3 is a metal-only change of release 5.2's final routed layout with its spare cells, as ECO 2 was made on release 2.0. Main keeps release 5.2's RTL, model and testbench, and ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch`` change a copy of them. No state is added. Release 5.2's terms stay, and the drop overrides them where they act: the kept counter loads the count that becomes final in the drop's cycle or none, the held flag and the hold take the arriving count, the oldest count takes the final count, and the judgement opens neither the east count nor STATUS.chain, nor the gates of the newest and oldest counts. The east count's data select and the candidate mux keep release 5.2's terms, since a count is never judged in a drop's cycle, which keeps the count adder out of the change.
+The first beat is the cycle in which ``diff_valid`` and ``diff_sof`` are high at the ports. The row sequencer's ``beat_first`` (``row_first_beat`` in ``c2c_cascade``) is stage D's signal of the cycle before, which the output registers take, so ``c2c_cascade`` registers ``row_first_beat && row_swath_first`` into ``swath_first_beat``, cleared by the core reset, and drops in the cycle in which that flip-flop is high. The drop overrides the cascade's terms where they act: the kept counter loads the count that becomes final in the drop's cycle or none, the held flag and the hold take the arriving count, the oldest count takes the final count, and the judgement opens neither the east count nor STATUS.chain, nor the gates of the newest and oldest counts. The east count's data select and the candidate mux are left as they are, since a count is never judged in a drop's cycle. ID reads revision 6, 0xC2C00604.
 
-On release 5.2's layout the drop's sources reach the east edge late: the west port register's bits about 6.4 ns after the clock edge at the slow corner through the release's own buffers, while the kept count's paths take 2.34 ns to their registers and the judgement must settle by 7.40 ns. A join at the registers' outputs therefore misses setup, and the drop is joined to each term of the cascade where it acts last, nearer the registers, where release 5.2's paths leave it more time than at the registers' outputs. Its gates are given in ``eco/drop_gates.txt`` with their spares, placed for timing, and the derivation of ECO 2, extended, joins them to the release netlist, proves every compare point in their fan-out against the patched RTL's synthesis and derives the ID's change. Run record "ECO 3 plan" gives the spares and nets, and run record "ECO 3 sign-off" what each layout gave.
+Release 5.3 made the drop by a metal-only ECO on release 5.2's layout with its spare cells, from ``row_first_beat`` unregistered, so its drop acts one cycle early. That ECO's scripts and patches are kept in ``eco/`` and run at commit 070f386.
