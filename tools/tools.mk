@@ -16,5 +16,5 @@ ACTIVITY_SIMULATION = tools/activity_sim.sh
 SRAM_COMPARE_SIMULATION = tools/sram_compare.sh
 
 # testbenches of the RTL beside the locked one, and the lockstep runs of the RTL with release
-# 4.0's, with the bench's SRAM model
+# 5.2's, with the bench's SRAM model
 RTL_SIMULATION = tools/rtl_sim.sh
