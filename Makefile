@@ -127,7 +127,7 @@ equivalence: $(BUILD)/1_synth.v $(BUILD)/3_place.v
 	THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)/3_place.v $(BUILD)/equivalence/place > $(LOGS)/equivalence_place.log 2>&1 || { tail -5 $(LOGS)/equivalence_place.log; exit 1; }
 
 # constraints and taps of the placed design, as sign-off judges them before routing
-early: $(BUILD)/3_place.def
+early: $(BUILD)/3_place.def $(BENCH)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def > $(LOGS)/early.log 2>&1 || { grep -E '^(FAIL|ERROR)|fail ' $(LOGS)/early.log; exit 1; }
 
 ci-flow: checks equivalence early
@@ -350,7 +350,7 @@ power-sources: $(BUILD)/6_final.def scripts/power_sources.py
 MBIST_POWER_OUT ?= build/signoff/mbist_power
 MBIST_CONFIG ?= signoff/$(DESIGN)_$(OUTLINE)_mbist.toml
 
-mbist-power: $(BUILD)/6_final.def
+mbist-power: $(BUILD)/6_final.def $(BENCH)
 	signoff run $(MBIST_CONFIG) --only power,ir -j $(THREADS) --out $(MBIST_POWER_OUT) > $(LOGS)/mbist_power.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/mbist_power.log; exit $$status
 
@@ -360,7 +360,7 @@ mbist-power: $(BUILD)/6_final.def
 # (enabled, waiting for a swath) and of the memory test run before its start (CTRL.enable 0)
 IDLE_POWER_CASES = idle_enabled idle_disabled
 
-power-idle: $(BUILD)/6_final.def
+power-idle: $(BUILD)/6_final.def $(BENCH)
 	@status=0; for case in $(IDLE_POWER_CASES); do \
 	    signoff run signoff/$(DESIGN)_$$case.toml --only power -j $(THREADS) --out build/signoff/$$case \
 	        > $(LOGS)/power_$$case.log 2>&1 || status=1; \
@@ -371,7 +371,7 @@ power-idle: $(BUILD)/6_final.def
 # workload run, and the figure with the SRAM pins as driven from the same output
 SUSTAINED_POWER_OUT = build/signoff/sustained
 
-power-sustained: $(BUILD)/6_final.def $(BUILD)/6_final.v
+power-sustained: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BENCH)
 	@mkdir -p $(LOGS) $(REPORTS)
 	signoff run signoff/$(DESIGN)_sustained.toml --only power -j $(THREADS) --out $(SUSTAINED_POWER_OUT) \
 	    > $(LOGS)/power_sustained.log 2>&1; status=$$?; tail -3 $(LOGS)/power_sustained.log; exit $$status
@@ -412,10 +412,10 @@ full-drc: $(BUILD)/6_final.gds
 SIGNOFF_FLAGS ?=
 POWER_CASES = mbist-power power-mbist-placed
 
-signoff: handoff power-sources
+signoff: handoff power-sources $(BENCH)
 	$(MAKE) --no-print-directory signoff-run
 
-signoff-run:
+signoff-run: $(BENCH)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory --keep-going $(POWER_CASES) || status=1; \
@@ -428,16 +428,16 @@ COMPACT_SIGNOFF_OUT = build/signoff/$(DESIGN)_$(OUTLINE)
 GRADE_SIGNOFF_OUT = build/signoff/$(DESIGN)_$(GRADE)
 SPEC_SIGNOFF_OUT = build/signoff/$(DESIGN)
 
-signoff-compact: handoff power-sources
+signoff-compact: handoff power-sources $(BENCH)
 	signoff run signoff/$(DESIGN)_$(OUTLINE).toml -j $(THREADS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_compact.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff_compact.log; exit $$status
 
 
-signoff-133: handoff power-sources
+signoff-133: handoff power-sources $(BENCH)
 	signoff run signoff/$(DESIGN)_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_133.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff_133.log; exit $$status
 
-signoff-117: handoff power-sources
+signoff-117: handoff power-sources $(BENCH)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SPEC_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOGS)/signoff_117.log 2>&1; \
 	    status=$$?; tail -3 $(LOGS)/signoff_117.log; exit $$status
 

@@ -39,6 +39,6 @@ sram-model-compare: $(SRAM_COPIES)/kit_model.sv $(SRAM_BENCH_COPY)
 # testbench reads, and the fault goes into that copy.
 KIT_SRAM_TAG = $(subst $(eval) ,_,$(subst =,_,$(subst +,,$(KIT_SRAM_RUN))))$(SRAM_BREAK_TAG)
 
-workload-kit-sram: $(SRAM_COPIES)/kit_model.sv $(SRAM_BENCH_COPY)
+workload-kit-sram: $(SRAM_COPIES)/kit_model.sv $(SRAM_BENCH_COPY) $(BENCH)
 	$(call RUN_CHECK,kit_sram_$(KIT_SRAM_TAG),$(SRAM_COMPARE_ENV) KIT_SRAM_WORK=$(BUILD)/sram_compare/$(KIT_SRAM_TAG) \
 	    scripts/workload_kit_sram $(SRAM_COPIES)/kit_model.sv $(SRAM_BENCH_COPY) "$(KIT_SRAM_RUN)")
