@@ -117,7 +117,7 @@ The design is built with four lanes (``LANES`` = 4). The requirements allow two 
 Correction timing
 -----------------
 
-The next row's addresses depend on the row just read, so this loop cannot be pipelined away. Counted from the row's last read, the schedule is as follows.
+The next row's addresses depend on the row just read, so this loop cannot be pipelined away. The schedule is counted from the row's last read, the center read of group 15, which the row sequencer issues in slot 2 of frame 15 and the macros take at the end of cycle 0. Each event is registered at the end of its cycle, and the signal named with it is high in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +125,29 @@ The next row's addresses depend on the row just read, so this loop cannot be pip
    * - cycle
      - event
    * - 0
-     - last read of the row (center read of group 15)
+     - last read of the row taken by the macros (``A_MEN``)
    * - 4
      - last back-tap group selected into the tap registers
    * - 5, 6
      - products, interpolated pixels
    * - 7
-     - last correlator term added, row sum S final
+     - correlator terms of the last beat summed
    * - 8
-     - new correction C
+     - row sum S (``beat_last``)
    * - 9
-     - p', tap base rows, bank addresses, crossbar select, coefficient lookup
+     - q (``sum_final``)
    * - 10
-     - addresses registered at the banks
+     - new C and p' (``step_valid``)
+   * - 11
+     - bank rows and crossbar select from the tap base rows, phases (``rows_load``)
+   * - 12
+     - forward coefficients (``coefficient_load_forward``)
+   * - 13
+     - back coefficients (``coefficient_load_back``), first read of the next row issued (``read_forward``)
    * - 14
-     - first read of the next row
+     - first read of the next row taken by the macros (``A_MEN``)
 
-Twelve cycles are allowed from the last read to the registered addresses. The crossbar select and coefficients are needed only when the next row's data reaches stages X and M, two and three cycles after its first read. An assertion in the row sequencer checks the twelve-cycle bound on every row in every bench run.
+The first read of the next row forms its bank address from the bank rows in cycle 13, so the bank rows must be registered within twelve cycles of the last read. They are registered in cycle 11. The crossbar select and coefficients are needed only when the next row's data reaches stages X and M, two and three cycles after its first read. An assertion in the row sequencer fails when the bank rows of any row but a swath's first are loaded after cycle 12. It is active in every simulation of the RTL.
 
 Units
 -----
@@ -762,7 +768,7 @@ Clocking
 
 The test ports of the ``clk`` chains take half the core period. Those of the ``hclk`` chain, ``scan_in[8]`` and ``scan_out[8]``, are timed against the 16.0 ns ``hclk`` and keep 4.25 ns, because half the core period would loosen them. The grade's locked limits give 3.75 ns for every test port, and 4.25 ns meets that floor.
 
-The reset windows of the interface document hold at 7.50 ns. After a fabric reset the core drops its acknowledge no later than 30.0 ns after the request line falls, and the slave's synchronized acknowledge is low no later than 69.5 ns after the reset is asserted, or 85.5 ns with a late first stage, both before the 96 ns at which the request line can rise again. The core samples an old request no later than 22.5 ns after the request line falls, before the held registers can load again at least 32 ns after the fabric reset ends. The twelve-cycle correction keeps its schedule in cycles, with the addresses registered at cycle 10.
+The reset windows of the interface document hold at 7.50 ns. After a fabric reset the core drops its acknowledge no later than 30.0 ns after the request line falls, and the slave's synchronized acknowledge is low no later than 69.5 ns after the reset is asserted, or 85.5 ns with a late first stage, both before the 96 ns at which the request line can rise again. The core samples an old request no later than 22.5 ns after the request line falls, before the held registers can load again at least 32 ns after the fabric reset ends. The correction keeps the schedule of section Correction timing, which is counted in cycles.
 
 Read path
 ~~~~~~~~~
