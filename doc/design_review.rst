@@ -232,7 +232,7 @@ The last column names the bench run, assertion, check or run record that covers 
    * - A core reset of one copy in the row left the counts of the copies east of it out of step for good, and nothing in the documents said so. The integration notes said the chain through the copy stopped only until the copy was programmed again. With copy 3 reset in the middle of the output rows and enabled again before the next swath, none of the next swath's 13 rows reached the east end with the right count, and copies 4 to 7 set STATUS.chain in every row. With copy 3 reset in the last output row of a swath, copies 4 to 7 each kept one count whose tag matched the next swath's first row, and that row's count left the east end 251 too high with STATUS clear in every copy. STATUS.chain was set one row later.
      - serious
      - The copies follow the count chain's rules exactly. A kept count carries only its two-bit row tag, and the specified late neighbour, whose counts arrive a row after the local ones, looks the same to a copy as a stale count, so the RTL cannot drop stale counts on its own without breaking that rule. The interface document now states what the chain shows after one copy's core reset and asks software to re-arm the copies east of it, by setting and clearing CTRL.chain_head, between two swaths. The integration notes name the re-arm and keep the advice to reset all eight cores together. The silent miscount without the re-arm stays a known weakness.
-     - ``sim/row reset``, the re-arm, 13 of 13 rows right, and ``sim/row reset_unarmed``, the chain's rules held cycle by cycle without the re-arm (``make row-sim``, in CI; run record "Row of eight")
+     - ``sim/row reset``, the re-arm, 13 of 13 rows right, and ``sim/row reset_unarmed``, the chain's rules held cycle by cycle without the re-arm (``make row-sim`` at commit 1e8825f; run record "Row of eight"); from release 6.0, which drops at a swath's start, ``sim/row reset_no_rearm`` judges the same stimulus
    * - The plan first judged a west count against the newer kept count as well. That changes the next state of the east count register and of the oldest count, so no net of the patched adder equals one of release 5.2's, and ECO 2's derivation would copy the 12-bit adder and its output muxes, about 50 cells over most of the 53 spare groups, each of which has one MUX2 and one XOR2.
      - serious
      - The rule is dropped. While a reset copy is out it passes west counts without its own stripe, so the rule makes no east-end count right, and the drop at a swath's start restores step. The change is the drop alone, and the ECO's plan lists the changed next states and the spares by kind and group before the sign-off runs. The east count's data select and the candidate mux keep release 5.2's terms, so the adder is not touched.
@@ -253,3 +253,11 @@ The last column names the bench run, assertion, check or run record that covers 
      - minor
      - The drop applies to the counts kept or held before its cycle, and an arrival or a final count in that cycle is handled after it: the arrival is held with its age cleared, the final count is kept as the only one.
      - ``+test=chain,clamped,swath_drop``, its three coincidence parts; the faults on the held, age, oldest and east gates; the newest gate's mutant survives, since the newest count is always written again before it is read (run record "Function checks of ECO 3")
+   * - Release 5.3's drop at a copy's own first beat came from ``row_first_beat``, stage D's signal of the cycle before the beat reaches the difference ports, so it acted one cycle early. A west count held in that cycle was sent unchanged 16 cycles later with STATUS.chain set, a count matching the oldest kept count was held instead of summed, and a held count judged in that cycle was lost. The bench's model of the copy dropped in the same cycle, and no test put a count there.
+     - serious
+     - Release 6.0 registers the term into ``swath_first_beat`` and drops in the cycle in which ``diff_valid`` and ``diff_sof`` are high, and the bench's model does the same. The other uses of ``row_first_beat`` load registers whose outputs change in the first beat's cycle and stay.
+     - ``+test=chain,clamped,swath_drop``, the part that times counts at F-1 and F; the mutant ``drop_at_stage_d`` in ``make drop-faults`` and in sign-off's faults; ``make lockstep-fault`` with ``drop_before_first_beat`` (run record "Function checks of release 6.0")
+   * - The line into the core's request synchronizer was a gate of the request and ``request_blocked``, which both fall at the edge that releases the block after a short core reset. Where ``request_blocked`` reaches the gate first, the line pulses high, and with the request 0.2 ns late a ``clk`` edge in the pulse took a CTRL write whose access ended with ERROR at 10 of 426 phases. Zero-delay runs cannot show it, and the crossing entry's reason said that the gate could make no rising glitch.
+     - serious
+     - Release 6.0 drives the line from one flip-flop, ``request_line``, which takes the request's next state while the request is not blocked and which either reset clears at once. The crossing entries of every sign-off configuration and the interface document say what the design does.
+     - ``make request-line`` at every ``clk`` phase with a late request register, ``make request-line-fault`` and sign-off's fault ``request_line_gate``; ``make sync-inputs`` and ``make sync-inputs-final`` on the netlists (run record "Function checks of release 6.0")

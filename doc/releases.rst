@@ -1,9 +1,14 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, release 5.2 is release 5.1's layout checked as a row of eight, and release 5.3 is ECO 3, a metal-only change of release 5.2's layout on its spare cells.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, release 5.2 is release 5.1's layout checked as a row of eight, release 5.3 is ECO 3, a metal-only change of release 5.2's layout on its spare cells, and release 6.0 is a new layout of release 5.2's outline, pins and constraints from RTL that builds in ECO 3's drop and mends two faults of release 5.3.
 
 Releases 2.0 to 5.0 still build from their commits. The sign-off's lock check, however, looks for the locked files of the current tree: releases 2.0 to 4.0 lack release 5.0's limits, releases 2.0 and 2.1 also compare their testbench with the locked copy of release 3.0's bench, which differs from theirs, and release 5.0's lock check was not run again on its commit. Their run records stand as they were run.
+
+Release 6.0
+-----------
+
+Release 6.0 builds the count chain's drop at a swath's start into the RTL and mends two faults of release 5.3's RTL (design plan, sections Clocks, resets and modes and Count chain at a swath's start; run record "Function checks of release 6.0"). Release 5.3 took the drop at a copy's own first beat from stage D's signal, one cycle before the beat reaches the difference ports, so a west count held in that cycle was sent unchanged 16 cycles later with STATUS.chain set, a count that matched the oldest kept count was held instead of summed, and a held count judged in that cycle was lost; release 6.0 registers the term and drops on the first beat. Release 5.3's line into the core's request synchronizer was a gate of the request and its block, which both fall at the edge that releases the block after a short core reset, so the line could pulse and the core could take a write whose access ended with ERROR (at 10 of 426 ``clk`` phases with the request register 0.2 ns late); release 6.0 drives the line from one flip-flop. ID reads 0xC2C00604. The mends add two flip-flops in two clock domains, which a metal-only change could take only from spare flip-flops with their clocks tied, outside the scan chains and the clock tree, so release 6.0 is a new layout: ports, pin map, outline, grid, clocks, modes, constraints, limits and the flow are release 5.2's, and every mask layer, the netlist, the timing models and the scan chains' order are new. Release 6.0 is commit 000f116 (run record "Release 6.0"). ECO 3's files stay in ``eco/`` and run at commit 070f386.
 
 Release 5.3
 -----------
