@@ -62,7 +62,7 @@ Releases
 
 Release 6.0 is a new layout. It keeps release 5.2's ports, pin map, outline, supply straps and feed points, clocks, modes, port budgets, constraints and the registers of release 5.3 but ID, and needs every mask layer, the netlist, the timing models, the parasitics and the SDCs of its own hand-off, taken together. Its scan chains hold 5,796 flip-flops in nine chains in a new order. Against release 5.3 a chip sees two changes at the ports: a copy that is not the chain head drops on its own first beat of a swath's first output row, not one cycle before it, so a west count that reaches it in the cycle before that beat is judged or held as in any other cycle (interface document, section Cascade), and a CTRL, PITCH, GAIN, COEF or MBIST write whose access ends with ERROR after a short core reset is never done (section Clocks and resets there). Software written for release 5.3 needs no change.
 
-A chip whose base layers were made with release 5.2's masks takes release 5.3 with new masks of Metal1 to Metal5 and Via1 to Via4. The comparison of the two GDS files (``make eco-gds-layers``) finds every cell in its place and every other layer unchanged, TopVia1 to TopMetal2, the pins and the grid above Metal5 among them, and Metal1 changes only in the landings of moved Via1 cuts. The chip takes release 5.3's netlist, timing models, parasitics and SDCs with them (section Hand-off views), and its software may leave out the re-arm between swaths. Release 5.3 keeps release 5.2's ports, pins and pin map, outline, registers other than ID, clock tree, scan chains, grid and every cell's place, so it replaces release 5.2 in place.
+A chip whose base layers were made with release 5.2's masks takes release 5.3 with new masks of Metal1 to Metal5 and Via1 to Via4. The comparison of the two GDS files (``make eco-gds-layers`` at commit 070f386) finds every cell in its place and every other layer unchanged, TopVia1 to TopMetal2, the pins and the grid above Metal5 among them, and Metal1 changes only in the landings of moved Via1 cuts. The chip takes release 5.3's netlist, timing models, parasitics and SDCs with them (section Hand-off views), and its software may leave out the re-arm between swaths. Release 5.3 keeps release 5.2's ports, pins and pin map, outline, registers other than ID, clock tree, scan chains, grid and every cell's place, so it replaces release 5.2 in place.
 
 Release 5.2 replaces release 5.1 in place. Its hand-off is built again from release 5.1's RTL, constraints and flow, and its GDS is byte-identical to release 5.1's (run record "Release 5.2"), so a chip that took release 5.1's views changes only the software that re-arms the chain. The row of eight found one fault, which is in the documents and not in the block: after a core reset of one copy the copies east of it keep counts out of step, and the interface document now gives the re-arm that software makes between two swaths (section Row of eight, Known weaknesses).
 

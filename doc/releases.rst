@@ -13,7 +13,7 @@ Release 6.0 builds the count chain's drop at a swath's start into the RTL and me
 Release 5.3
 -----------
 
-Release 5.3 is release 5.2's layout with ECO 3 (design plan, section Release 5.3: ECO 3, the count chain back in step at each swath). A copy that is not the chain head drops its kept counts and any held west count at a swath's start, on its own first beat of the swath's first output row and, while armed, when its west port register holds a row-sync with row start and swath start. After one copy's core reset the east end's counts are right again from the first output row of the first swath that the reset copy runs, with no re-arm, and a kept count of an earlier swath never meets a later row (interface document, section Cascade). ID reads 0xC2C00504. The change is made on release 5.2's final routed database with 24 of its spare cells and 64 nets routed again; no cell is added, removed, moved or resized (run records "ECO 3 plan" and "ECO 3 sign-off"). The drop's sources reach the east edge late on that layout, so its gates are given in ``eco/drop_gates.txt``, placed for timing, and join each term of the cascade where it acts last. Three earlier forms that joined the kept counter's and the held flag's outputs missed setup by 1.88 to 3.92 ns. Main keeps release 5.2's RTL, model and testbench, ``eco/`` holds the patches and the ECO's flow, and ``make signoff`` signs off release 5.2 and then release 5.3 from the same commit. Release 5.3 is commit 070f386 (run record "Release 5.3").
+Release 5.3 is release 5.2's layout with ECO 3 (design plan, section Count chain at a swath's start). A copy that is not the chain head drops its kept counts and any held west count at a swath's start, on its own first beat of the swath's first output row and, while armed, when its west port register holds a row-sync with row start and swath start. After one copy's core reset the east end's counts are right again from the first output row of the first swath that the reset copy runs, with no re-arm, and a kept count of an earlier swath never meets a later row (interface document, section Cascade). ID reads 0xC2C00504. The change is made on release 5.2's final routed database with 24 of its spare cells and 64 nets routed again; no cell is added, removed, moved or resized (run records "ECO 3 plan" and "ECO 3 sign-off"). The drop's sources reach the east edge late on that layout, so its gates are given in ``eco/drop_gates.txt``, placed for timing, and join each term of the cascade where it acts last. Three earlier forms that joined the kept counter's and the held flag's outputs missed setup by 1.88 to 3.92 ns. Commit 070f386 keeps release 5.2's RTL, model and testbench, ``eco/`` holds the patches and the ECO's flow, and ``make signoff`` there signs off release 5.2 and then release 5.3. Release 5.3 is commit 070f386 (run record "Release 5.3").
 
 Release 5.2
 -----------
