@@ -600,6 +600,36 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `function checks of release 6.0 <60_function_6_0.rst>`_
+     - fa2ddc4
+     - the release's bench with the drop's cycle: 12 runs passed, 17 errors with the early drop; coverage 99.666%, 99.088%; mutants 29 of 30, 16 of 20; the drop's mutants 7 of 8 caught; the request line at 426 clk phases, no write, 10 with the gate; the synchronizers' inputs; the row of eight and the lockstep with release 5.2's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release 6.0 <61_release_6_0.rst>`_
+     - fa2ddc4
+     - a new layout from the RTL: CI, the recording run and the release run from a clean clone of 29d7d8b, SIGNOFF PASS with the release bars, every own script; ``make row``
+     - +0.059
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 3386.88 × 846.72
+     - 714,756 placed, 27,729 cells after synthesis
+   * - `correction timing against the RTL <62_correction_timing.rst>`_
+     - fa2ddc4
+     - the correction's schedule measured on every row of five bench runs: C in cycle 10, bank rows 11, forward coefficients 12, back coefficients 13 (one past the requirements' twelve), next row's read 14
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
