@@ -25,9 +25,9 @@ include tools/tools.mk
 
 # The lockstep comparison reads release 5.2's RTL from the history, which a shallow checkout
 # lacks, so it runs in make signoff and not here.
-ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow drop-faults request-line request-line-fault sync-inputs
-	@echo "ci: model tests, function checks with the drop's runs, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns, mutants of the drop, the request line at every clk phase with a late request register and on its faulty copy, and the synchronizers' inputs in the synthesized netlist"
-	@echo "13 passed, 0 failed"
+ci: model-tests function sram-model-compare workload-kit-sram wait-states row-sim ci-flow drop-faults correction-fault request-line request-line-fault sync-inputs
+	@echo "ci: model tests, function checks with the drop's runs, the bench's SRAM model against the kit's and the workload on the kit's model, the wait states of quiet register accesses at 7.50 ns, the row of eight copies of the RTL, flow checks, floorplan check, equivalence and early sign-off at 7.50 ns, mutants of the drop, the correction's schedule of release 6.0 against the twelve-cycle assertions, the request line at every clk phase with a late request register and on its faulty copy, and the synchronizers' inputs in the synthesized netlist"
+	@echo "14 passed, 0 failed"
 
 # reference model and the bench's sign-off checks
 PYTHON ?= /usr/bin/python3
@@ -304,6 +304,7 @@ include scripts/checks.mk
 include scripts/sram_compare.mk
 include scripts/row.mk
 include sim/drop_faults.mk
+include sim/correction_schedule.mk
 include sim/request_line.mk
 
 # wait states of quiet core-register accesses over AHB-Lite, clk against hclk at many offsets

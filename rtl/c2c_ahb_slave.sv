@@ -26,7 +26,7 @@ module c2c_ahb_slave #(
 );
 
   localparam logic [7:0] LANE_COUNT = 8'(LANES);
-  localparam logic [31:0] IDENTITY = {16'hC2C0, 8'h06, LANE_COUNT};
+  localparam logic [31:0] IDENTITY = {16'hC2C0, 8'h07, LANE_COUNT};
 
   // bit 2 drives hreadyout and bit 1 drives hresp
   typedef enum logic [2:0] {

@@ -76,6 +76,7 @@ module c2c_row_sequencer (
     logic [10:0]       pitch_stepped;
     logic signed [6:0] correction_updated;
     logic [10:0]       pitch_updated;
+    logic [10:0]       pitch_next;
     logic [5:0]        integer_rows;
     logic [4:0]        fraction;
     logic [4:0]        forward_phase;
@@ -93,7 +94,6 @@ module c2c_row_sequencer (
     logic              row_clk;
     logic              loaded_clk;
     logic              correction_clk;
-    logic              phase_clk;
 
     // true when distance is 64 to 127 rows
     function automatic logic spans_window(input logic [7:0] distance);
@@ -290,7 +290,7 @@ module c2c_row_sequencer (
     // every finished row steps the correction, and the set-up of a swath's first center row
     // clears it again, so the last row sum of the old swath is never used
     assign first_trigger = cfg_enable && in_swath && next_first && !params_valid && ready
-        && frame == IDLE && !rows_load && !coefficient_load_forward && !swath_start;
+        && frame == IDLE && !rows_load && !coefficient_load_back && !swath_start;
 
     // the pitch is stepped beside the correction, which relies on pitch_effective
     // holding PITCH + C at every step
@@ -333,6 +333,12 @@ module c2c_row_sequencer (
         end
     end
 
+    // the next effective pitch, and its fraction for the coefficient lookup
+    assign pitch_next = first_trigger ? swath_pitch : pitch_updated;
+
+    // The phases are registered with C and p', so that both copies' coefficients can be looked
+    // up and loaded by the twelfth cycle after a row's last read: the forward copy's with the
+    // bank rows and crossbar select, the back copy's in the cycle after.
     c2c_clock_gate u_correction_gate (
         .clk       (clk),
         .enable    (!core_rst_n || first_trigger || step_valid),
@@ -344,16 +350,17 @@ module c2c_row_sequencer (
         if (!core_rst_n) begin
             correction <= '0;
             pitch_effective <= 11'd640;
-        end else if (first_trigger) begin
-            correction <= '0;
-            pitch_effective <= swath_pitch;
+            forward_phase <= '0;
+            back_phase <= '0;
         end else begin
-            correction <= correction_updated;
-            pitch_effective <= pitch_updated;
+            correction <= first_trigger ? 7'sd0 : correction_updated;
+            pitch_effective <= pitch_next;
+            forward_phase <= pitch_next[4:0];
+            back_phase <= 5'd0 - pitch_next[4:0];
         end
     end
 
-    // tap rows, crossbar select and phases
+    // tap rows, crossbar select and coefficient lookup
     assign integer_rows = pitch_effective[10:5];
     assign fraction = pitch_effective[4:0];
     assign forward_base = next[6:0] + 7'(integer_rows) - 7'd1;
@@ -361,6 +368,9 @@ module c2c_row_sequencer (
     assign center_row = next[6:0];
     assign lookup_index = coefficient_load_forward ? forward_phase : back_phase;
 
+    // The forward copy's coefficient load is a register of its own beside the bank rows' load,
+    // with the same input, so that the lookup's select and the bank rows' loads have separate
+    // drivers.
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             rows_load <= 1'b0;
@@ -370,36 +380,26 @@ module c2c_row_sequencer (
         end else begin
             rows_load <= first_trigger || step_valid;
             setup_first <= first_trigger;
-            coefficient_load_forward <= rows_load;
+            coefficient_load_forward <= first_trigger || step_valid;
             coefficient_load_back <= coefficient_load_forward;
         end
     end
 
-    c2c_clock_gate u_phase_gate (
-        .clk       (clk),
-        .enable    (!core_rst_n || rows_load),
-        .scan_en   (scan_en),
-        .gated_clk (phase_clk)
-    );
-
-    always_ff @(posedge phase_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            forward_phase <= '0;
-            back_phase <= '0;
-        end else begin
-            forward_phase <= fraction;
-            back_phase <= 5'd0 - fraction;
-        end
-    end
-
     // twelve-cycle bound
-    // the tail frames end twelve cycles after the last read, so bank rows of a continuing
-    // row that are loaded once the frame count rests at IDLE came too late
-    always @(posedge clk) begin
-        if (rows_load && !setup_first) begin
-            assert (frame != IDLE);
-        end
-    end
+    // A row's tail frames, 16 to 18, span the twelve cycles after its last read, so the next
+    // row's bank rows, crossbar select and coefficients must each be loaded while the frame
+    // count is in them: one loaded at IDLE, or once the next row has started, came too late.
+    // Only the set-up of a swath's first center row loads them outside a tail. first_trigger,
+    // which needs the count at IDLE, starts it, and its loads follow within three cycles.
+    rows_within_twelve: assert property (@(posedge clk) disable iff (!core_rst_n)
+        rows_load |-> (frame >= READ_FRAMES && frame != IDLE)
+            || $past(first_trigger, 1) || $past(first_trigger, 2) || $past(first_trigger, 3));
+    forward_coefficients_within_twelve: assert property (@(posedge clk) disable iff (!core_rst_n)
+        coefficient_load_forward |-> (frame >= READ_FRAMES && frame != IDLE)
+            || $past(first_trigger, 1) || $past(first_trigger, 2) || $past(first_trigger, 3));
+    back_coefficients_within_twelve: assert property (@(posedge clk) disable iff (!core_rst_n)
+        coefficient_load_back |-> (frame >= READ_FRAMES && frame != IDLE)
+            || $past(first_trigger, 1) || $past(first_trigger, 2) || $past(first_trigger, 3));
 
     // beat framing
     // rows are at least twelve cycles apart, so the first and last beats are the edges of

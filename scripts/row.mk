@@ -34,7 +34,7 @@ row-timing: $(ROW)/row.v $(VIEW_FILES) $(BUILD)/6_final.v $(CORNER_SPEFS)
 
 # Eight copies of the RTL of design.json, or of a netlist, zero-delay, on swaths of the reference
 # model. Every copy must read the ID ROW_ID.
-ROW_ID ?= c2c00604
+ROW_ID ?= c2c00704
 ROW_RUNS ?= lockstep swaths reset reset_no_rearm reset_last_row late_enable
 ROW_NETLIST ?= $(BUILD)/6_final.v
 

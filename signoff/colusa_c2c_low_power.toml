@@ -96,6 +96,14 @@ name = "east_gate_undropped"
 patch = "sim/drop_faults/east_gate_undropped.patch"
 fails = "bench:run/test=chain,clamped,swath_drop"
 
+# the correction's schedule of release 6.0, whose back coefficients are loaded 13 cycles after a
+# row's last read; the row sequencer's assertion on the twelve-cycle bound fails in every run
+# with a row that follows another
+[[fault]]
+name = "back_coefficients_late"
+patch = "sim/faults/back_coefficients_late.patch"
+fails = "bench:run/test=workload"
+
 # the request line from a gate of the request and its block, which the simulation at every clk
 # phase with a late request register catches (make request-line)
 [[fault]]

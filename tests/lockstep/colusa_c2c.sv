@@ -176,7 +176,7 @@ module colusa_c2c #(
   // reference's cascade, which the RTL under test drops there, takes the two chains apart: the
   // east count ports are not compared until both copies keep and hold nothing and show the same
   // east count, and from then on read data may differ in bit 1, STATUS.chain.
-  localparam logic [31:0] ID_UNDER_TEST = 32'hC2C00604;
+  localparam logic [31:0] ID_UNDER_TEST = 32'hC2C00704;
   localparam logic [31:0] ID_REFERENCE = 32'hC2C00404;
   localparam logic [31:0] STATUS_CHAIN = 32'h2;
 
