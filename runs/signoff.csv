@@ -102,16 +102,16 @@ colusa_c2c_low_power,bench_mbist_cycles,12307
 colusa_c2c_low_power,bench_mbist_end_ns,92869
 colusa_c2c_low_power,bench_mbist_start_ns,309
 colusa_c2c_low_power,bench_row_cycles,76
-colusa_c2c_low_power,cell_area_um2,714756
+colusa_c2c_low_power,cell_area_um2,717920
 colusa_c2c_low_power,core_area_um2,2.77431e+06
 colusa_c2c_low_power,die_area_um2,2.86774e+06
-colusa_c2c_low_power,excepted_endpoints,13394
+colusa_c2c_low_power,excepted_endpoints,13392
 colusa_c2c_low_power,exceptions,29
-colusa_c2c_low_power,hold_slack_ns,0.084534
+colusa_c2c_low_power,hold_slack_ns,0.096694
 colusa_c2c_low_power,max_delays_ns,14.6
 colusa_c2c_low_power,period_ns,7.5
-colusa_c2c_low_power,power_mw,12.3049
-colusa_c2c_low_power,setup_slack_ns,0.058869
-colusa_c2c_low_power,synth_cells,27729
-colusa_c2c_low_power,timed_endpoints,29376
-colusa_c2c_low_power,wire_length_um,3.51536e+06
+colusa_c2c_low_power,power_mw,12.4665
+colusa_c2c_low_power,setup_slack_ns,0.010491
+colusa_c2c_low_power,synth_cells,26640
+colusa_c2c_low_power,timed_endpoints,29374
+colusa_c2c_low_power,wire_length_um,3.44916e+06
