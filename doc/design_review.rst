@@ -9,7 +9,7 @@ The next five cases come from the review of the plan's section on release 2.0, t
 
 The next four cases come from the review of the plan's section on the 133 MHz grade, release 3.0, against the requirements, the whole plan, the grade's limits, the interface document of release 2.1, release 2.0's record of the read path and the SRAM macro's datasheet and Liberty, for failures against the budgets. That review also recomputed the stage after the capture registers, hold at the fast corner, the pixel, difference, cascade and AHB-Lite budgets, the crossing bound (release 2.1's +1.913 and +1.336 ns become about +0.90 and +0.33 ns at 7.50 ns), the reset windows of the interface document, the twelve-cycle correction, the memory test's path classes and run time, the macro's minimum pulse width, power and the grid, and found them right.
 
-The five cases before the last sixteen come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the next four from the review of its section on release 5.1, the clock window on sign-off's extraction. The next case was found by the row of eight copies of release 5.1, simulated as the chip abuts them. The last five come from the review of the plan's section on release 5.3, ECO 3, against the requirements, the whole plan, release 5.2's cascade RTL, interface document, testbench chain model and row simulation, ECO 2's plan and run records and the record of the row of eight, for failures at limits, errors and mode changes. That review traced the chain's rules cycle by cycle through a stop of the copies one at a time, an idle copy, a late neighbour across a swath boundary and the coincidence cycles, and ECO 2's derivation on the planned change.
+The five cases before the last nineteen come from the review of the plan's section on release 4.0, the compact outline, the next six from the review of its section on release 5.0, power recovery, and the next four from the review of its section on release 5.1, the clock window on sign-off's extraction. The next case was found by the row of eight copies of release 5.1, simulated as the chip abuts them. The next five come from the review of the plan's section on release 5.3, ECO 3, against the requirements, the whole plan, release 5.2's cascade RTL, interface document, testbench chain model and row simulation, ECO 2's plan and run records and the record of the row of eight, for failures at limits, errors and mode changes. That review traced the chain's rules cycle by cycle through a stop of the copies one at a time, an idle copy, a late neighbour across a swath boundary and the coincidence cycles, and ECO 2's derivation on the planned change. The next two are faults of release 5.3's RTL, mended in release 6.0. The last one is release 6.0's correction schedule, which a reading of the RTL against the plan's table found one cycle past the requirements (run record "Correction timing against the RTL").
 
 The last column names the bench run, assertion, check or run record that covers the case. Bench runs are named by their ``+test`` plusarg, and a list separated by commas runs in one simulation.
 
@@ -261,3 +261,7 @@ The last column names the bench run, assertion, check or run record that covers 
      - serious
      - Release 6.0 drives the line from one flip-flop, ``request_line``, which takes the request's next state while the request is not blocked and which either reset clears at once. The crossing entries of every sign-off configuration and the interface document say what the design does.
      - ``make request-line`` at every ``clk`` phase with a late request register, ``make request-line-fault`` and sign-off's fault ``request_line_gate``; ``make sync-inputs`` and ``make sync-inputs-final`` on the netlists (run record "Function checks of release 6.0")
+   * - The requirements ask the correction to set the next row's read addresses, crossbar and coefficients within twelve cycles of a row's last read. Release 6.0 loaded the bank rows and crossbar select in cycle 11, the forward copy's coefficients in cycle 12 and the back copy's in cycle 13, since both copies share one coefficient lookup and the phases were registered with the bank rows. The row sequencer's assertion checked only the bank rows, so no run caught the coefficient loads, and nothing at the ports shows them, since the back coefficients are first used three cycles after the next row's first read.
+     - serious
+     - Release 6.1 registers both phases with C and p' in the correction step's cycle, so the forward copy's coefficients are looked up and loaded with the bank rows and crossbar select in cycle 11 and the back copy's in cycle 12. The row sequencer's assertions now check the bank rows, the crossbar select and each copy's coefficient load of every row but a swath's first against the tail frames that span the twelve cycles after the last read.
+     - the assertions ``rows_within_twelve``, ``forward_coefficients_within_twelve`` and ``back_coefficients_within_twelve`` in every bench run; ``make correction-fault`` and sign-off's fault ``back_coefficients_late``, release 6.0's schedule, which fails the back copy's assertion (run record "Correction schedule of release 6.1")

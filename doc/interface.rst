@@ -16,7 +16,7 @@ Clocks and resets
      - description
    * - ``clk``
      - in
-     - core clock, in functional operation from 96.9 MHz (10.32 ns) up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 to 6.0, 25 MHz in scan shift
+     - core clock, in functional operation from 96.9 MHz (10.32 ns) up to 117.5 MHz (8.51 ns) in releases 1.0 to 2.1 and up to 133.3 MHz (7.50 ns) in releases 3.0 to 6.1, 25 MHz in scan shift
    * - ``rst_n``
      - in
      - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on ``clk``
@@ -188,7 +188,7 @@ A core reset of one copy alone takes that copy out of the chain. Its east output
 
 Software may still re-arm the chain between two swaths, which release 5.2 requires after a core reset of one copy. It programs and enables the reset copy as after any core reset, sets and clears CTRL.chain_head in every copy east of it, which drops their kept counts and any held west count, and clears STATUS. The next swath's first output row starts only after its row 127 has been received, so software has about 128 row times after the last output row of the old swath. A chip that resets the cores of all eight copies together needs neither.
 
-Releases 5.3 and 6.0 drop stale counts at a swath's start, so the chain comes back into step by itself. An instance with CTRL.chain_head clear drops every kept local count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers an instance that was enabled after a swath's input began and idles through that swath. A drop sets no flag. It applies to the counts kept or held before its cycle, and a west count that reaches the west port register in that cycle, or a local count that becomes final in it, is handled after the drop as in any other cycle. Judging within a swath is as in release 5.2. Release 5.3 takes the drop at its own first beat one cycle early, in the cycle before the beat is at the difference ports, so a west count held or judged in that cycle is sent unchanged 16 cycles later with STATUS.chain set, or lost.
+Releases 5.3 to 6.1 drop stale counts at a swath's start, so the chain comes back into step by itself. An instance with CTRL.chain_head clear drops every kept local count and any held west count on its own first beat of a swath's first output row, and, while it is armed, in the cycle in which its west port register holds a row-sync with row start and swath start. The second case covers an instance that was enabled after a swath's input began and idles through that swath. A drop sets no flag. It applies to the counts kept or held before its cycle, and a west count that reaches the west port register in that cycle, or a local count that becomes final in it, is handled after the drop as in any other cycle. Judging within a swath is as in release 5.2. Release 5.3 takes the drop at its own first beat one cycle early, in the cycle before the beat is at the difference ports, so a west count held or judged in that cycle is sent unchanged 16 cycles later with STATUS.chain set, or lost.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ Releases 5.3 and 6.0 drop stale counts at a swath's start, so the chain comes ba
    * - case
      - release 5.2
      - release 5.3
-     - release 6.0
+     - releases 6.0 and 6.1
    * - counts kept or held at a swath's start
      - kept, and judged against the new swath's west counts by their two-bit tags
      - dropped, with no flag, one cycle before the copy's own first beat
@@ -220,7 +220,7 @@ Releases 5.3 and 6.0 drop stale counts at a swath's start, so the chain comes ba
    * - ID
      - 0xC2C00404
      - 0xC2C00504
-     - 0xC2C00604
+     - 0xC2C00604 in release 6.0, 0xC2C00704 in release 6.1
 
 The drop rests on one limit, which the chip must meet: a swath's last west count reaches the west port register before the next swath's first output row starts. A neighbour's count comes at most a few cycles after the local count of its row, and the next swath's first output row starts about 128 row times after the last output row of the old swath, so the limit holds with a wide margin in any row whose copies run their swaths together. A west count that arrives later belongs to the old swath but finds the new swath's kept counts, and that case is outside the chain's rules.
 
@@ -278,8 +278,8 @@ Registers
    * - 0x000
      - ID
      - read
-     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 to 5.2, 0xC2C00504 in release 5.3, 0xC2C00604 in release 6.0
-     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 to 5.2, 5 in release 5.3, 6 in release 6.0), bits 7 to 0 the lane count
+     - 0xC2C00104 in release 1.0, 0xC2C00204 in release 1.1, 0xC2C00304 in release 2.0, 0xC2C00404 in releases 2.1 to 5.2, 0xC2C00504 in release 5.3, 0xC2C00604 in release 6.0, 0xC2C00704 in release 6.1
+     - bits 31 to 16 block code 0xC2C0, bits 15 to 8 the revision (1 in release 1.0, 2 in release 1.1, 3 in release 2.0, 4 in releases 2.1 to 5.2, 5 in release 5.3, 6 in release 6.0, 7 in release 6.1), bits 7 to 0 the lane count
    * - 0x004
      - CTRL
      - read, write

@@ -137,17 +137,17 @@ The next row's addresses depend on the row just read, so this loop cannot be pip
    * - 9
      - q (``sum_final``)
    * - 10
-     - new C and p' (``step_valid``)
+     - new C and p', and the phases of both copies from p' (``step_valid``)
    * - 11
-     - bank rows and crossbar select from the tap base rows, phases (``rows_load``)
+     - bank rows and crossbar select from the tap base rows (``rows_load``), forward coefficients (``coefficient_load_forward``)
    * - 12
-     - forward coefficients (``coefficient_load_forward``)
+     - back coefficients (``coefficient_load_back``)
    * - 13
-     - back coefficients (``coefficient_load_back``), first read of the next row issued (``read_forward``)
+     - first read of the next row issued (``read_forward``)
    * - 14
      - first read of the next row taken by the macros (``A_MEN``)
 
-The first read of the next row forms its bank address from the bank rows in cycle 13, so the bank rows must be registered within twelve cycles of the last read. They are registered in cycle 11. The crossbar select and coefficients are needed only when the next row's data reaches stages X and M, two and three cycles after its first read. An assertion in the row sequencer fails when the bank rows of any row but a swath's first are loaded after cycle 12. It is active in every simulation of the RTL.
+The bank rows, the crossbar select and the coefficients of both copies are all registered within twelve cycles of the last read, as the requirements ask. The two copies share one lookup of the coefficient table, so the forward copy's coefficients are looked up and loaded in cycle 11 and the back copy's in cycle 12; the phases are registered with C and p' in cycle 10 so that the first lookup needs no cycle of its own. The first read of the next row forms its bank address from the bank rows in cycle 13, and the crossbar select and coefficients are first used when that row's data reaches stages X and M, two and three cycles after its first read. The row sequencer's assertions fail when the bank rows, the crossbar select or either copy's coefficients of any row but a swath's first are loaded outside the twelve cycles after the last read, which the frame count spans with its tail frames 16 to 18. They are active in every simulation of the RTL.
 
 Units
 -----
@@ -247,7 +247,7 @@ The two clocks meet at the crossings below.
 
 The held registers have no reset on either side. A fabric reset can therefore change neither the index, direction and write data while the core samples them nor the gate enables decoded from them, and a core reset cannot change a response that the slave has still to read. The handshake and held paths, the gating checks of the clock gates whose enables are decoded from the held index, and the asynchronous inputs are bounded to one core period (8.51 ns, or 7.50 ns at the grade) by ``set_max_delay`` with ``set_false_path -hold``, never by clock groups.
 
-These handshake arguments count core cycles against fixed times, so they also set the lowest ``clk`` of functional operation. The crossing bound is a fixed ``set_max_delay`` and does not grow when ``clk`` runs slower. The derivation uses the specification's 8.51 ns rather than the 7.50 ns to which releases 3.0 to 6.0 are built, because every release meets 8.51 ns and the handshake is the same in all of them, so one figure holds for every release. With a core period T, the conditions are these:
+These handshake arguments count core cycles against fixed times, so they also set the lowest ``clk`` of functional operation. The crossing bound is a fixed ``set_max_delay`` and does not grow when ``clk`` runs slower. The derivation uses the specification's 8.51 ns rather than the 7.50 ns to which releases 3.0 to 6.1 are built, because every release meets 8.51 ns and the handshake is the same in all of them, so one figure holds for every release. With a core period T, the conditions are these:
 
 - After a fabric reset the fall of the request line crosses to the core, the core drops its acknowledge within three of its edges, the fall of the acknowledge crosses back, and the slave's synchronizer takes up to three ``hclk`` periods with a late first stage. Their sum, 2 × 8.51 + 3T + 48 ns, must be less than the 96 ns after which the request line can rise, which needs T < 10.327 ns.
 - After a fabric reset the core samples an old request no later than 8.51 ns + 2T after the request line falls, which must come before the held registers can load again, at least 32 ns after the reset ends. This needs T ≤ 11.745 ns.
@@ -395,10 +395,10 @@ The shares below are the fraction of ``clk`` cycles in which the enable is high 
      - ``start_row``
      - 1 of 76
    * - ``c2c_row_sequencer``
-     - loaded pitch and gain; correction and effective pitch; phases
+     - loaded pitch and gain; correction, effective pitch and phases
      - 43
-     - 3
-     - set-up of the first row, a correction step, ``rows_load``
+     - 2
+     - set-up of the first row; the set-up or a correction step
      - 1 of 76 each
    * - ``c2c_correlator``
      - ROWSUM; correction step

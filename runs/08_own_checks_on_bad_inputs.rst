@@ -98,3 +98,9 @@ design, in the run of `whole sign-off from a clean checkout <07_release_signoff.
    * - ``sim/row`` (``make row-sim``)
      - the RTL with ``sim/faults/west_count_not_held.patch``, which judges a west count in the cycle it arrives and never holds it; a missing netlist, a simulator that stops, a 3-second time-out, an unknown run and a missing patch
      - ``FAIL row lockstep rtl west_count_not_held 101 errors, east end counts agree in 0 of 33 rows``, and ``FAIL`` with the reason on each of the others, exit 1
+   * - the row sequencer's assertions ``rows_within_twelve``, ``forward_coefficients_within_twelve`` and ``back_coefficients_within_twelve``
+     - release 6.0's schedule, back coefficients in cycle 13 (``sim/faults/back_coefficients_late.patch``), and a scratch copy with ``step_valid`` two cycles late before all three loads (run record *Correction schedule of release 6.1*)
+     - ``back_coefficients_within_twelve`` failed in 11 of the bench's 12 runs (49 times in run ``workload``); each of the three failed 49 times in run ``workload`` on the second copy, and the bench failed
+   * - ``make correction-fault``
+     - ``CORRECTION_FAULT=request_line_gate``, a fault that leaves the correction's schedule alone
+     - ``FAIL correction-fault request_line_gate not caught by back_coefficients_within_twelve (exit 0, 0 failures)``, exit 2 from make
