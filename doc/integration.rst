@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 to 6.0 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
+Colusa-C2C is delivered as a flat hard macro, ``colusa_c2c``, of 3386.88 by 846.72 µm in releases 4.0 to 6.1 and of 3689.28 by 922.32 µm in releases 1.0 to 3.0. The chip places eight copies in a row, east to west, one for each 256-pixel stripe of the 2,048-pixel swath, between the sensor receiver to the north and the defect detector to the south.
 
-The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 6.0, a new layout of release 5.2's outline, pins and constraints from RTL that builds in ECO 3's drop and mends two faults of release 5.3, release 5.3, release 5.2's layout with ECO 3, release 5.2, which is release 5.1's layout checked as a row of eight, release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 6.0's figures come from run records "Release 6.0" and "Function checks of release 6.0". Release 5.3's figures come from run records "ECO 3 sign-off", "Row and lockstep of ECO 3" and "Release 5.3". Release 5.2's row figures come from run record "Row of eight" and its release run from run record "Release 5.2"; release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
+The ports and registers are specified in the Colusa-C2C interface document. These notes describe release 6.1, a new layout of release 5.2's outline, pins and constraints whose correction loads the next row's coefficients within twelve cycles, release 6.0, the first such layout, from RTL that builds in ECO 3's drop and mends two faults of release 5.3, release 5.3, release 5.2's layout with ECO 3, release 5.2, which is release 5.1's layout checked as a row of eight, release 5.1, release 5.0 with its clock tree closed on sign-off's extraction, release 5.0, the power recovery of release 4.0, and release 4.0, the compact outline of the block's 133 MHz grade, beside releases 2.0 to 3.0. Each figure below names its source. Release 6.1's figures come from run records "Release 6.1" and "Correction schedule of release 6.1", release 6.0's from run records "Release 6.0" and "Function checks of release 6.0". Release 5.3's figures come from run records "ECO 3 sign-off", "Row and lockstep of ECO 3" and "Release 5.3". Release 5.2's row figures come from run record "Row of eight" and its release run from run record "Release 5.2"; release 5.1's figures come from its recording and release runs, run record "Release 5.1", release 5.0's from run record "Release 5.0", release 4.0's from its sign-off and recording runs, run record "Release 4.0", and release 3.0's from run record "Release 3.0". Sign-off figures of release 2.0 are those of the run record *Sign-off of release 2.0*, whose layout the release run repeats (run record *Release 2.0*), those of release 2.1 are those of the run record *ECO 2 sign-off*, and figures of the project's own scripts come from the same runs.
 
 Releases
 --------
@@ -59,6 +59,12 @@ Releases
      - 000f116
      - 0xC2C00604
      - a new layout of release 5.2's outline, pins and constraints: the drop built into the RTL and taken on the copy's own first beat, the request line into the core from one flip-flop
+   * - 6.1
+     - 4b32f54
+     - 0xC2C00704
+     - a new layout of the same: both copies' coefficients of the next row loaded within twelve cycles of a row's last read
+
+Release 6.1 is a new layout of release 6.0's floorplan, grid, pins and constraints. Its row sequencer registers the phases with the correction, so the next row's coefficients of both copies are loaded within twelve cycles of a row's last read (design plan, section Correction timing). Nothing else changes at the ports: its RTL equals release 6.0's at every port in every cycle of the testbench's twelve runs and two runs of the lockstep's stimulus bench but for the ID read, which gives 0xC2C00704 (run record "Correction schedule of release 6.1"). It needs every mask layer, the netlist, the timing models, the parasitics and the SDCs of its own hand-off, taken together, and its scan chains hold the same 5,796 flip-flops in nine chains in a new order. Software written for release 6.0 needs no change but for a check of the ID.
 
 Release 6.0 is a new layout. It keeps release 5.2's ports, pin map, outline, supply straps and feed points, clocks, modes, port budgets, constraints and the registers of release 5.3 but ID, and needs every mask layer, the netlist, the timing models, the parasitics and the SDCs of its own hand-off, taken together. Its scan chains hold 5,796 flip-flops in nine chains in a new order. Against release 5.3 a chip sees two changes at the ports: a copy that is not the chain head drops on its own first beat of a swath's first output row, not one cycle before it, so a west count that reaches it in the cycle before that beat is judged or held as in any other cycle (interface document, section Cascade), and a CTRL, PITCH, GAIN, COEF or MBIST write whose access ends with ERROR after a short core reset is never done (section Clocks and resets there). Software written for release 5.3 needs no change.
 
@@ -160,7 +166,7 @@ Release 1.1 was release 1.0 with ECO 1, a change of two register values made on 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 6.0 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``. ``make handoff`` at commit 070f386 builds the views of release 5.3 into ``build/colusa_c2c_eco3`` (``views/`` and ``6_final.gds`` there), with the same file names, from ECO 3's layout.
+``make handoff`` builds every view of release 6.1 from a clean checkout into ``build/colusa_c2c`` (``views/`` and ``6_final.gds`` there): the GDS, the LEF abstract, the functional Liberty models at the slow, typical and fast corners and the shift models at the slow and fast corners, the netlist, SPEF at each corner, the constraints of both modes of the grade and the pin map. The views of releases 1.0 to 3.0 are built by ``make handoff`` from their own commits, release 2.1's into ``build/colusa_c2c_eco2``. ``make handoff`` at commit 070f386 builds the views of release 5.3 into ``build/colusa_c2c_eco3`` (``views/`` and ``6_final.gds`` there), with the same file names, from ECO 3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -519,16 +525,16 @@ The seam timing assumes that every ``clk`` pin of the row sees one common arriva
      - 33 of 33 rows
    * - one copy's core reset in the middle of the output rows, then the re-arm of the copies east of it
      - the east end's counts are right in every row of the next swath (13 of 13); without the re-arm in none (0 of 13)
-   * - release 6.0, RTL and final netlist: two swaths in lockstep
+   * - releases 6.0 and 6.1, RTL and final netlist: two swaths in lockstep
      - 33 of 33 rows and 13 of 13 rows of the second swath right, no STATUS.chain (release 5.3 the same on its RTL and ECO 3's netlist)
-   * - release 6.0: one copy's core reset in the middle of the output rows, with and without the re-arm
+   * - releases 6.0 and 6.1: one copy's core reset in the middle of the output rows, with and without the re-arm
      - before the reset every row right; within that swath no wrong count leaves the east end without STATUS.chain set in some copy; every row of the next swath right (13 of 13)
-   * - release 6.0: the same with the reset in a swath's last output row (release 5.2's silent miscount)
+   * - releases 6.0 and 6.1: the same with the reset in a swath's last output row (release 5.2's silent miscount)
      - every row of the next swath right (13 of 13), its first row of tag 0 included
-   * - release 6.0: one copy enabled after a swath's input began
+   * - releases 6.0 and 6.1: one copy enabled after a swath's input began
      - that copy idles through the swath; every row of the next swath right (13 of 13)
-   * - release 6.0's seams, ``make row`` on its views
-     - 7 seams of 19 pairs; no marker of the kit's main rules within 125 µm of the seam; with 5% OCV setup +3.557 ns slow, hold +0.975 ns fast, neighbour skew tolerated from -3.557 to +0.975 ns; the models within 3 ps of flat timing
+   * - release 6.1's seams, ``make row`` on its views
+     - 7 seams of 19 pairs; no marker of the kit's main rules within 125 µm of the seam; with 5% OCV setup +3.487 ns slow, hold +0.951 ns fast, neighbour skew tolerated from -3.487 to +0.951 ns; the models within 4 ps of flat timing (release 6.0: +3.557 and +0.975 ns)
 
 The east end's ``east_row_sync`` pulse comes 14 cycles after the head's first beat of a row, two cycles for each copy. Its count comes 16 cycles after the head's, two cycles for each copy and two more where the first copy after the head holds the head's count until its own count of the row is final, at the largest frame lag. The count of a row therefore leaves the row 18 cycles after the head's last beat of the row, and the chip reads one count every 76 cycles at the workload's rate.
 
@@ -748,11 +754,11 @@ These areas are kept free of fill:
 Known weaknesses
 ----------------
 
-What the runs found and did not close, for release 6.0 unless a release is named. The README keeps one line for each open item.
+What the runs found and did not close, for release 6.1 unless a release is named. The README keeps one line for each open item.
 
 * Mutants that no test at the ports can tell from the design survived release 2.x's draw within the bars (run record "Memory test: RTL, model and testbench", run record "Sign-off of the closure"). An inverted clock on one capture clock gate moves the capture to the falling edge of the same cycle, which zero-delay simulation cannot see, and the clock gate wrapper's assertions, which catch it, are not active in mutant runs. At 7.50 ns the mutant that opens the slave's request gate one ``hclk`` cycle late is caught by run ``workload``, since two core periods (15.0 ns) are now less than that cycle. Six mutants survive the draw of releases 3.0 and 4.0 (28 of 30 and 16 of 20 caught): the inverted clock above, the two registers without reset (``params_valid``, ``rows_load``), the stuck window test in the swath switch, the ``!core_rst_n`` term of the memory test controller's gate, and the reads of bank 1 into capture registers that the next row loads again, each argued equivalent at the ports in release 2.x's records. Release 5.0's RTL draws five of them again (29 of 30 and 16 of 20 caught: ``params_valid``, ``rows_load``, the window test, the controller's gate term and the bank 1 reads). A draw on its first gated RTL also left an inverted clock pin on a write-data gate beside a macro, which moved the load to the falling edge while the head held the same word; that gate is not in the released RTL.
 * STATUS.clamped's set term holds off the set-up of a swath's first center row, but a step and that set-up cannot meet in a reachable state, so no test sets the two in one cycle.
-* The core reset also opens 75 of the 145 clock gates, those of the registers that it clears, so that a simulation that starts with the core reset already low clears them. Sign-off's recovery and removal checks cover the release edge at those registers.
+* The core reset also opens 74 of the 144 clock gates, those of the registers that it clears, so that a simulation that starts with the core reset already low clears them. Sign-off's recovery and removal checks cover the release edge at those registers.
 * The reset windows of the AHB-Lite slave, the held response through a core reset and the whole-or-nothing write cut by a fabric reset rest on the structural argument in the interface document and the crossing bound (7.50 ns at the grade). Zero-delay simulation cannot split a sample, no simulation with timing was run, and the crossings check does not judge reset-domain crossings.
 * The testbench's assertions, and the row sequencer's, assume a simulation that starts from zero or from reset.
 * The timing models carry the crossing bound on ``rst_n`` as setup arcs, and against ``hclk`` that arc only approximates it (integration notes, Timing views). They do not carry the minimum pulse width of the flip-flops' asynchronous clear.
@@ -764,24 +770,23 @@ What the runs found and did not close, for release 6.0 unless a release is named
 * Sign-off's comparison of the synthesized netlist with the RTL is not a full proof for the lanes' back-copy pixel registers (458 of the compare points in releases 3.0 to 5.0), which rest on 20,000 random cycles in each of 64 runs. The crossing of ``rst_n`` in scan shift is listed with its reason and not verified.
 * The comparison of the bench's SRAM model with the kit's is functional and zero-delay (run record "SRAM model against the kit's model").
 * The arbiter's tie rule cannot be seen at the ports, and the plan's two-lane schedule is not built.
-* The read path keeps +0.051 ns at 7.50 ns in release 6.0 (sign-off's slack +0.059 ns, the block's worst path, from bank 3's south SRAM), against +0.230 ns in releases 5.1 to 5.3. The ECO stage sets each macro's clock 0.33 ns before the latest of its own capture registers, and in release 6.0's layout bank 3's south capture registers spread wider, so its earliest capture register is clocked only about 0.12 ns after the macro. It is met at the release bars and was not improved. The path was +0.230 ns in release 5.1 (release 5.0 +0.157 ns, release 4.0 +0.277 ns, release 3.0 +0.291 ns). It rests on each macro's clock leading its earliest capture register, 0.18 to 0.24 ns on sign-off's extraction, and on the tree builder's skew bound of 0.12 ns that keeps the registers inside 0.21 ns of each other; a tree with a wider spread put the earliest capture registers 0.05 ns after their macro and the path at +0.106 ns (run record "Clock window of release 5.1"). In the compact outline the path also rests on the capture registers' placement regions: without them the placer drew the registers up to 454 µm from their pins and the path fell to +0.070 ns (run record "Closure of the compact outline").
+* The read path keeps +0.008 ns at 7.50 ns in release 6.1 (sign-off's slack +0.010 ns, the block's worst path, from bank 3's north SRAM to its center capture registers), against +0.051 ns (+0.059 ns) in release 6.0 and +0.230 ns in releases 5.1 to 5.3. The ECO stage sets each macro's clock 0.33 ns before the latest of its own capture registers, but no earlier than the latest sink of the block less the insertion window's room (0.35 ns) plus 0.03 ns, so that the root trim can keep the whole spread inside the window. In release 6.1's layout that floor holds bank 3's north macro at about 2.21 ns (2.23 ns as routed), and its center capture registers are the block's earliest sinks at 2.179 ns, so they are clocked before the macro; in release 6.0 bank 3's south capture registers were clocked about 0.12 ns after theirs. The path is met at the release bars and was not improved, since the macro cannot move earlier inside the window and later capture registers would need a change of the clock tree. The path was +0.230 ns in release 5.1 (release 5.0 +0.157 ns, release 4.0 +0.277 ns, release 3.0 +0.291 ns). It rests on each macro's clock leading its earliest capture register, 0.18 to 0.24 ns on sign-off's extraction, and on the tree builder's skew bound of 0.12 ns that keeps the registers inside 0.21 ns of each other; a tree with a wider spread put the earliest capture registers 0.05 ns after their macro and the path at +0.106 ns (run record "Clock window of release 5.1"). In the compact outline the path also rests on the capture registers' placement regions: without them the placer drew the registers up to 454 µm from their pins and the path fell to +0.070 ns (run record "Closure of the compact outline").
 * Sign-off's power check weighs the SRAM macro's clock states by the product of the enables' duties, as if A_MEN, A_WEN and A_REN were independent. With A_REN from the read enable it reads the eight macros at 1.2 mW where their pins as driven give 8.6 mW, so release 5.1's ``power_mw`` of 12.8 mW is 7.4 mW under the workload's draw with the pins as driven (20.2 mW). In release 4.0 the same weighting read the macros 0.8 mW low. The goal is also judged with the pins as driven (``make power-as-driven``, ``tb/pending``). Glitch power is not counted by either.
 * The workload's power falls so far because the workload spends most of its cycles filling the line buffer, where the gated lanes and the held select are still. Over 20 output rows at the sustained rate, a center row every 76 cycles, release 5.0 draws 75.25 mW with the SRAM pins as driven against release 4.0's 76.82 mW, and sign-off's check reads 55.94 against 74.95 mW mostly through its weighting of A_REN (run record "Power at the sustained row rate"). A chip that sizes its supply for streaming should take the sustained figure with the pins as driven.
-* Holding each bank's write data costs hold delay cells at the macros: 1,934 delay cells from hold repair in release 6.0, 2,147 hold cells in release 5.1 (release 5.0: 2,084), about 1,200 of them on A_DIN, against 694 and 198 in release 4.0. Release 5.0's 2,084 drew 0.33 mW on the workload.
-* The clock window holds on sign-off's extraction with 0.036 ns to spare at the late end (2.514 ns against 2.55 ns) and 0.049 ns at the early end in release 6.0 (release 5.1: 0.029 and 0.037 ns). The chip's fill adds capacitance to the block's nets, and the late end has 0.186 ns to the specification's 2.7 ns for it. Releases 4.0 and 5.0 were judged on the flow's extraction, which read every via at a tenth of its resistance; on sign-off's extraction their sinks lie between 2.328 and 2.683 ns and between 2.258 and 2.699 ns (run record "Extraction correlation of release 5.1").
-* The ECO stage's trims of the root chains and of the macros' clock branches are chosen on estimates and land up to 0.09 ns off once routed. It repeats them on the re-routed wires for up to four rounds; on release 6.0's layout ``clk``'s middle ended 0.011 ns from its aim against a tolerance of 0.005 ns and five macros 0.012 to 0.036 ns from their aims against 0.01 ns (release 5.1: 0.007 ns, and three macros 0.020 to 0.047 ns), with some trims alternating between two buffers from round to round. Every sink still lies inside the flow's aim of 2.175 to 2.525 ns.
-* The crossing bound from the fabric to the core keeps +0.364 ns in release 6.0 (release 5.1: +0.332 ns, release 5.0: +0.930 ns) and sets the scan shift mode's worst setup: a path from the AHB-Lite slave's request index to the register file's response data through five buffers that repair strung on the select and two weak gates driving long wires. The ECO stage repairs setup only under 0.1 ns, so it was not reached.
+* Holding each bank's write data costs hold delay cells at the macros: 2,050 delay cells from hold repair in release 6.1 (release 6.0: 1,934), 2,147 hold cells in release 5.1 (release 5.0: 2,084), about 1,200 of them on A_DIN, against 694 and 198 in release 4.0. Release 5.0's 2,084 drew 0.33 mW on the workload.
+* The clock window holds on sign-off's extraction with 0.023 ns to spare at the late end (2.527 ns against 2.55 ns) and 0.029 ns at the early end in release 6.1 (release 6.0: 0.036 and 0.049 ns; release 5.1: 0.029 and 0.037 ns). The chip's fill adds capacitance to the block's nets, and the late end has 0.173 ns to the specification's 2.7 ns for it. Releases 4.0 and 5.0 were judged on the flow's extraction, which read every via at a tenth of its resistance; on sign-off's extraction their sinks lie between 2.328 and 2.683 ns and between 2.258 and 2.699 ns (run record "Extraction correlation of release 5.1").
+* The ECO stage's trims of the root chains and of the macros' clock branches are chosen on estimates and land up to 0.09 ns off once routed. It repeats them on the re-routed wires for up to four rounds; on release 6.1's layout ``clk``'s middle ended 0.007 ns from its aim against a tolerance of 0.005 ns and four macros 0.016 to 0.028 ns from their aims against 0.01 ns (release 6.0: 0.011 ns, and five macros 0.012 to 0.036 ns; release 5.1: 0.007 ns, and three macros 0.020 to 0.047 ns), with some trims alternating between two buffers from round to round. Every sink still lies inside the flow's aim of 2.175 to 2.525 ns.
+* The crossing bound from the fabric to the core keeps +0.304 ns in release 6.1 (release 6.0: +0.364 ns, release 5.1: +0.332 ns, release 5.0: +0.930 ns) and sets the scan shift mode's worst setup: a path from the AHB-Lite slave's request index to the register file's response data through five buffers that repair strung on the select and two weak gates driving long wires. The ECO stage repairs setup only under 0.1 ns, so it was not reached.
 * The flow's fast-corner setup figure is not comparable with sign-off's: its worst path starts at ``test_mode``, which the flow times free and sign-off's functional mode holds at 0.
 * Release 5.0's tree built without ``sg13g2_buf_16`` saved 0.58 mW on the workload in three attempts, but each left the latest sink about 0.02 ns over the end margin, and release 5.0 kept the tree of its trial. That was judged on the flow's extraction and was not tried again on release 5.1's.
-* Global routing of release 6.0 leaves 128 gcell edges 138 tracks over the capacity that the layer adjustments leave for the detailed router, none over the layers' capacity, and the router routes them with 0 violations (release 5.1: 156 edges, 174 tracks; release 5.0: 156 edges, 166 tracks; release 4.0: 51 edges).
+* Global routing of release 6.1 leaves 107 gcell edges 112 tracks over the capacity that the layer adjustments leave for the detailed router, none over the layers' capacity, and the router routes them with 0 violations (release 6.0: 128 edges, 138 tracks; release 5.1: 156 edges, 174 tracks; release 5.0: 156 edges, 166 tracks; release 4.0: 51 edges).
 * Each tied input has its own tie cell, about 20,000 µm² more than merged ties, so that repair does not buffer a constant across the band.
 * The flow repeats exactly only at its thread count (``THREADS=8``); runs at 4 threads in the trial and closure placed the design differently (run record "Trial of the compact outline at 224 rows").
-* In release 5.2, after a core reset of one copy in the row, the copies east of it keep counts that nothing flushes, and a kept count of an earlier swath can meet a west count of a later row with the same two-bit tag. Without the re-arm of the interface document the east end then sends one wrong count with STATUS clear in every copy: 893 for a row of 642 when copy 3 was reset in the last output row of a swath, with STATUS.chain set one row later (run record "Row of eight"). A chip with release 5.2 must re-arm or reset all eight cores together. Releases 5.3 and 6.0 drop those counts at the next swath's start; within the swath of the reset the chain still passes counts of other rows, each with STATUS.chain set in some copy.
+* In release 5.2, after a core reset of one copy in the row, the copies east of it keep counts that nothing flushes, and a kept count of an earlier swath can meet a west count of a later row with the same two-bit tag. Without the re-arm of the interface document the east end then sends one wrong count with STATUS clear in every copy: 893 for a row of 642 when copy 3 was reset in the last output row of a swath, with STATUS.chain set one row later (run record "Row of eight"). A chip with release 5.2 must re-arm or reset all eight cores together. Releases 5.3 to 6.1 drop those counts at the next swath's start; within the swath of the reset the chain still passes counts of other rows, each with STATUS.chain set in some copy.
 * The drop rests on the limit that a swath's last west count reaches the west port register before the next swath's first output row. A west count that comes later finds the new swath's kept counts and is judged against them, which is outside the chain's rules; the row meets the limit with about 128 row times to spare.
-* Release 5.3 takes the drop at a copy's own first beat one cycle early, from stage D's signal, so a west count held in the cycle before the first beat is sent unchanged 16 cycles later with STATUS.chain set, a count that matches the oldest kept count then is held instead of summed, and a held count judged then is lost (run record "Function checks of release 6.0"). Its line into the core's request synchronizer is a gate of the request and its block, which can pulse at the edge that releases the block after a short core reset, so the core can take a write whose access ended with ERROR. Both are mended in release 6.0 only.
+* Release 5.3 takes the drop at a copy's own first beat one cycle early, from stage D's signal, so a west count held in the cycle before the first beat is sent unchanged 16 cycles later with STATUS.chain set, a count that matches the oldest kept count then is held instead of summed, and a held count judged then is lost (run record "Function checks of release 6.0"). Its line into the core's request synchronizer is a gate of the request and its block, which can pulse at the edge that releases the block after a short core reset, so the core can take a write whose access ended with ERROR. Both are mended from release 6.0 on.
 * The mutant that opens the newest count's gate in a drop's cycle cannot be seen at the ports, since the newest count is written again before it is read, and it survives the bench; the equivalence check proved its cascade equal to the design's from reset, and it is not among sign-off's faults.
 * The lockstep comparison with release 5.2's RTL skips the east count ports and STATUS.chain while the two chains hold different counts after a swath start, so a fault of the chain in that time is left to the testbench. The row simulation cannot see a drop one cycle early, since in a row the cycle before a copy's first beat of a swath holds no arrival, judgement or final count; the testbench's swath-start run and the lockstep catch it.
-* The requirements ask the correction to set the next row's read addresses, crossbar and coefficients within twelve cycles of a row's last read. Counted from the cycle in which the macros take that read, the bank rows and crossbar select are registered in cycle 11 and the forward coefficients in cycle 12, but the back coefficients only in cycle 13, one cycle late (design plan, section Correction timing). They are first used when the next row's data reaches stage M, three cycles after its first read in cycle 14, so the rows and the differences are not affected; the twelve-cycle bound on the coefficients is not met as written. This holds for every release since 1.0 and was found by reading the RTL against the plan's table, which gave earlier cycles and is corrected (run record "Correction timing against the RTL").
 * The request line's simulation takes the skew between the request and its block as one transport delay of 0.2 ns at every ``clk`` phase, and the check of the synchronizers' inputs reads the netlist's data paths, not its reset pins. ``request_line`` is cleared through an AND of ``core_active`` and ``ahb_hresetn``, which can only make the line fall.
 * The SRAM macro's own layout has 1,024 Metal1 pin shapes 1 nm off the kit's 5 nm drawing grid, which the kit's main DRC rules flag (metal1_pin_Offgrid) once the macro's inside is read. The block's sign-off takes the kit's macros as black boxes, and the seam check counts these markers apart by comparing them with the macro alone. A chip-level DRC that reads the macros' insides will see 1,024 markers for each of the 64 macros of a row.
 * The seam checks stand on the two-copy seam, so connectivity and the kit's DRC are run over windows 150 µm either side of it, and flat timing covers seam 0. The other six seams are the same geometry and the same netlist, which the seam geometry check and the models time on all seven. The row simulation's lockstep run makes only the first copy after the head hold a west count, since two cycles a copy always make up a frame lag of at most three cycles further east.

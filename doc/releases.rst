@@ -1,9 +1,14 @@
 Releases
 ========
 
-Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, release 5.2 is release 5.1's layout checked as a row of eight, release 5.3 is ECO 3, a metal-only change of release 5.2's layout on its spare cells, and release 6.0 is a new layout of release 5.2's outline, pins and constraints from RTL that builds in ECO 3's drop and mends two faults of release 5.3.
+Each release of Colusa-C2C is a commit from which ``make signoff`` rebuilds the block and its hand-off views and signs it off. Releases 1.1 and 2.1 were ECOs on the routed layout of the release before them, and releases 2.0 and 3.0 are new revisions of the RTL that take the earlier ECO in. The ports, the pin map, the outline, the supply pins, the port budgets and the clock insertion window are those of release 1.0 in every release up to 3.0. Release 4.0 keeps the ports, port budgets and insertion window in a smaller outline with a new pin map and fewer supply straps, release 5.0 keeps all of release 4.0's and lowers its power, release 5.1 keeps all of release 5.0's and closes its clock tree on sign-off's extraction, release 5.2 is release 5.1's layout checked as a row of eight, release 5.3 is ECO 3, a metal-only change of release 5.2's layout on its spare cells, release 6.0 is a new layout of release 5.2's outline, pins and constraints from RTL that builds in ECO 3's drop and mends two faults of release 5.3, and release 6.1 is a new layout of the same from RTL that loads the correction's coefficients within the requirements' twelve cycles.
 
 Releases 2.0 to 5.0 still build from their commits. The sign-off's lock check, however, looks for the locked files of the current tree: releases 2.0 to 4.0 lack release 5.0's limits, releases 2.0 and 2.1 also compare their testbench with the locked copy of release 3.0's bench, which differs from theirs, and release 5.0's lock check was not run again on its commit. Their run records stand as they were run.
+
+Release 6.1
+-----------
+
+Release 6.1 loads the next row's coefficients within the requirements' twelve cycles of a row's last read (design plan, section Correction timing; run record "Correction schedule of release 6.1"). Release 6.0 registered the bank rows and crossbar select in cycle 11, the forward copy's coefficients in cycle 12 and the back copy's in cycle 13, since the two copies share one coefficient lookup and the phases were registered with the bank rows. Release 6.1 registers both phases with the correction in cycle 10, so the forward copy's coefficients are loaded with the bank rows and crossbar select in cycle 11 and the back copy's in cycle 12. The row sequencer's assertions now check every one of those loads, and release 6.0's schedule fails them in 11 of the bench's 12 runs. Nothing changes at the ports but the ID, which reads 0xC2C00704: every port of the RTL equals release 6.0's in every cycle of 14 runs but for the ID read. The change moves ten flip-flops into another clock gate's group, so release 6.1 is a new layout with release 6.0's floorplan, grid, pins, constraints, limits and flow, and every mask layer, the netlist, the timing models and the scan chains' order are new. Release 6.1 is commit 4b32f54 (run record "Release 6.1").
 
 Release 6.0
 -----------

@@ -630,6 +630,26 @@ empty until a run reaches those stages. Runs that reached sign-off give its figu
      -
      -
      -
+   * - `correction schedule of release 6.1 <63_correction_schedule_6_1.rst>`_
+     - a3e6bda
+     - the phases registered with the correction: forward coefficients in cycle 11, back coefficients in 12; release 6.0's schedule fails the back copy's assertion in 11 of 12 bench runs, the mended RTL passes all 12; coverage 99.663%, 99.085%; mutants 29 of 30, 16 of 20; every port equal to release 6.0's RTL but the ID read
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release 6.1 <64_release_6_1.rst>`_
+     - a3e6bda
+     - a new layout from the RTL: the development run, the recording run, ``make row``, and the release run and CI from clean clones of 4b32f54, SIGNOFF PASS with the release bars, every own script
+     - +0.010
+     - 0.000
+     - +0.097
+     - 0
+     - 0
+     - 3386.88 × 846.72
+     - 717,920 placed, 26,640 cells after synthesis
 
 The record `own checks on bad inputs <08_own_checks_on_bad_inputs.rst>`_ lists how each of the
 project's own checks was seen to fail.
